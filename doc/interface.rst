@@ -1,0 +1,453 @@
+Interface
+=========
+
+Mullite-HLE answers map lookups and updates from the filter cores of one
+filter cluster. A request names a map by a 32-bit outer key and an entry in
+that map by a 104-bit inner key (a 5-tuple). The engine finds the map's
+descriptor through an outer cuckoo table, hashes the inner key with the map's
+seed, probes one of four inner-bank partitions and returns the entry's 24-bit
+value. Updates are carried out by the displacement mover. The control plane
+writes the outer table and the descriptors over AHB-Lite, and reads the
+counters.
+
+This document gives everything that is visible at the ports and registers.
+You can write a testbench or a reference model from it alone.
+
+Ports
+-----
+
+All ports are synchronous to ``clk`` except the AHB-Lite group and
+``hresetn``, which are synchronous to ``hclk``, and ``rst_n``, which is
+asynchronous.
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Engine clock, 943 ps.
+   * - ``rst_n``
+     - in
+     - Engine reset, active low, asynchronous. It is synchronized inside
+       (two stages), so its effect starts and ends two ``clk`` edges late.
+   * - ``hclk``
+     - in
+     - AHB-Lite clock, 2.5 ns, asynchronous to ``clk``.
+   * - ``hresetn``
+     - in
+     - AHB-Lite reset, active low, asserted and released on rising edges of
+       ``hclk``. It is used without a synchronizer.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Must be 0 in functional operation.
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - Scan chains. Chains 0 to 15 are on ``clk``, chain 16 is on ``hclk``.
+
+.. list-table:: Request and response (``clk``)
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Port
+     - Dir
+     - Description
+   * - ``req_valid``
+     - in
+     - A request is offered.
+   * - ``req_ready``
+     - out
+     - The engine takes the request in this cycle if ``req_valid`` is 1.
+       Registered.
+   * - ``req_opcode[3:0]``
+     - in
+     - Operation (see Opcodes).
+   * - ``req_outer_key[31:0]``
+     - in
+     - Names the map.
+   * - ``req_inner_key[103:0]``
+     - in
+     - The entry's key within the map.
+   * - ``req_value[23:0]``
+     - in
+     - Value for UPSERT.
+   * - ``req_tag[11:0]``
+     - in
+     - Returned with the response.
+   * - ``resp_valid``
+     - out
+     - A response is presented for one cycle. There is no ready, and the
+       filter core must take every response.
+   * - ``resp_tag[11:0]``
+     - out
+     - The request's tag.
+   * - ``resp_status[3:0]``
+     - out
+     - Outcome (see Status codes).
+   * - ``resp_value[23:0]``
+     - out
+     - See Response fields.
+   * - ``resp_map[7:0]``
+     - out
+     - Descriptor index of the map that the outer key named, 0 when the
+       status is NOMAP or BADOP.
+   * - ``resp_where[15:0]``
+     - out
+     - Where the entry is (see Response fields).
+
+.. list-table:: Pass-through bus (``clk``)
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Port
+     - Dir
+     - Description
+   * - ``pt_in_data[511:0]``, ``pt_in_side[63:0]``
+     - in
+     - Parser-to-action data and sideband, west edge.
+   * - ``pt_out_data[511:0]``, ``pt_out_side[63:0]``
+     - out
+     - The same bits exactly two ``clk`` edges later, east edge. The two
+       registers have no enable and no reset.
+
+.. list-table:: AHB-Lite slave (``hclk``)
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Port
+     - Dir
+     - Description
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     - AHB-Lite slave inputs. Only word transfers (``ahb_hsize`` = 2) are
+       supported.
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - AHB-Lite slave outputs. ERROR responses take the two cycles that
+       AHB-Lite defines.
+
+Opcodes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Code
+     - Name
+     - Action
+   * - 1
+     - LOOKUP
+     - Return the entry's value.
+   * - 2
+     - UPSERT
+     - Insert the entry, or replace the value of a key that is present.
+   * - 3
+     - DELETE
+     - Remove the entry.
+   * - others
+     - (error)
+     - No table is read or changed. The response has status BADOP.
+
+Status codes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - HIT
+     - LOOKUP found the key.
+   * - 1
+     - MISS
+     - The map exists and does not hold the key (LOOKUP).
+   * - 2
+     - NOMAP
+     - No valid outer entry holds the outer key, or its descriptor is not
+       enabled (any opcode).
+   * - 3
+     - INSERTED
+     - UPSERT stored a new key.
+   * - 4
+     - REPLACED
+     - UPSERT found the key and replaced its value.
+   * - 5
+     - DELETED
+     - DELETE found the key and removed it.
+   * - 6
+     - NOTFOUND
+     - DELETE did not find the key.
+   * - 7
+     - FULL
+     - UPSERT of a new key found no room. Nothing was changed.
+   * - 8
+     - BADOP
+     - The opcode is not 1, 2 or 3.
+
+Response fields
+---------------
+
+``resp_value`` holds the stored value for HIT, the value before the change for
+REPLACED and DELETED, the new value for INSERTED, and 0 otherwise.
+
+``resp_where`` has these fields. Bits that the table does not name are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Content
+   * - [15:14]
+     - Partition (0 to 3). 0 for NOMAP and BADOP.
+   * - [13:12]
+     - Store: 0 table 0, 1 table 1, 2 stash, 3 none. None for MISS, NOMAP,
+       NOTFOUND, FULL and BADOP.
+   * - [11:0], store is a table
+     - [11:9] writes, [8] slot, [7:0] row.
+   * - [11:0], store is the stash
+     - [11:8] stash entry, [2:0] writes.
+   * - [11:0], store is none
+     - [2:0] writes, which is 0 for these statuses.
+
+*Writes* is the number of SRAM row writes that the update made in the
+partition, from 0 to ``PATH_MAX`` + 1. It is 0 for LOOKUP. A testbench uses it
+to count the clocks that updates may take from lookups. Stash writes are not
+SRAM writes.
+
+For HIT, REPLACED and DELETED the location is where the key was found. For
+INSERTED it is where the new key was stored, which stays true after the
+displacements of the same update.
+
+Tables and hashing
+------------------
+
+Outer table
+~~~~~~~~~~~
+
+The outer table has two tables of 256 buckets, with two slots in each bucket.
+Slot *s* of table *t* is SRAM number 2 *t* + *s*. A row holds a valid bit, the
+outer key and an 8-bit descriptor index. The rows of an outer key are
+
+* ``h = crc32(outer_key, 32)``
+* row in table 0 = ``h[7:0]``, row in table 1 = ``h[15:8]``
+
+The engine compares all four slots and takes the first valid match in the
+order table 0 slot 0, table 0 slot 1, table 1 slot 0, table 1 slot 1. Software
+places outer entries and must never store one outer key twice.
+
+``crc32(d, n)`` is the CRC with polynomial 0x04C11DB7 over the *n* bits of
+*d*, most significant bit first, starting from 0xFFFFFFFF, with no final
+inversion and no bit reflection::
+
+    c = 0xFFFFFFFF
+    for i = n-1 down to 0:
+        feedback = c[31] ^ d[i]
+        c = (c << 1) & 0xFFFFFFFF
+        if feedback: c = c ^ 0x04C11DB7
+    return c
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor holds the enable bit, the base row (8 bits), the size as log2 of
+the rows (0 to 8; values above 8 act as 8) and a 32-bit seed. A map owns rows
+``base`` to ``base + 2^size - 1`` in every partition and in both tables. Maps'
+row ranges must not overlap, and ``base + 2^size`` must not exceed 256.
+
+Inner hash
+~~~~~~~~~~
+
+The seed keys a layer of 4-bit S-boxes ahead of CRC-32. Nibble *i* of the key
+(bits ``4i+3`` to ``4i``, *i* = 0 to 25) becomes
+``SBOX[key_nibble(i) ^ seed_nibble(i mod 8)]``, where ``seed_nibble(j)`` is
+bits ``4j+3`` to ``4j`` of the seed and ``SBOX`` is
+``C 5 6 B 9 0 A D 3 E F 8 4 7 1 2`` (index 0 to F). The 104 result bits stand
+in the same positions, and
+
+* ``h = crc32(sboxed_key, 104)``
+* partition = ``h[1:0]``
+* ``mask = 2^size - 1``
+* row in table 0 = ``(base + (h[15:8] & mask)) mod 256``
+* row in table 1 = ``(base + (h[23:16] & mask)) mod 256``
+* bits ``h[27:24]`` choose the displaced slots of an insert (see Updates)
+
+Both buckets of a key lie in the same partition.
+
+Inner tables and stash
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition holds two tables of 256 buckets of two slots, one SRAM of
+256 x 128 for each slot. A row holds the 104-bit key in bits [127:24] and the
+value in bits [23:0]. A row whose key is zero is empty.
+
+Each partition also holds a stash of ``STASH_DEPTH`` entries, each with a
+valid bit, a descriptor index, a key and a value. A stash entry hits only when
+it is valid and both its descriptor index and its key match.
+
+The inner key 0 is legal. Because a zero key marks an empty slot, key 0 is
+never compared against the tables and never stored in them: it lives in the
+stash alone.
+
+A probe compares the four slots of the key's two buckets and the whole stash,
+and takes the first hit in the order table 0 slot 0, table 0 slot 1, table 1
+slot 0, table 1 slot 1, then the stash from entry 0 up.
+
+Updates
+-------
+
+The mover carries out UPSERT and DELETE one at a time, in the order in which
+they were accepted. Each one starts from a probe of its key.
+
+DELETE of a key that is found clears it, with one SRAM write for a table slot
+(the key and value become zero) or none for a stash entry. Otherwise the
+status is NOTFOUND and nothing changes.
+
+UPSERT of a key that is found replaces the value in place, with one SRAM write
+for a table slot. For a new key:
+
+#. Key 0 goes to the lowest free stash entry, or the status is FULL.
+#. If one of the four slots is empty, the key goes to the first empty one in
+   probe order. One write.
+#. If the stash has no free entry, the status is FULL and nothing changes.
+#. If the map has one row (size 0), the key goes to the lowest free stash
+   entry.
+#. Otherwise the mover displaces entries along a cuckoo path, as below.
+
+The displacement takes the lowest free stash entry as a reserve. In step 1 the
+victim is slot ``h[25]`` of the key's bucket in table ``h[24]``. In each step
+the mover writes the entry that it carries into the victim's slot and, at the
+same clock edge, moves the victim into the reserve entry, where every probe
+finds it. It then reads the victim's other bucket, in the other table. If that
+bucket has an empty slot, the first one takes the victim and the reserve is
+freed at the same clock edge, and the insert is done. Otherwise the victim
+becomes the carried entry of the next step. The victim of step *k* is slot
+``h[24 + k]`` of the bucket (``h`` of the inserted key), or the other slot if
+that one was already written by this insert. The walk ends after
+``PATH_MAX`` steps (3), or when both slots of the bucket were written by this
+insert. The last victim then stays in the reserve entry, which becomes an
+ordinary stash entry.
+
+No entry is ever absent from both the tables and the stash, so a lookup never
+misses a live entry. The writes of an insert are one for each step, plus one
+when the walk ends in an empty slot.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - LOOKUP and an update of the same key
+     - A LOOKUP accepted after the update's response sees its effect. One
+       accepted between the update's acceptance and its response returns the
+       old or the new value, and either location.
+   * - Two updates of one key
+     - Done in acceptance order. The second sees the first.
+   * - Updates of different keys
+     - Done in acceptance order. A lookup of a key that the mover displaces
+       always hits.
+   * - Responses
+     - A LOOKUP's response comes exactly 12 clocks after acceptance. An
+       update's response comes later, in a cycle that no LOOKUP response
+       uses, in acceptance order among updates. The order of lookup and
+       update responses is otherwise free.
+   * - AHB table write and traffic
+     - The write takes one pipeline bubble. Requests accepted before the
+       bubble read the old row, requests after it the new row.
+   * - AHB map clear and traffic
+     - Lookups of the map during the clear return the old entry or MISS.
+       Software stops updates to the map before it clears the map.
+
+The longest time from an update's acceptance to its response is 64 clocks
+when the request traffic leaves the engine to itself, and is given with the
+derivation in the plan.
+
+Reset
+-----
+
+``rst_n`` resets the ``clk`` domain. It must stay low for at least 4 ``clk``
+cycles. While it is low and for 256 cycles after it is released, when the
+engine writes zero to every row of all 21 SRAMs, ``req_ready`` is 0. Every
+request in flight is dropped without a response, the stash, the counters and
+the mover are cleared, and the pass-through registers keep shifting. AHB
+transfers that need the ``clk`` domain end with ERROR in this time, and
+``ahb_hreadyout`` is never held low waiting for it. ``resp_valid`` is 0
+during the reset and the clear.
+
+``hresetn`` resets the ``hclk`` domain. It must stay low for at least 4
+``hclk`` cycles. A transfer in flight is abandoned on both sides of the
+crossing. A write that was already passed to the ``clk`` domain may or may
+not take effect. The engine keeps running, and an AHB transfer in the first
+cycle after ``hresetn`` is released is carried out.
+
+Register map
+------------
+
+Addresses are byte addresses. Only word transfers are supported. A transfer
+to an address not listed, a write to a read-only register, or a transfer of
+another size ends with ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Address
+     - Access
+     - Register
+   * - 0x0000
+     - R
+     - ID, 0x4D484C45.
+   * - 0x0004
+     - R
+     - STATUS. [0] the ``clk`` domain is out of reset and its clear is
+       done. [1] a map clear is in progress.
+   * - 0x0008
+     - W
+     - MAP_CLEAR. [7:0] descriptor index, [15:8] base row, [19:16] size.
+       Clears the rows ``base`` to ``base + 2^size - 1`` of both tables in
+       every partition, and every stash entry with that descriptor index.
+   * - 0x0100 to 0x0124
+     - R
+     - Counters, 32 bits, wrapping: lookups, hits, key misses, map misses,
+       updates, deletes, moved entries, stash inserts, failed updates, error
+       opcodes.
+   * - 0x0140 to 0x014C
+     - R
+     - Stash occupancy of partitions 0 to 3.
+   * - 0x4000 to 0x5FFF
+     - R/W
+     - Outer table. Address = 0x4000 + SRAM x 0x800 + row x 8 + word x 4.
+       Word 0: outer key. Word 1: [8] valid, [7:0] descriptor index.
+   * - 0x6000 to 0x67FF
+     - R/W
+     - Descriptors. Address = 0x6000 + index x 8 + word x 4. Word 0: seed.
+       Word 1: [12] enable, [11:8] size, [7:0] base.
+
+A table row is written in two transfers. Word 0 is held at the port, and the
+write of word 1 commits the whole row in one SRAM write. A row is read with
+word 0 first, which reads the whole row and holds word 1 for the next read.
+Lookups between the two transfers of a write see the old row.
+
+Counters count responses: lookups (LOOKUP responses), hits (HIT), key misses
+(MISS), map misses (NOMAP), updates (UPSERT responses), deletes (DELETE
+responses), moved entries (the entries displaced by inserts), stash inserts
+(entries placed in a stash by an insert), failed updates (FULL) and error
+opcodes (BADOP).
+
+Map clear runs after the updates in the mover's queue, and takes one write of
+each row of the map's range in each partition, and one stash sweep. STATUS[1]
+is 1 until it is done. Software must clear a map before it reuses its
+descriptor or its rows.

@@ -236,3 +236,130 @@ The steps of an update are in the interface document. A walk step is one
 SWAP, whose read returns the next victim. The mover hashes the victim's key
 with the map's seed in a pipelined hash unit to find its row in the other
 table. The final step of a walk that finds an empty slot is one PLACE.
+
+Cost of updates
+~~~~~~~~~~~~~~~
+
+Every mover command that uses the SRAMs takes one cycle of its partition's
+lookup channel. Where lookups are spread over the partitions, the mover finds
+free cycles without a bubble, and updates cost no lookup slot at all. In a
+partition that takes a lookup on every clock, each such command costs one
+bubble, that is one clock. The commands of an update are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Update
+     - Commands
+     - SRAM writes
+   * - Replace or delete in a table
+     - WRITE
+     - 1
+   * - Replace, delete or insert in the stash
+     - STASH_WRITE or STASH_CLEAR
+     - 0
+   * - Insert into an empty slot
+     - WRITE
+     - 1
+   * - Insert with a walk of *k* steps ending in an empty slot
+     - *k* SWAP, one PLACE
+     - *k* + 1
+   * - Insert with a walk of *k* steps ending in the stash
+     - *k* SWAP
+     - *k*
+
+Each command that reads (SWAP) is also a write, so in a saturated partition an
+update costs exactly one clock for each SRAM write, as long as its probe is
+current. The update's probe itself rides in the request's own slot. A probe
+goes stale only when the mover wrote to the same partition after it, which in
+steady traffic means that the previous update was still running when the next
+one was probed. The extra PROBE then costs one clock in a saturated partition.
+
+The walk's latency is set by the round trip from the mover to a partition and
+back (five clocks) and by the mover's hash of the victim key. The figures of
+the implemented mover, and the table occupancy up to which one insert every
+16 clocks is sustained with ``accept_pct`` of at least 99.9, are given in the
+section on measured performance.
+
+Responses
+~~~~~~~~~
+
+A LOOKUP, and every request that probes no partition, is answered exactly at
+edge 12. An update's own edge-12 slot carries no response, so it is free for a
+queued mover response. The response queue holds ``MOVER_QUEUE`` entries, and a
+queued response takes the first free edge-12 slot. When a response is queued
+and every stage from 0 to 11 holds a request that will be answered, the top
+drops ``req_ready`` for one cycle, so that a free slot reaches the response
+register at most 12 clocks later.
+
+``req_ready`` is registered. It is 0 during the reset and the table clear,
+for one cycle when the mover asks for a bubble, for one cycle under the
+response rule above, for one cycle for each AHB table access, and while the
+count of accepted updates not yet answered equals ``MOVER_QUEUE``.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks the whole engine, its five SRAMs, the four partitions and the
+pass-through registers. ``hclk`` clocks the AHB-Lite slave alone. The two are
+asynchronous.
+
+``rst_n`` passes through a two-stage synchronizer into the active-high
+synchronous reset ``rst`` of the top's ``clk`` logic and of the partitions.
+``hresetn`` is used as it arrives, because it is asserted and released on
+``hclk`` edges and timed as an AHB input. Both minimum lengths are 4 cycles of
+their own clock. For ``rst_n`` that covers the two synchronizer stages with
+margin. For ``hresetn`` it covers the return of the handshake's acknowledge
+through its two-stage synchronizer.
+
+AHB crossing
+~~~~~~~~~~~~
+
+Accesses to the tables and the counters, and MAP_CLEAR, cross to ``clk``
+through one four-phase request and acknowledge handshake. The ``hclk`` side
+holds the address, the write data and the kind of access in a register, raises
+the request, and holds ``ahb_hreadyout`` low. The request is synchronized into
+``clk`` by two stages. The ``clk`` side takes the held register, performs the
+access (a table access waits for its bubble to reach the SRAM stage), loads the
+read data into a held register and raises the acknowledge, which is
+synchronized back into ``hclk``. The ``hclk`` side then completes the
+transfer, drops the request, and takes no new crossing until the acknowledge
+has fallen.
+
+The ``clk`` domain also sends its ready flag (out of reset and clear done)
+through a two-stage synchronizer. While that flag is 0 on the ``hclk`` side, a
+transfer that needs the crossing ends with ERROR, and a transfer that waits
+for an acknowledge ends with ERROR when the flag falls.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop becomes a scan flip-flop after the floorplan. The partition
+has four chains, and the top has 17: chains 0 to 15 run through the top's own
+``clk`` flip-flops and then through chain ``c`` of partition ``p``
+(``4p + c``), and chain 16 holds the ``hclk`` flip-flops. No chain mixes
+clocks, and none ends on the first stage of a synchronizer. In the ``shift``
+mode ``scan_en`` is 1, the SRAM chip enables are forced low by their wrappers,
+every clock gate passes the clock through its test enable, and ``clk`` and
+``hclk`` run at 10 ns.
+
+Clock gates are integrated clock-gating cells behind the ``hle_icg``
+wrapper. They gate the stash entries, the wide pipeline registers that are
+loaded only with a valid request, and the AHB hold registers. The pass-through
+registers are never gated.
+
+Power
+-----
+
+The partition's grid runs from the M1 rails to straps on M5 and M6, with its
+supply pins on M6. The top's grid runs on M7, M8 and M9 over the whole die and
+joins the partitions' M6 pins. It is fed at the bumps of a 48 um array, which
+alternate between VDD and VSS, so each rail has a bump every 68 um.
+
+The limit of 3% drop at 1.25 times the power-virus power is 2.4% at that
+power, because static drop is linear in power. It is split as 1.9% for the top
+(from the bumps to the partitions' pins and the top's cells) and 0.5% inside a
+partition. The SRAMs count 1.1 mW (256 x 64) and 1.9 mW (256 x 128) each, and
+the power corner reads copies of their Liberty files without power groups, so
+that this power is not counted twice.

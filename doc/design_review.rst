@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again when the mover's algorithm, the key-0 rule, the map clear and the AHB row
+protocol changed. Each row gives the failing case that was shown, its
+severity, the fix, and the test or run that covers it. Bench runs are named by
+their plusargs (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two maps hold the same 5-tuple and one copy is stashed. A probe from
+       the other map matched the stash on the key alone, so LOOKUP returned
+       the wrong map's value and UPSERT or DELETE changed the wrong entry.
+     - high
+     - Each stash entry holds the descriptor index, both command channels
+       carry it, and a stash hit needs both to match.
+     - ``updates`` (shared key in two maps)
+   * - R2
+     - An UPSERT followed by lookups on every clock. Its own free response
+       slot passed before the mover finished, every later slot carried a
+       lookup, and the response never came.
+     - high
+     - A queued mover response with no free slot behind it drops
+       ``req_ready`` for one cycle. The plan gives the longest
+       update-to-response time.
+     - ``hotflow`` (response bound under back-to-back lookups)
+   * - R3
+     - All lookups to one flow with an UPSERT of that flow every 16 clocks.
+       The mover waited for a free cycle, its write landed after the next
+       probe, and every update was probed twice.
+     - high
+     - The mover watches the partitions of the requests in flight and asks
+       for a bubble at once when it sees no free cycle ahead.
+     - ``hotflow`` (``accept_pct_hot``)
+   * - R4
+     - A serial cuckoo search with one READ per step could not sustain one
+       insert every 16 clocks.
+     - high
+     - Replaced by the walk with a reserve stash entry (second review, case
+       2): each step is one SWAP whose read of the next bucket rides on the
+       write, the hash unit takes one key per clock, ``PATH_MAX`` is 3, and
+       a map of one row skips the walk.
+     - ``workload`` (``accept_pct``), ``updates`` (full map and stash)
+   * - R5
+     - In a map of two rows a path revisited a slot, and executing it
+       backwards overwrote a live entry.
+     - high
+     - Each walk step swaps one slot with the reserve entry, so no entry is
+       ever out of both the tables and the stash. A walk never takes a slot
+       that the same insert has written, and ends when both slots of a
+       bucket were written.
+     - ``updates`` (two-row map), the mover's Murphi models
+   * - R6
+     - Keys with equal CRC-32 collided in every map, because the seed was
+       mixed in after the CRC.
+     - medium
+     - A layer of seeded 4-bit S-boxes comes ahead of CRC-32, at the cost of
+       one pipeline stage (latency 12).
+     - ``updates`` (equal-CRC keys under two seeds)
+   * - R7
+     - With a synchronizer on ``hresetn`` the first AHB write after reset
+       got OKAY and was lost.
+     - high
+     - ``hresetn`` is used as it arrives, on ``hclk``, and is timed as an
+       AHB input.
+     - ``reset_hclk`` (write in the first cycle after reset, read back)
+   * - R8
+     - The outline could not hold two partitions, the channel and the hub,
+       and the hub's SRAM columns left rows without taps.
+     - high
+     - The outline is sized from the bottom up, with a hub of two SRAM
+       columns around a logic column of at least 14 um, and the top's
+       utilization taken over the hub.
+     - floorplan check in CI, first placement record in runs/
+   * - R9
+     - The power analysis added the macro power of the requirements to the
+       SRAM Liberty's own clock energy.
+     - high
+     - The power corner reads copies of the SRAM Liberty files without
+       their power groups.
+     - sign-off figure ``macro_power_mw`` at each level (comes with routing)
+   * - R10
+     - The IR budget gave the partitions more drop than they need and the
+       top too little.
+     - medium
+     - 2.4% at power-virus power is split as 1.9% for the top and 0.5% for
+       a partition.
+     - IR maps of each rail at both levels (come with routing)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An all-zero inner key matched the empty slots of an empty bucket, so
+       LOOKUP of key 0 hit, and UPSERT of key 0 wrote a slot that still
+       counted as empty and was lost to the next insert.
+     - high
+     - Key 0 is never compared against the tables and lives only in the
+       stash, whose valid bit tells it from an empty entry.
+     - ``updates`` (key 0 with each opcode)
+   * - S2
+     - Search READs in a saturated partition cost lookup cycles beyond the
+       one clock for each SRAM write that the requirements allow (92.9% for
+       an insert with one move).
+     - high
+     - The update's own probe returns the free slot and the first victim's
+       row. Each walk step writes one slot and reads the next bucket in the
+       same cycle, and the displaced entry waits in a reserve stash entry
+       where every probe finds it.
+     - ``hotflow`` (inserts with one move into a saturated partition)
+   * - S3
+     - A retired map's stash entries could not be found or removed, and hit
+       in the next map that reused the descriptor index.
+     - high
+     - MAP_CLEAR clears a map's rows in every partition and its stash
+       entries. Software must clear a map before it reuses its descriptor
+       or rows.
+     - ``ahb`` (retire, clear and reuse a map)
+   * - S4
+     - Outer and descriptor rows need two AHB writes, and a lookup between
+       them could use a half-written row.
+     - medium
+     - Word 0 is held at the port, and the write of word 1 commits the row
+       in one SRAM write.
+     - ``ahb`` (lookups between the two transfers)

@@ -360,27 +360,32 @@ Ordering
      - Done in acceptance order. A lookup of a key that the mover displaces
        always hits.
    * - Responses
-     - A LOOKUP's response comes exactly 12 clocks after acceptance. An
-       update's response comes later, in a cycle that no LOOKUP response
-       uses, in acceptance order among updates. The order of lookup and
-       update responses is otherwise free.
+     - A LOOKUP, and every request whose status is NOMAP or BADOP, is
+       answered exactly 12 clocks after acceptance. An UPSERT or DELETE that
+       finds its map is answered later, in a cycle that carries no other
+       response, and in acceptance order among such updates. The order of
+       these two kinds of response is otherwise free.
    * - AHB table write and traffic
      - The write takes one pipeline bubble. Requests accepted before the
        bubble read the old row, requests after it the new row.
    * - AHB map clear and traffic
-     - Lookups of the map during the clear return the old entry or MISS.
-       Software stops updates to the map before it clears the map.
+     - The clear takes one pipeline bubble. Updates accepted before the
+       bubble are done before the clear, and updates accepted after it are
+       done after the clear. Lookups of the map during the clear return the
+       old entry or MISS.
 
-The longest time from an update's acceptance to its response is 64 clocks
-when the request traffic leaves the engine to itself, and is given with the
-derivation in the plan.
+The longest time from an update's acceptance to its response is derived in
+the plan, section Responses.
 
 Reset
 -----
 
 ``rst_n`` resets the ``clk`` domain. It must stay low for at least 4 ``clk``
-cycles. While it is low and for 256 cycles after it is released, when the
-engine writes zero to every row of all 21 SRAMs, ``req_ready`` is 0. Every
+cycles. Because it is synchronized, the reset takes effect at the second
+rising edge of ``clk`` after ``rst_n`` falls, and ends at the second rising
+edge after it rises. From then on the engine writes zero to every row of all
+21 SRAMs for 256 cycles. ``req_ready`` is 0 from the reset's effect to the end
+of the clear. Every
 request in flight is dropped without a response, the stash, the counters and
 the mover are cleared, and the pass-through registers keep shifting. AHB
 transfers that need the ``clk`` domain end with ERROR in this time, and
@@ -419,6 +424,8 @@ another size ends with ERROR.
      - MAP_CLEAR. [7:0] descriptor index, [15:8] base row, [19:16] size.
        Clears the rows ``base`` to ``base + 2^size - 1`` of both tables in
        every partition, and every stash entry with that descriptor index.
+       Ends with ERROR while STATUS[1] is 1, or when size is above 8 or
+       ``base + 2^size`` is above 256.
    * - 0x0100 to 0x0124
      - R
      - Counters, 32 bits, wrapping: lookups, hits, key misses, map misses,
@@ -436,10 +443,15 @@ another size ends with ERROR.
      - Descriptors. Address = 0x6000 + index x 8 + word x 4. Word 0: seed.
        Word 1: [12] enable, [11:8] size, [7:0] base.
 
-A table row is written in two transfers. Word 0 is held at the port, and the
-write of word 1 commits the whole row in one SRAM write. A row is read with
-word 0 first, which reads the whole row and holds word 1 for the next read.
+A table row is written in two transfers. Word 0 is held at the port together
+with its address, and the write of word 1 commits the whole row in one SRAM
+write. The word-1 write ends with ERROR, and changes nothing, unless the held
+word 0 is of the same row of the same table. The held word is used once.
 Lookups between the two transfers of a write see the old row.
+
+A row is read with word 0 first, which reads the whole row and holds word 1.
+A read of word 1 returns the held word if the last word-0 read was of the same
+row, and ends with ERROR otherwise. ``hresetn`` clears both held words.
 
 Counters count responses: lookups (LOOKUP responses), hits (HIT), key misses
 (MISS), map misses (NOMAP), updates (UPSERT responses), deletes (DELETE
@@ -447,7 +459,8 @@ responses), moved entries (the entries displaced by inserts), stash inserts
 (entries placed in a stash by an insert), failed updates (FULL) and error
 opcodes (BADOP).
 
-Map clear runs after the updates in the mover's queue, and takes one write of
-each row of the map's range in each partition, and one stash sweep. STATUS[1]
-is 1 until it is done. Software must clear a map before it reuses its
-descriptor or its rows.
+The MAP_CLEAR write is acknowledged once the clear is registered. The clear
+then takes one write of each row of the map's range in each partition, and one
+stash sweep in each, and STATUS[1] is 1 until it is done. Updates wait behind
+it, so ``req_ready`` stays 0 while ``MOVER_QUEUE`` updates wait. Software
+must clear a map before it reuses its descriptor or its rows.

@@ -97,9 +97,12 @@ Partition interface
 
 Every input is registered at the partition's pins (command register, edge C),
 the SRAMs take the rows at C+1, the key compares are registered at C+2 and the
-results at the pins at C+3. The ``lk_`` and ``mv_`` commands are never valid
-in the same cycle, and none is valid in the 256 cycles after ``rst`` falls,
-while the partition writes zero to every row of its SRAMs.
+results at the pins at C+3. An ``mv_`` command that uses the SRAMs is never
+valid in the same cycle as ``lk_valid``. The stash-only commands
+(STASH_WRITE, STASH_CLEAR, CLEAR_MAP) may be, and the lookup then compares
+against the stash as it was before the write. No command is valid in the 256
+cycles after ``rst`` falls, while the partition writes zero to every row of
+its SRAMs.
 
 .. list-table:: Partition ports
    :header-rows: 1
@@ -216,8 +219,9 @@ while the partition writes zero to every row of its SRAMs.
 
 Stash writes take effect at edge C+1, the edge at which the SRAMs of the same
 command write. A lookup whose SRAM read is at that edge is impossible (the two
-channels never meet), so every lookup sees the SRAMs and the stash in the same
-state.
+channels never meet on the SRAMs), so every lookup sees the SRAMs and the
+stash in the same state. The index and the value of a stash hit are registered
+at C+1 together with the compare, because the entry can change at C+2.
 
 The mover
 ---------
@@ -228,9 +232,25 @@ command to a partition only in a cycle in which that partition takes no
 lookup. When it sees no free cycle for its partition among the requests in
 flight, it asks for one bubble, which drops ``req_ready`` for one cycle.
 
-Before an update starts, the mover checks that its probe is still current. If
-the mover has written to that partition (SRAM or stash) at or after the edge at
-which the probe read its SRAMs, it sends PROBE and uses that result.
+Before an update starts, the mover checks that its probe is still current. An
+update's queue entry is made at edge 6, before its probe reads the SRAMs at
+edge 8. The entry is marked stale when the mover, while the entry waits, sends
+a command to its partition that
+
+* writes a slot of one of its two buckets (same table and row),
+* writes a stash entry with its descriptor index and key, or writes or clears
+  the stash entry in which its probe found the key, or
+* is a CLEAR_ROW or CLEAR_MAP.
+
+A stale entry is probed again with PROBE before it is carried out. The free
+stash entry is never taken from a probe, because the mover keeps a copy of
+every stash's valid bits and is the only writer. Writes elsewhere in the
+partition leave the probe current, so back-to-back inserts in a saturated
+partition are rarely probed twice.
+
+A MAP_CLEAR takes a pipeline bubble like an AHB table access. When the bubble
+reaches edge 6, the clear is entered in the mover behind the updates queued at
+that moment, and updates that arrive later wait until it is done.
 
 The steps of an update are in the interface document. A walk step is one
 SWAP, whose read returns the next victim. The mover hashes the victim's key

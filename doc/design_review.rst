@@ -144,3 +144,85 @@ Second review
      - Word 0 is held at the port, and the write of word 1 commits the row
        in one SRAM write.
      - ``ahb`` (lookups between the two transfers)
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Inserts with one move every 16 clocks into a saturated partition. The
+       previous insert's PLACE landed after the next insert's probe, so
+       every probe was stale and was repeated, at one clock each. Walks of
+       three steps take about 24 clocks, so a serial mover cannot take one
+       insert every 16 clocks at any occupancy.
+     - high
+     - A probe is stale only when the mover wrote one of its buckets, its key
+       or its stash hit. The sustained insert rate is stated with the
+       occupancy at which it holds, and measured.
+     - ``hotflow``, ``workload``
+   * - C2
+     - Four updates with three-step walks accepted together: the last
+       response came after more than 100 clocks, against a stated 64.
+     - medium
+     - The bound is derived from the queue depth and the longest service
+       time.
+     - ``hotflow`` and ``updates`` (measured maximum)
+   * - C3
+     - MAP_CLEAR reached the mover ahead of an update accepted before it, so
+       the update's entry survived in rows that the next map reused.
+     - medium
+     - The clear takes a pipeline bubble and is ordered at edge 6. A second
+       clear while one runs, or bad fields, end with ERROR.
+     - ``ahb`` (clear with updates in flight)
+   * - C4
+     - A word-1 write alone committed a stale or reset word 0, and a word-1
+       read of another row returned the held word of the last one.
+     - medium
+     - Word 0 is held with its address. Word 1 commits or reads only for the
+       same row, and ends with ERROR otherwise.
+     - ``ahb`` (unpaired word-1 accesses)
+   * - C5
+     - A stash hit's value was taken two edges after the compare, so a SWAP
+       in between returned the next victim's value.
+     - medium
+     - The hit's index and value are registered with the compare.
+     - ``updates`` (lookups racing walks), mover model
+   * - C6
+     - STASH_WRITE in a saturated partition took a bubble, though it writes
+       no SRAM. Each update's response takes a free slot, which costs one
+       clock when lookups fill the pipeline.
+     - medium
+     - Stash-only commands may meet a lookup. An update with SRAM writes
+       pays its response slot within its own allowance. Updates without
+       SRAM writes (stash inserts, NOTFOUND, FULL) still take one clock for
+       their response, which is listed as a known limit.
+     - ``hotflow`` (``accept_pct_hot``)
+   * - C7
+     - An UPSERT with NOMAP accepted after a walking UPSERT was answered
+       first, against the stated order of update responses.
+     - medium
+     - Only updates that find their map are ordered. NOMAP and BADOP are
+       answered at 12 clocks.
+     - ``updates``
+   * - C8
+     - A large map clear held every later update, and with four waiting,
+       every lookup.
+     - medium
+     - Stated in the interface. Software clears maps at quiet times.
+     - ``ahb``
+   * - C9
+     - ``req_ready`` and ``resp_valid`` could be 1 for two clocks after
+       ``rst_n`` fell, and a synchronizer reset by ``hresetn`` could refuse
+       the first transfer after it.
+     - low
+     - The interface states the two-edge lag, and the ready flag's
+       synchronizer has no reset.
+     - ``reset_clk``, ``reset_hclk``

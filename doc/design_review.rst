@@ -193,17 +193,20 @@ Review of the changed plan
      - A stash hit's value was taken two edges after the compare, so a SWAP
        in between returned the next victim's value.
      - medium
-     - The hit's index and value are registered with the compare.
+     - No change. The two channels never meet at the command register, so
+       no SWAP can change the entry between the compare at C+1 and the
+       value's register at C+2. The plan states the argument.
      - ``updates`` (lookups racing walks), mover model
    * - C6
      - STASH_WRITE in a saturated partition took a bubble, though it writes
        no SRAM. Each update's response takes a free slot, which costs one
        clock when lookups fill the pipeline.
      - medium
-     - Stash-only commands may meet a lookup. An update with SRAM writes
-       pays its response slot within its own allowance. Updates without
-       SRAM writes (stash inserts, NOTFOUND, FULL) still take one clock for
-       their response, which is listed as a known limit.
+     - An update with SRAM writes pays for its response slot within its
+       own allowance. Updates without SRAM writes (stash operations,
+       NOTFOUND, FULL) still take one clock for their response and, in a
+       saturated partition, one for a stash command. This is listed as a
+       known limit.
      - ``hotflow`` (``accept_pct_hot``)
    * - C7
      - An UPSERT with NOMAP accepted after a walking UPSERT was answered

@@ -97,12 +97,9 @@ Partition interface
 
 Every input is registered at the partition's pins (command register, edge C),
 the SRAMs take the rows at C+1, the key compares are registered at C+2 and the
-results at the pins at C+3. An ``mv_`` command that uses the SRAMs is never
-valid in the same cycle as ``lk_valid``. The stash-only commands
-(STASH_WRITE, STASH_CLEAR, CLEAR_MAP) may be, and the lookup then compares
-against the stash as it was before the write. No command is valid in the 256
-cycles after ``rst`` falls, while the partition writes zero to every row of
-its SRAMs.
+results at the pins at C+3. The ``lk_`` and ``mv_`` commands are never valid
+in the same cycle, and none is valid in the 256 cycles after ``rst`` falls,
+while the partition writes zero to every row of its SRAMs.
 
 .. list-table:: Partition ports
    :header-rows: 1
@@ -220,8 +217,10 @@ its SRAMs.
 Stash writes take effect at edge C+1, the edge at which the SRAMs of the same
 command write. A lookup whose SRAM read is at that edge is impossible (the two
 channels never meet on the SRAMs), so every lookup sees the SRAMs and the
-stash in the same state. The index and the value of a stash hit are registered
-at C+1 together with the compare, because the entry can change at C+2.
+stash in the same state. The stash compare is registered at C+1 and the hit's
+value is taken at C+2. A command that changes a valid entry's key or value
+(SWAP, or STASH_WRITE on the same key) cannot land at C+1, because it would
+have met the lookup at the command register.
 
 The mover
 ---------

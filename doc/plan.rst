@@ -19,8 +19,11 @@ Constants
      - Value
      - Meaning
    * - ``STASH_DEPTH``
-     - 12
-     - Stash entries in each partition (8 to 15 allowed).
+     - 15
+     - Stash entries in each partition (8 to 15 allowed). Set to 15 because
+       the first synthesis of a partition gave 7,614 cells at 12 entries,
+       far below the estimate of 22,000, and the deepest stash comes
+       nearest.
    * - ``PATH_MAX``
      - 3
      - Longest cuckoo walk of an insert, in steps.

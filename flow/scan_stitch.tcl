@@ -1,0 +1,243 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# centre of a port or of an instance pin's cell, in microns
+proc centre {object} {
+  global dbu
+  if {[string match *dbBTerm* $object]} {
+    set box [$object getBBox]
+  } else {
+    set box [[$object getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# wire length of a chain from its start through its flops to its sink
+proc chain_length {start flops sink} {
+  set length 0.0
+  set previous [centre $start]
+  foreach flop $flops {
+    set here [centre [$flop findITerm SI]]
+    set length [expr {$length + [distance $previous $here]}]
+    set previous $here
+  }
+  expr {$length + [distance $previous [centre $sink]]}
+}
+
+# flop that a first synchronizer stage feeds, directly or through one inverter
+proc second_stage {flop} {
+  set net [[$flop findITerm QN] getNet]
+  foreach hop {0 1} {
+    set forward {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+        return $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+    if {[llength $forward] != 1} {
+      break
+    }
+    set net [lindex $forward 0]
+  }
+  error "flow: no second stage found after [$flop getName]"
+}
+
+# move every first synchronizer stage just ahead of its second stage
+proc pair_sync_stages {flops} {
+  foreach pattern $::sync_first_stage {
+    foreach flop $flops {
+      if {[string match $pattern [$flop getName]]} {
+        set second [second_stage $flop]
+        set flops [lsearch -all -inline -not -exact $flops $flop]
+        set flops [linsert $flops [lsearch -exact $flops $second] $flop]
+      }
+    }
+  }
+  return $flops
+}
+
+proc is_first_stage {flop} {
+  foreach pattern $::sync_first_stage {
+    if {[string match $pattern [$flop getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# group the chains by clock
+set chains_of_clock [dict create]
+foreach chain [lsort -integer [dict keys $scan_chain_clocks]] {
+  dict lappend chains_of_clock [dict get $scan_chain_clocks $chain] $chain
+}
+set stitched [dict create]
+file mkdir $::env(REPORTS_DIR)
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+
+dict for {clock chains} $chains_of_clock {
+
+  # gather the scan flops of this clock
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $stitched [$inst getName]]} {
+      error "flow: [$inst getName] is clocked by [dict get $stitched [$inst getName]] and $clock"
+    }
+    dict set stitched [$inst getName] $clock
+    lappend flops $inst
+  }
+  set count [llength $chains]
+  puts "flow: $clock has [llength $flops] scan flops for $count chains"
+
+  # order the flops along columns, up one and down the next
+  set keyed {}
+  foreach flop $flops {
+    lassign [centre [$flop findITerm SI]] x y
+    set column [expr {int($x / $scan_column_width)}]
+    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $flop]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  set ordered [pair_sync_stages $ordered]
+
+  # cut the order into segments of equal length, never inside a pair
+  set segments {}
+  set first 0
+  for {set index 1} {$index <= $count} {incr index} {
+    set last [expr {$index * [llength $ordered] / $count - 1}]
+    if {$last < [llength $ordered] - 1 && [is_first_stage [lindex $ordered $last]]} {
+      incr last
+    }
+    lappend segments [lrange $ordered $first $last]
+    set first [expr {$last + 1}]
+  }
+
+  # find where each chain starts and where it must end
+  # A scan_in port that already drives a partition's scan input ends its chain
+  # there; otherwise the chain ends on its own scan_out port.
+  set ends [dict create]
+  foreach chain $chains {
+    set start [$block findBTerm "scan_in\[$chain\]"]
+    if {$start eq "NULL"} {
+      error "flow: no port scan_in\[$chain\]"
+    }
+    set sink [$block findBTerm "scan_out\[$chain\]"]
+    if {[$start getNet] ne "NULL"} {
+      foreach iterm [[$start getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set sink $iterm
+        }
+      }
+    }
+    dict set ends $chain [list $start $sink]
+  }
+
+  # give each chain the segment that costs it the least wire
+  set pairs {}
+  foreach chain $chains {
+    lassign [dict get $ends $chain] start sink
+    set index 0
+    foreach segment $segments {
+      lappend pairs [list [chain_length $start $segment $sink] $chain $index]
+      incr index
+    }
+  }
+  set assigned [dict create]
+  set taken {}
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair cost chain index
+    if {![dict exists $assigned $chain] && $index ni $taken} {
+      dict set assigned $chain [lindex $segments $index]
+      lappend taken $index
+    }
+  }
+
+  foreach chain $chains {
+    lassign [dict get $ends $chain] start sink
+
+    # run the segment in the shorter direction
+    set segment [dict get $assigned $chain]
+    set reversed [pair_sync_stages [lreverse $segment]]
+    if {[chain_length $start $reversed $sink] < [chain_length $start $segment $sink]} {
+      set segment $reversed
+    }
+    if {[is_first_stage [lindex $segment end]]} {
+      error "flow: chain $chain would end on the first stage [[lindex $segment end] getName]"
+    }
+
+    # connect the scan_in port to the first flop and each flop to the next
+    set net [$start getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in_net_$chain"]
+      $start connect $net
+    }
+    if {[string match *dbITerm* $sink]} {
+      $sink disconnect
+    }
+    foreach flop $segment {
+      [$flop findITerm SI] connect $net
+      set output [$flop findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_net_[$flop getId]"]
+        $output connect $net
+      }
+    }
+
+    # connect the last flop to the partition's chain, or through a buffer to
+    # the scan_out port in place of its tie cell
+    if {[string match *dbITerm* $sink]} {
+      $sink connect $net
+      set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    } else {
+      set port_net [$sink getNet]
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] \
+        "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      set box [[lindex $segment end] getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set sink_name [$sink getName]
+    }
+
+    set length [chain_length $start $segment $sink]
+    puts $report [format "chain %2d  %-5s %5d flops %9.1f um  %s to %s" $chain $clock \
+      [llength $segment] $length [$start getName] $sink_name]
+    puts "flow: chain $chain on $clock, [llength $segment] flops, [format %.0f $length] um to $sink_name"
+  }
+}
+close $report
+
+# every scan flop must be on a chain
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL" && ![dict exists $stitched [$inst getName]]} {
+    error "flow: [$inst getName] is on no chain"
+  }
+}

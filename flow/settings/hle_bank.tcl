@@ -1,0 +1,50 @@
+# Inner-bank partition settings
+
+# netlist and libraries
+set top_module hle_bank
+set macro_cells {fakeram_256x128}
+set hardened_blocks {}
+set vt_flavors {L SL}
+
+# floorplan
+# The outline is 2820 sites by 326 rows (152.28 x 88.02 um). The height holds
+# the 84 um SRAMs with 4 um of routing space below them, and the width puts
+# the placed cells, taps and SRAMs at 54% of the core. The core stops one
+# micron short of the east edge, so that M6 pins there clear the ends of the
+# M6 straps.
+set die_sites 2820
+set die_rows 326
+set core_margin_east 1.08
+set sram_gap 4.32
+set sram_halo 2.16
+set m6_strip_height 20.0
+set tap_distance 25
+
+# pins
+# Groups run from the channel-side (south) end of the east edge to the outer
+# end: commands in, then results out.
+set pin_pitch {M4 0.144 M6 0.192}
+set pin_end_clearance 1.0
+set pin_groups {lk_ mv_ {clk rst scan_en scan_in scan_out} lkr_ mvr_}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# power grid
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.0}
+
+# scan
+set scan_chain_clocks {0 clk 1 clk 2 clk 3 clk}
+set scan_column_width 10.0
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set sync_first_stage {}
+
+# placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+set buffer_ports 1
+set place_density 0.60
+set max_fanout 24
+set scan_en_value 0

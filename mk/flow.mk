@@ -1,0 +1,118 @@
+# Physical flow through placement
+
+OPENROAD ?= openroad
+BANK_NETLIST ?= build/hle_bank/synth/hle_bank.v
+TOP_NETLIST ?= build/mullite_hle/synth/mullite_hle.v
+
+NETLIST_hle_bank = $(BANK_NETLIST)
+NETLIST_mullite_hle = $(TOP_NETLIST)
+SDC_hle_bank = constraints/hle_bank.func.sdc
+SDC_mullite_hle = constraints/mullite_hle.func.sdc
+CONSTRAINTS_hle_bank = $(SDC_hle_bank) constraints/hle_bank.common.sdc
+CONSTRAINTS_mullite_hle = $(SDC_mullite_hle) constraints/mullite_hle.common.sdc
+
+# the top reads the partition as a hardened block
+BANK_VIEWS = build/hle_bank/abstract/hle_bank.lef build/hle_bank/abstract/hle_bank.lib
+BLOCK_LEFS_mullite_hle = build/hle_bank/abstract/hle_bank.lef
+BLOCK_LIBS_mullite_hle = build/hle_bank/abstract/hle_bank.lib
+
+.PHONY: bank-floorplan bank-scan bank-pdn bank-place bank-abstract bank-image bank-check
+.PHONY: top-floorplan top-scan top-pdn top-place top-image top-check
+bank-floorplan: build/hle_bank/floorplan.odb
+bank-scan: build/hle_bank/scan.odb
+bank-pdn: build/hle_bank/pdn.odb
+bank-place: build/hle_bank/place.odb
+bank-abstract: $(BANK_VIEWS)
+bank-image: build/hle_bank/place.png
+top-floorplan: build/mullite_hle/floorplan.odb
+top-scan: build/mullite_hle/scan.odb
+top-pdn: build/mullite_hle/pdn.odb
+top-place: build/mullite_hle/place.odb
+top-image: build/mullite_hle/place.png
+
+# check every stamp on each call
+.PHONY: flow-recheck
+flow-recheck:
+
+# rewrite a stamp only when the hash of its inputs changes
+# $(1): the inputs
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+# run one stage script of a level and keep its log
+# $(1): level, $(2): script, $(3): stage, $(4): database of the stage before
+define run_stage
+@mkdir -p build/$(1)/logs
+@echo "$(3) of $(1)"
+DESIGN=$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
+  STAGE_IN=$(4) STAGE_OUT=build/$(1)/$(3) REPORTS_DIR=build/$(1)/reports \
+  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
+  $(PNR) $(2) 2>&1 | tee build/$(1)/logs/$(3).log
+endef
+
+FLOW_COMMON = flow/common.tcl
+
+# partition stages
+build/hle_bank/floorplan.sha256: $(BANK_NETLIST) flow-recheck
+	$(call stamp,$(BANK_NETLIST) $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/bank_floorplan.tcl)
+build/hle_bank/floorplan.odb: build/hle_bank/floorplan.sha256
+	$(call run_stage,hle_bank,flow/bank_floorplan.tcl,floorplan,)
+
+build/hle_bank/scan.sha256: build/hle_bank/floorplan.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/scan_swap.tcl)
+build/hle_bank/scan.odb: build/hle_bank/scan.sha256
+	$(call run_stage,hle_bank,flow/scan_swap.tcl,scan,build/hle_bank/floorplan.odb)
+
+build/hle_bank/pdn.sha256: build/hle_bank/scan.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/pdn_bank.tcl)
+build/hle_bank/pdn.odb: build/hle_bank/pdn.sha256
+	$(call run_stage,hle_bank,flow/pdn_bank.tcl,pdn,build/hle_bank/scan.odb)
+
+build/hle_bank/place.sha256: build/hle_bank/pdn.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/place.tcl flow/scan_stitch.tcl)
+build/hle_bank/place.odb: build/hle_bank/place.sha256
+	$(call run_stage,hle_bank,flow/place.tcl,place,build/hle_bank/pdn.odb)
+
+# partition views for the top, from the placed partition
+build/hle_bank/abstract.sha256: build/hle_bank/place.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/abstract.tcl)
+$(BANK_VIEWS) &: build/hle_bank/abstract.sha256
+	$(call run_stage,hle_bank,flow/abstract.tcl,abstract/hle_bank,build/hle_bank/place.odb)
+
+# top stages
+build/mullite_hle/floorplan.sha256: $(TOP_NETLIST) $(BANK_VIEWS) flow-recheck
+	$(call stamp,$(TOP_NETLIST) $(BANK_VIEWS) $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/top_floorplan.tcl)
+build/mullite_hle/floorplan.odb: build/mullite_hle/floorplan.sha256
+	$(call run_stage,mullite_hle,flow/top_floorplan.tcl,floorplan,)
+
+build/mullite_hle/scan.sha256: build/mullite_hle/floorplan.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/scan_swap.tcl)
+build/mullite_hle/scan.odb: build/mullite_hle/scan.sha256
+	$(call run_stage,mullite_hle,flow/scan_swap.tcl,scan,build/mullite_hle/floorplan.odb)
+
+build/mullite_hle/pdn.sha256: build/mullite_hle/scan.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/pdn_top.tcl)
+build/mullite_hle/pdn.odb: build/mullite_hle/pdn.sha256
+	$(call run_stage,mullite_hle,flow/pdn_top.tcl,pdn,build/mullite_hle/scan.odb)
+
+build/mullite_hle/place.sha256: build/mullite_hle/pdn.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/place.tcl flow/scan_stitch.tcl)
+build/mullite_hle/place.odb: build/mullite_hle/place.sha256
+	$(call run_stage,mullite_hle,flow/place.tcl,place,build/mullite_hle/pdn.odb)
+
+# layout pictures, drawn by the open tool from the DEF
+build/%/place.png: build/%/place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/$*/place.def IMAGE_FILE=$@ \
+	  BLOCK_LEFS="$(BLOCK_LEFS_$*)" $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
+
+# hold the placed design to the floorplan and scan targets
+bank-check: build/hle_bank/place.odb
+	DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
+	  $(PNR) scripts/check_floorplan.tcl
+top-check: build/mullite_hle/place.odb
+	DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
+	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
+	  $(PNR) scripts/check_floorplan.tcl

@@ -81,6 +81,10 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# Lengthen paths between registers by another 5% over the SDC's derate, to
+# leave room for what placement and the clock tree lose.
+set_layout_estimate -figures {derate 0.05}
+
 # build
 synthesize -stages $out/stages
 

@@ -21,12 +21,15 @@ BANK_RTL = $(call design_files,hle_bank)
 TOP_RTL = $(call design_files,mullite_hle)
 
 # lint both levels
+# Package constants that one level leaves unused are no fault, so that
+# warning is off.
 LINT_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/icg_cells.v
+LINT_FLAGS = --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM
 rtl-lint:
 	@echo "lint of hle_bank"
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module hle_bank $(LINT_MODELS) $(BANK_RTL)
+	verilator $(LINT_FLAGS) --top-module hle_bank $(LINT_MODELS) $(BANK_RTL)
 	@echo "lint of mullite_hle"
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mullite_hle $(LINT_MODELS) $(TOP_RTL)
+	verilator $(LINT_FLAGS) --top-module mullite_hle $(LINT_MODELS) $(TOP_RTL)
 
 # run every bench case
 bench:
@@ -46,6 +49,7 @@ SYNTH_COMMON = tools/synth.tcl tools/tools.mk designs/$(1).json constraints/$(1)
 $(call hash_inputs,build/hle_bank/synth/inputs.sha256,$(BANK_RTL) $(call SYNTH_COMMON,hle_bank) $(SYNTH_MACRO_LIBS_hle_bank))
 $(call hash_inputs,build/mullite_hle/synth/inputs.sha256,$(TOP_RTL) $(call SYNTH_COMMON,mullite_hle) $(SYNTH_MACRO_LIBS_mullite_hle))
 
+.PRECIOUS: build/%/synth/files.f build/%/synth/synth.log
 build/%/synth/files.f: build/%/synth/inputs.sha256
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/$*.json > $@
 
@@ -63,9 +67,11 @@ build/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/liberty_without_power.py
 	python3 scripts/liberty_without_power.py $< $@
 
 # constraints of each level before routing
-EARLY_hle_bank ?= build/hle_bank/synth/hle_bank.v
+# The partition is judged on its placed DEF and the top on its netlist, with
+# the partition's views.
+EARLY_hle_bank ?= build/hle_bank/place.def
 EARLY_mullite_hle ?= build/mullite_hle/synth/mullite_hle.v
-signoff-early:
+signoff-early: build/hle_bank/place.odb build/mullite_hle/synth/mullite_hle.v $(BANK_VIEWS)
 	signoff run signoff/hle_bank.toml --early $(EARLY_hle_bank) --out build/signoff/hle_bank.early
 	signoff run signoff/mullite_hle.toml --early $(EARLY_mullite_hle) --out build/signoff/mullite_hle.early
 

@@ -374,8 +374,9 @@ Ordering
        done after the clear. Lookups of the map during the clear return the
        old entry or MISS.
 
-The longest time from an update's acceptance to its response is derived in
-the plan, section Responses.
+An update accepted while the mover is idle is answered within 64 clocks. With
+three updates ahead of it the bound is 180 clocks, and a map clear ahead adds
+its own length. The plan derives both.
 
 Reset
 -----

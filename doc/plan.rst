@@ -315,6 +315,17 @@ and every stage from 0 to 11 holds a request that will be answered, the top
 drops ``req_ready`` for one cycle, so that a free slot reaches the response
 register at most 12 clocks later.
 
+The longest time from an update's acceptance to its response follows from
+the mover's service time. An update's probe result reaches the mover at edge
+11. Its service takes at most 39 clocks: a repeated PROBE (7), three walk
+steps of 8 clocks each (a round trip of 5 and a hash of 3), a wait of up to 6
+for the bubble of the final PLACE, and 2 to push the response. The response
+then waits at most 13 clocks for a free slot. With the mover idle at
+acceptance the bound is 11 + 39 + 13 = 63 clocks, within the interface's 64.
+With ``MOVER_QUEUE - 1`` updates ahead, each as long, it is
+11 + 4 x 39 + 13 = 180 clocks. A MAP_CLEAR ahead adds its own length, at most
+four times 257 commands.
+
 ``req_ready`` is registered. It is 0 during the reset and the table clear,
 for one cycle when the mover asks for a bubble, for one cycle under the
 response rule above, for one cycle for each AHB table access, and while the

@@ -36,8 +36,9 @@ if {!$routed} {
 }
 
 # write the abstract and the slow corner timing model
-file mkdir [file dirname $::env(STAGE_OUT)]
-write_abstract_lef $::env(STAGE_OUT).lef
+set base $::env(STAGE_OUT)/$top_module
+file mkdir $::env(STAGE_OUT)
+write_abstract_lef $base.lef
 estimate_parasitics -placement
-write_timing_model -library_name ${top_module}_slow $::env(STAGE_OUT).lib
-puts "flow: wrote $::env(STAGE_OUT).lef and $::env(STAGE_OUT).lib"
+write_timing_model -library_name ${top_module}_slow $base.lib
+puts "flow: wrote $base.lef and $base.lib"

@@ -36,29 +36,20 @@ if {[llength $srams] != 4} {
   error "flow: expected 4 SRAMs, found [llength $srams]"
 }
 
-# put the SRAMs' pins on M4 tracks
-# In R180 a pin at height y in the macro lands at (macro height - y) above
-# the macro's lower edge, so the lower edge is chosen to bring that onto a
-# track.
+# place the SRAMs flush with the west and north edges, pins facing east
 set master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
-set sram_height [expr {[$master getHeight] / double($dbu)}]
-set pin_box [lindex [[lindex [[$master findMTerm clk] getMPins] 0] getGeometry] 0]
-set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set m4_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
-set m4_origin [expr {[lindex $m4_grid 0] / double($dbu)}]
-set m4_pitch [expr {([lindex $m4_grid 1] - [lindex $m4_grid 0]) / double($dbu)}]
-set pin_offset [expr {$sram_height - $pin_centre - $m4_origin}]
-set sram_y [expr {floor(($die_height - $sram_height + $pin_offset) / $m4_pitch) * $m4_pitch - $pin_offset}]
-
-# place the SRAMs flush with the west and north edges, pins facing east
+set sram_y [expr {$die_height - [$master getHeight] / double($dbu)}]
 set x 0.0
 foreach name $srams {
+  set inst [$block findInst $name]
   place_macro -macro_name $name -location [list $x $sram_y] -orientation R180 -exact
-  [$block findInst $name] setPlacementStatus FIRM
-  puts "flow: $name at [format %.3f $x] [format %.3f $sram_y] R180"
+  align_pins_to_tracks $inst -1
+  $inst setPlacementStatus FIRM
+  report_macro $inst
   set x [expr {$x + $sram_width + $sram_gap}]
 }
+set sram_y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
 
 # cut rows and add taps
 # A halo of half the gap removes the rows between the SRAMs, and one that
@@ -76,62 +67,17 @@ set m6 [[ord::get_db_tech] findLayer M6]
 odb::dbObstruction_create $block $m6 0 0 \
   [expr {round($die_width * $dbu)}] [expr {round($m6_strip_height * $dbu)}]
 
-# list pin slots along the pin edge, M6 only above the strip
-proc pin_slots {layer pitch low high} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridY]
-  set origin [expr {[lindex $grid 0] / double($dbu)}]
-  set step [expr {([lindex $grid 1] - [lindex $grid 0]) / double($dbu)}]
-  set stride [expr {max(1, round($pitch / $step))}]
-  set slots {}
-  set track [expr {int(ceil(($low - $origin) / $step))}]
-  while {1} {
-    set y [expr {$origin + $track * $step}]
-    if {$y > $high} {
-      break
-    }
-    lappend slots [list $y $layer]
-    incr track $stride
-  }
-  return $slots
-}
+# list pin slots along the pin edge
+# Pins stay on M4, so that mirrored copies at the top can put every pin on a
+# track.
 set top_edge [expr {$die_height - $pin_end_clearance}]
-set slots [concat \
-  [pin_slots M4 [dict get $pin_pitch M4] $pin_end_clearance $top_edge] \
-  [pin_slots M6 [dict get $pin_pitch M6] [expr {$m6_strip_height + $pin_end_clearance}] $top_edge]]
-set slots [lsort -real -index 0 $slots]
+set slots [pin_slots M4 $pin_pitch $pin_end_clearance $top_edge]
 
-# order the ports by group
-set ports {}
-foreach group $pin_groups {
-  set members {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set base [regsub {\[[0-9]+\]$} $name {}]
-    foreach prefix $group {
-      if {([string index $prefix end] eq "_" && [string match $prefix* $base]) || $base eq $prefix} {
-        lappend members $name
-        break
-      }
-    }
-  }
-  lappend ports {*}[lsort -dictionary $members]
-}
+# spread the ports, ordered by group, evenly over the slots
+set ports [ports_of_groups $pin_groups]
 if {[llength $ports] != [llength [$block getBTerms]]} {
   error "flow: pin groups cover [llength $ports] of [llength [$block getBTerms]] ports"
 }
-if {[llength $ports] > [llength $slots]} {
-  error "flow: [llength $ports] ports for [llength $slots] pin slots"
-}
-
-# spread the ports evenly over the slots
-set count [llength $ports]
-for {set index 0} {$index < $count} {incr index} {
-  set slot [lindex $slots [expr {$index * [llength $slots] / $count}]]
-  place_pin -pin_name [lindex $ports $index] -layer [lindex $slot 1] \
-    -location [list $die_width [lindex $slot 0]] -force_to_die_boundary
-}
-puts "flow: placed $count pins on [llength $slots] slots of the east edge"
+place_pins_on_slots $ports $slots right $die_width
 
 write_stage

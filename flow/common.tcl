@@ -59,6 +59,102 @@ proc read_design {} {
   set_wire_rc -clock -layer M5
 }
 
+# move a placed macro up or down until its signal pins sit on the M4 tracks
+proc align_pins_to_tracks {inst direction} {
+  set block [ord::get_db_block]
+  set grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set origin [lindex $grid 0]
+  set pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      break
+    }
+  }
+  set residual [expr {($centre - $origin) % $pitch}]
+  set shift [expr {$direction > 0 ? ($pitch - $residual) % $pitch : -$residual}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $shift}]
+  return $shift
+}
+
+proc report_macro {inst} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [$inst getLocation] x y
+  puts [format "flow: %s at %.3f %.3f %s" [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient]]
+}
+
+# list pin slots on the tracks of one layer between two coordinates
+# Slots run along y for a horizontal layer and along x for a vertical one.
+proc pin_slots {layer pitch low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [$block findTrackGrid $tech_layer]
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set origin [expr {[lindex $tracks 0] / double($dbu)}]
+  set step [expr {([lindex $tracks 1] - [lindex $tracks 0]) / double($dbu)}]
+  set stride [expr {max(1, round($pitch / $step))}]
+  set slots {}
+  for {set track [expr {int(ceil(($low - $origin) / $step))}]} {1} {incr track $stride} {
+    set position [expr {$origin + $track * $step}]
+    if {$position > $high} {
+      break
+    }
+    lappend slots [list $position $layer]
+  }
+  return $slots
+}
+
+# ports whose names start with a group's prefixes or equal its names, in
+# group order
+proc ports_of_groups {groups} {
+  set ports {}
+  foreach group $groups {
+    set members {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      set base [regsub {\[[0-9]+\]$} $name {}]
+      foreach prefix $group {
+        if {([string index $prefix end] eq "_" && [string match $prefix* $base]) || $base eq $prefix} {
+          lappend members $name
+          break
+        }
+      }
+    }
+    lappend ports {*}[lsort -dictionary $members]
+  }
+  return $ports
+}
+
+# spread ports evenly over sorted slots of one edge
+# Each pin is pulled in from the edge by half its length, which the placer
+# reports for every pin, so that note is silenced.
+suppress_message PPL 70
+proc place_pins_on_slots {ports slots edge edge_position} {
+  set slots [lsort -real -index 0 $slots]
+  set count [llength $ports]
+  if {$count > [llength $slots]} {
+    error "flow: $count ports for [llength $slots] pin slots on the $edge edge"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $slots [expr {$index * [llength $slots] / $count}]] position layer
+    if {$edge in {left right}} {
+      set location [list $edge_position $position]
+    } else {
+      set location [list $position $edge_position]
+    }
+    place_pin -pin_name [lindex $ports $index] -layer $layer -location $location -force_to_die_boundary
+  }
+  puts "flow: placed $count pins on [llength $slots] slots of the $edge edge"
+}
+
 # save a stage as database and DEF
 proc write_stage {} {
   set base $::env(STAGE_OUT)

@@ -3,15 +3,149 @@
 source [file join [file dirname [info script]] common.tcl]
 read_design
 set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
 
 # buffer the ports
 if {$buffer_ports} {
   buffer_ports
 }
 
+# find the channel and the hub between the partitions
+# The channel lies between the partitions of the west pair. Its ends are the
+# stretches next to the die's west and east edges, where the bus's port
+# buffers stand.
+set held {}
+set end_blockages {}
+set crossing_nets {}
+if {[llength $bus_port_ends] > 0} {
+  set channel_y0 [$core yMin]
+  set channel_y1 [$core yMax]
+  set hub_x0 [$core xMin]
+  set hub_x1 [$core xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hardened_blocks} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] == [$core xMin]} {
+      set hub_x0 [expr {max($hub_x0, [$box xMax])}]
+      if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
+        set channel_y0 [expr {max($channel_y0, [$box yMax])}]
+      } else {
+        set channel_y1 [expr {min($channel_y1, [$box yMin])}]
+      }
+    } else {
+      set hub_x1 [expr {min($hub_x1, [$box xMin])}]
+    }
+  }
+  set zone [expr {round($channel_end_zone * $dbu)}]
+  set channel_ends [dict create \
+    west [list [$core xMin] [expr {[$core xMin] + $zone}]] \
+    east [list [expr {[$core xMax] - $zone}] [$core xMax]]]
+
+  # pack the port buffers into the rows of the ends, beside their pins
+  # Each buffer is sized to drive the wire across the channel, which has no
+  # rows for repeaters, and takes the free site nearest to its pin's height.
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach {pattern end} $bus_port_ends {
+    lassign [dict get $channel_ends $end] x0 x1
+    set cursors {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] >= $channel_y0 && [$box yMax] <= $channel_y1} {
+        lappend cursors [list [$box yMin] [expr {max($x0, [$box xMin])}] [expr {min($x1, [$box xMax])}] [$row getOrient]]
+      }
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$box xMax] > $x0 && [$box xMin] < $x1} {
+        set index [lsearch -index 0 $cursors [$box yMin]]
+        if {$index >= 0} {
+          lassign [lindex $cursors $index] y left right
+          if {[$box xMin] - $left < $right - [$box xMax]} {
+            lset cursors $index 1 [expr {max($left, [$box xMax])}]
+          } else {
+            lset cursors $index 2 [expr {min($right, [$box xMin])}]
+          }
+        }
+      }
+    }
+    set buffers {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        set pin [$bterm getBBox]
+        foreach iterm [[$bterm getNet] getITerms] {
+          lappend buffers [list [expr {([$pin yMin] + [$pin yMax]) / 2}] [$iterm getInst]]
+        }
+      }
+    }
+    foreach entry [lsort -integer -index 0 $buffers] {
+      lassign $entry target inst
+      replace_cell [sta::db_inst_to_sta $inst] $bus_port_buffer
+      set width [expr {(([[$inst getMaster] getWidth] + $site_width - 1) / $site_width) * $site_width}]
+      set best -1
+      set index 0
+      foreach cursor $cursors {
+        lassign $cursor y left right
+        if {$right - $left >= $width && ($best < 0 || abs($y - $target) < abs([lindex $cursors $best 0] - $target))} {
+          set best $index
+        }
+        incr index
+      }
+      if {$best < 0} {
+        error "flow: no room left for [$inst getName] in the $end end of the channel"
+      }
+      lassign [lindex $cursors $best] y left right orient
+      $inst setOrient $orient
+      $inst setLocation $left $y
+      $inst setPlacementStatus FIRM
+      lset cursors $best 1 [expr {$left + $width}]
+      lappend held $inst
+      foreach pin {A Y} {
+        set net [[$inst findITerm $pin] getNet]
+        if {[llength [$net getBTerms]] == 0} {
+          lappend crossing_nets [sta::db_net_to_sta $net]
+        }
+      }
+    }
+
+    # keep every other cell out of the ends
+    lappend end_blockages [create_blockage -region [list [expr {$x0 / $dbu}] [expr {$channel_y0 / $dbu}] \
+      [expr {$x1 / $dbu}] [expr {$channel_y1 / $dbu}]]]
+  }
+  puts "flow: packed [llength $held] port buffers into the ends of the channel"
+
+  # leave the wires across the channel unbuffered
+  set_dont_touch $crossing_nets
+}
+
 # timing-driven global placement
 global_placement -timing_driven -density $place_density
 report_stage global
+
+# move the cells that the placer left over the channel to the hub
+# The placer may leave a few percent of the cells over a blockage, and
+# legalizing would drop them into the rows of the ends.
+if {[llength $bus_port_ends] > 0} {
+  set inset [expr {round($sram_halo * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] || [$box yMin] < $channel_y0 || [$box yMin] >= $channel_y1} {
+      continue
+    }
+    if {[$box xMin] < $hub_x0} {
+      $inst setLocation [expr {$hub_x0 + $inset}] [$box yMin]
+      incr moved
+    } elseif {[$box xMax] > $hub_x1} {
+      $inst setLocation [expr {$hub_x1 - $inset - [$box dx]}] [$box yMin]
+      incr moved
+    }
+  }
+  puts "flow: moved $moved cells from the channel to the hub"
+}
 
 # stitch the scan chains by location
 source [file join $flow_dir scan_stitch.tcl]
@@ -25,8 +159,32 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis $scan_en_value [get_ports scan_en]
 
+# fence every movable cell into the hub while legalizing
+# The legalizer does not keep cells off a placement blockage.
+if {[llength $held] > 0} {
+  set hub [odb::dbRegion_create $block hub]
+  odb::dbBox_create $hub $hub_x0 [$core yMin] $hub_x1 [$core yMax]
+  set hub_cells [odb::dbGroup_create $hub hub_cells]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} {
+      $hub_cells addInst $inst
+    }
+  }
+}
+
 # legalize
 detailed_placement
+if {[llength $held] > 0} {
+  odb::dbGroup_destroy $hub_cells
+  odb::dbRegion_destroy $hub
+  foreach blockage $end_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  unset_dont_touch $crossing_nets
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
 optimize_mirroring
 check_placement
 

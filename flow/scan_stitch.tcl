@@ -31,6 +31,23 @@ proc chain_length {start flops sink} {
   expr {$length + [distance $previous [centre $sink]]}
 }
 
+# net behind the port buffers of a net that drives only a buffer
+proc past_buffers {net} {
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
 # flop that a first synchronizer stage feeds, directly or through one inverter
 proc second_stage {flop} {
   set net [[$flop findITerm QN] getNet]
@@ -134,8 +151,9 @@ dict for {clock chains} $chains_of_clock {
   }
 
   # find where each chain starts and where it must end
-  # A scan_in port that already drives a partition's scan input ends its chain
-  # there; otherwise the chain ends on its own scan_out port.
+  # A scan_in port that already drives a partition's scan input, maybe through
+  # its port buffer, ends its chain there; otherwise the chain ends on its own
+  # scan_out port.
   set ends [dict create]
   foreach chain $chains {
     set start [$block findBTerm "scan_in\[$chain\]"]
@@ -143,20 +161,21 @@ dict for {clock chains} $chains_of_clock {
       error "flow: no port scan_in\[$chain\]"
     }
     set sink [$block findBTerm "scan_out\[$chain\]"]
-    if {[$start getNet] ne "NULL"} {
-      foreach iterm [[$start getNet] getITerms] {
+    set start_net [past_buffers [$start getNet]]
+    if {$start_net ne "NULL"} {
+      foreach iterm [$start_net getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
           set sink $iterm
         }
       }
     }
-    dict set ends $chain [list $start $sink]
+    dict set ends $chain [list $start $sink $start_net]
   }
 
   # give each chain the segment that costs it the least wire
   set pairs {}
   foreach chain $chains {
-    lassign [dict get $ends $chain] start sink
+    lassign [dict get $ends $chain] start sink start_net
     set index 0
     foreach segment $segments {
       lappend pairs [list [chain_length $start $segment $sink] $chain $index]
@@ -174,7 +193,7 @@ dict for {clock chains} $chains_of_clock {
   }
 
   foreach chain $chains {
-    lassign [dict get $ends $chain] start sink
+    lassign [dict get $ends $chain] start sink net
 
     # run the segment in the shorter direction
     set segment [dict get $assigned $chain]
@@ -187,7 +206,6 @@ dict for {clock chains} $chains_of_clock {
     }
 
     # connect the scan_in port to the first flop and each flop to the next
-    set net [$start getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in_net_$chain"]
       $start connect $net

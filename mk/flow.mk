@@ -80,7 +80,7 @@ build/hle_bank/place.odb: build/hle_bank/place.sha256
 build/hle_bank/abstract.sha256: build/hle_bank/place.odb flow-recheck
 	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/abstract.tcl)
 $(BANK_VIEWS) &: build/hle_bank/abstract.sha256
-	$(call run_stage,hle_bank,flow/abstract.tcl,abstract/hle_bank,build/hle_bank/place.odb)
+	$(call run_stage,hle_bank,flow/abstract.tcl,abstract,build/hle_bank/place.odb)
 
 # top stages
 build/mullite_hle/floorplan.sha256: $(TOP_NETLIST) $(BANK_VIEWS) flow-recheck

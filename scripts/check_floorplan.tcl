@@ -7,7 +7,7 @@ set tech [ord::get_db_tech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
-# targets of the plan for each level
+# floorplan and scan targets of each level
 set targets {
   hle_bank {
     utilization 54.0
@@ -61,10 +61,26 @@ foreach inst [$block getInsts] {
 result placed [expr {$unplaced == 0}] "$unplaced instances unplaced"
 
 # utilization of the placement area
-# Cells, taps and macros count, hardened partitions do not: at the top they
-# are not part of the hub.
-set placement_area [expr {[info exists placement_region] ? $placement_region : [box_microns [$block getCoreArea]]}]
-lassign $placement_area px0 py0 px1 py1
+# A partition's placement area is its core. At the top it is the hub between
+# the partitions, and the partitions themselves do not count.
+set placement_region [box_microns [$block getCoreArea]]
+lassign $placement_region px0 py0 px1 py1
+if {[llength $hardened_blocks] > 0} {
+  set hub_x0 $px0
+  set hub_x1 $px1
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $hardened_blocks} {
+      lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+      if {$x1 < ($px0 + $px1) / 2} {
+        set hub_x0 [expr {max($hub_x0, $x1)}]
+      } else {
+        set hub_x1 [expr {min($hub_x1, $x0)}]
+      }
+    }
+  }
+  set placement_region [list $hub_x0 $py0 $hub_x1 $py1]
+  lassign $placement_region px0 py0 px1 py1
+}
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -172,27 +188,45 @@ foreach inst [$block getInsts] {
 }
 result macro_orientation [expr {[llength $wrong] == 0}] "[llength $wrong] wrong [lrange $wrong 0 4]"
 
-# standard cells inside a box, but for those on the nets named
-proc cells_inside {box {allowed_nets {}}} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+# buffers and inverters between the bus ports and the bus registers
+proc bus_path_cells {} {
+  set cells [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set inward [string match pt_in_* [$bterm getName]]
+    if {!$inward && ![string match pt_out_* [$bterm getName]]} {
       continue
     }
-    if {![overlaps [box_microns [$inst getBBox]] $box]} {
-      continue
-    }
-    set excused 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      foreach pattern $allowed_nets {
-        if {$net ne "NULL" && [string match $pattern [$net getName]]} {
-          set excused 1
+    set frontier [list [$bterm getNet]]
+    while {[llength $frontier] > 0} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [dict exists $cells [$inst getName]]} {
+            continue
+          }
+          if {$inward && [$iterm isInputSignal]} {
+            dict set cells [$inst getName] $inst
+            lappend next [[$inst findITerm Y] getNet]
+          } elseif {!$inward && [$iterm isOutputSignal]} {
+            dict set cells [$inst getName] $inst
+            lappend next [[$inst findITerm A] getNet]
+          }
         }
       }
+      set frontier $next
     }
-    if {!$excused} {
-      lappend found [$inst getName]
+  }
+  return $cells
+}
+
+# standard cells inside a box
+proc cells_inside {box} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" && [overlaps [box_microns [$inst getBBox]] $box]} {
+      lappend found $inst
     }
   }
   return $found
@@ -279,16 +313,20 @@ if {$design eq "mullite_hle"} {
   result channel_width $narrow "channels $widths um (at most [dict get $target max_channel_width])"
 
   # only the bus's port buffers and repeaters in the channels
+  set bus_cells [bus_path_cells]
   set in_channels {}
   foreach {north south} {u_bank0 u_bank1 u_bank2 u_bank3} {
     if {[dict exists $banks $north] && [dict exists $banks $south]} {
       lassign [dict get $banks $south] x0 y0 x1 y1
-      set channel [list $x0 $y1 $x1 [lindex [dict get $banks $north] 1]]
-      lappend in_channels {*}[cells_inside $channel {pt_* *pt_in* *pt_out* *net_pt*}]
+      foreach inst [cells_inside [list $x0 $y1 $x1 [lindex [dict get $banks $north] 1]]] {
+        if {![dict exists $bus_cells [$inst getName]]} {
+          lappend in_channels [$inst getName]
+        }
+      }
     }
   }
   result channel_cells [expr {[llength $in_channels] == 0}] \
-    "[llength $in_channels] other cells in the channels [lrange $in_channels 0 4]"
+    "[dict size $bus_cells] bus buffers, [llength $in_channels] other cells in the channels [lrange $in_channels 0 4]"
 
   # hub SRAMs with their pins toward the logic column
   set wrong {}
@@ -309,18 +347,36 @@ if {$design eq "mullite_hle"} {
 }
 
 # trace each scan chain from its scan_in port
-proc drives_port {net name} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $name} {
-      return 1
+# loads of a net and of the buffers and inverters behind it
+proc loads_past_buffers {net} {
+  set loads {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        lappend loads $bterm
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
     }
+    set frontier $next
   }
-  return 0
+  return $loads
 }
 proc scan_load {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      return $iterm
+  foreach load [loads_past_buffers $net] {
+    if {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
+      return $load
     }
   }
   return ""
@@ -369,19 +425,14 @@ foreach chain [lsort -integer [dict keys $scan_chain_clocks]] {
   # the chain reaches its sink and ends on no first synchronizer stage
   set reached 0
   if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "scan_in\[[expr {$chain % 4}]\]"} {
-        set reached 1
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_port [$output getNet] "scan_out\[$chain\]"]} {
+    foreach load [loads_past_buffers $net] {
+      if {[string match *dbBTerm* $load]} {
+        if {[$load getName] eq "scan_out\[$chain\]"} {
           set reached 1
         }
+      } elseif {[[[$load getInst] getMaster] isBlock] && [[$load getMTerm] getName] eq "scan_in\[[expr {$chain % 4}]\]"} {
+        set reached 1
       }
-    }
-    if {[drives_port $net "scan_out\[$chain\]"]} {
-      set reached 1
     }
   }
   if {!$reached} {

@@ -10,9 +10,8 @@ set vt_flavors {L SL}
 # The outline is 2820 sites by 326 rows (152.28 x 88.02 um). The height holds
 # the 84 um SRAMs with 4 um of routing space below them, and the width puts
 # the placed cells, taps and SRAMs at 54% of the core. The core stops one
-# micron short of the east edge, so that M6 pins there clear the ends of the
-# M6 straps.
-set die_sites 2820
+# micron short of the east edge to keep the pins clear of the grid.
+set die_sites 2904
 set die_rows 326
 set core_margin_east 1.08
 set sram_gap 4.32
@@ -23,7 +22,7 @@ set tap_distance 25
 # pins
 # Groups run from the channel-side (south) end of the east edge to the outer
 # end: commands in, then results out.
-set pin_pitch {M4 0.144 M6 0.192}
+set pin_pitch 0.096
 set pin_end_clearance 1.0
 set pin_groups {lk_ mv_ {clk rst scan_en scan_in scan_out} lkr_ mvr_}
 
@@ -45,6 +44,7 @@ set sync_first_stage {}
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set buffer_ports 1
+set bus_port_ends {}
 set place_density 0.60
 set max_fanout 24
 set scan_en_value 0

@@ -1,0 +1,109 @@
+# Top power grid
+
+source [file join [file dirname [info script]] common.tcl]
+read_design
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set core_x [expr {[$core xMin] / $dbu}]
+set core_y [expr {[$core yMin] / $dbu}]
+
+# join every supply pin to VDD and VSS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bump array centred on the die, VDD and VSS alternating like a checkerboard
+set columns [expr {int($die_width / $bump_pitch)}]
+set rows [expr {int($die_height / $bump_pitch)}]
+set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+
+# put a VDD and a VSS strap of M9 and M8 under every bump column and row
+# Each pair is centred on the bumps, so a bump of either net lands on a strap
+# of its own net.
+set pair_gap [expr {[dict get $m9_strap -width] + [dict get $m9_strap -spacing]}]
+set m9_offset [expr {$bump_x0 - $pair_gap / 2 - [dict get $m9_strap -width] / 2 - $core_x}]
+set m8_offset [expr {$bump_y0 - $pair_gap / 2 - [dict get $m8_strap -width] / 2 - $core_y}]
+while {$m9_offset >= [dict get $m9_strap -pitch]} {
+  set m9_offset [expr {$m9_offset - [dict get $m9_strap -pitch]}]
+}
+while {$m8_offset >= [dict get $m8_strap -pitch]} {
+  set m8_offset [expr {$m8_offset - [dict get $m8_strap -pitch]}]
+}
+
+# find the bus corridor: the channel and the partitions' M6 strips
+set corridor_y0 0
+set corridor_y1 $die_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    set box [$inst getBBox]
+    if {[$box yMax] / $dbu < $die_height / 2} {
+      set corridor_y0 [expr {max($corridor_y0, [$box yMax] / $dbu - $m6_strip_height)}]
+    } else {
+      set corridor_y1 [expr {min($corridor_y1, [$box yMin] / $dbu + $m6_strip_height)}]
+    }
+  }
+}
+
+# keep the hub's M6 straps out of the corridor but at its two ends
+# The ends feed the bus's port buffers. The blockage only steers pdngen and
+# is removed again, so that the top's router may use M6 there.
+set m6 [[ord::get_db_tech] findLayer M6]
+set corridor_block [odb::dbObstruction_create $block $m6 \
+  [expr {round(($core_x + $channel_end_zone) * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
+  [expr {round(($die_width - $core_x - $channel_end_zone) * $dbu)}] [expr {round($corridor_y1 * $dbu)}]]
+
+# rails and straps of the hub, and the grid over the whole die
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 {*}$m5_strap
+add_pdn_stripe -grid core -layer M6 {*}$m6_strap
+add_pdn_stripe -grid core -layer M7 {*}$m7_strap
+add_pdn_stripe -grid core -layer M8 {*}$m8_strap -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 {*}$m9_strap -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# join the partitions' M6 supply pins from the M7 straps
+# The cut pitch keeps the V6 cuts apart by the rule's spacing.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells $hardened_blocks
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+
+# cross the SRAMs' M4 supply pins with M5 straps of their own
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_cells -halo $sram_halo
+add_pdn_stripe -grid sram -layer M5 {*}$sram_m5_strap
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+odb::dbObstruction_destroy $corridor_block
+
+# record the bumps as the supply sources of sign-off
+file mkdir $::env(REPORTS_DIR)
+set sources [open $::env(REPORTS_DIR)/bumps.txt w]
+puts $sources "# net layer x y, in um: the point on the M9 strap under each bump"
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {$bump_x0 + $column * $bump_pitch}]
+    set y [expr {$bump_y0 + $row * $bump_pitch}]
+    if {($column + $row) % 2 == 0} {
+      puts $sources [format "VDD M9 %.3f %.3f" [expr {$x - $pair_gap / 2}] $y]
+    } else {
+      puts $sources [format "VSS M9 %.3f %.3f" [expr {$x + $pair_gap / 2}] $y]
+    }
+  }
+}
+close $sources
+puts "flow: $columns x $rows bumps at [format %.1f $bump_pitch] um, listed in $::env(REPORTS_DIR)/bumps.txt"
+
+write_stage

@@ -169,7 +169,7 @@ proc report_stage {name} {
   set folder $::env(REPORTS_DIR)
   file mkdir $folder
   estimate_parasitics -placement
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} \
     > $folder/$name.setup.rpt
   report_tns > $folder/$name.summary.rpt
   report_wns >> $folder/$name.summary.rpt

@@ -145,6 +145,27 @@ if {[llength $bus_port_ends] > 0} {
     }
   }
   puts "flow: moved $moved cells from the channel to the hub"
+
+  # strengthen the weak hub-side drivers of the wires across the channel
+  # These wires stay unbuffered, so the repair below leaves their drivers as
+  # they are.
+  set sized 0
+  foreach net $crossing_nets {
+    set driver [[sta::sta_to_db_net $net] getFirstDriverTerm]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INVx[1-5]_} $master]} {
+      replace_cell [sta::db_inst_to_sta $inst] $bus_crossing_inverter
+      incr sized
+    } elseif {[regexp {^BUFx[1-5]_} $master]} {
+      replace_cell [sta::db_inst_to_sta $inst] $bus_port_buffer
+      incr sized
+    }
+  }
+  puts "flow: strengthened $sized drivers of the wires across the channel"
 }
 
 # stitch the scan chains by location

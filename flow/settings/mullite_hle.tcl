@@ -67,6 +67,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set buffer_ports 1
 set bus_port_ends {pt_in_* west pt_out_* east}
 set bus_port_buffer BUFx6f_ASAP7_75t_L
+set bus_crossing_inverter INVx8_ASAP7_75t_L
 set place_density 0.60
 set max_fanout 24
 set scan_en_value 0

@@ -71,11 +71,11 @@ build/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/liberty_without_power.py
 # the partition's views.
 EARLY_hle_bank ?= build/hle_bank/place.def
 EARLY_mullite_hle ?= build/mullite_hle/synth/mullite_hle.v
-signoff-early: build/hle_bank/place.odb build/mullite_hle/synth/mullite_hle.v $(BANK_VIEWS)
+signoff-early: build/hle_bank/place.odb build/mullite_hle/synth/mullite_hle.v $(BANK_VIEWS) $(SRAM_LIBS)
 	signoff run signoff/hle_bank.toml --early $(EARLY_hle_bank) --out build/signoff/hle_bank.early
 	signoff run signoff/mullite_hle.toml --early $(EARLY_mullite_hle) --out build/signoff/mullite_hle.early
 
 # checks that CI runs on every landing
-signoff-ci:
+signoff-ci: $(SRAM_LIBS)
 	signoff run signoff/hle_bank.toml --only lock,design,bench --out build/signoff/hle_bank.ci
 	signoff run signoff/mullite_hle.toml --only lock,design,bench --out build/signoff/mullite_hle.ci

@@ -68,10 +68,15 @@ set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[16]}]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Bound the AHB handshake to one clk period both ways and drop its hold checks,
-# because the clocks are asynchronous. The held data stays still for the two
-# synchronizer stages of the request or acknowledge, which is longer.
+# Bound the paths from clk to hclk to one clk period and drop their hold
+# checks, because the clocks are asynchronous. The acknowledge and ready flags
+# pass two-stage synchronizers, and the read data is held still for longer
+# than the acknowledge takes to cross.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# Bound the paths from hclk to clk the same way. The request passes a
+# two-stage synchronizer, and the held address and data stay still until the
+# acknowledge returns.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

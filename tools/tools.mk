@@ -19,8 +19,8 @@ SIM = poppy sim
 EQUIV = eqcheck --threads $(EQUIV_THREADS)
 
 # synthesize one level
-# The netlist is rebuilt only when the hash in inputs.sha256 changes, so a
-# touched but unchanged source costs nothing.
+# The file list is remade only when the hash of the level's inputs changes,
+# so a touched but unchanged source costs no run.
 build/%/synth/synth.log: build/%/synth/files.f
 	@echo "synthesis of $*"
 	$(SYNTH) $(SYNTH_SCRIPT) top=$* \

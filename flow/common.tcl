@@ -26,19 +26,32 @@ foreach lef [env_list BLOCK_LEFS] {
   read_lef $lef
 }
 
-# slow corner timing views
+# timing views of the stage's corners
+# A stage that sets timing_corners before this file gets those corners, the
+# slow one alone otherwise. The SRAMs have a typical view only, which the SDC
+# derates.
+if {![info exists timing_corners]} {
+  set timing_corners {slow}
+}
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
 set lib_dir $platform_dir/lib/NLDM
-foreach flavor $vt_flavors {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_SS_nldm_2*.lib.gz]
+foreach corner $timing_corners {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set scope [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavor $vt_flavors {
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty {*}$scope [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_2*.lib.gz]
+    }
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_220123.lib
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_SS_nldm_220123.lib
-}
-foreach cell $macro_cells {
-  read_liberty $lib_dir/$cell.lib
-}
-foreach lib [env_list BLOCK_LIBS] {
-  read_liberty $lib
+  foreach cell $macro_cells {
+    read_liberty {*}$scope $lib_dir/$cell.lib
+  }
+  foreach lib [env_list BLOCK_LIBS] {
+    read_liberty {*}$scope $lib
+  }
 }
 
 # read the netlist of the first stage, or the database of the last one
@@ -165,18 +178,26 @@ proc write_stage {} {
 }
 
 # report timing, area and design limits
-proc report_stage {name} {
+# Parasitics are estimated from the placement or the global routes; with
+# "extracted" the caller has read them already.
+proc report_stage {name {parasitics placement}} {
   set folder $::env(REPORTS_DIR)
   file mkdir $folder
-  estimate_parasitics -placement
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} \
     > $folder/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} \
+    > $folder/$name.hold.rpt
   report_tns > $folder/$name.summary.rpt
   report_wns >> $folder/$name.summary.rpt
+  report_worst_slack -min >> $folder/$name.summary.rpt
   report_design_area >> $folder/$name.summary.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     >> $folder/$name.summary.rpt
   puts "flow: $name setup WNS [format %.1f [worst_slack -max]] ps,\
-    TNS [format %.1f [total_negative_slack -max]] ps"
+    TNS [format %.1f [total_negative_slack -max]] ps,\
+    hold WNS [format %.1f [worst_slack -min]] ps"
   report_design_area
 }

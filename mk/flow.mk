@@ -12,18 +12,25 @@ CONSTRAINTS_hle_bank = $(SDC_hle_bank) constraints/hle_bank.common.sdc
 CONSTRAINTS_mullite_hle = $(SDC_mullite_hle) constraints/mullite_hle.common.sdc
 
 # the top reads the partition as a hardened block
-BANK_VIEWS = build/hle_bank/abstract/hle_bank.lef build/hle_bank/abstract/hle_bank.lib
+BANK_VIEWS = build/hle_bank/abstract/hle_bank.lef build/hle_bank/abstract/hle_bank.lib \
+  build/hle_bank/abstract/hle_bank_typical.lib build/hle_bank/abstract/hle_bank_fast.lib
 BLOCK_LEFS_mullite_hle = build/hle_bank/abstract/hle_bank.lef
 BLOCK_LIBS_mullite_hle = build/hle_bank/abstract/hle_bank.lib
 
-.PHONY: bank-floorplan bank-scan bank-pdn bank-place bank-abstract bank-image bank-check
+.PHONY: bank-floorplan bank-scan bank-pdn bank-place bank-cts bank-route bank-final bank-gds
+.PHONY: bank-abstract bank-views bank-image bank-picture bank-check
 .PHONY: top-floorplan top-scan top-pdn top-place top-image top-check
 bank-floorplan: build/hle_bank/floorplan.odb
 bank-scan: build/hle_bank/scan.odb
 bank-pdn: build/hle_bank/pdn.odb
 bank-place: build/hle_bank/place.odb
-bank-abstract: $(BANK_VIEWS)
+bank-cts: build/hle_bank/cts.odb
+bank-route: build/hle_bank/route.odb
+bank-final: build/hle_bank/final.odb
+bank-gds: build/hle_bank/final.gds
+bank-abstract bank-views: $(BANK_VIEWS)
 bank-image: build/hle_bank/place.png
+bank-picture: doc/images/hle_bank.png
 top-floorplan: build/mullite_hle/floorplan.odb
 top-scan: build/mullite_hle/scan.odb
 top-pdn: build/mullite_hle/pdn.odb
@@ -76,11 +83,52 @@ build/hle_bank/place.sha256: build/hle_bank/pdn.odb flow-recheck
 build/hle_bank/place.odb: build/hle_bank/place.sha256
 	$(call run_stage,hle_bank,flow/place.tcl,place,build/hle_bank/pdn.odb)
 
-# partition views for the top, from the placed partition
-build/hle_bank/abstract.sha256: build/hle_bank/place.odb flow-recheck
-	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/abstract.tcl)
-$(BANK_VIEWS) &: build/hle_bank/abstract.sha256
-	$(call run_stage,hle_bank,flow/abstract.tcl,abstract,build/hle_bank/place.odb)
+build/hle_bank/cts.sha256: build/hle_bank/place.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/cts.tcl)
+build/hle_bank/cts.odb: build/hle_bank/cts.sha256
+	$(call run_stage,hle_bank,flow/cts.tcl,cts,build/hle_bank/place.odb)
+
+build/hle_bank/route.sha256: build/hle_bank/cts.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/route.tcl)
+build/hle_bank/route.odb: build/hle_bank/route.sha256
+	$(call run_stage,hle_bank,flow/route.tcl,route,build/hle_bank/cts.odb)
+
+build/hle_bank/final.sha256: build/hle_bank/route.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/finish.tcl)
+build/hle_bank/final.odb: build/hle_bank/final.sha256
+	$(call run_stage,hle_bank,flow/finish.tcl,final,build/hle_bank/route.odb)
+
+# GDS of the partition, streamed by the open layout tool from the final DEF
+# The SRAMs have no layout in the kit and stay empty cells.
+BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+BANK_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+build/hle_bank/gds.sha256: build/hle_bank/final.odb flow-recheck
+	$(call stamp,build/hle_bank/final.def flow/stream_gds.py $(BANK_LEFS) $(BANK_CELL_GDS))
+build/hle_bank/final.gds: build/hle_bank/gds.sha256
+	@echo "gds of hle_bank"
+	klayout -zz -r flow/stream_gds.py -rd design_def=build/hle_bank/final.def -rd design_gds=$@ \
+	  -rd top=hle_bank -rd platform=$(PLATFORM_DIR) -rd lefs="$(BANK_LEFS)" \
+	  -rd cell_gds="$(BANK_CELL_GDS)" 2>&1 | tee build/hle_bank/logs/gds.log
+
+# partition views for the top, from the finished partition
+# Each corner is written in a session of its own, from constraints without
+# the port drivers, which the timing model would count into every arc.
+build/hle_bank/views.sha256: build/hle_bank/final.odb flow-recheck
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/views.tcl)
+$(BANK_VIEWS) &: build/hle_bank/views.sha256
+	@mkdir -p build/hle_bank/abstract build/hle_bank/logs
+	sed -e '/^source constraints\/hle_bank.common.sdc/{r constraints/hle_bank.common.sdc' -e 'd;}' \
+	  constraints/hle_bank.func.sdc | sed -e '/set_driving_cell/d' > build/hle_bank/abstract/hle_bank.views.sdc
+	for corner in slow typical fast; do \
+	  echo "views of hle_bank at the $$corner corner"; \
+	  DESIGN=hle_bank CORNER=$$corner SDC_FILE=build/hle_bank/abstract/hle_bank.views.sdc \
+	    STAGE_IN=build/hle_bank/final.odb STAGE_OUT=build/hle_bank/abstract REPORTS_DIR=build/hle_bank/reports \
+	    $(PNR) flow/views.tcl 2>&1 | tee build/hle_bank/logs/views_$$corner.log; \
+	done
 
 # top stages
 build/mullite_hle/floorplan.sha256: $(TOP_NETLIST) $(BANK_VIEWS) flow-recheck
@@ -108,6 +156,15 @@ build/%/place.png: build/%/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/$*/place.def IMAGE_FILE=$@ \
 	  BLOCK_LEFS="$(BLOCK_LEFS_$*)" $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
 
+# picture of the finished partition for the documents, reduced to 800 pixels
+build/hle_bank/final.png: build/hle_bank/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/hle_bank/final.def IMAGE_FILE=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
+doc/images/hle_bank.png: build/hle_bank/final.png
+	@mkdir -p $(@D)
+	python3 -c 'import sys; from PIL import Image; image = Image.open(sys.argv[1]).convert("RGB"); \
+	  image.resize((800, 800 * image.height // image.width), Image.LANCZOS).quantize(64).save(sys.argv[2], optimize=True)' $< $@
+
 # hold the placed design to the floorplan and scan targets
 bank-check: build/hle_bank/place.odb
 	DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
@@ -116,3 +173,4 @@ top-check: build/mullite_hle/place.odb
 	DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
 	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
 	  $(PNR) scripts/check_floorplan.tcl
+

@@ -48,3 +48,21 @@ set bus_port_ends {}
 set place_density 0.60
 set max_fanout 24
 set scan_en_value 0
+
+# clock tree
+# Flops and clock buffers are LVT. The SRAMs' inputs need 50 ps of hold at
+# every corner, which the hold repair pads from the fast corner.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_lead 20
+set setup_margin 10
+set hold_margin 10
+set scan_hold_margin 3
+
+# routing
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2}
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

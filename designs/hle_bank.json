@@ -43,6 +43,7 @@
       "rtl/hle_ahb_bridge.sv",
       "rtl/hle_ahb.sv",
       "rtl/mullite_hle.sv",
+      "tb/models/fakeram_256x64.v",
       "model/hle_model.sv",
       "tb/hle_tb_pkg.sv",
       "tb/hle_tb.sv"

@@ -396,3 +396,120 @@ power, because static drop is linear in power. It is split as 1.9% for the top
 partition. The SRAMs count 1.1 mW (256 x 64) and 1.9 mW (256 x 128) each, and
 the power corner reads copies of their Liberty files without power groups, so
 that this power is not counted twice.
+
+Floorplan
+---------
+
+The die is about 2:1 with its long side east-west. The four partitions stand
+in two pairs, with the hub of the top between the pairs and a routing channel
+between the north and the south partitions.
+
+.. list-table:: Partition placement
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Instance
+     - Orientation
+     - Place
+   * - ``u_bank0``
+     - R0
+     - North-west, pins facing east
+   * - ``u_bank1``
+     - MX
+     - South-west, pins facing east
+   * - ``u_bank2``
+     - MY
+     - North-east, pins facing west
+   * - ``u_bank3``
+     - R180
+     - South-east, pins facing west
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's four SRAMs stand side by side, flush with its outer (west)
+edge, with their pins facing the logic and 4.32 um gaps without rows between
+them. The partition's height is the SRAMs' 84 um plus 4 um of routing space,
+so 88.02 um (326 rows). Its 777 signal pins lie on M4 along the east edge, in
+the order ``lk_``, ``mv_``, control, ``lkr_``, ``mvr_`` from the channel side.
+M6 carries none of the partition's own wires or straps in a strip 20 um wide
+along the channel-side edge, where the pass-through bus crosses.
+
+The core is sized at 54% starting utilization, which is the area of cells,
+taps and macros after scan insertion and before the clock tree, over the core.
+At the first placement this was 5,618 um2 of SRAMs and 1,789 um2 of cells, so
+7,407 / 0.54 = 13,717 um2, or 155.7 um at 88.02 um of height. With a margin of
+1.08 um the partition is 156.816 x 88.02 um.
+
+Top outline
+~~~~~~~~~~~
+
+The hub holds the five SRAMs in two columns, with their pins facing a central
+logic column. The four outer-table SRAMs stand at the north end, beside the
+request pins. The hub's width follows from 54% utilization over its own area,
+which is the top's placement area: (3,511 um2 of SRAMs plus about 4,600 um2 of
+cells) / 0.54 over the core height of 187.9 um gives 80.46 um. The die is then
+
+* width: 2 x 2.052 um of margin + 2 x 156.816 um + 80.46 um = 398.196 um
+* height: 2 x 2.16 um of margin + 2 x 88.02 um + an 11.88 um channel =
+  192.24 um
+
+which is 2.07:1. The channel between the pairs is 11.93 um after track
+alignment, within the 12 um limit. It holds only the pass-through bus's port
+buffers, at its two ends, and its wires.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Edge
+   * - ``req_*``, ``resp_*``
+     - North, over the hub
+   * - ``ahb_*``, ``scan_*``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     - South, at the hub
+   * - ``pt_in_*``
+     - West, beside the channel
+   * - ``pt_out_*``
+     - East, beside the channel
+
+Budgets
+-------
+
+.. list-table:: Port budgets at 943 ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Outside
+     - Left inside
+   * - Request input to the first register
+     - 425 ps
+     - 943 - 425 - 28 = 490 ps
+   * - Last register to the response output
+     - 425 ps
+     - 490 ps
+   * - Pass-through bus, each side
+     - 470 ps
+     - 445 ps
+   * - Top register to partition register, each side of the boundary
+     - 300 ps
+     - 615 ps
+
+The partition's inputs and outputs are budgeted at 300 ps each. The top drives
+``lk_`` from a register and ``mv_valid`` through one gate after a register, and
+registers ``lkr_`` and ``mvr_`` directly, so its side needs about 100 to 150
+ps. The partition registers at its pins and keeps 615 ps on each side.
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` in the constraints. Outputs
+carry 5 fF at the top and 3 fF at the partition. Scan ports have 300 ps on
+each side in both modes, on ``clk`` for chains 0 to 15 and on ``hclk`` for
+chain 16. The crossings between ``clk`` and ``hclk``, and ``rst_n`` into its
+synchronizer, are bounded to one ``clk`` period with a maximum delay that
+ignores clock latency, and have no hold check.
+
+Flip-flops and clock buffers are LVT. Synthesis may use SLVT in logic where
+timing needs it, and fails if SLVT exceeds 25% of the cells.

@@ -374,8 +374,8 @@ Ordering
        done after the clear. Lookups of the map during the clear return the
        old entry or MISS.
 
-An update accepted while the mover is idle is answered within 64 clocks. With
-three updates ahead of it the bound is 180 clocks, and a map clear ahead adds
+An update accepted while the mover is idle is answered within 72 clocks. With
+three updates ahead of it the bound is 232 clocks, and a map clear ahead adds
 its own length. The plan derives both.
 
 Reset

@@ -317,14 +317,16 @@ register at most 12 clocks later.
 
 The longest time from an update's acceptance to its response follows from
 the mover's service time. An update's probe result reaches the mover at edge
-11. Its service takes at most 39 clocks: a repeated PROBE (7), three walk
-steps of 8 clocks each (a round trip of 5 and a hash of 3), a wait of up to 6
-for the bubble of the final PLACE, and 2 to push the response. The response
-then waits at most 13 clocks for a free slot. With the mover idle at
-acceptance the bound is 11 + 39 + 13 = 63 clocks, within the interface's 64.
-With ``MOVER_QUEUE - 1`` updates ahead, each as long, it is
-11 + 4 x 39 + 13 = 180 clocks. A MAP_CLEAR ahead adds its own length, at most
-four times 257 commands.
+11. In a saturated partition its service takes at most 41 clocks without a
+second probe: 8 for the first bubble, three walk steps of 8 clocks each (a
+round trip of 5 and a hash of 3, with the next bubble asked for as the SWAP
+leaves), 8 for the bubble of the final PLACE and 1 to push the response. A
+second probe adds 9. The response then waits at most 13 clocks for a free
+slot. With the mover idle at acceptance the bound is 11 + 41 + 13 = 65 clocks,
+stated as 72 in the interface. With ``MOVER_QUEUE - 1`` updates ahead, each
+probed twice, it is 11 + 4 x 50 + 13 = 224 clocks, stated as 232. A MAP_CLEAR
+ahead adds its own length, at most four times 257 commands. The mover's unit
+bench measured 52 and 187 clocks to the response push in these two cases.
 
 ``req_ready`` is registered. It is 0 during the reset and the table clear,
 for one cycle when the mover asks for a bubble, for one cycle under the

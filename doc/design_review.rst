@@ -170,10 +170,12 @@ Review of the changed plan
      - ``hotflow``, ``workload``
    * - C2
      - Four updates with three-step walks accepted together: the last
-       response came after more than 100 clocks, against a stated 64.
+       response came after more than 100 clocks, against a stated 64 for
+       every update.
      - medium
-     - The bound is derived from the queue depth and the longest service
-       time.
+     - The bounds are derived from the queue depth and the longest service
+       time: 72 clocks for an update that finds the mover idle, 232 with
+       three ahead.
      - ``hotflow`` and ``updates`` (measured maximum)
    * - C3
      - MAP_CLEAR reached the mover ahead of an update accepted before it, so

@@ -299,10 +299,29 @@ steady traffic means that the previous update was still running when the next
 one was probed. The extra PROBE then costs one clock in a saturated partition.
 
 The walk's latency is set by the round trip from the mover to a partition and
-back (five clocks) and by the mover's hash of the victim key. The figures of
-the implemented mover, and the table occupancy up to which one insert every
-16 clocks is sustained with ``accept_pct`` of at least 99.9, are given in the
-section on measured performance.
+back (five clocks) and by the mover's hash of the victim key (three). Each walk
+step takes 8 clocks. One insert every 16 clocks is sustained up to 70% of a
+map's slots filled, which is the occupancy that this specification states. The
+mover's unit bench, with one partition saturated and a new key inserted every
+16 clocks into a map of 64 rows, measured these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Occupancy
+     - 50%
+     - 60%
+     - 70%
+     - 75%
+   * - Mover busy clocks per insert
+     - 10.9
+     - 12.7
+     - 15.6
+     - 17.4
+
+At 50% occupancy 0.2% of the updates were probed twice and 1.001 lookup cycles
+were lost for each SRAM write, and at 75% 1.9% and 1.011.
 
 Responses
 ~~~~~~~~~

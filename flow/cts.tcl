@@ -46,9 +46,18 @@ while {[llength $front] > 0} {
   set front $next
 }
 
-# give each SRAM a clock buffer of its own in the nearest row
+# give each SRAM a clock buffer of its own, spread along the rows above the
+# M6 strip
 # The SRAMs' clock pins lie at the foot of their pin edges, up to 65 um from
-# the nearest row.
+# the nearest row. Stacked in the rows next to the pins, the four buffers
+# made the worst static drop of the partition, since cells in the strip are
+# fed over M5 alone.
+set dbu [$block getDbUnitsPerMicron]
+set west 0
+foreach pin $sram_pins {
+  lassign [$pin getAvgXY] found x y
+  set west [expr {max($west, $x)}]
+}
 set buffers {}
 set index 0
 foreach pin $sram_pins {
@@ -57,8 +66,8 @@ foreach pin $sram_pins {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  lassign [$pin getAvgXY] found x y
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$west + round(($sram_halo + $index * $sram_clock_spacing) * $dbu)}] \
+    [expr {round(($m6_strip_height + 1.0) * $dbu)}]
   $buffer setPlacementStatus PLACED
   lappend buffers $buffer
   incr index

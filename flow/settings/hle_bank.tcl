@@ -31,7 +31,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # power grid
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.0}
 
@@ -56,6 +56,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_spacing 5.4
 set sram_clock_lead 20
 set setup_margin 10
 set hold_margin 10
@@ -65,4 +66,6 @@ set scan_hold_margin 3
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2}
 
 # fill
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Synthesis leaves a few SLVT cells, whose implant needs SLVT fillers beside
+# them.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,12 @@
+date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
+2026-12-25,hle_bank,place,180.7,0.0,4.7,,,7407,
+2026-12-25,hle_bank,cts,0.0,0.0,-15.3,,,7651,hle_bank_1
+2026-12-25,hle_bank,cts,14.6,0.0,5.2,,,,hle_bank_1
+2026-12-25,hle_bank,cts,255.9,0.0,9.5,,,7614,hle_bank_1
+2026-12-25,hle_bank,route,279.1,0.0,9.4,0,0,7650,hle_bank_2
+2026-12-25,hle_bank,signoff,284.4,0.0,9.0,0,0,7622,hle_bank_3
+2026-12-25,hle_bank,signoff,284.4,0.0,9.0,0,0,7622,hle_bank_3
+2026-12-25,hle_bank,place,186.1,0.0,5.7,,,7407,hle_bank_4
+2026-12-25,hle_bank,cts,249.8,0.0,9.3,,,7610,hle_bank_4
+2026-12-25,hle_bank,route,264.8,0.0,8.5,0,0,7659,hle_bank_4
+2026-12-25,hle_bank,signoff,263.1,0.0,8.5,0,0,7630,hle_bank_4

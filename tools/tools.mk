@@ -16,7 +16,7 @@ PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 SIM = poppy sim
 
 # equivalence
-EQUIV = eqcheck --threads $(EQUIV_THREADS)
+EQUIV = eqcheck
 
 # synthesize one level
 # The file list is remade only when the hash of the level's inputs changes,
@@ -32,3 +32,30 @@ build/%/synth/synth.log: build/%/synth/files.f
 	  macro_libs="$(SYNTH_MACRO_LIBS_$*)" 2>&1 | tee $@.part
 	mv $@.part $@
 	touch build/$*/synth/$*.v
+
+# prove a placed netlist equal to its RTL
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the resolved folder with its inputs in in/. The scan
+# outputs come off both sides, because the RTL ties them to zero until the
+# chains are stitched in the layout. A design with several clocks needs the
+# control rule off, which leaves glitches and crossings unchecked.
+EQUIV_BUDGET ?= 600
+EQUIV_CELL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
+build/%/equiv/pass.log: build/%/place.v build/%/synth/synth.log tools/equiv.yaml tools/tools.mk
+	@echo "equivalence of the placed $* with its RTL"
+	rm -rf build/$*/equiv
+	mkdir -p build/$*/equiv/in
+	$(SYNTH) ref --top $* $(EQUIV_CELL_LIBS:%=--lib %) $(SYNTH_MACRO_LIBS_$*:%=--lib %) \
+	  --remove-port scan_out --findings build/$*/equiv/in/ref.findings \
+	  -o build/$*/equiv/in/ref.v $$(cat build/$*/synth/files.f)
+	perl -0pe 's/,\s*scan_out\)/)/; s/\boutput(\s+\[[^]]*\])?\s+scan_out;/wire$$1 scan_out;/' \
+	  build/$*/place.v > build/$*/equiv/in/net.v
+	cp -r build/$*/synth/stages build/$*/equiv/in/stages
+	clocks=$$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$*.json); \
+	libs=$$(for lib in $(EQUIV_CELL_LIBS) $(SYNTH_MACRO_LIBS_$*); do printf "'%s', " $$lib; done); \
+	sed -e "s|@TOP@|$*|g" -e "s|@LIBS@|$${libs%, }|" -e "s|@CLOCKS@|$$clocks|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" tools/equiv.yaml > build/$*/equiv/job.yaml; \
+	if [[ $$clocks == *,* ]]; then echo "control_rule: off" >> build/$*/equiv/job.yaml; fi
+	cd $$(realpath build/$*/equiv) && $(EQUIV) --config job.yaml 2>&1 | tee run.log
+	mv build/$*/equiv/run.log $@

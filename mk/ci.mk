@@ -1,0 +1,86 @@
+# Continuous integration
+
+# signoff checks of every landing
+# Mutants join once the testbench passes.
+CI_CHECKS ?= lock,design,bench
+CI_CORES ?= 8
+CI_STEP_LIMIT ?= 1200
+CI_DIR = build/ci
+
+.PHONY: ci mutants bank-place-checks bank-equiv
+.PHONY: ci-checks-hle_bank ci-checks-mullite_hle ci-place ci-equiv
+.PHONY: ci-early-hle_bank ci-early-mullite_hle ci-floorplan
+.PHONY: mutants-hle_bank mutants-mullite_hle
+
+# The SRAM Liberty copies are named by the target sram-libs, because this file
+# is read before the Makefile sets SRAM_LIBS.
+ci-checks-hle_bank ci-checks-mullite_hle: ci-checks-%: sram-libs
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_CORES) --out build/signoff/ci_$*
+
+# check the placed partition and write its netlist
+BANK_MODES = constraints/hle_bank.func.sdc constraints/hle_bank.shift.sdc
+build/hle_bank/place.v: build/hle_bank/place.odb flow/place_checks.tcl $(wildcard constraints/hle_bank.*.sdc)
+	@mkdir -p build/hle_bank/logs
+	@echo "placement checks of hle_bank"
+	DESIGN=hle_bank STAGE_IN=$< NETLIST_OUT=$@ REPORTS_DIR=build/hle_bank/reports \
+	  SDC_FILES="$(BANK_MODES)" \
+	  $(PNR) flow/place_checks.tcl 2>&1 | tee build/hle_bank/logs/place_checks.log
+	test -s $@
+bank-place-checks ci-place: build/hle_bank/place.v
+
+# prove the placed partition equal to its RTL
+bank-equiv ci-equiv: build/hle_bank/equiv/pass.log
+
+# constraints and taps of both levels before routing
+ci-early-hle_bank: build/hle_bank/place.odb sram-libs
+	signoff run signoff/hle_bank.toml --early build/hle_bank/place.def -j $(CI_CORES) \
+	  --out build/signoff/ci_hle_bank_early
+ci-early-mullite_hle: build/mullite_hle/synth/mullite_hle.v sram-libs
+	signoff run signoff/mullite_hle.toml --early build/mullite_hle/synth/mullite_hle.v -j $(CI_CORES) \
+	  --out build/signoff/ci_mullite_hle_early
+
+ci-floorplan: bank-check
+
+# run every step, time it and count the results
+# Each step is a make call of its own, so one failure stops no other step.
+# The steps on the placed partition are counted as failed without a run when
+# its placement or its checks failed, rather than build it again.
+CI_STEPS = checks-hle_bank checks-mullite_hle place equiv early-hle_bank early-mullite_hle floorplan
+CI_NEEDS_PLACE = equiv early-hle_bank floorplan
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/result.txt
+	@passed=0; failed=0; total=$(words $(CI_STEPS)); index=0; summary=""; placed=no; \
+	for step in $(CI_STEPS); do \
+	  index=$$((index + 1)); \
+	  log=$(CI_DIR)/$$step.log; \
+	  echo "ci: [$$index/$$total] $$step started, log in $$log"; \
+	  start=$$(date +%s); \
+	  if [[ " $(CI_NEEDS_PLACE) " == *" $$step "* && $$placed == no ]]; then \
+	    echo "not run: the placement step failed" > $$log; \
+	    rc=none; \
+	  else \
+	    rc=0; \
+	    timeout $(CI_STEP_LIMIT) $(MAKE) --no-print-directory ci-$$step > $$log 2>&1 || rc=$$?; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [[ $$rc == 0 ]]; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	    if [[ $$step == place ]]; then placed=yes; fi; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; \
+	    if [[ $$rc == 124 ]]; then echo "ci: $$step stopped after $(CI_STEP_LIMIT) s" | tee -a $$log; fi; \
+	    tail -n 25 $$log | sed 's/^/    /'; \
+	  fi; \
+	  echo "ci: [$$index/$$total] $$step $$verdict in $$seconds s (exit $$rc)"; \
+	  summary+=$$(printf '%-20s %-7s %6d s' $$step $$verdict $$seconds)$$'\n'; \
+	done; \
+	echo "ci: summary"; \
+	printf '%s' "$$summary" | sed 's/^/    /'; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/result.txt; \
+	[[ $$failed == 0 ]]
+
+# mutants of both levels, for once the testbench passes
+mutants: mutants-hle_bank mutants-mullite_hle
+mutants-hle_bank mutants-mullite_hle: mutants-%: sram-libs
+	signoff run signoff/$*.toml --only mutants -j $(CI_CORES) --out build/signoff/mutants_$*

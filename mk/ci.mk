@@ -8,7 +8,7 @@ CI_STEP_LIMIT ?= 1200
 CI_DIR = build/ci
 
 .PHONY: ci mutants bank-place-checks bank-equiv
-.PHONY: ci-checks-hle_bank ci-checks-mullite_hle ci-place ci-equiv
+.PHONY: ci-checks-hle_bank ci-checks-mullite_hle ci-place ci-place-checks ci-equiv
 .PHONY: ci-early-hle_bank ci-early-mullite_hle ci-floorplan
 .PHONY: mutants-hle_bank mutants-mullite_hle
 
@@ -26,7 +26,8 @@ build/hle_bank/place.v: build/hle_bank/place.odb flow/place_checks.tcl $(wildcar
 	  SDC_FILES="$(BANK_MODES)" \
 	  $(PNR) flow/place_checks.tcl 2>&1 | tee build/hle_bank/logs/place_checks.log
 	test -s $@
-bank-place-checks ci-place: build/hle_bank/place.v
+ci-place: bank-place
+bank-place-checks ci-place-checks: build/hle_bank/place.v
 
 # prove the placed partition equal to its RTL
 bank-equiv ci-equiv: build/hle_bank/equiv/pass.log
@@ -42,22 +43,23 @@ ci-early-mullite_hle: build/mullite_hle/synth/mullite_hle.v sram-libs
 ci-floorplan: bank-check
 
 # run every step, time it and count the results
-# Each step is a make call of its own, so one failure stops no other step.
-# The steps on the placed partition are counted as failed without a run when
-# its placement or its checks failed, rather than build it again.
-CI_STEPS = checks-hle_bank checks-mullite_hle place equiv early-hle_bank early-mullite_hle floorplan
-CI_NEEDS_PLACE = equiv early-hle_bank floorplan
+# Each step is a make call of its own, so one failure stops no other step. A
+# step written as NAME:NEEDED is counted as failed without a run when the step
+# that it needs failed, rather than build the placement again.
+CI_STEPS = checks-hle_bank checks-mullite_hle place place-checks:place equiv:place-checks \
+  early-hle_bank:place early-mullite_hle floorplan:place
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/result.txt
-	@passed=0; failed=0; total=$(words $(CI_STEPS)); index=0; summary=""; placed=no; \
-	for step in $(CI_STEPS); do \
+	@passed=0; failed=0; total=$(words $(CI_STEPS)); index=0; summary=""; done_steps=" "; \
+	for entry in $(CI_STEPS); do \
+	  step=$${entry%%:*}; needed=$${entry#$$step}; needed=$${needed#:}; \
 	  index=$$((index + 1)); \
 	  log=$(CI_DIR)/$$step.log; \
 	  echo "ci: [$$index/$$total] $$step started, log in $$log"; \
 	  start=$$(date +%s); \
-	  if [[ " $(CI_NEEDS_PLACE) " == *" $$step "* && $$placed == no ]]; then \
-	    echo "not run: the placement step failed" > $$log; \
+	  if [[ -n $$needed && $$done_steps != *" $$needed "* ]]; then \
+	    echo "ci: $$step not run, because $$needed failed" > $$log; \
 	    rc=none; \
 	  else \
 	    rc=0; \
@@ -65,8 +67,7 @@ ci:
 	  fi; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [[ $$rc == 0 ]]; then \
-	    passed=$$((passed + 1)); verdict=passed; \
-	    if [[ $$step == place ]]; then placed=yes; fi; \
+	    passed=$$((passed + 1)); verdict=passed; done_steps+="$$step "; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAILED; \
 	    if [[ $$rc == 124 ]]; then echo "ci: $$step stopped after $(CI_STEP_LIMIT) s" | tee -a $$log; fi; \

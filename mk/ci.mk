@@ -33,11 +33,13 @@ bank-place-checks ci-place-checks: build/hle_bank/place.v
 bank-equiv ci-equiv: build/hle_bank/equiv/pass.log
 
 # constraints and taps of both levels before routing
+# The top is judged on its own placement, which needs the finished
+# partition's views, so that the paths into the partitions are timed too.
 ci-early-hle_bank: build/hle_bank/place.odb sram-libs
 	signoff run signoff/hle_bank.toml --early build/hle_bank/place.def -j $(CI_CORES) \
 	  --out build/signoff/ci_hle_bank_early
-ci-early-mullite_hle: build/mullite_hle/synth/mullite_hle.v sram-libs
-	signoff run signoff/mullite_hle.toml --early build/mullite_hle/synth/mullite_hle.v -j $(CI_CORES) \
+ci-early-mullite_hle: build/mullite_hle/place.odb sram-libs
+	signoff run signoff/mullite_hle.toml --early build/mullite_hle/place.def -j $(CI_CORES) \
 	  --out build/signoff/ci_mullite_hle_early
 
 ci-floorplan: bank-check

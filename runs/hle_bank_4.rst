@@ -56,6 +56,12 @@ nothing that matters (route stage +264.8 ps against +279.1 ps) and left the
 route clean. The third whole sign-off run on this layout passed every layout
 and timing check again, with setup +263.1 ps at SS and hold +8.5 ps at FF.
 
+A fourth whole run on the same layout, with the failing checks listed in
+``signoff/pending``, ended with::
+
+    SIGNOFF OPEN hle_bank (not signed off): 22 passed; open: bench, coverage,
+    mutants, gatesim, power, ir
+
 Open points
 -----------
 

@@ -10,3 +10,4 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-25,hle_bank,cts,249.8,0.0,9.3,,,7610,hle_bank_4
 2026-12-25,hle_bank,route,264.8,0.0,8.5,0,0,7659,hle_bank_4
 2026-12-25,hle_bank,signoff,263.1,0.0,8.5,0,0,7630,hle_bank_4
+2026-12-25,hle_bank,signoff,263.1,0.0,8.5,0,0,7630,hle_bank_4

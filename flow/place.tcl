@@ -171,6 +171,9 @@ if {[llength $bus_port_ends] > 0} {
 # stitch the scan chains by location
 source [file join $flow_dir scan_stitch.tcl]
 
+# join the supplies of the scan-out buffers that stitching added
+global_connect
+
 # buffer scan_en and repair slew, load and fanout
 # The mode's case analysis on scan_en is lifted for this repair, because a
 # held port keeps all its loads otherwise and scan_en reaches every flop.

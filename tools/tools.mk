@@ -15,6 +15,12 @@ PNR = laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 # simulation
 SIM = poppy sim
 
+# simulation of a routed netlist from the kit's cell models
+# The models' specify blocks hold only zero delays and timing checks, so
+# they are left out.
+SIM_THREADS ?= 2
+SIM_NETLIST = $(SIM) -nospecify --threads $(SIM_THREADS)
+
 # equivalence
 EQUIV = eqcheck
 

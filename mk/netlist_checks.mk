@@ -1,0 +1,95 @@
+# Scan shift and reset checks of the final netlists
+
+CHECK_DIR = build/netlist_checks
+FINAL_DEF_hle_bank ?= build/hle_bank/final.def
+FINAL_DEF_mullite_hle ?= build/mullite_hle/final.def
+
+.PHONY: scan-sim xcheck
+
+# cell models under the kit's LVT and SLVT names
+# The kit models its RVT cells alone, which have the same functions. Modules
+# that tb/models defines are left out. Every flop output gets 10 ps, because
+# in a netlist without delays a flop behind a deeper branch of the clock tree
+# could otherwise take the value that its neighbour has just launched.
+KIT_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+PROJECT_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/icg_cells.v
+CELL_MODELS = $(CHECK_DIR)/cells/asap7_L.v $(CHECK_DIR)/cells/asap7_SL.v
+$(CELL_MODELS) &: $(KIT_CELL_MODELS) $(PROJECT_MODELS) mk/netlist_checks.mk
+	@mkdir -p $(CHECK_DIR)/cells
+	test -n "$(KIT_CELL_MODELS)" || { echo "netlist-checks: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	skip="$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(PROJECT_MODELS) | tr '\n' ' ')"; \
+	for flavor in L SL; do \
+	  echo "netlist-checks: cell models for _$$flavor, without $$skip"; \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" \
+	    -e 's/^\(\s*\)buf (\(QN\?\), int_fwire_IQN\?);/\1buf #(0.01) (\2, int_fwire_I\2);/' $(KIT_CELL_MODELS) | \
+	  awk -v skip="$$skip" 'BEGIN { split(skip, names, " "); for (i in names) drop[names[i]] = 1 } \
+	    /^module / { name = $$2; sub(/\(.*/, "", name); skipping = (name in drop) } \
+	    !skipping { print } /^endmodule/ { skipping = 0 }' > $(CHECK_DIR)/cells/asap7_$$flavor.v; \
+	done
+
+# netlist of each final layout, without taps and fill
+# The rules take the DEF files as they are and never remake a layout or the
+# partition's views, which the flow's own targets build.
+define write_netlist
+@mkdir -p $(@D)
+@echo "netlist-checks: netlist of $(1) from $<"
+DESIGN=$(1) DEF_FILE=$< NETLIST_OUT=$@ BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
+  $(PNR) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }
+endef
+$(CHECK_DIR)/%/final.v: PNR_THREADS = 2
+$(CHECK_DIR)/hle_bank/final.v: $(FINAL_DEF_hle_bank) flow/write_netlist.tcl flow/settings/hle_bank.tcl
+	$(call write_netlist,hle_bank)
+$(CHECK_DIR)/mullite_hle/final.v: $(FINAL_DEF_mullite_hle) flow/write_netlist.tcl flow/settings/mullite_hle.tcl
+	$(call write_netlist,mullite_hle)
+
+# length and inversion of every chain, traced through the netlist
+# The top's chains are traced through the partition's own netlist, which its
+# simulation also runs.
+TRACE = python3 scripts/scan_chains.py
+$(CHECK_DIR)/hle_bank/chains.txt: $(CHECK_DIR)/hle_bank/final.v $(CELL_MODELS) scripts/scan_chains.py
+	@echo "netlist-checks: tracing the scan chains of hle_bank"
+	$(TRACE) $< --top hle_bank --cells $(CELL_MODELS) $(PROJECT_MODELS) --out $@ | tee $(@D)/chains.log
+$(CHECK_DIR)/mullite_hle/chains.txt: $(CHECK_DIR)/mullite_hle/final.v $(CHECK_DIR)/hle_bank/final.v \
+  $(CHECK_DIR)/hle_bank/chains.txt $(CELL_MODELS) scripts/scan_chains.py
+	@echo "netlist-checks: tracing the scan chains of mullite_hle"
+	$(TRACE) $< --top mullite_hle --cells $(CELL_MODELS) $(PROJECT_MODELS) \
+	  --block $(CHECK_DIR)/hle_bank/final.v=$(CHECK_DIR)/hle_bank/chains.txt --out $@ | tee $(@D)/chains.log
+
+# files of each level's netlist simulation
+SIM_FILES_hle_bank = $(CELL_MODELS) $(PROJECT_MODELS) $(CHECK_DIR)/hle_bank/final.v
+SIM_FILES_mullite_hle = $(SIM_FILES_hle_bank) $(CHECK_DIR)/mullite_hle/final.v
+SIM_DEFINES_mullite_hle = +define+TOP_LEVEL
+
+# run one netlist simulation and keep its log
+# A run passes only when the simulator exits 0 and the testbench has printed
+# its PASS line, so a crash or an early end fails.
+# $(1): level, $(2): testbench, $(3): prefix of the testbench's lines, $(4): plusargs
+define run_netlist_sim
+@echo "$(3): $(1), log in $(@D)/$(3).log"
+$(SIM_NETLIST) --top $(2) $(SIM_DEFINES_$(1)) $(SIM_FILES_$(1)) tb/$(2).sv $(4) 2>&1 | \
+  tee $(@D)/$(3).log | grep --line-buffered -E "^$(3):|FATAL|[Ee]rror"
+grep -q "^$(3): PASS" $(@D)/$(3).log
+touch $@
+endef
+
+$(CHECK_DIR)/hle_bank/scan-sim.pass: $(SIM_FILES_hle_bank) $(CHECK_DIR)/hle_bank/chains.txt tb/scan_tb.sv tools/tools.mk
+	$(call run_netlist_sim,hle_bank,scan_tb,scan,+chains=$(CHECK_DIR)/hle_bank/chains.txt)
+$(CHECK_DIR)/mullite_hle/scan-sim.pass: $(SIM_FILES_mullite_hle) $(CHECK_DIR)/mullite_hle/chains.txt tb/scan_tb.sv tools/tools.mk
+	$(call run_netlist_sim,mullite_hle,scan_tb,scan,+chains=$(CHECK_DIR)/mullite_hle/chains.txt)
+
+$(CHECK_DIR)/hle_bank/xcheck.pass: $(SIM_FILES_hle_bank) tb/xcheck_tb.sv tools/tools.mk
+	$(call run_netlist_sim,hle_bank,xcheck_tb,xcheck,)
+$(CHECK_DIR)/mullite_hle/xcheck.pass: $(SIM_FILES_mullite_hle) tb/xcheck_tb.sv tools/tools.mk
+	$(call run_netlist_sim,mullite_hle,xcheck_tb,xcheck,)
+
+# run a check on each level, partition first
+# Every level runs even when one before it failed, and the call fails at the
+# end if any did.
+scan-sim xcheck:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  echo "$@: $$level"; \
+	  $(MAKE) --no-print-directory $(CHECK_DIR)/$$level/$@.pass || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAILED:$$failed"; exit 1; fi; \
+	echo "$@: every level passed"

@@ -534,3 +534,23 @@ ignores clock latency, and have no hold check.
 
 Flip-flops and clock buffers are LVT. Synthesis may use SLVT in logic where
 timing needs it, and fails if SLVT exceeds 25% of the cells.
+
+Known limits
+------------
+
+These follow from the design and are stated so that a user or a test can
+allow for them.
+
+* An update that makes no SRAM write (a stash insert, a stash replace or
+  delete, NOTFOUND or FULL) still takes one response slot, and in a saturated
+  partition a stash command takes one bubble. Each costs one lookup clock that
+  the writes field does not count.
+* A walk that ends in the stash after ``PATH_MAX`` steps has one bubble asked
+  for speculatively that no command uses.
+* The mover is serial. One insert every 16 clocks is sustained up to 70% of a
+  map's slots filled. Above that, walks lengthen, the queue fills, and
+  ``req_ready`` falls for whole cycles.
+* A map clear holds every later update until it is done.
+* The rule that ends a walk when both slots of a bucket were written by the
+  same insert cannot fire while ``PATH_MAX`` is 3, because the walk alternates
+  between the tables. It is kept for a deeper walk.

@@ -400,7 +400,7 @@ package hle_model;
         answer.status = STATUS_NOMAP;
         answer.value = '0;
         answer.map = '0;
-        answer.where_field = '0;
+        answer.where_field = where_none(2'd0);
         answers.push_back(answer);
         return;
       end
@@ -489,10 +489,12 @@ package hle_model;
       // error opcodes and missing maps
       if (opcode != OPCODE_LOOKUP && opcode != OPCODE_UPSERT && opcode != OPCODE_DELETE) begin
         outcome.response.status = STATUS_BADOP;
+        outcome.response.where_field = where_none(2'd0);
         return outcome;
       end
       if (!resolve(outer, index)) begin
         outcome.response.status = STATUS_NOMAP;
+        outcome.response.where_field = where_none(2'd0);
         return outcome;
       end
 

@@ -50,13 +50,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# keep the hub's M6 straps out of the corridor but at its two ends
-# The ends feed the bus's port buffers. The blockage only steers pdngen and
-# is removed again, so that the top's router may use M6 there.
+# keep the M6 straps out of the corridor over the two channels
+# The channel ends feed the bus's port buffers, and the hub keeps its straps
+# in the corridor too, because the bus registers there draw the most current
+# of the die and the first grid, without them, dropped 90 mV at the
+# power-virus load. The blockages only steer pdngen and are removed again,
+# so that the top's router may use M6 there.
+set hub_x0 0
+set hub_x1 $die_width
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    set box [$inst getBBox]
+    if {[$box xMax] / $dbu < $die_width / 2} {
+      set hub_x0 [expr {max($hub_x0, [$box xMax] / $dbu)}]
+    } else {
+      set hub_x1 [expr {min($hub_x1, [$box xMin] / $dbu)}]
+    }
+  }
+}
 set m6 [[ord::get_db_tech] findLayer M6]
-set corridor_block [odb::dbObstruction_create $block $m6 \
-  [expr {round(($core_x + $channel_end_zone) * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
-  [expr {round(($die_width - $core_x - $channel_end_zone) * $dbu)}] [expr {round($corridor_y1 * $dbu)}]]
+set steering_blocks {}
+foreach {x0 x1} [list [expr {$core_x + $channel_end_zone}] $hub_x0 $hub_x1 [expr {$die_width - $core_x - $channel_end_zone}]] {
+  lappend steering_blocks [odb::dbObstruction_create $block $m6 \
+    [expr {round($x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($corridor_y1 * $dbu)}]]
+}
+
+# keep the hub's M5 straps a micron clear of the partitions' pin edges
+# The top reaches each partition pin by a via onto M5 right at the edge.
+set m5 [[ord::get_db_tech] findLayer M5]
+set clearance [expr {round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    set box [$inst getBBox]
+    if {[$box xMax] / $dbu < $die_width / 2} {
+      set edge [$box xMax]
+    } else {
+      set edge [expr {[$box xMin] - $clearance}]
+    }
+    lappend steering_blocks [odb::dbObstruction_create $block $m5 $edge [$box yMin] [expr {$edge + $clearance}] [$box yMax]]
+  }
+}
 
 # rails and straps of the hub, and the grid over the whole die
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
@@ -86,24 +120,35 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
-odb::dbObstruction_destroy $corridor_block
+foreach steering_block $steering_blocks {
+  odb::dbObstruction_destroy $steering_block
+}
 
-# record the bumps as the supply sources of sign-off
+# record where each bump's pad lands on the M9 straps of its net
+# These points are the supply sources of sign-off and of the drop estimate.
 file mkdir $::env(REPORTS_DIR)
 set sources [open $::env(REPORTS_DIR)/bumps.txt w]
-puts $sources "# net layer x y, in um: the point on the M9 strap under each bump"
+puts $sources "# net layer x y, in um: points 4 um apart where each bump's [format %.0f $bump_size] um pad lands on the M9 straps of its net"
+set m9_width [dict get $m9_strap -width]
+set m9_pitch [dict get $m9_strap -pitch]
+set first_strap [expr {$core_x + $m9_offset + $m9_width / 2}]
+set points 0
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$bump_x0 + $column * $bump_pitch}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    if {($column + $row) % 2 == 0} {
-      puts $sources [format "VDD M9 %.3f %.3f" [expr {$x - $pair_gap / 2}] $y]
-    } else {
-      puts $sources [format "VSS M9 %.3f %.3f" [expr {$x + $pair_gap / 2}] $y]
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set strap [expr {$first_strap + ($net eq "VSS" ? $pair_gap : 0.0)}]
+    set strap [expr {$strap + ceil(($x - $bump_size / 2 + $m9_width / 2 - $strap) / $m9_pitch) * $m9_pitch}]
+    for {} {$strap <= $x + $bump_size / 2 - $m9_width / 2} {set strap [expr {$strap + $m9_pitch}]} {
+      for {set offset [expr {2.0 - $bump_size / 2}]} {$offset < $bump_size / 2} {set offset [expr {$offset + 4.0}]} {
+        puts $sources [format "%s M9 %.3f %.3f" $net $strap [expr {$y + $offset}]]
+        incr points
+      }
     }
   }
 }
 close $sources
-puts "flow: $columns x $rows bumps at [format %.1f $bump_pitch] um, listed in $::env(REPORTS_DIR)/bumps.txt"
+puts "flow: $columns x $rows bumps at [format %.1f $bump_pitch] um, $points source points listed in $::env(REPORTS_DIR)/bumps.txt"
 
 write_stage

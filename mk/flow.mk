@@ -19,7 +19,7 @@ BLOCK_LIBS_mullite_hle = build/hle_bank/abstract/hle_bank.lib
 
 .PHONY: bank-floorplan bank-scan bank-pdn bank-place bank-cts bank-route bank-final bank-gds
 .PHONY: bank-abstract bank-views bank-image bank-picture bank-check
-.PHONY: top-floorplan top-scan top-pdn top-place top-image top-check
+.PHONY: top-floorplan top-scan top-pdn top-place top-cts top-route top-final top-gds top-ir top-image top-picture top-check
 bank-floorplan: build/hle_bank/floorplan.odb
 bank-scan: build/hle_bank/scan.odb
 bank-pdn: build/hle_bank/pdn.odb
@@ -35,7 +35,12 @@ top-floorplan: build/mullite_hle/floorplan.odb
 top-scan: build/mullite_hle/scan.odb
 top-pdn: build/mullite_hle/pdn.odb
 top-place: build/mullite_hle/place.odb
+top-cts: build/mullite_hle/cts.odb
+top-route: build/mullite_hle/route.odb
+top-final: build/mullite_hle/final.odb
+top-gds: build/mullite_hle/final.gds
 top-image: build/mullite_hle/place.png
+top-picture: doc/images/mullite_hle.png
 
 # check every stamp on each call
 .PHONY: flow-recheck
@@ -151,6 +156,45 @@ build/mullite_hle/place.sha256: build/mullite_hle/pdn.odb flow-recheck
 build/mullite_hle/place.odb: build/mullite_hle/place.sha256
 	$(call run_stage,mullite_hle,flow/place.tcl,place,build/mullite_hle/pdn.odb)
 
+build/mullite_hle/cts.sha256: build/mullite_hle/place.odb flow-recheck
+	$(call stamp,$< $(BANK_VIEWS) $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/top_common.tcl flow/top_cts.tcl)
+build/mullite_hle/cts.odb: build/mullite_hle/cts.sha256
+	$(call run_stage,mullite_hle,flow/top_cts.tcl,cts,build/mullite_hle/place.odb)
+
+build/mullite_hle/route.sha256: build/mullite_hle/cts.odb flow-recheck
+	$(call stamp,$< $(BANK_VIEWS) $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/top_common.tcl flow/top_route.tcl)
+build/mullite_hle/route.odb: build/mullite_hle/route.sha256
+	$(call run_stage,mullite_hle,flow/top_route.tcl,route,build/mullite_hle/cts.odb)
+
+build/mullite_hle/final.sha256: build/mullite_hle/route.odb flow-recheck
+	$(call stamp,$< $(BANK_VIEWS) $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/top_common.tcl flow/top_finish.tcl)
+build/mullite_hle/final.odb: build/mullite_hle/final.sha256
+	$(call run_stage,mullite_hle,flow/top_finish.tcl,final,build/mullite_hle/route.odb)
+
+# static drop estimate of the top at the power-virus activity, fed at the
+# bumps, for the floorplan's grid while the workload gives no activity
+build/mullite_hle/reports/ir_VDD.csv: build/mullite_hle/final.odb flow/top_ir.tcl flow/top_common.tcl flow/settings/mullite_hle.tcl
+	@echo "drop estimate of mullite_hle"
+	DESIGN=mullite_hle SDC_FILE=$(SDC_mullite_hle) STAGE_IN=$< REPORTS_DIR=build/mullite_hle/reports \
+	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
+	  $(PNR) flow/top_ir.tcl 2>&1 | tee build/mullite_hle/logs/ir.log
+top-ir: build/mullite_hle/reports/ir_VDD.csv
+
+# GDS of the top, with the partitions' own GDS merged into their cells
+# The SRAMs have no layout in the kit and stay empty cells.
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BLOCK_LEFS_mullite_hle)
+TOP_BLOCK_GDS = build/hle_bank/final.gds
+build/mullite_hle/gds.sha256: build/mullite_hle/final.odb $(TOP_BLOCK_GDS) flow-recheck
+	$(call stamp,build/mullite_hle/final.def $(TOP_BLOCK_GDS) flow/top_gds.py $(TOP_LEFS) $(BANK_CELL_GDS))
+build/mullite_hle/final.gds: build/mullite_hle/gds.sha256
+	@echo "gds of mullite_hle"
+	klayout -zz -r flow/top_gds.py -rd design_def=build/mullite_hle/final.def -rd design_gds=$@ \
+	  -rd top=mullite_hle -rd platform=$(PLATFORM_DIR) -rd lefs="$(TOP_LEFS)" \
+	  -rd cell_gds="$(BANK_CELL_GDS)" -rd block_gds="$(TOP_BLOCK_GDS)" 2>&1 | tee build/mullite_hle/logs/gds.log
+
 # layout pictures, drawn by the open tool from the DEF
 build/%/place.png: build/%/place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/$*/place.def IMAGE_FILE=$@ \
@@ -161,6 +205,15 @@ build/hle_bank/final.png: build/hle_bank/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/hle_bank/final.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
 doc/images/hle_bank.png: build/hle_bank/final.png
+	@mkdir -p $(@D)
+	python3 -c 'import sys; from PIL import Image; image = Image.open(sys.argv[1]).convert("RGB"); \
+	  image.resize((800, 800 * image.height // image.width), Image.LANCZOS).quantize(64).save(sys.argv[2], optimize=True)' $< $@
+
+# picture of the finished top for the documents, reduced like the partition's
+build/mullite_hle/final.png: build/mullite_hle/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/mullite_hle/final.def IMAGE_FILE=$@ \
+	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
+doc/images/mullite_hle.png: build/mullite_hle/final.png
 	@mkdir -p $(@D)
 	python3 -c 'import sys; from PIL import Image; image = Image.open(sys.argv[1]).convert("RGB"); \
 	  image.resize((800, 800 * image.height // image.width), Image.LANCZOS).quantize(64).save(sys.argv[2], optimize=True)' $< $@

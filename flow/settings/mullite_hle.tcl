@@ -24,8 +24,11 @@ set outer_sram_pattern *u_outer*
 set descriptor_sram_pattern *u_descriptor*
 set sram_gap_to_bank 3.024
 set sram_halo 2.16
+# Stacked SRAMs stand apart by four rows. Abutted, the end pin of one lies
+# 24 nm from the other's M4 obstruction, which the router could not space.
+set sram_stack_gap 1.08
 set bank_halo 3.024
-set channel_end_zone 15.0
+set channel_end_zone 20.0
 set tap_distance 25
 
 # pins
@@ -44,13 +47,30 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # power grid
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# The hub draws about 6 W/mm2 at the power-virus estimate, so its M5 and M6
+# straps pair every 2.7 um and M5 takes the wider 0.216 um strap. M8 and M9
+# carry power alone and are as wide as the rules allow, paired every 6 um,
+# because M9 is thin. The first grid (M5 and M6 every 5.4 um, M8 and M9
+# 1.6 um wide every 24 um) dropped 97 mV in the estimate.
+set m5_strap {-width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0}
-set m8_strap {-width 1.6 -spacing 2.4 -pitch 24.0}
-set m9_strap {-width 1.6 -spacing 2.4 -pitch 24.0}
+set m8_strap {-width 2.0 -spacing 1.0 -pitch 6.0}
+set m9_strap {-width 2.0 -spacing 1.0 -pitch 6.0}
 set sram_m5_strap {-width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.0}
 set bump_pitch 48.0
+
+# Each bump is taken as a square pad of a third of the pitch, which lands on
+# two or three M9 straps of its net.
+set bump_size 16.0
+
+# static drop estimate
+# Every net toggles on 30% of the clocks, the clocks on every one. The SRAMs
+# take the specification's power and the partitions the power of their own
+# netlist at that activity, with their SRAMs.
+set virus_activity 0.3
+set supply_volts 0.7
+set macro_power_mw {fakeram_256x64 1.1 hle_bank 20.4}
 
 # scan
 set scan_chain_clocks {}
@@ -66,8 +86,33 @@ set sync_first_stage {*_sync.meta*}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set buffer_ports 1
 set bus_port_ends {pt_in_* west pt_out_* east}
-set bus_port_buffer BUFx6f_ASAP7_75t_L
-set bus_crossing_inverter INVx8_ASAP7_75t_L
+# The wires across the channel run about 160 um without a repeater, which
+# BUFx6f and INVx8 drove to 0.58 ns of slew against the limit of 0.32 ns.
+# The channel's ends are 20 um long to hold 576 of the wider port buffers
+# each, and the hub drives the wires from BUFx12f.
+set bus_port_buffer BUFx10_ASAP7_75t_L
+set bus_crossing_inverter INVx13_ASAP7_75t_L
+set bus_crossing_buffer BUFx12f_ASAP7_75t_L
 set place_density 0.60
 set max_fanout 24
 set scan_en_value 0
+
+# clock tree
+# The tree builder balances the partitions' clock pins to the insertion delay
+# that their timing views give. The SRAMs are hung on the register tree
+# afterwards, each from a buffer of its own, because the tree builder would
+# clock them on a macro tree well ahead of the flops.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_lead 20
+set setup_margin 10
+set hold_margin 10
+set scan_hold_margin 3
+
+# routing
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,58 @@
+# Top stage setup
+
+# read each corner's own view of the partitions
+# The make flow names the slow views, and the other corners' views lie
+# beside them with the corner in the name.
+set block_libs [regexp -all -inline {\S+} [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]]
+set ::env(BLOCK_LIBS) ""
+source [file join [file dirname [info script]] common.tcl]
+foreach corner $timing_corners {
+  foreach lib $block_libs {
+    set view [expr {$corner eq "slow" ? $lib : "[file rootname $lib]_$corner.lib"}]
+    if {[llength $timing_corners] > 1} {
+      read_liberty -corner $corner $view
+    } else {
+      read_liberty $view
+    }
+  }
+}
+
+# wires between the bus's port buffers and the hub, with the cells at their
+# ends
+# These wires cross the channel, which has no rows for repeaters, so the
+# repairs leave them and their end cells as the earlier stages sized them.
+proc channel_crossing {} {
+  set objects {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match pt_* [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$other isOutputSignal] != [$iterm isOutputSignal] && [llength [$net getBTerms]] == 0} {
+          lappend objects [sta::db_net_to_sta $net]
+          foreach end [$net getITerms] {
+            lappend objects [sta::db_inst_to_sta [$end getInst]]
+          }
+        }
+      }
+    }
+  }
+  return $objects
+}
+
+# repair hold of the functional paths, then of the scan paths
+# The scan inputs keep their hold checks under the functional case analysis.
+# They are left out of the first repair, which would pad every short hop
+# between neighbouring flops to the functional margin, and get the smaller
+# margin of the shift mode in the second.
+proc repair_hold {} {
+  set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "name == SI"]
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_path_exceptions -hold -to $scan_inputs
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin $::scan_hold_margin
+  set_case_analysis $::scan_en_value [get_ports scan_en]
+}

@@ -1,0 +1,184 @@
+# Top clock tree
+
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] top_common.tcl]
+read_design
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# break every wire across the channel at the hub's edge
+# The bus registers stand anywhere in the hub, and the wire from one in its
+# far column to a port buffer ran up to 220 um with 0.40 ns of slew. Each
+# wire now ends at a BUFx12f at the hub's edge on its port's side, and the
+# port buffers, which the repairs had made smaller, get their size back.
+set dbu [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $bus_crossing_buffer]
+set halo [expr {round($bank_halo * $dbu)}]
+set hub_x0 [[$block getCoreArea] xMin]
+set hub_x1 [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    set box [$inst getBBox]
+    if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
+      set hub_x0 [expr {max($hub_x0, [$box xMax])}]
+    } else {
+      set hub_x1 [expr {min($hub_x1, [$box xMin])}]
+    }
+  }
+}
+set added 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match pt_* $name]} {
+    continue
+  }
+  set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  if {[[$port_buffer getMaster] getName] ne $bus_port_buffer} {
+    replace_cell [sta::db_inst_to_sta $port_buffer] $bus_port_buffer
+  }
+  set buffer [odb::dbInst_create $block $master channel_edge_$added]
+  set inner [odb::dbNet_create $block channel_edge_net_$added]
+  if {[string match pt_out_* $name]} {
+    set wire [[$port_buffer findITerm A] getNet]
+    set driver [$wire getFirstOutput]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $wire
+    set x [expr {$hub_x1 - $halo - [$master getWidth]}]
+  } else {
+    set wire [[$port_buffer findITerm Y] getNet]
+    foreach iterm [$wire getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$buffer findITerm A] connect $wire
+    [$buffer findITerm Y] connect $inner
+    set x [expr {$hub_x0 + $halo}]
+  }
+  set pin [$bterm getBBox]
+  $buffer setLocation $x [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+global_connect
+detailed_placement
+puts "flow: broke $added wires across the channel at the hub's edges"
+
+# take the hub SRAMs off the clock net
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] in $macro_cells} {
+    set pin [$inst findITerm $sram_clock_pin]
+    $pin disconnect
+    lappend sram_pins $pin
+  }
+}
+puts "flow: took [llength $sram_pins] SRAM clock pins off the clock net"
+
+# build the trees from LVT buffers
+# The partitions' clock pins stay on the tree, which starts them early by the
+# insertion delay of their views. The wide rule of the upper levels is kept
+# off the nets into the partitions, whose pins stand 96 nm apart.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr half
+detailed_placement
+
+# time the ports against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# list the buffered nets of the clk tree, each with its parent
+set parents [dict create]
+set front [list [[$block findBTerm clk] getNet]]
+dict set parents [lindex $front 0] ""
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in [concat $cts_buffers $cts_root_buffer]} {
+        set child [[[$iterm getInst] findITerm Y] getNet]
+        dict set parents $child $net
+        lappend next $child
+      }
+    }
+  }
+  set front $next
+}
+
+# give each SRAM a clock buffer of its own beside its clock pin
+set buffers {}
+set index 0
+foreach pin $sram_pins {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend buffers $buffer
+  incr index
+}
+global_connect
+detailed_placement
+
+# feed each SRAM buffer from the nearest tree net, moving up to the root
+# until the SRAM is clocked no later than the flops' mean less the lead
+proc sram_arrival {pin} {
+  estimate_parasitics -placement
+  get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise
+}
+set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead}]
+foreach pin $sram_pins buffer $buffers {
+  lassign [$buffer getLocation] x y
+  set feed ""
+  dict for {net parent} $parents {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$feed eq "" || $distance < $nearest} {
+      set feed $net
+      set nearest $distance
+    }
+  }
+  [$buffer findITerm A] connect $feed
+  while {[sram_arrival $pin] > $target && [dict get $parents $feed] ne ""} {
+    set feed [dict get $parents $feed]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+  }
+  puts "flow: [[$pin getInst] getName] clocked from [$feed getName] at\
+    [format %.1f [sram_arrival $pin]] ps, aiming at [format %.1f $target] ps"
+}
+
+# report the partitions' clock pins against the flops
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    set pin [get_pins [$inst getName]/clk]
+    puts "flow: [$inst getName]/clk at [format %.1f [get_property $pin arrival_max_rise]] ps\
+      at the slow corner, flops' mean [format %.1f [mean_clock_arrival clk slow]] ps"
+  }
+}
+report_stage tree_built
+
+# repair slew and load, then setup and hold
+set crossing [channel_crossing]
+set_dont_touch $crossing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold
+unset_dont_touch $crossing
+detailed_placement
+check_placement
+
+report_stage cts
+report_clock_skew
+write_stage

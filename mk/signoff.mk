@@ -1,0 +1,46 @@
+# Sign-off of every level
+
+SIGNOFF_JOBS ?= 8
+FLAT_DIR = build/flat
+FLAT_MODES = func shift
+FLAT_CORNERS = SS FF
+
+.PHONY: signoff flat-timing slvt-share
+
+# every level's layout, its GDS and the views that the top reads
+SIGNOFF_BUILT = build/hle_bank/final.gds $(BANK_VIEWS) build/mullite_hle/final.gds
+
+# run the sign-off command on each level, partition first, then the
+# project's own checks
+# Every step runs even when one before it failed, so that one call shows all
+# that is open, and the call fails at the end if any step failed.
+signoff: $(SIGNOFF_BUILT) sram-libs
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  echo "signoff: whole run of $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for check in bank-check top-check flat-timing slvt-share; do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+# time both levels flat, from the netlists and parasitics of their sign-off runs
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat-timing: $$mode at $$corner, log in $(FLAT_DIR)/$${mode}_$$corner.log"; \
+	    MODE=$$mode CORNER=$$corner TOP_OUT=build/signoff/mullite_hle BLOCK_OUT=build/signoff/hle_bank \
+	      $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E '^flat: (FAIL|PASS|.* setup WNS)' $(FLAT_DIR)/$${mode}_$$corner.log || { echo "flat-timing: no result"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# share of SLVT cells in each level's final netlist
+slvt-share:
+	python3 scripts/slvt_share.py $(foreach level,$(LEVELS),build/signoff/$(level)/layout/final.v)

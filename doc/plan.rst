@@ -300,10 +300,15 @@ one was probed. The extra PROBE then costs one clock in a saturated partition.
 
 The walk's latency is set by the round trip from the mover to a partition and
 back (five clocks) and by the mover's hash of the victim key (three). Each walk
-step takes 8 clocks. One insert every 16 clocks is sustained up to 70% of a
-map's slots filled, which is the occupancy that this specification states. The
-mover's unit bench, with one partition saturated and a new key inserted every
-16 clocks into a map of 64 rows, measured these figures:
+step takes 8 clocks. In a saturated partition the mover asks for the bubble
+of an update's first command as soon as the update is queued at edge 6, when
+nothing is ahead of it, so that the bubble lands at edge 15, just as a walk's
+first SWAP is ready. It asks for the next update's bubble once the last
+command of the running one is known. One insert every 16 clocks is sustained
+up to 75% of a map's slots filled, which is the occupancy that this
+specification states. The mover's unit bench, with one partition saturated and
+a new key inserted every 16 clocks into a map of 64 rows, measured these
+figures:
 
 .. list-table::
    :header-rows: 1
@@ -315,13 +320,15 @@ mover's unit bench, with one partition saturated and a new key inserted every
      - 70%
      - 75%
    * - Mover busy clocks per insert
-     - 10.9
-     - 12.7
-     - 15.6
-     - 17.4
+     - 5.3
+     - 7.0
+     - 9.6
+     - 12.4
 
-At 50% occupancy 0.2% of the updates were probed twice and 1.001 lookup cycles
-were lost for each SRAM write, and at 75% 1.9% and 1.011.
+With every insert needing one move, the mover was busy 12.7 clocks per insert,
+no insert was held back, and 1.021 lookup clocks were lost for each SRAM
+write. With a DELETE between the inserts (one update every 8 clocks, beyond
+the stated rate) it needed 18 to 20 clocks for each pair, so the queue grew.
 
 Responses
 ~~~~~~~~~
@@ -337,15 +344,15 @@ register at most 12 clocks later.
 The longest time from an update's acceptance to its response follows from
 the mover's service time. An update's probe result reaches the mover at edge
 11. In a saturated partition its service takes at most 41 clocks without a
-second probe: 8 for the first bubble, three walk steps of 8 clocks each (a
-round trip of 5 and a hash of 3, with the next bubble asked for as the SWAP
+second probe: up to 8 for the first bubble, three walk steps of 8 clocks each
+(a round trip of 5 and a hash of 3, with the next bubble asked for as the SWAP
 leaves), 8 for the bubble of the final PLACE and 1 to push the response. A
 second probe adds 9. The response then waits at most 13 clocks for a free
 slot. With the mover idle at acceptance the bound is 11 + 41 + 13 = 65 clocks,
 stated as 72 in the interface. With ``MOVER_QUEUE - 1`` updates ahead, each
 probed twice, it is 11 + 4 x 50 + 13 = 224 clocks, stated as 232. A MAP_CLEAR
 ahead adds its own length, at most four times 257 commands. The mover's unit
-bench measured 52 and 187 clocks to the response push in these two cases.
+bench measured 46 and 163 clocks to the response push in these two cases.
 
 ``req_ready`` is registered. It is 0 during the reset and the table clear,
 for one cycle when the mover asks for a bubble, for one cycle under the
@@ -545,8 +552,9 @@ allow for them.
   delete, NOTFOUND or FULL) still takes one response slot, and in a saturated
   partition a stash command takes one bubble. Each costs one lookup clock that
   the writes field does not count.
-* A walk that ends in the stash after ``PATH_MAX`` steps has one bubble asked
-  for speculatively that no command uses.
+* A walk that ends in the stash early has one bubble asked for that no command
+  uses, and so does an update queued in a saturated partition whose probe
+  then shows nothing to write (NOTFOUND, FULL).
 * The mover is serial. One insert every 16 clocks is sustained up to 70% of a
   map's slots filled. Above that, walks lengthen, the queue fills, and
   ``req_ready`` falls for whole cycles.

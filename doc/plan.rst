@@ -486,6 +486,34 @@ which is 2.07:1. The channel between the pairs is 11.93 um after track
 alignment, within the 12 um limit. It holds only the pass-through bus's port
 buffers, at its two ends, and its wires.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``e006181``. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outline derived above
+from the measured areas at 54% starting utilization is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Partition ``hle_bank``
+     - 156.816
+     - 88.02
+     - 13,803
+   * - Top ``mullite_hle`` (die)
+     - 398.196
+     - 192.24
+     - 76,549
+   * - Top placement area (hub)
+     - 80.46
+     - 187.92
+     - 15,120
+
 Pins
 ~~~~
 

@@ -63,8 +63,9 @@ set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$hclk_outside -max 300 [get_ports {scan_out[16]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[16]}]
 
-# Bound rst_n to one clk period into its synchronizer and drop its hold check,
-# because it is asynchronous and only the first stage samples it.
+# Bound rst_n to one clk period into its synchronizer and drop its removal
+# check, because it is asynchronous and sets both stages at once, and only its
+# release is resampled inside.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -24,7 +24,7 @@
   "bench": {
     "top": "hle_tb",
     "files": [
-      "rtl/hle_sync.sv",
+      "rtl/hle_sync.sv", "rtl/hle_reset_sync.sv",
       "rtl/hle_sram_256x64.sv",
       "rtl/hle_crc32.sv",
       "rtl/hle_request.sv",

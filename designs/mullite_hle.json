@@ -2,7 +2,7 @@
   "top": "mullite_hle",
   "files": [
     "rtl/hle_pkg.sv",
-    "rtl/hle_sync.sv",
+    "rtl/hle_sync.sv", "rtl/hle_reset_sync.sv",
     "rtl/hle_icg.sv",
     "rtl/hle_sram_256x64.sv",
     "rtl/hle_sram_256x128.sv",

@@ -45,8 +45,14 @@ foreach inst $flops {
 }
 
 # fail on any flop left without a twin
+# The reset synchronizer's two flops have an asynchronous set, which no scan
+# flop has, so they stay plain flops off the chains.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[regexp {^DFFASRHQN} $master]} {
+    puts "flow: [$inst getName] ($master) stays off the chains"
+    continue
+  }
   if {[regexp {^(DFF|DHL|DLL)} $master]} {
     error "flow: [$inst getName] ($master) has no scan twin"
   }

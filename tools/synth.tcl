@@ -45,7 +45,7 @@ foreach lib $arg(macro_libs) {
 # flops without a scan twin would block the scan swap after the floorplan.
 # Scan flops and clock gates are never inferred, but the clock gates that the
 # RTL instantiates stay.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG*}
 
 # keep the registers of the RTL, stored as written
 # Constant and equal registers stay, so the checks that pair registers with the

@@ -228,6 +228,6 @@ Review of the changed plan
        ``rst_n`` fell, and a synchronizer reset by ``hresetn`` could refuse
        the first transfer after it.
      - low
-     - The interface states the two-edge lag, and the ready flag's
-       synchronizer has no reset.
+     - ``rst_n`` now sets its synchronizer asynchronously, so the engine is
+       in reset at once, and the ready flag's synchronizer has no reset.
      - ``reset_clk``, ``reset_hclk``

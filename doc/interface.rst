@@ -32,8 +32,9 @@ asynchronous.
      - Engine clock, 943 ps.
    * - ``rst_n``
      - in
-     - Engine reset, active low, asynchronous. It is synchronized inside
-       (two stages), so its effect starts and ends two ``clk`` edges late.
+     - Engine reset, active low, asynchronous. It takes effect at once and
+       is released through two stages, at the second rising edge of ``clk``
+       after it rises.
    * - ``hclk``
      - in
      - AHB-Lite clock, 2.5 ns, asynchronous to ``clk``.
@@ -382,11 +383,11 @@ Reset
 -----
 
 ``rst_n`` resets the ``clk`` domain. It must stay low for at least 4 ``clk``
-cycles. Because it is synchronized, the reset takes effect at the second
-rising edge of ``clk`` after ``rst_n`` falls, and ends at the second rising
-edge after it rises. From then on the engine writes zero to every row of all
-21 SRAMs for 256 cycles. ``req_ready`` is 0 from the reset's effect to the end
-of the clear. Every
+cycles. The reset takes effect as soon as ``rst_n`` falls, and ends at the
+second rising edge of ``clk`` after it rises. From then on the engine writes
+zero to every row of all 21 SRAMs for 256 cycles. ``req_ready`` is 0 from the
+reset's effect to the end of the clear, and every register is cleared at the
+first rising edge of ``clk`` in reset. Every
 request in flight is dropped without a response, the stash, the counters and
 the mover are cleared, and the pass-through registers keep shifting. AHB
 transfers that need the ``clk`` domain end with ERROR in this time, and

@@ -366,8 +366,12 @@ Clocks and resets
 pass-through registers. ``hclk`` clocks the AHB-Lite slave alone. The two are
 asynchronous.
 
-``rst_n`` passes through a two-stage synchronizer into the active-high
-synchronous reset ``rst`` of the top's ``clk`` logic and of the partitions.
+``rst_n`` sets the two flip-flops of the reset synchronizer asynchronously,
+and is released through them into the active-high synchronous reset ``rst``
+of the top's ``clk`` logic and of the partitions. The engine is therefore in
+reset from the moment ``rst_n`` falls, even before its synchronizer would
+have flushed. These two flip-flops are the only ones with an asynchronous
+set, and they are the only flip-flops that stay off the scan chains.
 ``hresetn`` is used as it arrives, because it is asserted and released on
 ``hclk`` edges and timed as an AHB input. Both minimum lengths are 4 cycles of
 their own clock. For ``rst_n`` that covers the two synchronizer stages with
@@ -489,8 +493,11 @@ buffers, at its two ends, and its wires.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``e006181``. From then on an RTL change needs a
-reason from a report, a review or a failing test. The outline derived above
+The RTL was frozen at commit ``e006181``. From then on an RTL change needs a
+reason from a report, a review or a failing test. One such change followed:
+commit ``430d3dd`` sets the reset synchronizer asynchronously, because the
+gate simulation of the sign-off command, which starts from random states,
+failed in the cycles before the synchronizer had flushed. The outline derived above
 from the measured areas at 54% starting utilization is fixed with it:
 
 .. list-table::

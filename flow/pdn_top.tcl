@@ -1,6 +1,6 @@
 # Top power grid
 
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] top_common.tcl]
 read_design
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -150,5 +150,14 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 close $sources
 puts "flow: $columns x $rows bumps at [format %.1f $bump_pitch] um, $points source points listed in $::env(REPORTS_DIR)/bumps.txt"
+
+# keep the nets into the synchronizers' second stages as they are until the
+# clock tree
+# The scan stitching finds each second stage behind at most one inverter,
+# and the timing-driven placement had put a buffer behind the reset
+# synchronizer's inverter. The stages' own outputs stay free for the chains.
+foreach net [synchronizer_nets] {
+  $net setDoNotTouch 1
+}
 
 write_stage

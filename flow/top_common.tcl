@@ -56,3 +56,25 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $::scan_hold_margin
   set_case_analysis $::scan_en_value [get_ports scan_en]
 }
+
+# nets from the cells behind each synchronizer's first stage into its second
+proc synchronizer_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set stage [$inst findITerm QN]
+    if {![string match $::sync_first_stage [$inst getName]] || $stage eq "NULL" || [$stage getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$stage getNet] getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$cell getMaster] findMTerm SI] ne "NULL"} {
+        continue
+      }
+      set output [$cell findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}

@@ -6,6 +6,12 @@ read_design
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# free the nets into the synchronizers' second stages, which the stitched
+# chains no longer need kept
+foreach net [synchronizer_nets] {
+  $net setDoNotTouch 0
+}
+
 # break every wire across the channel at the hub's edge
 # The bus registers stand anywhere in the hub, and the wire from one in its
 # far column to a port buffer ran up to 220 um with 0.40 ns of slew. Each
@@ -170,9 +176,13 @@ foreach inst [$block getInsts] {
 report_stage tree_built
 
 # repair slew and load, then setup and hold
+# The mode's case analysis on scan_en is lifted for the slew repair, because
+# a held port is not repaired and scan_en reaches every flop.
 set crossing [channel_crossing]
 set_dont_touch $crossing
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis $scan_en_value [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 unset_dont_touch $crossing

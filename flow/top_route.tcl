@@ -55,10 +55,14 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion
 report_stage global_route global_routing
 
 # repair on the global routes
+# The case analysis on scan_en is lifted for the slew repair, as in the
+# clock tree stage.
 set crossing [channel_crossing]
 set_dont_touch $crossing
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis $scan_en_value [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 detailed_placement

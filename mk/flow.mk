@@ -147,7 +147,7 @@ build/mullite_hle/scan.odb: build/mullite_hle/scan.sha256
 	$(call run_stage,mullite_hle,flow/scan_swap.tcl,scan,build/mullite_hle/floorplan.odb)
 
 build/mullite_hle/pdn.sha256: build/mullite_hle/scan.odb flow-recheck
-	$(call stamp,$< $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/pdn_top.tcl)
+	$(call stamp,$< $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/top_common.tcl flow/pdn_top.tcl)
 build/mullite_hle/pdn.odb: build/mullite_hle/pdn.sha256
 	$(call run_stage,mullite_hle,flow/pdn_top.tcl,pdn,build/mullite_hle/scan.odb)
 

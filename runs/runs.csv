@@ -11,3 +11,11 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-25,hle_bank,route,264.8,0.0,8.5,0,0,7659,hle_bank_4
 2026-12-25,hle_bank,signoff,263.1,0.0,8.5,0,0,7630,hle_bank_4
 2026-12-25,hle_bank,signoff,263.1,0.0,8.5,0,0,7630,hle_bank_4
+2026-12-25,mullite_hle,place,48.3,0.0,5.3,,,8321,
+2026-12-25,mullite_hle,cts,70.3,0.0,10.0,,,8492,
+2026-12-25,mullite_hle,route,36.1,0.0,8.5,0,14,,mullite_hle_1
+2026-12-25,mullite_hle,route,17.8,0.0,7.5,0,18,8934,mullite_hle_1
+2026-12-25,mullite_hle,signoff,35.1,0.0,6.3,0,22,8874,mullite_hle_3
+2026-12-25,mullite_hle,place,40.1,0.0,5.0,,,8440,mullite_hle_3
+2026-12-25,mullite_hle,cts,34.2,0.0,6.1,,,8771,mullite_hle_3
+2026-12-25,mullite_hle,route,27.6,0.0,8.7,0,19,9092,mullite_hle_3

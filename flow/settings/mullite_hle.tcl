@@ -112,6 +112,10 @@ set hold_margin 10
 set scan_hold_margin 3
 
 # routing
+# Repairs keep slew 20% under the limits, because the estimates read about
+# 5% less slew than extraction on long nets in the hub, and 12 pins of one
+# such net ended over the limit at the slow corner.
+set slew_margin 20
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
 
 # fill

@@ -1,0 +1,46 @@
+# Hand-off views for chip integration
+
+HANDOFF_DIR = build/handoff
+HANDOFF_VIEWS = $(HANDOFF_DIR)/views/mullite_hle.lef $(HANDOFF_DIR)/views/mullite_hle.lib \
+  $(HANDOFF_DIR)/views/mullite_hle_typical.lib $(HANDOFF_DIR)/views/mullite_hle_fast.lib
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/mullite_hle.gds $(HANDOFF_DIR)/mullite_hle.v \
+  $(HANDOFF_DIR)/hle_bank.v $(HANDOFF_DIR)/mullite_hle.func.sdc $(HANDOFF_DIR)/mullite_hle.shift.sdc
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/views
+	@echo "handoff: views in $(HANDOFF_DIR)"
+
+# layout with the partitions and cells merged
+$(HANDOFF_DIR)/mullite_hle.gds: build/mullite_hle/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# netlists of both levels, without taps and fill
+$(HANDOFF_DIR)/%.v: build/%/final.def flow/write_netlist.tcl flow/settings/%.tcl
+	@mkdir -p $(@D)
+	DESIGN=$* DEF_FILE=$< NETLIST_OUT=$@ BLOCK_LEFS="$(BLOCK_LEFS_$*)" \
+	  $(PNR) flow/write_netlist.tcl > $(@D)/$*.netlist.log 2>&1 || { tail -20 $(@D)/$*.netlist.log; exit 1; }
+
+# constraints of each mode, with the common file inlined
+$(HANDOFF_DIR)/mullite_hle.%.sdc: constraints/mullite_hle.%.sdc constraints/mullite_hle.common.sdc
+	@mkdir -p $(@D)
+	sed -e '/^source constraints\/mullite_hle.common.sdc/{r constraints/mullite_hle.common.sdc' -e 'd;}' $< > $@
+
+# abstract, timing views and parasitics of the block
+# Each corner is written in a session of its own, from constraints without
+# the port drivers, which the timing model would count into every arc, and
+# reads the partition's view of the same corner.
+$(HANDOFF_VIEWS) &: build/mullite_hle/final.odb flow/views.tcl $(CONSTRAINTS_mullite_hle)
+	@mkdir -p $(HANDOFF_DIR)/views build/mullite_hle/logs
+	sed -e '/^source constraints\/mullite_hle.common.sdc/{r constraints/mullite_hle.common.sdc' -e 'd;}' \
+	  constraints/mullite_hle.func.sdc | sed -e '/set_driving_cell/d' > $(HANDOFF_DIR)/views/mullite_hle.views.sdc
+	for corner in slow typical fast; do \
+	  echo "views of mullite_hle at the $$corner corner"; \
+	  block_lib=build/hle_bank/abstract/hle_bank$$( [ $$corner = slow ] || echo _$$corner ).lib; \
+	  DESIGN=mullite_hle CORNER=$$corner SDC_FILE=$(HANDOFF_DIR)/views/mullite_hle.views.sdc \
+	    BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$$block_lib" \
+	    STAGE_IN=build/mullite_hle/final.odb STAGE_OUT=$(HANDOFF_DIR)/views REPORTS_DIR=build/mullite_hle/reports \
+	    $(PNR) flow/views.tcl > build/mullite_hle/logs/handoff_$$corner.log 2>&1 \
+	    || { tail -20 build/mullite_hle/logs/handoff_$$corner.log; exit 1; }; \
+	done

@@ -590,7 +590,7 @@ allow for them.
 * A walk that ends in the stash early has one bubble asked for that no command
   uses, and so does an update queued in a saturated partition whose probe
   then shows nothing to write (NOTFOUND, FULL).
-* The mover is serial. One insert every 16 clocks is sustained up to 70% of a
+* The mover is serial. One insert every 16 clocks is sustained up to 75% of a
   map's slots filled. Above that, walks lengthen, the queue fills, and
   ``req_ready`` falls for whole cycles.
 * A map clear holds every later update until it is done.

@@ -1,8 +1,7 @@
 # Continuous integration
 
 # signoff checks of every landing
-# Mutants join once the testbench passes.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 CI_CORES ?= 8
 CI_STEP_LIMIT ?= 1200
 CI_DIR = build/ci

@@ -20,7 +20,7 @@ signoff: $(SIGNOFF_BUILT) sram-libs
 	  echo "signoff: whole run of $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	for check in bank-check top-check flat-timing slvt-share; do \
+	for check in bank-check top-check flat-timing slvt-share scan-sim xcheck; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -83,10 +83,13 @@ Results
    * - Second detailed route on the last result, seed 7
      - 9
      - 3
+   * - Final layout (frozen RTL, bus edge buffers, slew margin)
+     - 7
+     - 1
 
-The SRAM corner and the obstruction spacing at the east partitions were
-cleared. The shorts at the ``mv_victim_slot`` and ``mv_victim_table`` pins
-stayed in every run, so they are held open in the pending list. They need the
+The SRAM corner and most of the obstruction spacing at the east partitions
+were cleared. The shorts at the ``mv_victim_slot`` and ``mv_victim_table``
+pins stayed in every run, so they are held open in the pending list. They need the
 partition to keep its own M5 and M6 wires clear of its pin edge, or a wider
 pin pitch there, which is the partition's flow. The second detailed route took
 25 minutes for the last 9 violations and is not part of the flow.

@@ -19,3 +19,5 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-25,mullite_hle,place,40.1,0.0,5.0,,,8440,mullite_hle_3
 2026-12-25,mullite_hle,cts,34.2,0.0,6.1,,,8771,mullite_hle_3
 2026-12-25,mullite_hle,route,27.6,0.0,8.7,0,19,9092,mullite_hle_3
+2026-12-25,hle_bank,signoff,263.1,0.0,8.5,0,0,7630,hle_bank_5
+2026-12-25,mullite_hle,signoff,28.8,0.0,4.4,0,7,,mullite_hle_4

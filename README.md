@@ -14,36 +14,46 @@ updates, and an AHB-Lite port writes the tables and reads the counters. The
 ## State
 
 **Not signed off.** The partition `hle_bank` gives SIGNOFF PASS. The top
-`mullite_hle` gives SIGNOFF TOP_VERDICT, with the items below open in
+`mullite_hle` gives SIGNOFF OPEN, with the items below open in
 [signoff/pending](signoff/pending). The RTL was frozen at `e006181`, and one
 change followed at `430d3dd` (see the plan's section RTL freeze).
 
-TOP_OPEN
+| Open item | Figure |
+|---|---|
+| `mullite_hle:routing` | 7 router markers and 1 short where the top's wires meet the partitions' pin edges facing the hub |
+| `mullite_hle:lvs` | the same short, `_09256_` to `net9853` on M5 |
+
+The cause is the partition's own M5 and M6 wiring, which comes within 61 nm of
+its pin edge (see [runs/mullite_hle_1.rst](runs/mullite_hle_1.rst)). Every other
+check of both levels passes, and so do the project's own checks in
+`make signoff`: the floorplan check, flat timing at SS and FF in both modes,
+the SLVT share, the scan shift simulation through all 21 chains and the
+four-state reset check.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs of both levels on commit
-FIGURES_COMMIT, recorded in [runs/signoff.csv](runs/signoff.csv). SRAM timing
+`dfe952a` (RTL of `430d3dd`, layout scripts of `86a04f6`), recorded in [runs/signoff.csv](runs/signoff.csv). SRAM timing
 rests on the kit's typical-only view with a 10% derate, so slack figures that
 involve SRAMs are estimates.
 
 | Target | Limit | Partition `hle_bank` | Top `mullite_hle` |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | >= 0 | +263 ps | TOP_SETUP |
-| Hold slack, every corner and mode, 8 ps uncertainty | >= 0 | +8.5 ps (FF) | TOP_HOLD |
-| Shift mode at 100 MHz | closed | +9.32 ns setup, +8.5 ps hold | TOP_SHIFT |
-| Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% | TOP_IR |
-| Total drop at 1.25 x power-virus power | <= 3% | | TOP_TOTAL_IR |
-| Power at the power-virus load | | 9.0 mW (7.8 mW of SRAMs) | TOP_POWER |
-| Placed instances (no fill or tap) | about 105,000 whole block | 12,105 | TOP_CELLS |
-| SLVT share of cells | <= 25% | SLVT_BANK | SLVT_TOP |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | >= 0 | +263 ps | +28.8 ps (flat across the hierarchy: +28.1 ps) |
+| Hold slack, every corner and mode, 8 ps uncertainty | >= 0 | +8.5 ps (FF) | +4.4 ps (FF; flat: +4.4 ps) |
+| Shift mode at 100 MHz | closed | +9.32 ns setup, +8.5 ps hold | +8.34 ns setup, +4.4 ps hold |
+| Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% | 0.88% |
+| Total drop at 1.25 x power-virus power | <= 3% | | 1.34% (0.88% + 0.19%, times 1.25) |
+| Power at the power-virus load | | 9.0 mW (7.8 mW of SRAMs) | 65.3 mW, partitions included |
+| Placed instances (no fill or tap) | about 105,000 whole block | 12,105 | 34,760 own, 83,180 with the four partitions |
+| SLVT share of cells | <= 25% | 0% | 0.43% |
 | Die | about 2:1, 54% start | 156.816 x 88.02 um | 398.196 x 192.24 um (2.07:1) |
 | Channel between partitions | <= 12 um | | 11.93 um |
 | Lookup latency without contention | <= 16 clocks | | 12 clocks (`latency_max`) |
 | Accepted requests, power-virus workload | >= 99.9% | | 106.2% (`accept_pct`) |
 | Accepted requests, saturated partition, hot flow | | | 99.92% (`accept_pct_hot`) |
-| RTL lines and branches covered | >= 90% | 97% and 100% | TOP_COVER |
-| Mutants caught, all and control | >= 85% and 70% | 93% and 90% | TOP_MUTANTS |
+| RTL lines and branches covered | >= 90% | 97% and 100% | 99% and 98% |
+| Mutants caught, all and control | >= 85% and 70% | 93% and 90% | 93% and 85% |
 
 The power-virus figure of `accept_pct` exceeds 100% because updates in the
 workload write partitions that lookups leave free, while the formula still

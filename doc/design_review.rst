@@ -83,21 +83,25 @@ First review
      - The outline is sized from the bottom up, with a hub of two SRAM
        columns around a logic column of at least 14 um, and the top's
        utilization taken over the hub.
-     - floorplan check in CI, first placement record in runs/
+     - floorplan check in CI, and the outline in the plan's section RTL
+       freeze
    * - R9
      - The power analysis added the macro power of the requirements to the
        SRAM Liberty's own clock energy.
      - high
      - The power corner reads copies of the SRAM Liberty files without
        their power groups.
-     - sign-off figure ``macro_power_mw`` at each level (comes with routing)
+     - sign-off figure ``macro_power_mw``: 7.84 mW in the partition against
+       4 x 1.9 = 7.6 mW, so about 0.06 mW a macro is still counted from
+       Liberty (runs/hle_bank_5.rst)
    * - R10
      - The IR budget gave the partitions more drop than they need and the
        top too little.
      - medium
      - 2.4% at power-virus power is split as 1.9% for the top and 0.5% for
        a partition.
-     - IR maps of each rail at both levels (come with routing)
+     - IR maps of each rail at both levels: 0.19% in the partition and
+       0.88% at the top (doc/images)
 
 Second review
 -------------

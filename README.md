@@ -78,7 +78,7 @@ installed on the project's machines.
 | `make model` | The mover's protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make top-place` | Each level through placement |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks (floorplan, flat timing, SLVT share, scan shift, four-state reset) |
-| `make handoff` | The views for chip integration |
+| `make handoff` | The views for chip integration. It stops at the top's extraction while the open short remains |
 
 ## Documents
 

@@ -1,7 +1,7 @@
 # Continuous integration
 
 # signoff checks of every landing
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES ?= 8
 CI_STEP_LIMIT ?= 1200
 CI_DIR = build/ci

@@ -7,7 +7,7 @@ set hardened_blocks {}
 set vt_flavors {L SL}
 
 # floorplan
-# The outline is 2820 sites by 326 rows (152.28 x 88.02 um). The height holds
+# The outline is 2904 sites by 326 rows (156.816 x 88.02 um). The height holds
 # the 84 um SRAMs with 4 um of routing space below them, and the width puts
 # the placed cells, taps and SRAMs at 54% of the core. The core stops one
 # micron short of the east edge to keep the pins clear of the grid.

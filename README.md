@@ -22,13 +22,16 @@ change followed at `430d3dd` (see the plan's section RTL freeze).
 |---|---|
 | `mullite_hle:routing` | 7 router markers and 1 short where the top's wires meet the partitions' pin edges facing the hub |
 | `mullite_hle:lvs` | the same short, `_09256_` to `net9853` on M5 |
+| `top-check` (own floorplan check) | the hub's starting utilization is 55.8%, against the 54% (within 1.5 points) that the outline was sized for at RTL freeze |
 
-The cause is the partition's own M5 and M6 wiring, which comes within 61 nm of
-its pin edge (see [runs/mullite_hle_1.rst](runs/mullite_hle_1.rst)). Every other
-check of both levels passes, and so do the project's own checks in
-`make signoff`: the floorplan check, flat timing at SS and FF in both modes,
-the SLVT share, the scan shift simulation through all 21 chains and the
-four-state reset check.
+The short and the markers come from the partition's own M5 and M6 wiring,
+which reaches within 61 nm of its pin edge (see
+[runs/mullite_hle_1.rst](runs/mullite_hle_1.rst)). The utilization rose with
+the RTL changes after the freeze, and the outline was not widened. Every other
+check of both levels passes, and so do the project's other checks in
+`make signoff`: the partition's floorplan check, flat timing at SS and FF in
+both modes, the SLVT share, the scan shift simulation through all 21 chains
+and the four-state reset check.
 
 ## Targets and results
 

@@ -136,7 +136,7 @@ var
   writes: WritesT;
   changed: boolean;
 
--- helpers
+-- functions
 
 function rows_of(it: Item; t: TableT): RowT;
 begin

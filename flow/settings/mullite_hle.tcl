@@ -86,12 +86,13 @@ set sync_first_stage {*_sync.meta*}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 set buffer_ports 1
 set bus_port_ends {pt_in_* west pt_out_* east}
-# The wires across the channel run about 160 um without a repeater, which
-# BUFx6f and INVx8 drove to 0.58 ns of slew against the limit of 0.32 ns.
-# The channel's ends are 20 um long to hold 576 of the wider port buffers
-# each, and the hub drives the wires from BUFx12f.
-set bus_port_buffer BUFx10_ASAP7_75t_L
-set bus_crossing_inverter INVx13_ASAP7_75t_L
+# The wires across the channel run about 140 um without a repeater, so
+# each ends at a BUFx12f at the hub's edge, which the clock tree stage puts
+# in. Driven from registers deep in the hub, they reached 0.58 ns of slew
+# against the limit of 0.32 ns. The port buffers stay BUFx6f, because the
+# starting utilization counts them and BUFx10 took it to 55.8%.
+set bus_port_buffer BUFx6f_ASAP7_75t_L
+set bus_crossing_inverter INVx8_ASAP7_75t_L
 set bus_crossing_buffer BUFx12f_ASAP7_75t_L
 set place_density 0.60
 set max_fanout 24

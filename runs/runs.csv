@@ -21,3 +21,7 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-25,mullite_hle,route,27.6,0.0,8.7,0,19,9092,mullite_hle_3
 2026-12-25,hle_bank,signoff,263.1,0.0,8.5,0,0,7630,hle_bank_5
 2026-12-25,mullite_hle,signoff,28.8,0.0,4.4,0,7,,mullite_hle_4
+2026-12-25,mullite_hle,place,22.6,0.0,-1.9,,,8369,mullite_hle_5
+2026-12-25,mullite_hle,cts,67.2,0.0,6.2,,,8734,mullite_hle_5
+2026-12-25,mullite_hle,route,52.5,0.0,9.0,0,19,9043,mullite_hle_5
+2026-12-25,mullite_hle,signoff,76.6,0.0,7.1,0,23,8983,mullite_hle_5

@@ -21,16 +21,16 @@ mullite_hle,bench_accept_pct_hot,99.923
 mullite_hle,bench_latency_max,12
 mullite_hle,bench_window_end_ns,9664.3
 mullite_hle,bench_window_start_ns,1939.3
-mullite_hle,cell_area_um2,5524.43
+mullite_hle,cell_area_um2,5472.03
 mullite_hle,core_area_um2,74057.8
 mullite_hle,die_area_um2,76549.2
 mullite_hle,excepted_endpoints,596
 mullite_hle,exceptions,7
-mullite_hle,hold_slack_ns,0.004389
+mullite_hle,hold_slack_ns,0.007137
 mullite_hle,max_delays_ns,10.943
 mullite_hle,period_ns,0.943
-mullite_hle,power_mw,65.3118
-mullite_hle,setup_slack_ns,0.028797
+mullite_hle,power_mw,64.425
+mullite_hle,setup_slack_ns,0.076642
 mullite_hle,synth_cells,21711
 mullite_hle,timed_endpoints,34021
-mullite_hle,wire_length_um,713557
+mullite_hle,wire_length_um,708239

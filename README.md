@@ -20,36 +20,35 @@ change followed at `430d3dd` (see the plan's section RTL freeze).
 
 | Open item | Figure |
 |---|---|
-| `mullite_hle:routing` | 7 router markers and 1 short where the top's wires meet the partitions' pin edges facing the hub |
-| `mullite_hle:lvs` | the same short, `_09256_` to `net9853` on M5 |
-| `top-check` (own floorplan check) | the hub's starting utilization is 55.8%, against the 54% (within 1.5 points) that the outline was sized for at RTL freeze |
+| `mullite_hle:routing` | 23 router markers and 3 shorts where the top's wires meet the partitions' pin edges facing the hub |
+| `mullite_hle:lvs` | 2 shorts at the same places, at the `mv_victim_slot` and `mv_victim_table` pins |
 
 The short and the markers come from the partition's own M5 and M6 wiring,
 which reaches within 61 nm of its pin edge (see
-[runs/mullite_hle_1.rst](runs/mullite_hle_1.rst)). The utilization rose with
-the RTL changes after the freeze, and the outline was not widened. Every other
-check of both levels passes, and so do the project's other checks in
-`make signoff`: the partition's floorplan check, flat timing at SS and FF in
+[runs/mullite_hle_1.rst](runs/mullite_hle_1.rst) and
+[runs/mullite_hle_5.rst](runs/mullite_hle_5.rst)). Every other check of both
+levels passes, and so do the project's own checks, each run on its own: the
+floorplan checks (the hub starts at 55.3%), flat timing at SS and FF in
 both modes, the SLVT share, the scan shift simulation through all 21 chains
 and the four-state reset check.
 
 ## Targets and results
 
 Figures come from the whole sign-off runs of both levels on commit
-`dfe952a` (RTL of `430d3dd`, layout scripts of `86a04f6`), recorded in [runs/signoff.csv](runs/signoff.csv). SRAM timing
+`6042b1c` (RTL of `430d3dd`, top layout scripts of `bc80149`), recorded in [runs/signoff.csv](runs/signoff.csv). SRAM timing
 rests on the kit's typical-only view with a 10% derate, so slack figures that
 involve SRAMs are estimates.
 
 | Target | Limit | Partition `hle_bank` | Top `mullite_hle` |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | >= 0 | +263 ps | +28.8 ps (flat across the hierarchy: +28.1 ps) |
-| Hold slack, every corner and mode, 8 ps uncertainty | >= 0 | +8.5 ps (FF) | +4.4 ps (FF; flat: +4.4 ps) |
-| Shift mode at 100 MHz | closed | +9.32 ns setup, +8.5 ps hold | +8.34 ns setup, +4.4 ps hold |
-| Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% | 0.88% |
-| Total drop at 1.25 x power-virus power | <= 3% | | 1.34% (0.88% + 0.19%, times 1.25) |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | >= 0 | +263 ps | +76.6 ps (flat across the hierarchy: +76.0 ps) |
+| Hold slack, every corner and mode, 8 ps uncertainty | >= 0 | +8.5 ps (FF) | +7.1 ps (FF; flat: +7.2 ps) |
+| Shift mode at 100 MHz | closed | +9.32 ns setup, +8.5 ps hold | +8.26 ns setup, +7.1 ps hold |
+| Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% | 0.90% |
+| Total drop at 1.25 x power-virus power | <= 3% | | 1.36% (0.90% + 0.19%, times 1.25) |
 | Power at the power-virus load | | 9.0 mW (7.8 mW of SRAMs) | 65.3 mW, partitions included |
 | Placed instances (no fill or tap) | about 105,000 whole block | 12,105 | 34,760 own, 83,180 with the four partitions |
-| SLVT share of cells | <= 25% | 0% | 0.43% |
+| SLVT share of cells | <= 25% | 0% | 0.17% |
 | Die | about 2:1, 54% start | 156.816 x 88.02 um | 398.196 x 192.24 um (2.07:1) |
 | Channel between partitions | <= 12 um | | 11.93 um |
 | Lookup latency without contention | <= 16 clocks | | 12 clocks (`latency_max`) |

@@ -220,3 +220,13 @@ proc hold_scan_enable_tree {hold} {
     set frontier $next
   }
 }
+
+# set or clear dont-touch on the spare flops
+# The tree builder reconnects every clock pin, so a held flop stops it.
+proc hold_spare_flops {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+      $inst setDoNotTouch $hold
+    }
+  }
+}

@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
 puts "flow: took [llength $sram_pins] SRAM clock pins off the clock net"
 
 # build the tree from LVT buffers
+hold_spare_flops 0
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer
 detailed_placement
 
@@ -110,6 +111,7 @@ foreach pin $sram_pins buffer $buffers {
 
 # stitch the chains again along the clock tree
 source [file join $flow_dir scan_restitch.tcl]
+hold_spare_flops 1
 
 report_stage tree_built
 

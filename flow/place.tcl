@@ -187,6 +187,9 @@ if {[llength $bus_port_ends] > 0} {
   puts "flow: strengthened $sized drivers of the wires across the channel"
 }
 
+# add the spare clusters ahead of stitching, so that their flops join the chains
+source [file join $flow_dir spares.tcl]
+
 # stitch the scan chains by location
 source [file join $flow_dir scan_stitch.tcl]
 
@@ -235,6 +238,19 @@ if {[llength $held] > 0} {
   }
 }
 optimize_mirroring
+
+# hold the spare cells in place, and their flops against the repairs
+# The list of their places is the reference of the floorplan check.
+set spares [open $::env(STAGE_OUT).spares w]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts $spares "[$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
+  }
+}
+close $spares
+hold_spare_flops 1
 check_placement
 
 report_stage place

@@ -155,7 +155,7 @@ proc remove_dangling_buffers {} {
   while 1 {
     set dangling {}
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

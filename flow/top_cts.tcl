@@ -99,6 +99,7 @@ puts "flow: took [llength $sram_pins] SRAM clock pins off the clock net"
 # The partitions' clock pins stay on the tree, which starts them early by the
 # insertion delay of their views. The wide rule of the upper levels is kept
 # off the nets into the partitions, whose pins stand 96 nm apart.
+hold_spare_flops 0
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr half
 detailed_placement
 
@@ -185,6 +186,7 @@ foreach inst [$block getInsts] {
 }
 # stitch the chains again along the clock tree
 source [file join $flow_dir scan_restitch.tcl]
+hold_spare_flops 1
 
 report_stage tree_built
 

@@ -85,7 +85,7 @@ build/hle_bank/pdn.odb: build/hle_bank/pdn.sha256
 	$(call run_stage,hle_bank,flow/pdn_bank.tcl,pdn,build/hle_bank/scan.odb)
 
 build/hle_bank/place.sha256: build/hle_bank/pdn.odb flow-recheck
-	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/place.tcl flow/scan_common.tcl flow/scan_stitch.tcl)
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/place.tcl flow/spares.tcl flow/scan_common.tcl flow/scan_stitch.tcl)
 build/hle_bank/place.odb: build/hle_bank/place.sha256
 	$(call run_stage,hle_bank,flow/place.tcl,place,build/hle_bank/pdn.odb)
 
@@ -157,7 +157,7 @@ build/mullite_hle/pdn.odb: build/mullite_hle/pdn.sha256
 	$(call run_stage,mullite_hle,flow/pdn_top.tcl,pdn,build/mullite_hle/scan.odb)
 
 build/mullite_hle/place.sha256: build/mullite_hle/pdn.odb flow-recheck
-	$(call stamp,$< $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/place.tcl flow/scan_common.tcl flow/scan_stitch.tcl)
+	$(call stamp,$< $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/place.tcl flow/spares.tcl flow/scan_common.tcl flow/scan_stitch.tcl)
 build/mullite_hle/place.odb: build/mullite_hle/place.sha256
 	$(call run_stage,mullite_hle,flow/place.tcl,place,build/mullite_hle/pdn.odb)
 
@@ -229,21 +229,41 @@ doc/images/mullite_hle.png: build/mullite_hle/final.png
 	  image.resize((800, 800 * image.height // image.width), Image.LANCZOS).quantize(64).save(sys.argv[2], optimize=True)' $< $@
 
 # hold the placed design to the floorplan and scan targets
+# The spares are compared with the places that the place stage wrote.
+SPARE_PLACES_hle_bank ?= build/hle_bank/place.spares
+SPARE_PLACES_mullite_hle ?= build/mullite_hle/place.spares
 bank-check: build/hle_bank/place.odb
-	DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
+	SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
 	  $(PNR) scripts/check_floorplan.tcl
 top-check: build/mullite_hle/place.odb
-	DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
+	SPARE_PLACES=$(SPARE_PLACES_mullite_hle) DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
 	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
 	  $(PNR) scripts/check_floorplan.tcl
 
 # hold the final layouts to the same targets, because the chains are
 # stitched again after the clock tree
 bank-final-check: build/hle_bank/final.odb
-	FINAL_LAYOUT=1 DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
+	FINAL_LAYOUT=1 SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
 	  $(PNR) scripts/check_floorplan.tcl
 top-final-check: build/mullite_hle/final.odb
-	FINAL_LAYOUT=1 DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
+	FINAL_LAYOUT=1 SPARE_PLACES=$(SPARE_PLACES_mullite_hle) DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
 	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
 	  $(PNR) scripts/check_floorplan.tcl
 
+
+# show the spare checks failing on a copy of the final partition with one
+# spare moved, one resized and one removed
+# The target passes only when the check fails on exactly those spares.
+SPARE_FAULT_DIR = build/spare_fault
+.PHONY: spare-fault
+spare-fault: build/hle_bank/final.odb
+	@mkdir -p $(SPARE_FAULT_DIR)
+	DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) FAULT_OUT=$(SPARE_FAULT_DIR)/final.odb \
+	  $(PNR) scripts/spare_fault.tcl > $(SPARE_FAULT_DIR)/fault.log 2>&1 || { tail -20 $(SPARE_FAULT_DIR)/fault.log; exit 1; }
+	@if FINAL_LAYOUT=1 SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$(SPARE_FAULT_DIR)/final.odb \
+	  SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=$(SPARE_FAULT_DIR) $(PNR) scripts/check_floorplan.tcl > $(SPARE_FAULT_DIR)/check.log 2>&1; then \
+	  echo "spare-fault: the check passed the faulty layout"; exit 1; fi
+	@grep 'check: FAIL' $(SPARE_FAULT_DIR)/check.log
+	@grep -q 'FAIL spare_places: .*1 missing spare_c05_nand2_1, 1 resized {spare_c07_buf_0 BUFx2_ASAP7_75t_L}, 1 moved {spare_c03_inv_0' \
+	  $(SPARE_FAULT_DIR)/check.log || { echo "spare-fault: the check missed a fault"; exit 1; }
+	@echo "spare-fault: the check failed on the moved, resized and removed spares, as it should"

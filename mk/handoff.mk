@@ -11,7 +11,8 @@ HANDOFF_SPEF = $(foreach corner,slow typical fast,$(HANDOFF_DIR)/hle_bank.$(corn
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_DIR)/mullite_hle.gds \
   $(HANDOFF_DIR)/mullite_hle.v $(HANDOFF_DIR)/hle_bank.v $(HANDOFF_DIR)/mullite_hle.pg.v $(HANDOFF_DIR)/hle_bank.pg.v \
   $(HANDOFF_DIR)/mullite_hle.func.sdc $(HANDOFF_DIR)/mullite_hle.shift.sdc \
-  $(HANDOFF_DIR)/mullite_hle.scandef $(HANDOFF_DIR)/hle_bank.scandef scandef-check
+  $(HANDOFF_DIR)/mullite_hle.scandef $(HANDOFF_DIR)/hle_bank.scandef scandef-check \
+  $(HANDOFF_DIR)/mullite_hle.spares $(HANDOFF_DIR)/hle_bank.spares
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/views
 	@echo "handoff: views in $(HANDOFF_DIR)"
 
@@ -42,6 +43,14 @@ $(HANDOFF_DIR)/%.scandef: build/%/final.def scripts/write_scandef.py
 	python3 scripts/write_scandef.py $< $(addprefix --block ,$(SCANDEF_BLOCKS_$*)) --liberty $(SCANDEF_LIBS) \
 	  --out $@ | tee $(@D)/$*.scandef.log
 $(HANDOFF_DIR)/mullite_hle.scandef: $(SCANDEF_BLOCKS_mullite_hle)
+
+# spare cells of both levels, with their places, chains and tie nets
+# Each map fails when a spare that the place stage listed is gone.
+$(HANDOFF_DIR)/%.spares: build/%/final.def build/%/place.spares scripts/write_spare_map.py scripts/write_scandef.py
+	@mkdir -p $(@D)
+	python3 scripts/write_spare_map.py $< --placed build/$*/place.spares $(addprefix --block ,$(SCANDEF_BLOCKS_$*)) \
+	  --liberty $(SCANDEF_LIBS) --out $@ | tee $(@D)/$*.spares.log
+$(HANDOFF_DIR)/mullite_hle.spares: $(SCANDEF_BLOCKS_mullite_hle)
 
 # compare each level's chains with the chain tracer's
 # Both levels are compared on every call, and the call fails if either differs.

@@ -321,10 +321,12 @@ if {$design eq "mullite_hle"} {
   # only the bus's port buffers and repeaters in the channels
   set bus_cells [bus_path_cells]
   set in_channels {}
+  set channel_boxes {}
   foreach {north south} {u_bank0 u_bank1 u_bank2 u_bank3} {
     if {[dict exists $banks $north] && [dict exists $banks $south]} {
       lassign [dict get $banks $south] x0 y0 x1 y1
-      foreach inst [cells_inside [list $x0 $y1 $x1 [lindex [dict get $banks $north] 1]]] {
+      lappend channel_boxes [list $x0 $y1 $x1 [lindex [dict get $banks $north] 1]]
+      foreach inst [cells_inside [lindex $channel_boxes end]] {
         if {![dict exists $bus_cells [$inst getName]]} {
           lappend in_channels [$inst getName]
         }
@@ -509,6 +511,365 @@ while {[llength $frontier] > 0} {
 }
 result scan_enable [expr {$enabled == [dict size $on_chain] + $missing && $inverted == 0 && $worst_fanout <= $max_fanout}] \
   "$enabled SE pins reached, $inverted inverted, largest fanout $worst_fanout (limit $max_fanout)"
+
+# spare clusters
+# Spares are named spare_cNN_KIND_N, and their tie cells spare_cNN_tielo and
+# spare_cNN_tiehi on the nets spare_cNN_lo and spare_cNN_hi.
+set spare_kind_cell [dict create tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L]
+set spare_kind_tie [dict create]
+foreach {kind master count tie} $spare_cells {
+  dict set spare_kind_cell $kind $master
+  dict set spare_kind_tie $kind $tie
+}
+dict set spare_kind_cell hdff [dict get $spare_kind_cell dff]
+dict set spare_kind_tie hdff [dict get $spare_kind_tie dff]
+set spares [dict create]
+set spare_clusters [dict create]
+set unnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {[regexp {^spare_(c[0-9]+)_tie(lo|hi)$} $name -> cluster level]} {
+    set kind tie$level
+  } elseif {![regexp {^spare_(c[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind]} {
+    lappend unnamed $name
+    continue
+  }
+  dict set spares $name [list $inst $cluster $kind]
+  dict lappend spare_clusters $cluster $inst
+}
+
+# find the grid points that should hold a cluster
+# Points in an SRAM, a partition or their halos get none.
+set halos {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set halo [expr {[$master getName] in $hardened_blocks ? $bank_halo : $sram_halo}]
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    lappend halos [list "[$inst getName] halo" \
+      [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]]
+  }
+}
+lassign $spare_region region_x0 region_y0 region_x1 region_y1
+lassign $spare_grid columns grid_rows
+set grid_points 0
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$region_x0 + ($column + 0.5) * ($region_x1 - $region_x0) / $columns}]
+    set y [expr {$region_y0 + ($row + 0.5) * ($region_y1 - $region_y0) / $grid_rows}]
+    set free 1
+    foreach area $halos {
+      lassign [lindex $area 1] x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set free 0
+      }
+    }
+    incr grid_points $free
+  }
+}
+
+# count the spares of each kind against the settings
+set expected [dict create tielo $grid_points tiehi $grid_points]
+foreach {kind master count tie} $spare_cells {
+  dict set expected $kind [expr {$grid_points * $count}]
+}
+set extra_clusters 0
+foreach {clock clusters count} $spare_clock_flops {
+  dict incr expected hdff [expr {$clusters * $count}]
+  incr extra_clusters $clusters
+}
+set found [dict create]
+set wrong_cell {}
+dict for {name entry} $spares {
+  lassign $entry inst cluster kind
+  dict incr found $kind
+  if {![dict exists $spare_kind_cell $kind]} {
+    lappend wrong_cell "$name (no such kind)"
+  } elseif {[[$inst getMaster] getName] ne [dict get $spare_kind_cell $kind]} {
+    lappend wrong_cell "$name [[$inst getMaster] getName]"
+  }
+}
+set counted {}
+set counts_ok [expr {[llength $wrong_cell] == 0 && [llength $unnamed] == 0 && [dict size $spare_clusters] == $grid_points}]
+foreach kind [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+  set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+  set want [expr {[dict exists $expected $kind] ? [dict get $expected $kind] : 0}]
+  lappend counted "$kind $have/$want"
+  if {$have != $want} {
+    set counts_ok 0
+  }
+}
+result spare_counts $counts_ok \
+  "[dict size $spare_clusters] clusters of $grid_points grid points ($extra_clusters with extra flops): [join $counted {, }];\
+  [llength $wrong_cell] of the wrong cell [lrange $wrong_cell 0 3], [llength $unnamed] misnamed [lrange $unnamed 0 3]"
+
+# compare the spares with the places that the place stage wrote
+# A metal-only change relies on every spare keeping its cell and place.
+set reference [expr {[info exists ::env(SPARE_PLACES)] ? $::env(SPARE_PLACES) : "build/$design/place.spares"}]
+set missing {}
+set resized {}
+set moved {}
+set unfixed {}
+set listed [dict create]
+if {[catch {open $reference} places]} {
+  result spare_places 0 "cannot read $reference"
+} else {
+  set number 0
+  set unread {}
+  while {[gets $places line] >= 0} {
+    incr number
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 5 || ![string is integer [lindex $line 2]] || ![string is integer [lindex $line 3]]} {
+      lappend unread "line $number"
+      continue
+    }
+    lassign $line name master x y orient
+    dict set listed $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend missing $name
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      lappend resized "$name [[$inst getMaster] getName]"
+    } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+      lappend moved "$name [$inst getLocation] [$inst getOrient]"
+    }
+    if {$inst ne "NULL" && ![$inst isFixed]} {
+      lappend unfixed $name
+    }
+  }
+  close $places
+  set unlisted {}
+  dict for {name entry} $spares {
+    if {![dict exists $listed $name]} {
+      lappend unlisted $name
+    }
+  }
+  foreach name $unnamed {
+    if {![dict exists $listed $name]} {
+      lappend unlisted $name
+    }
+  }
+  set faults [expr {[llength $missing] + [llength $resized] + [llength $moved] + [llength $unlisted] + [llength $unread] + [llength $unfixed]}]
+  result spare_places [expr {$faults == 0 && [dict size $listed] > 0}] \
+    "[dict size $listed] spares in $reference: [llength $missing] missing [lrange $missing 0 2],\
+    [llength $resized] resized [lrange $resized 0 2], [llength $moved] moved [lrange $moved 0 2],\
+    [llength $unfixed] not fixed [lrange $unfixed 0 2], [llength $unlisted] not listed [lrange $unlisted 0 2],\
+    [llength $unread] lines unread [lrange $unread 0 2]"
+}
+
+# follow a net back through buffers and inverters to the input port behind it
+# Returns the port and the number of inverters, or an empty port and the cell
+# where the walk stopped.
+proc source_port {net} {
+  set inverters 0
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverters]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [list "" "no driver on [$net getName]"]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [list "" "[$inst getName] ($master)"]
+    }
+    incr inverters [string match INV* $master]
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list "" "an open input or a loop"]
+}
+
+# check the wiring of each spare
+set spare_flop_clock ""
+foreach {clock clusters count} $spare_clock_flops {
+  set spare_flop_clock $clock
+}
+set tie_faults {}
+set open_faults {}
+set clock_faults {}
+set enable_faults {}
+set flops 0
+dict for {name entry} $spares {
+  lassign $entry inst cluster kind
+  if {[string match tie* $kind]} {
+    set level [string range $kind 3 end]
+    set net [$block findNet spare_${cluster}_$level]
+    set output [$inst findITerm [expr {$level eq "lo" ? "L" : "H"}]]
+    if {$net eq "NULL" || $output eq "NULL" || [$output getNet] ne $net} {
+      lappend tie_faults "$name does not drive spare_${cluster}_$level"
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [[$iterm getInst] getName]
+      if {$iterm ne $output && ![string match spare_${cluster}_* $load]} {
+        lappend tie_faults "spare_${cluster}_$level reaches $load"
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend tie_faults "spare_${cluster}_$level reaches a port"
+    }
+    continue
+  }
+  set is_flop [expr {[[$inst getMaster] findMTerm SI] ne "NULL"}]
+  incr flops $is_flop
+  set tie_net spare_${cluster}_[expr {[dict exists $spare_kind_tie $kind] ? [dict get $spare_kind_tie $kind] : "lo"}]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {$is_flop && $pin eq "QN"} {
+        if {$net eq "NULL"} {
+          lappend open_faults "$name/QN open"
+          continue
+        }
+        foreach load [loads_past_buffers $net] {
+          if {[string match *dbITerm* $load] && ![regexp {^(SI|scan_in)} [[$load getMTerm] getName]]} {
+            lappend open_faults "$name/QN reaches [[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend open_faults "$name/$pin drives [$net getName]"
+      }
+    } elseif {$is_flop && $pin eq "CLK"} {
+      set wanted [expr {$kind eq "hdff" ? $spare_flop_clock : $spare_clock}]
+      lassign [source_port $net] port detail
+      if {$port ne $wanted || $detail % 2} {
+        lappend clock_faults "$name/CLK from [expr {$port eq "" ? $detail : "$port with $detail inverters"}]"
+      }
+    } elseif {$is_flop && $pin eq "SE"} {
+      lassign [source_port $net] port detail
+      if {$port ne "scan_en" || $detail % 2} {
+        lappend enable_faults "$name/SE from [expr {$port eq "" ? $detail : "$port with $detail inverters"}]"
+      }
+    } elseif {$is_flop && $pin eq "SI"} {
+      continue
+    } elseif {$net eq "NULL" || [$net getName] ne $tie_net} {
+      lappend tie_faults "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+  }
+}
+result spare_ties [expr {[llength $tie_faults] == 0}] \
+  "[llength $tie_faults] inputs off their cluster's tie net or ties reaching other cells [lrange $tie_faults 0 3]"
+result spare_outputs [expr {[llength $open_faults] == 0}] \
+  "[llength $open_faults] outputs driving a load, flops' QN to the next scan input aside [lrange $open_faults 0 3]"
+result spare_clocks [expr {[llength $clock_faults] == 0 && $flops > 0}] \
+  "$flops flops, [llength $clock_faults] clocked other than from their clock port through buffers [lrange $clock_faults 0 3]"
+result spare_scan_enable [expr {[llength $enable_faults] == 0}] \
+  "[llength $enable_faults] SE pins off the scan_en tree [lrange $enable_faults 0 3] (the scan_enable check counts them too)"
+
+# every spare flop on a chain of its own clock
+# The chain checks above cover every scan flop, spares included, and this
+# names the spares among them.
+set chain_faults {}
+dict for {name entry} $spares {
+  lassign $entry inst cluster kind
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  set wanted [expr {$kind eq "hdff" ? $spare_flop_clock : $spare_clock}]
+  if {![dict exists $on_chain $name]} {
+    lappend chain_faults "$name on no chain"
+  } elseif {[dict get $scan_chain_clocks [dict get $on_chain $name]] ne $wanted} {
+    lappend chain_faults "$name on chain [dict get $on_chain $name]"
+  }
+}
+result spare_chains [expr {[llength $chain_faults] == 0}] \
+  "$flops spare flops, [llength $chain_faults] on no chain or on another clock's [lrange $chain_faults 0 3]"
+
+# keep the spares out of the halos, the pin band and the channels
+set forbidden $halos
+if {$design eq "hle_bank"} {
+  lappend forbidden [list "pin band" [list [expr {$dx1 - $pin_band_width}] $dy0 $dx1 $dy1]]
+}
+if {[info exists channel_boxes]} {
+  foreach box $channel_boxes {
+    lappend forbidden [list channel $box]
+  }
+}
+set misplaced {}
+dict for {name entry} $spares {
+  set box [box_microns [[lindex $entry 0] getBBox]]
+  foreach area $forbidden {
+    if {[overlaps $box [lindex $area 1]]} {
+      lappend misplaced "$name in [lindex $area 0]"
+    }
+  }
+}
+result spare_keep_out [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] spares in [llength $forbidden] halos, keep-outs, bands and channels [lrange $misplaced 0 3]"
+
+# reach of the clusters from every logic cell
+set centres {}
+dict for {cluster insts} $spare_clusters {
+  set box ""
+  foreach inst $insts {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    if {$box eq ""} {
+      set box [list $x0 $y0 $x1 $y1]
+    } else {
+      lassign $box bx0 by0 bx1 by1
+      set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  lappend centres [list $cluster [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set channel_buffers [dict create]
+if {[info exists bus_cells]} {
+  dict for {name inst} $bus_cells {
+    foreach box $channel_boxes {
+      if {[overlaps [box_microns [$inst getBBox]] $box]} {
+        dict set channel_buffers $name 1
+      }
+    }
+  }
+}
+set worst -1.0
+set worst_cell ""
+set logic_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match FILLER* [$master getName]]
+      || [string match TAPCELL* [$master getName]] || [string match spare_* $name] || [dict exists $channel_buffers $name]} {
+    continue
+  }
+  incr logic_cells
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set nearest ""
+  foreach centre $centres {
+    set distance [expr {hypot($x - [lindex $centre 1], $y - [lindex $centre 2])}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list [lindex $centre 0] $distance]
+    }
+  }
+  if {$nearest ne "" && [lindex $nearest 1] > $worst} {
+    set worst [lindex $nearest 1]
+    set worst_cell [format "%s at %.2f %.2f, %.2f um from %s" $name $x $y $worst [lindex $nearest 0]]
+  }
+}
+set spare_reach 20.0
+result spare_reach [expr {[llength $centres] > 0 && $logic_cells > 0 && $worst <= $spare_reach}] \
+  "$logic_cells logic cells, [dict size $channel_buffers] channel buffers left out, farthest $worst_cell (at most $spare_reach um)"
 
 if {$failures > 0} {
   puts "check: $failures checks failed"

@@ -7,10 +7,11 @@ import fnmatch
 import re
 import sys
 
-KINDS = ["logic", "repair", "clock", "sram", "partition", "tap", "filler"]
+KINDS = ["logic", "spare", "repair", "clock", "sram", "partition", "tap", "filler"]
 
 # names that the flow's own scripts give to the cells they add
-FLOW_NAMES = {"channel_edge_": "repair", "scan_out_buffer_": "repair", "sram_clock_buffer_": "clock"}
+FLOW_NAMES = {"channel_edge_": "repair", "scan_out_buffer_": "repair", "sram_clock_buffer_": "clock",
+              "spare_": "spare"}
 
 # output pins of the kit's cells and SRAMs
 DRIVER_PIN = re.compile(r"^(Y|Q|QN|CON|SN|GCLK|H|L|rd_out.*)$")
@@ -199,13 +200,13 @@ def print_hold(components, kinds, load_pins):
 
 
 def print_totals(title, counts):
-    cells = counts["logic"] + counts["repair"] + counts["clock"]
+    cells = counts["logic"] + counts["spare"] + counts["repair"] + counts["clock"]
     print(f"count: {title}")
     for kind in KINDS:
         print(f"  {kind:<10} {counts[kind]:>8}")
         if kind == "repair":
             print(f"    of which hold buffers and delay cells {counts['hold']:>8}")
-    print(f"  cells (logic, repair and clock)     {cells:>8}")
+    print(f"  cells (logic, spare, repair, clock) {cells:>8}")
     print(f"  cells and taps                      {cells + counts['tap']:>8}")
     print(f"  with SRAMs and partitions           {cells + counts['tap'] + counts['sram'] + counts['partition']:>8}")
     print(f"  every component, fillers included   {sum(counts[kind] for kind in KINDS):>8}")

@@ -586,6 +586,32 @@ def write_scandef(path, layout, chains, blocks_used):
         out.write("\n".join(lines))
 
 
+def trace_levels(layout, block_layouts, liberty):
+    """Cells, partitions and chains of a layout and of the partitions in it."""
+
+    # read the cells that the layouts use
+    wanted = set(layout.master.values())
+    for block_layout in block_layouts:
+        wanted |= set(block_layout.master.values())
+    print(f"scandef: reading {len(liberty)} Liberty files for {len(wanted)} masters")
+    cells = read_liberty(liberty, wanted)
+    kinds = {}
+    for cell in cells.values():
+        kinds[cell.kind] = kinds.get(cell.kind, 0) + 1
+    print(f"scandef: {kinds.get('flop', 0)} scan flop, {kinds.get('buffer', 0)} buffer, "
+          f"{kinds.get('inverter', 0)} inverter and {kinds.get('clock gate', 0)} clock gate masters")
+
+    # trace each partition, then this level
+    blocks = {}
+    for block_layout in block_layouts:
+        chains = Tracer(block_layout, cells, {}).trace()
+        for chain in chains:
+            chain.design = block_layout.design
+        blocks[block_layout.design] = Block(block_layout, chains)
+    chains = Tracer(layout, cells, blocks).trace()
+    return cells, blocks, chains
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the scan chains of a final layout as ScanDEF.")
     parser.add_argument("def_file", help="final DEF of the level")
@@ -602,26 +628,7 @@ def main():
         print(f"scandef: reading {path}")
         block_layouts.append(Layout(path))
 
-    # read the cells that the layouts use
-    wanted = set(layout.master.values())
-    for block_layout in block_layouts:
-        wanted |= set(block_layout.master.values())
-    print(f"scandef: reading {len(arguments.liberty)} Liberty files for {len(wanted)} masters")
-    cells = read_liberty(arguments.liberty, wanted)
-    kinds = {}
-    for cell in cells.values():
-        kinds[cell.kind] = kinds.get(cell.kind, 0) + 1
-    print(f"scandef: {kinds.get('flop', 0)} scan flop, {kinds.get('buffer', 0)} buffer, "
-          f"{kinds.get('inverter', 0)} inverter and {kinds.get('clock gate', 0)} clock gate masters")
-
-    # trace each partition, then this level
-    blocks = {}
-    for block_layout in block_layouts:
-        chains = Tracer(block_layout, cells, {}).trace()
-        for chain in chains:
-            chain.design = block_layout.design
-        blocks[block_layout.design] = Block(block_layout, chains)
-    chains = Tracer(layout, cells, blocks).trace()
+    cells, blocks, chains = trace_levels(layout, block_layouts, arguments.liberty)
     used = any(master in blocks for master in layout.master.values())
 
     write_scandef(arguments.out, layout, chains, used)

@@ -59,6 +59,29 @@ set place_density 0.60
 set max_fanout 24
 set scan_en_value 0
 
+# spare cells
+# Each cluster holds the gates that a metal-only change most often needs.
+# The kit has no multiplexer, so the AO22 with one of the inverters makes
+# one. Entries give the kind, the cell, the count and the tie of its inputs.
+set spare_cells {
+  dff   SDFHx1_ASAP7_75t_L  2 lo
+  nand2 NAND2x1_ASAP7_75t_L 2 hi
+  nor2  NOR2x1_ASAP7_75t_L  2 lo
+  inv   INVx2_ASAP7_75t_L   2 lo
+  inv4  INVx4_ASAP7_75t_L   1 lo
+  ao22  AO22x1_ASAP7_75t_L  1 hi
+  ao21  AO21x1_ASAP7_75t_L  1 hi
+  oa21  OA21x2_ASAP7_75t_L  1 hi
+  xor2  XOR2x1_ASAP7_75t_L  1 lo
+  buf   BUFx4_ASAP7_75t_L   1 lo
+}
+set spare_clock clk
+# The clusters stand on a grid of 3 by 4 over the rows east of the SRAMs,
+# from the SRAMs' halo to the pin band (x and y in um).
+set spare_region {82.08 0.0 155.196 88.02}
+set spare_grid {3 4}
+set spare_clock_flops {}
+
 # clock tree
 # Flops and clock buffers are LVT. The SRAMs' inputs need 50 ps of hold at
 # every corner, which the hold repair pads from the fast corner.

@@ -110,6 +110,31 @@ set place_density 0.60
 set max_fanout 24
 set scan_en_value 0
 
+# spare cells
+# Each cluster holds the gates that a metal-only change most often needs.
+# The kit has no multiplexer, so the AO22 with one of the inverters makes
+# one. Entries give the kind, the cell, the count and the tie of its inputs.
+set spare_cells {
+  dff   SDFHx1_ASAP7_75t_L  2 lo
+  nand2 NAND2x1_ASAP7_75t_L 2 hi
+  nor2  NOR2x1_ASAP7_75t_L  2 lo
+  inv   INVx2_ASAP7_75t_L   2 lo
+  inv4  INVx4_ASAP7_75t_L   1 lo
+  ao22  AO22x1_ASAP7_75t_L  1 hi
+  ao21  AO21x1_ASAP7_75t_L  1 hi
+  oa21  OA21x2_ASAP7_75t_L  1 hi
+  xor2  XOR2x1_ASAP7_75t_L  1 lo
+  buf   BUFx4_ASAP7_75t_L   1 lo
+}
+set spare_clock clk
+# The clusters stand on a grid of 4 by 13 over the hub, between the
+# partitions' halos (x and y in um). Points in an SRAM or its halo are left
+# out. The two clusters nearest the AHB-Lite slave's flops take two more
+# flops each, on hclk.
+set spare_region {161.892 2.16 236.304 190.08}
+set spare_grid {4 13}
+set spare_clock_flops {hclk 2 2}
+
 # clock tree
 # The tree builder balances the partitions' clock pins to the insertion delay
 # that their timing views give. The SRAMs are hung on the register tree

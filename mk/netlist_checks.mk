@@ -4,7 +4,7 @@ CHECK_DIR = build/netlist_checks
 FINAL_DEF_hle_bank ?= build/hle_bank/final.def
 FINAL_DEF_mullite_hle ?= build/mullite_hle/final.def
 
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck scan-capture capture-fault
 
 # cell models under the kit's LVT and SLVT names
 # The kit models its RVT cells alone, which have the same functions. Modules
@@ -42,18 +42,21 @@ $(CHECK_DIR)/hle_bank/final.v: $(FINAL_DEF_hle_bank) flow/write_netlist.tcl flow
 $(CHECK_DIR)/mullite_hle/final.v: $(FINAL_DEF_mullite_hle) flow/write_netlist.tcl flow/settings/mullite_hle.tcl
 	$(call write_netlist,mullite_hle)
 
-# length and inversion of every chain, traced through the netlist
+# length and inversion of every chain, and the order of its flops, traced
+# through the netlist
 # The top's chains are traced through the partition's own netlist, which its
 # simulation also runs.
 TRACE = python3 scripts/scan_chains.py
-$(CHECK_DIR)/hle_bank/chains.txt: $(CHECK_DIR)/hle_bank/final.v $(CELL_MODELS) scripts/scan_chains.py
+$(CHECK_DIR)/hle_bank/chains.txt $(CHECK_DIR)/hle_bank/chain_order.txt &: $(CHECK_DIR)/hle_bank/final.v $(CELL_MODELS) scripts/scan_chains.py
 	@echo "netlist-checks: tracing the scan chains of hle_bank"
-	$(TRACE) $< --top hle_bank --cells $(CELL_MODELS) $(PROJECT_MODELS) --out $@ | tee $(@D)/chains.log
-$(CHECK_DIR)/mullite_hle/chains.txt: $(CHECK_DIR)/mullite_hle/final.v $(CHECK_DIR)/hle_bank/final.v \
-  $(CHECK_DIR)/hle_bank/chains.txt $(CELL_MODELS) scripts/scan_chains.py
+	$(TRACE) $< --top hle_bank --cells $(CELL_MODELS) $(PROJECT_MODELS) \
+	  --out $(@D)/chains.txt --order $(@D)/chain_order.txt | tee $(@D)/chains.log
+$(CHECK_DIR)/mullite_hle/chains.txt $(CHECK_DIR)/mullite_hle/chain_order.txt &: $(CHECK_DIR)/mullite_hle/final.v \
+  $(CHECK_DIR)/hle_bank/final.v $(CHECK_DIR)/hle_bank/chains.txt $(CELL_MODELS) scripts/scan_chains.py
 	@echo "netlist-checks: tracing the scan chains of mullite_hle"
 	$(TRACE) $< --top mullite_hle --cells $(CELL_MODELS) $(PROJECT_MODELS) \
-	  --block $(CHECK_DIR)/hle_bank/final.v=$(CHECK_DIR)/hle_bank/chains.txt --out $@ | tee $(@D)/chains.log
+	  --block $(CHECK_DIR)/hle_bank/final.v=$(CHECK_DIR)/hle_bank/chains.txt \
+	  --out $(@D)/chains.txt --order $(@D)/chain_order.txt | tee $(@D)/chains.log
 
 # files of each level's netlist simulation
 SIM_FILES_hle_bank = $(CELL_MODELS) $(PROJECT_MODELS) $(CHECK_DIR)/hle_bank/final.v
@@ -93,3 +96,96 @@ scan-sim xcheck:
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAILED:$$failed"; exit 1; fi; \
 	echo "$@: every level passed"
+
+# scan capture test of each level
+# The first run loads every chain, lowers scan_en, pulses the capture clocks
+# (clk, then hclk at the top), unloads, and keeps the state after each load.
+# The second run sets that state with every scan enable pin forced to 0 and
+# captures again. Both must exit 0 and print their PASS lines, so a crash, a
+# time-out or an early end fails.
+CAPTURE_PATTERNS ?= 4
+CAPTURE_SEED ?= 1
+CAPTURE_TIMEOUT ?= 1800
+CAPTURE_BLOCKS_mullite_hle = --block $(CHECK_DIR)/hle_bank/final.v
+
+# flop list, patterns and state access
+# $(1): level, $(2): netlist, $(3): output folder
+define write_capture_bench
+@echo "capture: test data of $(1) in $(3)"
+python3 scripts/capture_bench.py $(2) --top $(1) $(CAPTURE_BLOCKS_$(1)) --cells $(CELL_MODELS) $(PROJECT_MODELS) \
+  --chains $(CHECK_DIR)/$(1)/chains.txt --order $(CHECK_DIR)/$(1)/chain_order.txt \
+  --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --out $(3)
+endef
+
+# both runs of one level
+# $(1): level, $(2): simulation files, $(3): folder of the test data and runs
+define run_capture
+rm -f $(3)/*.txt && \
+echo "capture: $(1), first run, log in $(3)/load.log" && \
+timeout $(CAPTURE_TIMEOUT) $(SIM_NETLIST) --top scan_capture_tb $(SIM_DEFINES_$(1)) +incdir+$(3) $(2) \
+  test/scan_capture_tb.sv +run=load +state=$(3) 2>&1 | tee $(3)/load.log | grep --line-buffered -E "^capture:|FATAL|[Ee]rror" && \
+grep -q "^capture: load PASS" $(3)/load.log && \
+echo "capture: $(1), second run, log in $(3)/capture.log" && \
+timeout $(CAPTURE_TIMEOUT) $(SIM_NETLIST) --top scan_capture_tb $(SIM_DEFINES_$(1)) +incdir+$(3) $(2) \
+  test/scan_capture_tb.sv +run=capture +state=$(3) 2>&1 | tee $(3)/capture.log | grep --line-buffered -E "^capture:|FATAL|[Ee]rror" && \
+grep -q "^capture: PASS" $(3)/capture.log
+endef
+
+CAPTURE_DATA_INPUTS = $(CELL_MODELS) $(PROJECT_MODELS) scripts/capture_bench.py scripts/scan_chains.py mk/netlist_checks.mk
+$(CHECK_DIR)/hle_bank/capture/capture_data.svh $(CHECK_DIR)/hle_bank/capture/capture_access.svh &: \
+  $(CHECK_DIR)/hle_bank/final.v $(CHECK_DIR)/hle_bank/chains.txt $(CHECK_DIR)/hle_bank/chain_order.txt $(CAPTURE_DATA_INPUTS)
+	$(call write_capture_bench,hle_bank,$<,$(@D))
+$(CHECK_DIR)/mullite_hle/capture/capture_data.svh $(CHECK_DIR)/mullite_hle/capture/capture_access.svh &: \
+  $(CHECK_DIR)/mullite_hle/final.v $(CHECK_DIR)/hle_bank/final.v $(CHECK_DIR)/mullite_hle/chains.txt \
+  $(CHECK_DIR)/mullite_hle/chain_order.txt $(CAPTURE_DATA_INPUTS)
+	$(call write_capture_bench,mullite_hle,$<,$(@D))
+
+$(CHECK_DIR)/hle_bank/capture.pass: $(SIM_FILES_hle_bank) $(CHECK_DIR)/hle_bank/capture/capture_data.svh \
+  test/scan_capture_tb.sv tools/tools.mk
+	$(call run_capture,hle_bank,$(SIM_FILES_hle_bank),$(CHECK_DIR)/hle_bank/capture)
+	touch $@
+$(CHECK_DIR)/mullite_hle/capture.pass: $(SIM_FILES_mullite_hle) $(CHECK_DIR)/mullite_hle/capture/capture_data.svh \
+  test/scan_capture_tb.sv tools/tools.mk
+	$(call run_capture,mullite_hle,$(SIM_FILES_mullite_hle),$(CHECK_DIR)/mullite_hle/capture)
+	touch $@
+
+# run the capture test on each level, partition first
+scan-capture:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  echo "$@: $$level"; \
+	  $(MAKE) --no-print-directory $(CHECK_DIR)/$$level/capture.pass || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAILED:$$failed"; exit 1; fi; \
+	echo "$@: every level passed"
+
+# show that the capture test finds a stuck scan enable pin
+# A copy of one level's netlist gets one flop's SE pin tied to 1. The shift
+# test must still pass on it, and the capture test must fail on (b) or (c)
+# after its first run has passed.
+CAPTURE_FAULT_LEVEL ?= hle_bank
+FAULT_DIR = $(CHECK_DIR)/capture_fault/$(CAPTURE_FAULT_LEVEL)
+FAULT_NETLIST = $(FAULT_DIR)/final.v
+FAULT_FILES = $(patsubst $(CHECK_DIR)/$(CAPTURE_FAULT_LEVEL)/final.v,$(FAULT_NETLIST),$(SIM_FILES_$(CAPTURE_FAULT_LEVEL)))
+capture-fault: $(SIM_FILES_$(CAPTURE_FAULT_LEVEL)) $(CHECK_DIR)/$(CAPTURE_FAULT_LEVEL)/chains.txt \
+  $(CHECK_DIR)/$(CAPTURE_FAULT_LEVEL)/chain_order.txt scripts/tie_scan_enable.py scripts/capture_bench.py
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)/capture
+	python3 scripts/tie_scan_enable.py $(CHECK_DIR)/$(CAPTURE_FAULT_LEVEL)/final.v --top $(CAPTURE_FAULT_LEVEL) \
+	  $(CAPTURE_BLOCKS_$(CAPTURE_FAULT_LEVEL)) --cells $(CELL_MODELS) $(PROJECT_MODELS) \
+	  --order $(CHECK_DIR)/$(CAPTURE_FAULT_LEVEL)/chain_order.txt --out $(FAULT_NETLIST) | tee $(FAULT_DIR)/fault.log
+	$(call write_capture_bench,$(CAPTURE_FAULT_LEVEL),$(FAULT_NETLIST),$(FAULT_DIR)/capture)
+	@echo "capture-fault: shift test on the copy, log in $(FAULT_DIR)/scan.log"
+	timeout $(CAPTURE_TIMEOUT) $(SIM_NETLIST) --top scan_tb $(SIM_DEFINES_$(CAPTURE_FAULT_LEVEL)) $(FAULT_FILES) tb/scan_tb.sv \
+	  +chains=$(CHECK_DIR)/$(CAPTURE_FAULT_LEVEL)/chains.txt 2>&1 | tee $(FAULT_DIR)/scan.log | grep --line-buffered -E "^scan:|FATAL|[Ee]rror"
+	grep -q "^scan: PASS" $(FAULT_DIR)/scan.log
+	@echo "capture-fault: capture test on the copy, which must fail"
+	if { $(call run_capture,$(CAPTURE_FAULT_LEVEL),$(FAULT_FILES),$(FAULT_DIR)/capture); }; then \
+	  echo "capture-fault: FAIL, the capture test passed on the copy"; exit 1; fi
+	@grep -q "^capture: load PASS" $(FAULT_DIR)/capture/load.log || \
+	  { echo "capture-fault: FAIL, the first run did not pass, so the fault was not seen by the capture"; exit 1; }
+	@grep -qE "^capture: FAIL, \((b|c)\)" $(FAULT_DIR)/capture/capture.log || \
+	  { echo "capture-fault: FAIL, the second run did not fail on (b) or (c)"; exit 1; }
+	@echo "capture-fault: PASS, $$(sed -n 's/^capture-fault: SE of \(\S*\) .*/\1/p' $(FAULT_DIR)/fault.log) with SE tied to 1" \
+	  "passes the shift test and fails the capture test on" \
+	  "$$(sed -n 's/^capture: FAIL, \(([bc])\) \([0-9]* of [0-9]*\).*/\1 with \2/p' $(FAULT_DIR)/capture/capture.log | paste -sd ' ')"

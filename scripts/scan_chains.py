@@ -209,16 +209,18 @@ class Netlist:
         return None
 
 
-def trace(netlist, block_chains):
+def trace(netlist, block_chains, block_orders=None, quiet=False):
     module = netlist.module
+    report = (lambda text: None) if quiet else print
     netlist.input_ports = {bit for port in module.ports if module.direction.get(port) == "input" for bit in port_bits(module, port)}
     netlist.output_ports = {bit for port in module.ports if module.direction.get(port) == "output" for bit in port_bits(module, port)}
     count = len(port_bits(module, "scan_in"))
     if len(port_bits(module, "scan_out")) != count:
         raise SystemExit("scan: scan_in and scan_out differ in width")
-    print(f"scan: {module.name} has {len(netlist.flops)} scan flops and {count} chains")
+    report(f"scan: {module.name} has {len(netlist.flops)} scan flops and {count} chains")
 
     chains = []
+    order = []
     faults = []
     owner = {}
     for chain in range(count):
@@ -244,6 +246,9 @@ def trace(netlist, block_chains):
                 break
             if kind == "block":
                 block_length, block_inversions, block_clock = block_chains[netlist.master(name)][index]
+                if block_orders is not None:
+                    for position, inversion, path in block_orders[netlist.master(name)][index]:
+                        order.append((chain, length + position, (inversions + inversion) % 2, f"{name}/{path}"))
                 length += block_length
                 inversions += block_inversions
                 clocks.add(netlist.clock_root(netlist.net(name, block_clock)))
@@ -254,6 +259,7 @@ def trace(netlist, block_chains):
                 faults.append(f"chain {chain} runs into {name}, which is already on chain {owner[name]}")
                 break
             owner[name] = chain
+            order.append((chain, length, inversions % 2, name))
             length += 1
             inversions += 1
             clocks.add(netlist.clock_root(netlist.net(name, "CLK")))
@@ -263,13 +269,29 @@ def trace(netlist, block_chains):
         clock = next(iter(clocks)) if len(clocks) == 1 else "mixed"
         through = f" through {', '.join(blocks)}" if blocks else ""
         state = "closes" if closed else "is open"
-        print(f"scan: chain {chain:2d} on {clock}, {length} flops, {'inverting' if inversions % 2 else 'not inverting'}{through}, {state}")
+        report(f"scan: chain {chain:2d} on {clock}, {length} flops, {'inverting' if inversions % 2 else 'not inverting'}{through}, {state}")
         chains.append((chain, length, inversions % 2, clock))
 
     stray = [flop for flop in netlist.flops if flop not in owner]
     if stray:
         faults.append(f"{len(stray)} scan flops are on no chain, such as {', '.join(stray[:5])}")
-    return chains, faults
+    return chains, order, faults
+
+
+def block_order(module, cells, chains):
+    """Flops of each chain of a hardened block, in shift order."""
+    netlist = Netlist(module, cells, {})
+    traced, order, faults = trace(netlist, {}, quiet=True)
+    if faults:
+        raise SystemExit(f"scan: the chains of block {module.name} do not trace: {faults[0]}")
+    by_chain = {}
+    for chain, position, inversion, path in order:
+        by_chain.setdefault(chain, []).append((position, inversion, path))
+    for chain, length, inversions, clock in traced:
+        if chains.get(chain, (None, None))[:2] != (length, inversions):
+            raise SystemExit(f"scan: chain {chain} of block {module.name} traces as {length} flops, "
+                             f"its chain file gives {chains.get(chain)}")
+    return by_chain
 
 
 def read_chains(path):
@@ -289,6 +311,9 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="NETLIST=CHAINS",
                         help="a hardened block's netlist and its traced chains")
     parser.add_argument("--out", required=True, help="chain, length, inversion and clock of each chain")
+    parser.add_argument("--order", metavar="FILE",
+                        help="chain, position from scan_in, inversion from scan_in to the SI pin, and "
+                             "instance path of every flop, with / after a block's instance name")
     arguments = parser.parse_args()
 
     cells = parse_cell_models(arguments.cells)
@@ -304,11 +329,18 @@ def main():
     if arguments.top not in modules:
         raise SystemExit(f"scan: {arguments.netlist} holds no module {arguments.top}")
     netlist = Netlist(modules[arguments.top], cells, block_modules)
-    chains, faults = trace(netlist, block_chains)
+    block_orders = None
+    if arguments.order:
+        block_orders = {name: block_order(module, cells, block_chains[name]) for name, module in block_modules.items()}
+    chains, order, faults = trace(netlist, block_chains, block_orders)
 
     with open(arguments.out, "w") as out:
         for chain, length, inversions, clock in chains:
             out.write(f"{chain} {length} {inversions} {clock}\n")
+    if arguments.order:
+        with open(arguments.order, "w") as out:
+            for chain, position, inversion, path in order:
+                out.write(f"{chain} {position} {inversion} {path}\n")
     for fault in faults:
         print(f"scan: FAIL {fault}")
     if faults:

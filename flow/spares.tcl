@@ -87,7 +87,11 @@ foreach {clock clusters count} $spare_clock_flops {
   dict set clock_nets $clock [[$block findBTerm $clock] getNet]
 }
 dict set clock_nets $spare_clock [[$block findBTerm $spare_clock] getNet]
-set spare_flop [lindex $spare_cells 1]
+foreach {kind master count tie} $spare_cells {
+  if {$kind eq "dff"} {
+    set spare_flop $master
+  }
+}
 set scan_enable ""
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

@@ -267,3 +267,15 @@ spare-fault: build/hle_bank/final.odb
 	@grep -q 'FAIL spare_places: .*1 missing spare_c05_nand2_1, 1 resized {spare_c07_buf_0 BUFx2_ASAP7_75t_L}, 1 moved {spare_c03_inv_0' \
 	  $(SPARE_FAULT_DIR)/check.log || { echo "spare-fault: the check missed a fault"; exit 1; }
 	@echo "spare-fault: the check failed on the moved, resized and removed spares, as it should"
+
+# pictures of each level's final layout with the spare clusters marked, and
+# a circle of 20 um round each
+SPARE_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BLOCK_LEFS_mullite_hle)
+SPARE_LABEL ?= final layout
+.PHONY: spare-pictures
+spare-pictures: doc/images/hle_bank_spares.png doc/images/mullite_hle_spares.png
+doc/images/%_spares.png: build/%/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $< --lef $(SPARE_PICTURE_LEFS) --out $@ \
+	  --title "$*: spare clusters (red) with 20 um circles, $(SPARE_LABEL)"

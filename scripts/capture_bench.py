@@ -7,6 +7,7 @@ import random
 import re
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import parse_netlist, read_chains, strip_comments  # noqa: E402
 

@@ -6,6 +6,7 @@ import os
 import re
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import CLOCK_GATE, Netlist, parse_cell_models, parse_netlist  # noqa: E402
 

@@ -77,7 +77,8 @@ set spare_cells {
 }
 set spare_clock clk
 # The clusters stand on a grid of 3 by 4 over the rows east of the SRAMs,
-# from the SRAMs' halo to the pin band (x and y in um).
+# from the SRAMs' halo to half a micron short of the core's east edge (x and
+# y in um).
 set spare_region {82.08 0.0 155.196 88.02}
 set spare_grid {3 4}
 set spare_clock_flops {}

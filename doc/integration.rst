@@ -19,7 +19,7 @@ supply grid on M7, M8 and M9 over the whole die, so route no chip wire across
 it. The pass-through bus is the only path across.
 
 Coordinates below are pin centres from the block's lower-left corner, as
-placed in the final layout of the clean sign-off run of commit ``9720d62``,
+placed in the final layout of the clean sign-off run of commit ``919c41c``,
 where they stand as in release 1.0.
 
 .. list-table:: Top-level pins
@@ -223,20 +223,21 @@ because it reaches flip-flops and clock gates of each, and its budget counts
 from each clock's mean arrival like the other ports. It may change only
 within the 5,000 ps that follow a clock edge, and never before the edge, so
 that it has settled at every register by the next edge 10 ns later. Inside
-the block the top's tree reaches the partitions' pins 603 ps after the block's
+the block the top's tree reaches the partitions' pins 585 ps after the block's
 pin at SS, and each partition's tree reaches its last load, the test enable
-of a clock gate, 551 ps after the partition's pin. With the whole 5,000 ps
-used outside, 3,670 ps of setup slack are left at the partitions' pins. Every
-``scan_en`` path meets hold at FF with at least 9.6 ps, the worst hold slack
+of a clock gate, 541 ps after the partition's pin. With the whole 5,000 ps
+used outside, 3,697 ps of setup slack are left at the partitions' pins. Every
+``scan_en`` path meets hold at FF with at least 10.4 ps, the worst hold slack
 of the shift mode across the hierarchy. These figures come from the clean
-sign-off run of commit ``9720d62``.
+sign-off run of commit ``919c41c``.
 
 Around a capture pulse, let ``scan_en`` fall within the window after the last
 shift edge, so that the capture edge finds it at 0 at every register, and let
 it rise within the window after the capture edge, so that the next shift edge
 finds it at 1. The block is timed for edges 10 ns apart, so keep that spacing
 from the last shift edge to the capture edge and from the capture edge to the
-next shift edge.
+next shift edge. Give the capture pulses one clock at a time, first on ``clk`` and then
+on ``hclk``, as the scan capture test below does.
 
 Power
 -----
@@ -261,14 +262,14 @@ the partitions' pins and the top's cells) and 0.5% inside each partition. The
 sign-off of both levels feeds each rail at the bump points as ideal sources,
 so the whole 3% is used from the bumps down. Your package, bumps and anything
 above M9 must therefore hold each bump at the nominal 0.7 V out of the chip's
-own budget. In the clean sign-off run of commit ``9720d62`` the top dropped
-0.59% on VDD and 0.60% on VSS and the partition 0.19% on each, so the
-hierarchy takes 0.79%, or 0.99% at 1.25 times the power.
+own budget. In the clean sign-off run of commit ``919c41c`` the top dropped
+0.66% on VDD and 0.62% on VSS and the partition 0.19% on each, so the
+hierarchy takes 0.85%, or 1.07% at 1.25 times the power.
 
 For sizing your supply, take the power of the block at the power-virus
-workload from the latest sign-off run. Its 63.8 mW (clean run of commit
-``9720d62``, partitions included) gives 79.7 mW at 1.25 times, or 114 mA per
-rail at 0.7 V, which is about 7.1 mA per bump on average.
+workload from the latest sign-off run. Its 64.4 mW (clean run of commit
+``919c41c``, partitions included) gives 80.5 mW at 1.25 times, or 115 mA per
+rail at 0.7 V, which is about 7.2 mA per bump on average.
 
 Test
 ----
@@ -288,15 +289,16 @@ clocks.
      - Path
    * - 0 to 15
      - ``clk``
-     - 1,168 to 1,170
-     - 430 or 431 of the top's own flops, then chain *c* of partition *p*
-       for chain 4 *p* + *c* (738 or 739 flops)
+     - 1,179 to 1,181
+     - 435 or 436 of the top's own flops, then chain *c* of partition *p*
+       for chain 4 *p* + *c* (744 or 745 flops)
    * - 16
      - ``hclk``
-     - 214
-     - The AHB-Lite slave's flops.
+     - 218
+     - The AHB-Lite slave's flops and four spare flops.
 
-The lengths are those of the clean sign-off run of commit ``9720d62``. Some
+The chains hold the spare flip-flops too (see Spare cells). The lengths are
+those of the clean sign-off run of commit ``919c41c``. Some
 chains invert between ``scan_in`` and ``scan_out``, and the order, the lengths
 and the inversion change with each stitching. Take them from the scan chain
 descriptions below, which ``make handoff`` writes from the final layouts. The
@@ -364,6 +366,113 @@ note above is chain 0 of the top in the clean sign-off run of commit
 chain with those that the chain tracer (``scripts/scan_chains.py``) finds in
 the final netlist, and fails on any difference.
 
+Scan capture test
+~~~~~~~~~~~~~~~~~
+
+The scan capture test simulates each level's final netlist through whole
+scan operations, as a tester applies them. With ``rst_n`` and ``hresetn``
+high at the top, and ``rst`` low in the partition, it loads every chain
+through ``scan_in`` with ``scan_en`` at 1 and lowers ``scan_en`` 1 ns after
+the last shift edge. It then gives one capture pulse on ``clk`` 10 ns after
+that edge and, at the top, one pulse on ``hclk`` 10 ns after the ``clk``
+pulse. The capture order is therefore ``clk`` first and then ``hclk``, one
+clock at a time. ``scan_en`` rises 2 ns after the last capture edge, and the
+next shift edge comes 10 ns after it. The chains are unloaded through
+``scan_out`` while the next pattern is shifted in.
+
+A second simulation of the same netlist starts from the state that the first
+reached after each load. That state covers every flip-flop, including the two
+stages of the ``rst_n`` synchronizer, and the contents and output registers
+of every SRAM model. The second run holds the ``scan_en`` port at 0 and forces
+the SE pin of every scan flip-flop and of every clock gate to 0, then gives
+the same capture pulses with the same inputs. A fault anywhere between the
+``scan_en`` port and one of those pins therefore makes the two runs differ.
+
+.. list-table:: Pass criteria
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Check
+     - Passes when
+   * - (a)
+     - Every scan flip-flop holds, after loading, the bit that was shifted
+       in for its position, inverted as often as the chain inverts up to it.
+   * - (b)
+     - Every unloaded bit equals the state of its flip-flop after the second
+       run's capture pulses.
+   * - (c)
+     - The primary outputs of both runs are equal at every 1 ns sample from
+       the fall of ``scan_en`` to its rise. The scan outputs are compared
+       through (b).
+
+Each level runs four patterns: all zeros and all ones at ``scan_in``, and two
+random patterns drawn from seed 1. The functional inputs take new random
+values for each pattern when ``scan_en`` falls, and are the same in both runs.
+``make scan-capture`` runs the partition first and then the top, and fails at
+the end if either level failed. ``CAPTURE_PATTERNS`` and ``CAPTURE_SEED``
+change the patterns, and ``SIM_THREADS`` the simulator's threads.
+
+.. list-table:: Results on the final netlists of release 1.2
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - Level
+     - (a) flops loaded
+     - (b) unloaded bits equal
+     - (c) output samples equal
+     - Capture other than a shift
+   * - ``hle_bank``
+     - 11,908 of 11,908
+     - 11,908 of 11,908 (554 unknown in both)
+     - 44 of 44 (342 outputs)
+     - 2,363 of 2,977 flops
+   * - ``mullite_hle``
+     - 76,364 of 76,364
+     - 76,364 of 76,364 (2,810 unknown in both)
+     - 84 of 84 (676 outputs)
+     - 15,490 of 19,091 flops
+
+The counts of (a) and (b) are bits over the four patterns, so four to a
+flip-flop. At the top they include the partitions' flip-flops, which the
+chains pass through.
+
+``make capture-fault`` shows that the test finds a stuck scan enable. It
+copies one level's netlist (``CAPTURE_FAULT_LEVEL``, by default
+``hle_bank``) with the SE pin of one flip-flop tied to 1, and passes only when
+the scan shift simulation passes on the copy and the capture test fails on
+it. The flip-flop is the first of the level's own in chain order that no
+clock gate holds and whose D is not tied off. On the final netlists of
+release 1.2 the partition's choice is ``cmd_lk_valid$_SDFF_PP0_``, whose
+fault fails (b) with 2 of 11,908 bits, and the top's is
+``u_passthru.pt_out_data[86]$_DFF_P_``, which fails (b) with 3 of 76,364
+bits and (c) with 36 of 84 samples, since that flip-flop drives an output.
+Both copies pass the scan shift simulation.
+
+On 4 simulator threads the partition's two runs take about half a minute and
+the top's about 8 minutes, most of it in the first run.
+
+What the test does not cover
+''''''''''''''''''''''''''''
+
+The test checks loading, the switching of every scan enable pin, capture
+through the clock gates and unloading. It compares two simulations of one
+netlist, so the function of the captured logic is left to the equivalence
+proofs. The netlists run without delays, apart from 10 ps on every flip-flop
+output, so the test says nothing about timing in either mode.
+
+While ``scan_en`` is 1 the SRAM models read nothing, and their output
+registers go unknown at the first shift edge. Every flip-flop that captures
+from SRAM read data therefore captures an unknown value in both runs, and
+those bits are counted as unknown but not checked. A flip-flop behind a clock
+gate that stays closed in a pattern takes no capture edge, so a stuck SE pin
+there shows only in a pattern that opens the gate. The last column of the
+results gives the flip-flops whose capture differed from a shift in at least
+one pattern, and only there would a stuck SE pin of a flip-flop show. A stuck
+test enable of a clock gate shows only where the gate is closed by its own
+enable and a flip-flop behind it would capture a new value. The two
+synchronizer stages are not on a chain, so their captured state is not
+observed.
+
 Software
 --------
 
@@ -421,8 +530,8 @@ Hand-off views
 ``make handoff`` collects the views for chip integration in
 ``build/handoff/`` from the final layouts of both levels. Like the flow's own
 targets, it first brings those layouts up to date where their inputs have
-changed. The views of release 1.1 were written by ``make handoff`` on the
-build of the clean sign-off run of commit ``9720d62``, and no layout was
+changed. The views of release 1.2 were written by ``make handoff`` on the
+build of the clean sign-off run of commit ``919c41c``, and no layout was
 rebuilt for them.
 
 .. list-table::
@@ -471,6 +580,13 @@ rebuilt for them.
      - ``scripts/write_scandef.py``, from each level's final DEF and the kit's
        Liberty, then compared with the chain tracer.
      - none
+   * - ``mullite_hle.spares``, ``hle_bank.spares``
+     - Spare cells with their places, clusters, clocks, chains and tie nets,
+       for a metal-only change (see Spare cells).
+     - ``scripts/write_spare_map.py``, from each level's final DEF and the
+       kit's Liberty, checked against the spares that the place stage
+       listed.
+     - none
    * - ``mullite_hle.func.sdc``, ``mullite_hle.shift.sdc``
      - The block's constraints by mode, for timing inside the block.
      - ``flow/handoff_sdc.tcl`` in the timer, which reads each mode's
@@ -498,3 +614,149 @@ Note these limits of the current views:
   the block (``-reference_pin``), the one whose arrival the timer found at
   the clock tree's mean. They hold only for the netlist and parasitics that
   are handed off with them.
+
+Spare cells
+-----------
+
+Both levels contain clusters of spare cells, so that a logic fix can be made
+later by a change to the metal layers alone. The clusters stand on a grid,
+and a grid point inside an SRAM, a partition or their halos gets no cluster.
+The partition has 12 clusters on a grid of 3 by 4 over the rows east of its
+SRAMs, and the top has 37 on a grid of 4 by 13 over the hub. Every logic cell
+is within 20 um of the centre of a cluster. The top's channels hold no spare.
+
+Each cluster contains the cells below. The kit has no multiplexer, so an
+AO22 with one of the inverters makes one.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+   :widths: 14 32 10 44
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - D low, CLK on ``clk``, SE on ``scan_en``, SI on a scan chain
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - high
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - low
+   * - ``inv4``
+     - ``INVx4_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - high
+   * - ``ao21``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - high
+   * - ``oa21``
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - high
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - low
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - none. They drive the cluster's nets ``spare_cNN_lo`` and ``spare_cNN_hi``.
+
+At the top, the two clusters nearest the AHB-Lite slave's flops contain two
+more flops each, of kind ``hdff``, clocked by ``hclk``. A cluster is named
+``cNN`` and its cells ``spare_cNN_KIND_N``, for example ``spare_c04_nand2_1``.
+The partition holds 192 spare cells, 24 of them flops, and the top holds 596
+of its own, 78 of them flops.
+
+Every input of a spare is on a tie net of its own cluster, except a flop's
+CLK, SE and SI. A flop's CLK is a leaf of its clock's tree with no clock gate
+ahead of it, so a flop that you use is clocked whenever its clock runs. Every
+output is open, except a flop's QN, which drives the next scan input of its
+chain. The spare flops are therefore already on the scan chains of the
+ScanDEF files and take part in the scan shift. Every spare is FIXED in the
+DEF and marked dont-touch in the database.
+
+Spare map
+~~~~~~~~~
+
+``mullite_hle.spares`` and ``hle_bank.spares`` list the spares of each level
+as placed in its final layout. A spare of ``hle_bank`` stands in every one of
+the four partitions, under the instance path (for example ``u_bank2/``). Each
+file starts with a comment of lines beginning with ``#``, and every other line
+is a record of columns separated by spaces. A column that does not apply
+holds ``-``.
+
+.. list-table:: Records of the spare map
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Record
+     - Columns
+   * - ``cell``
+     - instance, cell, kind, cluster, x and y of the origin in um,
+       orientation (DEF's N, S, FN or FS), then for a flop its clock port,
+       chain (as named in the ScanDEF file) and position in that chain
+   * - ``tie``
+     - net, tie cell, level (0 or 1), and the net's loads as
+       ``instance/pin`` separated by commas
+
+A flop's position counts the flops of its chain from ``scan_in``, the first
+flop being 1, and a partition's chain inside a chain of the top counts as its
+number of flops. For example::
+
+   cell spare_c00_dff_0 SDFHx1_ASAP7_75t_L dff c00 92.718 10.800 N clk chain0 557
+   tie spare_c00_lo spare_c00_tielo 0 spare_c00_dff_0/D,spare_c00_dff_1/D,...
+
+``make handoff`` writes both maps and fails if a spare that the place stage
+listed is missing from the final layout, if a spare flop is on no chain, or
+if a line of the DEF or of the list cannot be read.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change connects spares into the logic and leaves every cell,
+filler and tap where it is, so the base layers of the block stay as they are.
+To use a spare, take its inputs off the tie net, connect them and its output
+to the logic, and route the new connections. A flop's CLK, SE and SI stay as
+they are. Choose spares from the map, nearest to the logic that you change.
+
+The change may alter the wires on M1 to M6 and the vias V1 to V5 in the
+partition, and M1 to M7 with V1 to V6 at the top. The router's signal layers
+are M2 to M6 and M2 to M7. A spare's pins are on M1, so its connections start
+on M1. The cells, the fill, the taps and V0 are never changed. A change to
+``hle_bank`` is made once and applies to all four partitions, because the
+top places one layout four times.
+
+The start database of a change is the release's final database
+(``build/hle_bank/final.odb`` or ``build/mullite_hle/final.odb``), which
+``make signoff`` rebuilds on the release's commit. The change has a sign-off
+configuration of its own with the same limits and a ``[frozen]`` table that
+compares its final layout with that start::
+
+   [frozen]
+   start = "build/mullite_hle/final.odb"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+
+``base_layers`` requires the same cells in the same places, fill included,
+``pins`` the same pin shapes, ``pin_order`` the same edge and order of the
+pins, and ``outline`` the same die and core. Run ``signoff help logic`` for
+the other entries of the table.

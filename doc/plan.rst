@@ -695,6 +695,136 @@ which is 2.07:1. The channel between the pairs is 11.93 um after track
 alignment, within the 12 um limit. It holds only the pass-through bus's port
 buffers, at its two ends, and its wires.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells, so that a fault found after the
+base layers are made can be mended by a change of metal and vias alone. Each
+cluster holds 16 LVT cells of the kit:
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+   :widths: 12 26 8 10 44
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+     - Use
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - D low
+     - An added or retimed register, scanned like the others
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - high
+     - Most small fixes are a gate or two of these
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - low
+     -
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - low
+     - Polarity, and the select of the multiplexer
+   * - ``inv4``
+     - ``INVx4_ASAP7_75t_L``
+     - 1
+     - low
+     - A stronger driver for a longer wire
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - high
+     - With an inverter on its select, the two-to-one multiplexer
+   * - ``ao21``, ``oa21``
+     - ``AO21x1_ASAP7_75t_L``, ``OA21x2_ASAP7_75t_L``
+     - 1 each
+     - high
+     - A term added to an enable or a condition
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - low
+     - A compare or parity bit
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - low
+     - A repeater for a net that a change lengthens
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     -
+     - Hold the cluster's inputs
+
+The kit has no multiplexer cell, so the AO22 and an inverter stand in for
+one. The gates are of the drive that synthesis mostly chose (x1 and x2), and
+the flip-flop is the one that the flow swaps every register to, so that a
+spare taken by a change is scanned and timed like any other. Every input
+but a flip-flop's clock, scan enable and scan input is tied to the cluster's
+own tie cells, NAND2, AO22, AO21 and OA21 inputs high and the rest low, so
+that a change cuts one wire from a tie. Each tie then drives 12 to 14 pins,
+within the fanout limit of 24. Outputs stay open, but for the flip-flops'
+QN, which carry the scan chains.
+
+The spare flip-flops are clocked by the ungated clock of their domain,
+taken from the clock port ahead of the tree, so the tree builder treats
+them as ordinary sinks, and they sit on the scan chains with their SE on
+``scan_en``. At the top the two clusters nearest the AHB-Lite slave's
+flip-flops hold two more flip-flops each (kind ``hdff``), clocked by
+``hclk`` and on its chain 16. The chains stay 4 in the partition and 17 at
+the top, balanced and ordered by the rule of the scan section.
+
+The clusters stand at the centres of a grid of equal cells over the rows
+where the level's logic stands:
+
+.. list-table:: Spare grids
+   :header-rows: 1
+   :widths: 14 34 12 20 20
+
+   * - Level
+     - Region (um)
+     - Grid
+     - Pitch (um)
+     - Farthest point (um)
+   * - Partition
+     - x 82.08 to 155.20, y 0 to 88.02, east of the SRAMs' halo
+     - 3 x 4
+     - 24.37 x 22.01
+     - 16.4
+   * - Top
+     - x 161.89 to 236.30, y 2.16 to 190.08, the hub between the
+       partitions' halos
+     - 4 x 13
+     - 18.60 x 14.46
+     - 11.8
+
+No point of a grid cell is farther from its centre than half the cell's
+diagonal, the last column, which is within the 20 um allowed from a logic
+cell to its nearest cluster. A grid point on an SRAM or its halo gets no cluster. This
+leaves out 15 of the top's 52 points, along the two SRAM columns, and the
+logic between the columns is then served by the clusters beside them. The
+partition has 12 clusters (192 cells) and the top 37 (596 cells), each about
+2% of the level's placed instances. No cluster falls in a channel, in the pin
+band, in an SRAM's halo or in a partition's keep-out.
+
+The spares are added after global placement and ahead of the scan stitching,
+legalized with the other cells and then held FIRM, so no later legalization
+moves them. The gates, the tie cells and the tie nets are dont-touch from the
+start, so no repair sizes, buffers or removes them. A dont-touch flip-flop
+stops the tree builder, which reconnects every clock pin, so the spare
+flip-flops are dont-touch except while the tree is built and the chains are
+stitched again. The flow's dont-use list also bars every scan flip-flop size
+from the repairs. The floorplan check counts the spares by kind on the placed
+and on the final layout, compares each with the place that the place stage
+listed, and measures the largest distance from a logic cell to the nearest
+cluster's centre.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -808,6 +938,8 @@ Placed instances are counted from a level's final DEF by
      - Buffers and gates that the flow adds: timing, slew and hold repair,
        port buffers, tie cells, the bus's crossing buffers and the scan-out
        buffers.
+   * - spare
+     - The spare cells and their tie cells (section Spare cells).
    * - clock
      - Clock tree buffers and the SRAMs' own clock buffers.
    * - sram, partition
@@ -815,7 +947,7 @@ Placed instances are counted from a level's final DEF by
    * - tap, filler
      - Tap and end cells, and filler cells.
 
-A placed instance is a cell of the first three kinds. SRAMs are counted apart,
+A placed instance is a cell of the first four kinds. SRAMs are counted apart,
 as the specification's 21 macros, and taps and fillers are left out. The
 table gives the count with taps as well. The whole block is the top's own
 count plus four times the partition's.
@@ -837,43 +969,47 @@ count plus four times the partition's.
      - 21,711
      - 54,743
    * - Logic after placement and repair
-     - 8,026
-     - 21,430
-     - 53,534
+     - 8,016
+     - 21,457
+     - 53,521
+   * - Spare
+     - 192
+     - 596
+     - 1,364
    * - Repair
-     - 1,890
-     - 9,860
-     - 17,420
+     - 1,974
+     - 10,295
+     - 18,191
    * - Of these, hold cells
-     - 509
-     - 3,203
-     - 5,239
+     - 608
+     - 3,495
+     - 5,927
    * - Clock
-     - 178
-     - 380
-     - 1,092
+     - 171
+     - 392
+     - 1,076
    * - Placed instances
-     - 10,094
-     - 31,670
-     - 72,046
+     - 10,353
+     - 32,740
+     - 74,152
    * - Placed instances with taps
-     - 11,074
-     - 33,759
-     - 78,055
+     - 11,333
+     - 34,829
+     - 80,161
    * - SRAMs
      - 4
      - 5
      - 21
    * - Fillers
-     - 160,129
-     - 172,655
-     - 813,171
+     - 159,240
+     - 168,947
+     - 805,907
 
 The synthesized cells are those of each level's synthesis summary, without
 macros, on the inputs of commit ``3d93e42``, which later commits leave
 unchanged. The other figures come from the final DEFs of both levels in the
-clean sign-off run of commit ``9720d62`` (record of the clean sign-off of
-release 1.1 in runs/). You can redo them with::
+clean sign-off run of commit ``919c41c`` (record of release 1.2 in runs/).
+You can redo them with::
 
   python3 scripts/count_instances.py build/mullite_hle/final.def build/hle_bank/final.def --modules
 
@@ -883,16 +1019,18 @@ after placement is a little below the synthesized count. Hold cells (the
 instances named ``hold*``, counted with ``--hold``) were the largest share of
 the repair cells in release 1.0, with 2,712 in the partition and 9,084 at the
 top. Most padded scan hops between leaves of the clock tree. With the chains
-stitched along the tree (section Scan and clock gating) they are 509 and
-3,203, and the placed instances of the whole block fell from 86,338 to
-72,046.
+stitched along the tree (section Scan and clock gating) they were 509 and
+3,203 in release 1.1, and the placed instances of the whole block fell from
+86,338 to 72,046. Release 1.2 adds 1,364 spare cells, and its clock trees,
+which clock the spare flip-flops too, came out with 608 and 3,495 hold
+cells.
 
 The partition comes out well below its estimate because its tables live in
 the four SRAMs. Its logic is the stash, a few wide pipeline registers with
 the four 104-bit key compares, and the hit select. The stash dominates. With
 ``--modules`` the script credits each unnamed cell to the module whose
-registers or outputs it drives, and it finds 5,242 of the partition's 8,026
-logic cells (65%) and 2,099 of its 2,953 flip-flops in ``u_stash``, besides
+registers or outputs it drives, and in release 1.1 it found 5,242 of the
+partition's 8,026 logic cells (65%) and 2,099 of its 2,953 flip-flops in ``u_stash``, besides
 254 repair cells. Every stash entry holds 136 bits of descriptor index, key
 and value and compares 112 of them on every probe, which is about 350 logic
 cells an entry. At that rate a partition of 22,000 cells would need some 40

@@ -13,17 +13,19 @@ updates, and an AHB-Lite port writes the tables and reads the counters. The
 
 ## State
 
-**Signed off, release 1.1.** A clean `make signoff` on commit `9720d62`,
+**Signed off, release 1.2.** A clean `make signoff` on commit `919c41c`,
 from a fresh clone with an empty build folder, gave
 
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 and every one of the project's own checks passed: the floorplan checks of
-both levels on the placed and the final layouts, flat timing across the
-hierarchy at SS and FF in both modes, the SLVT share, the scan shift
-simulation through all 21 chains and the four-state reset check
-([runs/release_1_1.rst](runs/release_1_1.rst)). The list of open items,
+both levels on the placed and the final layouts, now with the spare cells
+counted, compared with their places and measured for reach, flat timing
+across the hierarchy at SS and FF in both modes, the SLVT share, the scan
+shift simulation through all 21 chains, the scan capture test of both levels
+and the four-state reset check
+([runs/release_1_2.rst](runs/release_1_2.rst)). The list of open items,
 [signoff/pending](signoff/pending), is empty. Only the `signoff` command's
 SIGNOFF PASS counts as signed off. Later commits change documents and
 records only.
@@ -32,7 +34,7 @@ What stays open or was not reached is listed under [Known limits](#known-limits)
 
 ## Targets and results
 
-Figures come from the clean sign-off run of commit `9720d62` and are recorded
+Figures come from the clean sign-off run of commit `919c41c` and are recorded
 in [runs/signoff.csv](runs/signoff.csv). The SRAMs' timing rests on the kit's
 typical-only view with a 10% derate, so slack on paths through an SRAM is an
 estimate, and so are the power and drop, which take the SRAMs' power from
@@ -40,14 +42,15 @@ the specification.
 
 | Target | Limit | Partition `hle_bank` | Top `mullite_hle` |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | >= 0 | +277 ps | +64.2 ps (flat across the hierarchy: +64.0 ps) |
-| Hold slack, every corner and mode, 8 ps uncertainty | >= 0 | +9.1 ps (FF) | +13.8 ps (FF; flat: +9.6 ps) |
-| Shift mode at 100 MHz, with `scan_en` timed against its budget | closed | +3.25 ns setup, +9.1 ps hold | +3.62 ns setup, +13.8 ps hold |
-| Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% | 0.60% |
-| Total drop at 1.25 x power-virus power | <= 3% | | 0.99% ((0.60% + 0.19%) x 1.25) |
-| Power at the power-virus load | | 8.99 mW (7.84 mW of SRAMs) | 63.8 mW, partitions included |
-| Placed instances (no fill or tap) | about 105,000 whole block | 10,094 | 31,670 own, 72,046 with the four partitions |
-| SLVT share of cells | <= 25% | 0% | 0.09% |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | >= 0 | +275 ps | +59.3 ps (flat across the hierarchy: +57.9 ps) |
+| Hold slack, every corner and mode, 8 ps uncertainty | >= 0 | +9.7 ps (FF) | +12.2 ps (FF; flat: +10.4 ps) |
+| Shift mode at 100 MHz, with `scan_en` timed against its budget | closed | +3.25 ns setup, +9.7 ps hold | +3.62 ns setup, +12.2 ps hold |
+| Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% | 0.66% |
+| Total drop at 1.25 x power-virus power | <= 3% | | 1.07% ((0.66% + 0.19%) x 1.25) |
+| Power at the power-virus load | | 9.04 mW (7.84 mW of SRAMs) | 64.4 mW, partitions included |
+| Placed instances (no fill or tap) | about 105,000 whole block | 10,353, 192 of them spare | 32,740 own (596 spare), 74,152 with the four partitions |
+| Spare cells within reach of every logic cell | <= 20 um | 16.6 um | 12.7 um |
+| SLVT share of cells | <= 25% | 0% | 0.02% |
 | Die | about 2:1, 54% start | 156.816 x 88.02 um | 398.196 x 192.24 um (2.07:1) |
 | Channel between partitions | <= 12 um | | 11.93 um |
 | Lookup latency without contention | <= 16 clocks | | 12 clocks (`latency_max`) |
@@ -61,8 +64,9 @@ workload write partitions that lookups leave free, while the formula still
 subtracts their writes. The whole block has fewer instances than the estimate
 of 105,000, because a partition synthesizes to 8,258 cells against an
 estimate of 22,000 even with the deepest stash allowed (15 entries), and
-release 1.1 removed most of the hold cells. The plan's section Size gives the
-count by kind and the reason.
+release 1.1 removed most of the hold cells. The counts include the 1,364
+spare cells of release 1.2. The plan's section Size gives the count by kind
+and the reason.
 
 | Drop map | VDD | VSS |
 |---|---|---|
@@ -92,12 +96,79 @@ count by kind and the reason.
   one set of extraction rules for every corner.
 - The top's drop is highest at the hub's edges by the channel, where the
   bus's crossing buffers stand: 4.2 mV against 3.5 mV in the rest of the hub
-  in release 1.0 ([runs/mullite_hle_ir.rst](runs/mullite_hle_ir.rst)), and
-  4.17 mV at worst in release 1.1.
+  in release 1.0 ([runs/mullite_hle_ir.rst](runs/mullite_hle_ir.rst)), 4.17
+  mV at worst in release 1.1, and 4.64 mV in release 1.2.
 - The RTL was frozen at `e006181`, and one change followed at `430d3dd` (the
   plan's section RTL freeze). Synthesis warns of an index past the end of an
   array in `rtl/hle_mover_queue.sv`, where a 4-bit stash entry number selects
   one of 15 bits. Entry 15 never occurs, and the RTL was left as frozen.
+
+## Release 1.2
+
+Release 1.2 readies the block for tapeout without a change of function.
+Both levels carry clusters of spare cells (two scan flip-flops, NAND2, NOR2,
+inverters, AO22, AO21, OA21, XOR2 and a buffer, with their tie cells), 12 in
+the partition and 37 at the top, on grids that put every logic cell within
+20 um of a cluster (pictures below). The spare flip-flops are on the scan chains, clocked by the ungated clocks,
+and every other spare input is tied. `make handoff` writes a map of the
+spares for metal-only changes, and the integration notes say how such a
+change uses it. A scan capture test of both final netlists joins
+`make signoff`'s own checks. It rests on the clean `make signoff` of commit
+`919c41c` ([runs/release_1_2.rst](runs/release_1_2.rst)). On that build,
+`signoff run --release` gave
+
+RELEASELINES
+
+The open list is empty. `make handoff` then wrote every hand-off view from
+that build, with both spare maps, without rebuilding a layout HANDOFFNOTE.
+
+| Spare clusters, partition | Spare clusters, top |
+|---|---|
+| ![partition spares](doc/images/hle_bank_spares.png) | ![top spares](doc/images/mullite_hle_spares.png) |
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Spare cells, partition, top own, whole block | none | 192, 596, 1,364 |
+| Placed instances, partition, top own, whole block | 10,094, 31,670, 72,046 | 10,353, 32,740, 74,152 |
+| Hold cells, partition, top, whole block | 509, 3,203, 5,239 | 608, 3,495, 5,927 |
+| Cell area, partition, top own | 1,843.4, 5,196.3 um2 | 1,870.6, 5,306.1 um2 |
+| Power at the power-virus load, whole block | 63.8 mW | 64.4 mW |
+| Setup at SS, partition, top, flat | +277.3, +64.2, +64.0 ps | +275.0, +59.3, +57.9 ps |
+| Hold at FF, partition, top, flat | +9.1, +13.8, +9.6 ps | +9.7, +12.2, +10.4 ps |
+| Static drop, partition, top (worst rail) | 0.19%, 0.60% | 0.19%, 0.66% |
+
+Release 1.1 is still built by `make signoff` on commit `9720d62`
+([runs/release_1_1.rst](runs/release_1_1.rst)), and release 1.0 on commit
+`de3beff`.
+
+These were not run or are only partly covered:
+
+- The kit's DRC deck ran on a sample of windows, 36 of 144 in the partition
+  and 160 of 800 at the top. Other windows can be drawn with `--seed`.
+- LVS traced the GDS's metal and vias to the cells' pins. The kit has no LVS
+  deck, so no device was extracted, and the partitions were traced to their
+  pins at the top.
+- The top's equivalence of RTL and final netlist is not a full proof: 46 of
+  24,136 compare points rest on 20,000 random cycles.
+- The kit has no antenna rules, so antenna was not checked.
+- The SRAMs have no layout, so the chip's merge must add it.
+- No spare has been used in a metal-only change, so the `[frozen]` check
+  that such a change must pass has not been run on this design.
+- The scan capture test switches `scan_en` around one capture pulse on each
+  clock and checks loading, the switching of every scan-enable pin, capture
+  through the clock gates and unloading. It runs without delays, so timing
+  rests on sign-off alone. About a fifth of the flip-flops (614 of 2,977 in
+  the partition, 3,601 of 19,091 at the top) capture what a shift would
+  have in all four patterns, mostly behind clock gates that stay closed, so
+  a stuck scan enable there would not show. Flip-flops that capture SRAM
+  read data capture an unknown value in both runs and are not compared. The
+  function of the captured logic is left to the equivalence proofs.
+- The top keeps 38% of release 1.0's hold cells (3,495 of 9,084), above the
+  aim of a third. The clock trees with the spare flip-flops gave 99 more
+  hold cells in the partition and 292 more at the top than release 1.1, on
+  the flip-flops' data pins (runs/release_1_2.rst).
+- The ScanDEF files give each chain's inversion in a comment, since the
+  format has no field for it.
 
 ## Release 1.1
 
@@ -133,27 +204,9 @@ the chain tracer on all 21 chains.
 Release 1.0 is still built by `make signoff` on commit `de3beff`
 ([runs/clean_signoff.rst](runs/clean_signoff.rst)).
 
-These were not run or are only partly covered, in both releases:
-
-- The kit's DRC deck ran on a sample of windows, 36 of 144 in the partition
-  and 160 of 800 at the top. Other windows can be drawn with `--seed`.
-- LVS traced the GDS's metal and vias to the cells' pins. The kit has no LVS
-  deck, so no device was extracted, and the partitions were traced to their
-  pins at the top.
-- The top's equivalence of RTL and final netlist is not a full proof: 46 of
-  24,096 compare points rest on 20,000 random cycles.
-- The kit has no antenna rules, so antenna was not checked.
-- The SRAMs have no layout, so the chip's merge must add it.
-
-Release 1.1 adds these:
-
-- The top keeps 35% of its hold cells, above the aim of a third. Most pad the
-  request port's input registers and registers on distant branches of the
-  clock tree, for the reason given in runs/scan_order.rst.
-- No simulation switches `scan_en` around a capture pulse. The switching rule
-  in the integration notes rests on timing alone.
-- The ScanDEF files give each chain's inversion in a comment, since the format
-  has no field for it.
+What was not run for release 1.1 is listed under release 1.2, apart from the
+items that release 1.2 adds. Its sentence that no simulation switched
+`scan_en` around a capture pulse is replaced by the scan capture test.
 
 ## Release 1.0
 
@@ -168,7 +221,7 @@ clean run wrote to runs/signoff.csv at that commit. It gave
 
 The open list was empty. `make handoff` then wrote every hand-off view from
 that build without rebuilding a layout. What was not run is listed under
-release 1.1, apart from the three items that release 1.1 adds.
+release 1.2, apart from the items that releases 1.1 and 1.2 add.
 
 ## Build and test
 
@@ -188,9 +241,12 @@ steps in 12.3 minutes on 8 cores. The later commits change documents only.
 | `make bench` | Every testbench run (`tb/run.sh`) |
 | `make model` | The mover's protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make top-place` | Each level through placement |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks (floorplan of the placed and the final layouts, flat timing, SLVT share, scan shift, four-state reset). `SIGNOFF_FLAGS=--record` or `--release` is passed to each level's run |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks (floorplan and spare cells of the placed and the final layouts, flat timing, SLVT share, scan shift, scan capture, four-state reset). `SIGNOFF_FLAGS=--record` or `--release` is passed to each level's run |
+| `make scan-capture` | The scan capture test of both levels' final netlists (see the integration notes) |
+| `make capture-fault`, `make spare-fault` | Show the capture test and the spare checks failing on a faulty copy of a final netlist or layout |
+| `make spare-pictures` | The pictures of each level with its spare clusters marked |
 | `make ir-maps` | The drop maps of both rails at both levels from the last whole runs |
-| `make handoff` | The views for chip integration, with the ScanDEF chain descriptions checked against the chain tracer (see the integration notes) |
+| `make handoff` | The views for chip integration, with the ScanDEF chain descriptions checked against the chain tracer and the spare maps (see the integration notes) |
 
 ## Documents
 

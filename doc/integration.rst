@@ -350,7 +350,7 @@ carry that DEF's names. The files use these statements:
 ScanDEF has no field for inversion, so a note in a comment above each chain
 gives it::
 
-   # chain0 on clk: 1169 flops, 1171 inverting stages (1169 in flops, 2 in inverters), inverting
+   # chain3 on clk: 1181 flops, 1183 inverting stages (1181 in flops, 2 in inverters), inverting
 
 The note counts the inverting stages between the two ports, partition chains
 included. An ASAP7 scan flop (SDFH) has only the output QN, so every flop is
@@ -358,9 +358,9 @@ one stage, and every inverter on the path is another. When the count is odd,
 the bit that leaves ``scan_out`` is the inverse of the bit that entered
 ``scan_in``. A comment after an element gives the inverters just ahead of its
 ``IN`` pin, where there are any, so you can tell what each flop takes in. The
-note above is chain 0 of the top in the clean sign-off run of commit
-``9720d62``, whose partition chain holds the two inverters, ahead of
-``cmd_key[46]``.
+note above is chain 3 of the top in the clean sign-off run of commit
+``919c41c``, whose partition chain holds the two inverters, ahead of
+``swap_value[4]``.
 
 ``make handoff`` compares the flop count, the inversion and the clock of every
 chain with those that the chain tracer (``scripts/scan_chains.py``) finds in

@@ -43,3 +43,5 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-25,mullite_hle,timing,48.9,0.0,13.9,,,,scan_enable
 2026-12-25,hle_bank,signoff,277.3,0.0,9.1,0,0,,release_1_1
 2026-12-25,mullite_hle,signoff,64.2,0.0,13.8,0,0,,release_1_1
+2026-12-25,hle_bank,signoff,275.0,0.0,9.7,0,0,,release_1_2
+2026-12-25,mullite_hle,signoff,59.3,0.0,12.2,0,0,,release_1_2

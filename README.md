@@ -109,18 +109,24 @@ Release 1.2 readies the block for tapeout without a change of function.
 Both levels carry clusters of spare cells (two scan flip-flops, NAND2, NOR2,
 inverters, AO22, AO21, OA21, XOR2 and a buffer, with their tie cells), 12 in
 the partition and 37 at the top, on grids that put every logic cell within
-20 um of a cluster (pictures below). The spare flip-flops are on the scan chains, clocked by the ungated clocks,
-and every other spare input is tied. `make handoff` writes a map of the
+20 um of a cluster (pictures below). The spare flip-flops are on the scan
+chains, clocked by the ungated clocks, and every other spare input is tied. `make handoff` writes a map of the
 spares for metal-only changes, and the integration notes say how such a
 change uses it. A scan capture test of both final netlists joins
 `make signoff`'s own checks. It rests on the clean `make signoff` of commit
 `919c41c` ([runs/release_1_2.rst](runs/release_1_2.rst)). On that build,
 `signoff run --release` gave
 
-RELEASELINES
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+in 582 s and 1,415 s, with the record check comparing the figures with those
+that the clean run wrote to [runs/signoff.csv](runs/signoff.csv).
 
 The open list is empty. `make handoff` then wrote every hand-off view from
-that build, with both spare maps, without rebuilding a layout HANDOFFNOTE.
+that build in 33 s, with both spare maps, without rebuilding a layout. Its
+chain descriptions matched the chain tracer on all 21 chains, and its spare
+maps found every spare that the place stages listed.
 
 | Spare clusters, partition | Spare clusters, top |
 |---|---|
@@ -185,7 +191,7 @@ on the clean `make signoff` of commit `9720d62`. On that build, `signoff run
     SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 in 641 s and 1,369 s, with the record check comparing the figures with those
-that the clean run wrote to [runs/signoff.csv](runs/signoff.csv)
+that the clean run wrote to runs/signoff.csv at that commit.
 
 The open list is empty. `make handoff` then wrote every hand-off view from
 that build without rebuilding a layout, and its chain descriptions matched
@@ -232,8 +238,8 @@ The test command, which CI runs through `.ci/run`, is
 It needs the `signoff` command, which is the project's sign-off, the team
 tools listed in [tools/README.rst](tools/README.rst), Verilator, Yosys,
 OpenROAD and KLayout, all installed on the project's machines. A fresh clone
-of commit `cbc831d`, run with an empty home folder, passed CI with 8 of 8
-steps in 12.3 minutes on 8 cores. The later commits change documents only.
+of commit `42807e9`, run with an empty home folder, passed CI with 8 of 8
+steps in 10.9 minutes on 8 cores. The later commits change documents only.
 
 | Target | What it does |
 |---|---|

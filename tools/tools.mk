@@ -26,18 +26,20 @@ EQUIV = eqcheck
 
 # synthesize one level
 # The file list is remade only when the hash of the level's inputs changes,
-# so a touched but unchanged source costs no run.
+# so a touched but unchanged source costs no run. A build folder whose name
+# is not its top's (an ECO's) names the top in SYNTH_TOP_folder.
+synth_top = $(or $(SYNTH_TOP_$(1)),$(1))
 build/%/synth/synth.log: build/%/synth/files.f
 	@echo "synthesis of $*"
-	$(SYNTH) $(SYNTH_SCRIPT) top=$* \
+	$(SYNTH) $(SYNTH_SCRIPT) top=$(call synth_top,$*) \
 	  files=build/$*/synth/files.f \
-	  sdc=constraints/$*.func.sdc \
+	  sdc=constraints/$(call synth_top,$*).func.sdc \
 	  out=build/$*/synth \
 	  threads=$(SYNTH_THREADS) \
 	  blackbox="$(SYNTH_BLACKBOX_$*)" \
 	  macro_libs="$(SYNTH_MACRO_LIBS_$*)" 2>&1 | tee $@.part
 	mv $@.part $@
-	touch build/$*/synth/$*.v
+	touch build/$*/synth/$(call synth_top,$*).v
 
 # prove a placed netlist equal to its RTL
 # The checker refuses a path through a symbolic link and inputs in its own

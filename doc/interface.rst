@@ -459,6 +459,11 @@ another size ends with ERROR.
    * - 0x0140 to 0x014C
      - R
      - Stash occupancy of partitions 0 to 3.
+   * - 0x0150 to 0x015C
+     - R
+     - Stash high-water mark of partitions 0 to 3, added in release 1.3.
+       [3:0] the highest occupancy that the partition's stash has held
+       since the ``clk`` domain's reset, [31:4] zero.
    * - 0x4000 to 0x5FFF
      - R/W
      - Outer table. Address = 0x4000 + SRAM x 0x800 + row x 8 + word x 4.
@@ -483,6 +488,16 @@ Counters count responses: lookups (LOOKUP responses), hits (HIT), key misses
 responses), moved entries (the entries displaced by inserts), stash inserts
 (entries placed in a stash by an insert), failed updates (FULL) and error
 opcodes (BADOP).
+
+A stash high-water mark is cleared by the ``clk`` domain's reset and by
+nothing else. Deletes, moves and map clears lower the occupancy, never the
+mark. The mark takes the occupancy register's value one ``clk`` cycle after
+that value first exceeds it, so it lags the occupancy at 0x0140 to 0x014C by
+exactly one cycle. Because two AHB transfers are always more than one ``clk``
+cycle apart, a read of a mark never returns less than an occupancy that an
+earlier read of the same partition's occupancy returned since the reset. Like
+the other counters, the marks are read-only, so a write ends with ERROR, and
+a read during the reset and the clear that follows it ends with ERROR.
 
 The MAP_CLEAR write is acknowledged once the clear is registered. The clear
 then takes one write of each row of the map's range in each partition, and one

@@ -832,7 +832,12 @@ The RTL was frozen at commit ``e006181``. From then on an RTL change needs a
 reason from a report, a review or a failing test. One such change followed:
 commit ``430d3dd`` sets the reset synchronizer asynchronously, because the
 gate simulation of the sign-off command, which starts from random states,
-failed in the cycles before the synchronizer had flushed. The outline derived above
+failed in the cycles before the synchronizer had flushed. After release 1.2
+the RTL under ``rtl/`` stays as released, and a later change is made as a
+metal-only ECO with its RTL as a patch (section Stash high-water marks). The
+first is the stash high-water marks of release 1.3, because firmware that
+polls the stash occupancy misses a stash that fills and drains between two
+polls. The outline derived above
 from the measured areas at 54% starting utilization is fixed with it:
 
 .. list-table::
@@ -1045,6 +1050,143 @@ depth). The
 pass-through bus adds 1,152 flip-flops in synthesis, and in placement a port
 buffer on each of its 1,152 pins and a crossing buffer on each of its 1,152
 wires across the channel.
+
+Stash high-water marks
+----------------------
+
+Release 1.3 adds one register per partition at 0x0150 to 0x015C, the highest
+stash occupancy since the ``clk`` domain's reset (interface, section Register
+map). Release 1.2's base layers are taken as made, so the marks are built at
+the top from its spare cells and joined with metal and vias alone. The
+partitions do not change. The change is kept in ``eco/stash_mark``: the RTL,
+model and testbench patches, the design file that names the patched copy,
+the make rules and the scripts of the ECO stage.
+
+Logic
+~~~~~
+
+Each mark is four spare flip-flops on the ungated ``clk``. The spare
+flip-flop has only QN and no reset, so each mark bit ``m`` is stored true,
+read as ``nm`` from QN and turned back by an inverter, and the reset is a
+synchronous clear through the last gate ahead of D. The occupancy registers
+of the mover also give only QN (``nocc``). With these polarities the
+comparison needs no further inverter. Bit by bit from bit 0,
+
+* ``ng0 = nocc0 | m0`` and ``ngi = MAJ(nocc_i, m_i, ng_(i-1))``, so that
+  ``ng3`` is 1 when the occupancy is not above the mark. Each majority is an
+  OA21 and an AO21.
+* ``gt = ~ng3``, and ``D_i = ~rst & (ng3 ? m_i : occ_i)``, built either as
+  ``NOR2(rst, AO22(ng3, nm_i, gt, nocc_i))`` or, where no AO22 is near, as
+  ``NOR2(rst, NAND2(NAND2(ng3, nm_i), NAND2(gt, nocc_i)))``.
+
+The read multiplexer joins the word at the bridge's read register, whose D
+is already the counter value while a counter read is taken and 0 for words
+20 to 23. ``base`` decodes word bits [4:2] = 101 of the bridge's copied
+address with the copy not a table access, the two low bits select the
+partition, and each of the four low data bits gets
+``D_new = D_old | base & (sel0 & m0 | sel1 & m1 | sel2 & m2 | sel3 & m3)``
+from two AO22 and a NOR2, an inverter and a NAND2. The AHB-Lite slave's
+decode sees address bit 4 as 0 when bits [15:5] are 0x00A, so that 0x0150
+to 0x015C decode as the readable, read-only counter words 0x0140 to 0x014C,
+while the captured address keeps the true bit. This takes 11 gates and moves
+only the decode's loads of bit 4, not the address registers'.
+
+.. list-table:: Cells of the patch against the top's spares
+   :header-rows: 1
+   :widths: 14 10 24 20 12
+
+   * - Kind
+     - Needed
+     - Use
+     - Free in the 19 clusters within 30 um
+     - Free in all 37
+   * - ``dff``
+     - 16
+     - Mark bits
+     - 38
+     - 74
+   * - ``inv``
+     - 27
+     - ``m``, ``gt``, address bits, ``nbase``, read terms
+     - 38 (and 19 ``inv4``)
+     - 74 (37)
+   * - ``ao21``
+     - 17
+     - Comparators, address bit 4
+     - 19
+     - 37
+   * - ``oa21``
+     - 12
+     - Comparators
+     - 19
+     - 37
+   * - ``ao22``
+     - 18
+     - 10 mark bits, 8 read terms
+     - 19
+     - 37
+   * - ``nor2``
+     - 33
+     - Clears, decodes, read terms
+     - 38
+     - 74
+   * - ``nand2``
+     - 32
+     - 6 mark bits, decodes, read terms
+     - 38
+     - 74
+   * - ``buf``
+     - about 10
+     - Repeaters, the marks' reset
+     - 19
+     - 37
+
+The clusters counted are those within 30 um of the mover's occupancy
+registers (about x 203, y 50 um), of the bridge's copied address (x 192,
+y 35) and read register (x 195, y 55), and of the AHB-Lite decode (x 189,
+y 13). AO21 and AO22 are the tight kinds, so ten mark bits take the AO22
+form and six the NAND2 form, and the comparators' AO21 come from the clusters
+around the occupancy registers. A net that runs more than about 40 um from its driver gets a
+spare BUFx4 (or an INVx4 pair where the polarity allows) near its far loads,
+because the spare gates are x1 and the hub's wires already come close to the
+slew limit. The marks' reset is taken from the nearest buffer of the engine
+reset's tree through one spare BUFx4, so that the tree gains one load.
+
+Flow
+~~~~
+
+The start is release 1.2's final top layout, rebuilt by make from the
+unchanged files with the thread count pinned. Its final DEF and the
+partition's must have the SHA-256 sums that a clean build of release 1.2
+wrote, which ``eco/stash_mark/start.sha256`` records, and the ECO stops on a
+difference. The stage then
+
+#. lists the anchors in the start (the occupancy registers' QN nets, the
+   copied address and table flag, the read register's D pins, the address
+   bits after their port buffers, the engine reset's tree) and the free
+   spares,
+#. writes the patch's gate list and assigns each gate to the nearest free
+   spare of its kind, nearest to the places of its drivers and loads, with
+   repeaters on long nets (first checkpoint),
+#. lifts dont-touch from the spares and tie nets that it edits, cuts each used
+   input from its tie, connects, and sets dont-touch again on every spare and
+   tie net (second checkpoint, the connected layout),
+#. routes only the changed nets: in a scratch session every other net is made
+   special, with its shapes as special wires, so the router cannot move it,
+   and the new wiring is spliced into the connected layout (third
+   checkpoint), and
+#. extracts, reports the timing, slew and capacitance of the patch's nets,
+   and writes the final layout and its GDS.
+
+A detailed route of the whole block would also move neighbouring nets and
+the clock trunks, and such moves changed slack by up to 7 ps on this kit,
+against a flat hold margin of 10.4 ps in release 1.2. Holding every other
+net keeps the rest of the block's timing as released, so the margins can
+only be lost on the patch's own paths, where spare buffers can mend them.
+The ECO's sign-off configuration has a ``[frozen]`` table with release 1.2's
+final DEF as the start, keeps the base layers, pins, their order and the
+outline, allows wires and vias on M1 to M7, and counts the rerouted nets
+against the nets that the patch changes.
 
 Known limits
 ------------

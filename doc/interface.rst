@@ -495,7 +495,10 @@ mark. The mark takes the occupancy register's value one ``clk`` cycle after
 that value first exceeds it, so it lags the occupancy at 0x0140 to 0x014C by
 exactly one cycle. Because two AHB transfers are always more than one ``clk``
 cycle apart, a read of a mark never returns less than an occupancy that an
-earlier read of the same partition's occupancy returned since the reset. Like
+earlier read of the same partition's occupancy returned after the clear that
+follows the last reset (from STATUS[0] reading 1). An occupancy read that was
+waiting when ``rst_n`` fell can still end with OKAY and the count from before
+the reset, which the cleared mark does not hold. Like
 the other counters, the marks are read-only, so a write ends with ERROR, and
 a read during the reset and the clear that follows it ends with ERROR.
 

@@ -1079,45 +1079,50 @@ comparison needs no further inverter. Bit by bit from bit 0,
   ``NOR2(rst, AO22(ng3, nm_i, gt, nocc_i))`` or, where no AO22 is near, as
   ``NOR2(rst, NAND2(NAND2(ng3, nm_i), NAND2(gt, nocc_i)))``.
 
-The read multiplexer joins the word at the bridge's read register, whose D
-is already the counter value while a counter read is taken and 0 for words
-20 to 23. ``base`` decodes word bits [4:2] = 101 of the bridge's copied
-address with the copy not a table access, the two low bits select the
-partition, and each of the four low data bits gets
-``D_new = D_old | base & (sel0 & m0 | sel1 & m1 | sel2 & m2 | sel3 & m3)``
-from two AO22 and a NOR2, an inverter and a NAND2. The AHB-Lite slave's
-decode sees address bit 4 as 0 when bits [15:5] are 0x00A, so that 0x0150
-to 0x015C decode as the readable, read-only counter words 0x0140 to 0x014C,
-while the captured address keeps the true bit. This takes 11 gates and moves
-only the decode's loads of bit 4, not the address registers'.
+The read multiplexer joins the word at the bridge's read register. That
+register is loaded only through its clock gate, while a counter read or a
+table read is taken, and its D is then the counter value, which is 0 for
+words 20 to 23, or the table data. ``base`` decodes word bits [4:2] = 101 of
+the bridge's copied address with the copy not a table access, the two low
+bits select the partition, and each of the four low data bits gets
+``D_new = D_old | sel0 & m0 | sel1 & m1 | sel2 & m2 | sel3 & m3`` from two
+AO22 and two OA21 with B tied high (each an OR2). The counter value's path
+into the register has the least slack of the paths that the patch touches
+(166 ps at SS in release 1.2), so ``D_old`` passes one OA21x2 only, and the
+copied address bits, which drive the counters' read decode, each get one new
+load, an inverter beside their flip-flop. The AHB-Lite slave's decode sees
+address bit 4 as 0 when bits [15:5] are 0x00A, so that 0x0150 to 0x015C
+decode as the readable, read-only counter words 0x0140 to 0x014C, while the
+captured address keeps the true bit. This takes 11 gates and moves only the
+decode's loads of bit 4, not the address registers'.
 
 .. list-table:: Cells of the patch against the top's spares
    :header-rows: 1
-   :widths: 14 10 24 20 12
+   :widths: 14 10 28 16 12
 
    * - Kind
      - Needed
      - Use
-     - Free in the 19 clusters within 30 um
-     - Free in all 37
+     - Free within 30 um of the anchors
+     - Free in all 37 clusters
    * - ``dff``
      - 16
      - Mark bits
      - 38
      - 74
-   * - ``inv``
-     - 27
-     - ``m``, ``gt``, address bits, ``nbase``, read terms
-     - 38 (and 19 ``inv4``)
-     - 74 (37)
+   * - ``inv``, ``inv4``
+     - 22
+     - ``m``, ``gt``, address bits, table flag, ``nbase``
+     - 38, 19
+     - 74, 37
    * - ``ao21``
      - 17
      - Comparators, address bit 4
      - 19
      - 37
    * - ``oa21``
-     - 12
-     - Comparators
+     - 20
+     - Comparators, read terms
      - 19
      - 37
    * - ``ao22``
@@ -1126,31 +1131,34 @@ only the decode's loads of bit 4, not the address registers'.
      - 19
      - 37
    * - ``nor2``
-     - 33
-     - Clears, decodes, read terms
+     - 28
+     - Clears, decodes
      - 38
      - 74
    * - ``nand2``
-     - 32
-     - 6 mark bits, decodes, read terms
+     - 27
+     - 6 mark bits, decodes
      - 38
      - 74
-   * - ``buf``
-     - about 10
-     - Repeaters, the marks' reset
+   * - ``buf``, inverter pairs
+     - 4 and repeaters
+     - The marks' reset, one per mark, and repeaters
      - 19
      - 37
 
-The clusters counted are those within 30 um of the mover's occupancy
-registers (about x 203, y 50 um), of the bridge's copied address (x 192,
-y 35) and read register (x 195, y 55), and of the AHB-Lite decode (x 189,
-y 13). AO21 and AO22 are the tight kinds, so ten mark bits take the AO22
-form and six the NAND2 form, and the comparators' AO21 come from the clusters
-around the occupancy registers. A net that runs more than about 40 um from its driver gets a
-spare BUFx4 (or an INVx4 pair where the polarity allows) near its far loads,
-because the spare gates are x1 and the hub's wires already come close to the
-slew limit. The marks' reset is taken from the nearest buffer of the engine
-reset's tree through one spare BUFx4, so that the tree gains one load.
+The anchors are the mover's occupancy registers (about x 203, y 50 um), the
+bridge's copied address (x 192, y 35) and read register (x 195 to 200, y 54
+to 114), and the AHB-Lite decode (x 189, y 13), and 19 clusters lie within
+30 um of one of them. Only 11 lie within 30 um of the occupancy registers,
+and the AO21, AO22 and OA21 are one to a cluster, so the patch reaches
+further: the ECO stage places each gate on the free spare of its kind that
+least lengthens its wires, with wire beyond 30 um counted three times. A net
+that runs more than 40 um from its driver to a load then gets a spare BUFx4
+between them, or an inverter pair of one cluster where no buffer is free
+nearer. The ECO stage's list (build/stash_mark/eco/plan.log) gives the
+figures of each build. The one of the clean run is recorded in the release
+record. The marks' reset is taken from the nearest buffer of the engine
+reset's tree through one spare BUFx4 for each mark.
 
 Flow
 ~~~~
@@ -1165,24 +1173,30 @@ difference. The stage then
    copied address and table flag, the read register's D pins, the address
    bits after their port buffers, the engine reset's tree) and the free
    spares,
-#. writes the patch's gate list and assigns each gate to the nearest free
-   spare of its kind, nearest to the places of its drivers and loads, with
-   repeaters on long nets (first checkpoint),
+#. writes the patch's gate list and assigns each gate to a free spare of its
+   kind by wire length, with repeaters on long nets (first checkpoint),
 #. lifts dont-touch from the spares and tie nets that it edits, cuts each used
    input from its tie, connects, and sets dont-touch again on every spare and
    tie net (second checkpoint, the connected layout),
 #. routes only the changed nets: in a scratch session every other net is made
    special, with its shapes as special wires, so the router cannot move it,
    and the new wiring is spliced into the connected layout (third
-   checkpoint), and
+   checkpoint). A changed net is every new net and every net that gains or
+   loses a pin, so the tie nets of the used spares, the read register's old
+   D net and address bit 4 are routed again too. A spare pin that the held
+   wires shut in stops the router, and the stage then writes the gate list
+   again without that spare, and
 #. extracts, reports the timing, slew and capacitance of the patch's nets,
    and writes the final layout and its GDS.
 
 A detailed route of the whole block would also move neighbouring nets and
 the clock trunks, and such moves changed slack by up to 7 ps on this kit,
 against a flat hold margin of 10.4 ps in release 1.2. Holding every other
-net keeps the rest of the block's timing as released, so the margins can
-only be lost on the patch's own paths, where spare buffers can mend them.
+net keeps their wires as released. The paths of the block can still change
+where they pass a net that the patch loads (an anchor), which is why the
+critical anchors take one load beside their driver. The sign-off command
+times every endpoint of both modes at both corners, and flat timing times
+the whole block, so a loss anywhere shows there.
 The ECO's sign-off configuration has a ``[frozen]`` table with release 1.2's
 final DEF as the start, keeps the base layers, pins, their order and the
 outline, allows wires and vias on M1 to M7, and counts the rerouted nets

@@ -7,10 +7,16 @@ FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 
 # sign-off outputs that flat timing reads, by default the whole runs'
-FLAT_TOP_OUT ?= build/signoff/mullite_hle
+FLAT_TOP_OUT ?= build/signoff/mullite_hle_stash_mark
 FLAT_BLOCK_OUT ?= build/signoff/hle_bank
 
 .PHONY: signoff flat-timing slvt-share
+
+# the configurations signed off: the partition, and the top as release 1.3's
+# ECO has changed it
+# The ECO's start, release 1.2's top, is built and its hash checked on the way,
+# but needs no sign-off of its own.
+SIGNOFF_CONFIGS = hle_bank mullite_hle_stash_mark
 
 # every level's layout, its GDS and the views that the top reads
 SIGNOFF_BUILT = build/hle_bank/final.gds $(BANK_VIEWS) build/mullite_hle/final.gds
@@ -21,12 +27,13 @@ SIGNOFF_BUILT = build/hle_bank/final.gds $(BANK_VIEWS) build/mullite_hle/final.g
 # Every step runs even when one before it failed, so that one call shows all
 # that is open, and the call fails at the end if any step failed.
 signoff: $(SIGNOFF_BUILT) sram-libs
+	$(MAKE) --no-print-directory stash-mark
 	@failed=""; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: whole run of $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	for check in bank-check top-check bank-final-check top-final-check flat-timing slvt-share scan-sim scan-capture xcheck; do \
+	for check in bank-check top-check bank-final-check stash-mark-final-check flat-timing slvt-share scan-sim scan-capture xcheck; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -49,13 +56,13 @@ flat-timing:
 
 # share of SLVT cells in each level's final netlist
 slvt-share:
-	python3 scripts/slvt_share.py $(foreach level,$(LEVELS),build/signoff/$(level)/layout/final.v)
+	python3 scripts/slvt_share.py $(foreach level,$(SIGNOFF_CONFIGS),build/signoff/$(level)/layout/final.v)
 
 # drop maps of each rail at both levels, from the whole runs in build/signoff
 # IR_LABEL names the run in the pictures' titles.
 IR_LABEL ?= of build/signoff
 .PHONY: ir-maps
 ir-maps:
-	@for level in $(LEVELS); do \
-	  python3 scripts/ir_map.py build/signoff/$$level doc/images/$${level}_ir --label "$(IR_LABEL)" || exit 1; \
+	@for pair in hle_bank:hle_bank mullite_hle_stash_mark:mullite_hle; do \
+	  python3 scripts/ir_map.py build/signoff/$${pair%%:*} doc/images/$${pair#*:}_ir --label "$(IR_LABEL)" || exit 1; \
 	done

@@ -718,6 +718,13 @@ holds ``-``.
    * - ``tie``
      - net, tie cell, level (0 or 1), and the net's loads as
        ``instance/pin`` separated by commas
+   * - ``used``
+     - instance, function, and each pin that a metal-only change connected,
+       as ``pin=net`` (after a change only)
+   * - ``free``
+     - region, x and y of its middle in um, and the count of unused spares
+       of each kind, in the order that the comment gives (after a change
+       only)
 
 A flop's position counts the flops of its chain from ``scan_in``, the first
 flop being 1, and a partition's chain inside a chain of the top counts as its
@@ -730,6 +737,23 @@ number of flops. For example::
 listed is missing from the final layout, if a spare flop is on no chain, or
 if a line of the DEF or of the list cannot be read.
 
+After a metal-only change at the top, the top's map is written from the
+change's final DEF and its list of used spares (see Metal-only changes)::
+
+   make handoff HANDOFF_TOP_DEF=build/stash_mark/final.def \
+     SPARE_USED=build/stash_mark/eco/spares_used.txt
+
+The map then also has a ``used`` record for each spare that the change took
+and a table of ``free`` records. The table has one record for each cluster
+(``c00`` and on), one for each row of the grid, counted from the south
+(``row01`` and on, with ``-`` for x), and one for the whole level (``all``).
+A grid row spans the hub, so its record counts what is left across the hub
+within half a row pitch (7.2 um at the top) of its height. A tie net whose
+loads were all taken shows ``-``. The map fails if a listed spare is no spare
+of the layout, has another cell, or has a listed pin on another net. Only the
+spare map follows the change. The other views are still written from the
+release's layouts.
+
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
@@ -738,6 +762,31 @@ filler and tap where it is, so the base layers of the block stay as they are.
 To use a spare, take its inputs off the tie net, connect them and its output
 to the logic, and route the new connections. A flop's CLK, SE and SI stay as
 they are. Choose spares from the map, nearest to the logic that you change.
+
+The change lists the spares that it used, one line each, with the instance,
+its cell, the function that it serves and every pin whose net it set or
+names, as ``pin=net``. Lines that begin with ``#`` are comments::
+
+   spare_c11_ao21_0 AO21x1_ASAP7_75t_L read_or[1] A1=spare_c11_hi A2=eco_r01_1 B=eco_r23_1 Y=eco_read1
+
+A listed input may stay on its cluster's tie net, as ``A1`` does where an
+AO21 serves as a two-input OR. A pin that is not listed keeps the release's
+wiring, so a used flop keeps its CLK, SE and SI, and its QN stays on the chain
+and may gain loads.
+
+The floorplan check reads the list from the environment variable
+``SPARE_USED``, and ``make stash-mark-final-check`` runs it on the stash
+high-water mark change. With the list, the check requires every listed pin on
+its listed net, exactly one driver on each input of a used spare, a load on
+each of its outputs, and dont-touch on every spare and tie net. Like the free
+spares, the used ones keep their cell, place, clock and scan enable, and each
+flop stays on a chain of its clock. A free spare keeps its ties and open
+outputs. A spare that is wired otherwise
+and is not in the list fails the tie or output check, which names it as not
+in the list. The check also prints the used and free spares of each kind.
+``make eco-spare-fault`` shows it failing on a copy of the change's layout
+with one free gate's input joined to a used gate's output and one used spare
+moved.
 
 The change may alter the wires on M1 to M6 and the vias V1 to V5 in the
 partition, and M1 to M7 with V1 to V6 at the top. The router's signal layers

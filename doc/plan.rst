@@ -823,7 +823,9 @@ stitched again. The flow's dont-use list also bars every scan flip-flop size
 from the repairs. The floorplan check counts the spares by kind on the placed
 and on the final layout, compares each with the place that the place stage
 listed, and measures the largest distance from a logic cell to the nearest
-cluster's centre.
+cluster's centre. On the final layout of a metal-only change it also reads
+the change's list of used spares and holds the used spares to their listed
+pins (integration, section Metal-only changes).
 
 RTL freeze
 ~~~~~~~~~~

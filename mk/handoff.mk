@@ -50,7 +50,23 @@ $(HANDOFF_DIR)/%.spares: build/%/final.def build/%/place.spares scripts/write_sp
 	@mkdir -p $(@D)
 	python3 scripts/write_spare_map.py $< --placed build/$*/place.spares $(addprefix --block ,$(SCANDEF_BLOCKS_$*)) \
 	  --liberty $(SCANDEF_LIBS) --out $@ | tee $(@D)/$*.spares.log
-$(HANDOFF_DIR)/mullite_hle.spares: $(SCANDEF_BLOCKS_mullite_hle)
+
+# The top's map may be written from a metal-only change's final DEF, with
+# the list of the spares that the change used, for example
+# HANDOFF_TOP_DEF=build/stash_mark/final.def SPARE_USED=build/stash_mark/eco/spares_used.txt.
+# The other views are still written from the release's layouts.
+# The stamp holds the hash of the DEF and the list, so that the map is
+# written again when either is changed or another is named.
+HANDOFF_TOP_DEF ?= build/mullite_hle/final.def
+SPARE_USED ?=
+$(HANDOFF_DIR)/mullite_hle.spares.sha256: $(HANDOFF_TOP_DEF) $(SPARE_USED) flow-recheck
+	$(call stamp,$(HANDOFF_TOP_DEF) $(SPARE_USED))
+$(HANDOFF_DIR)/mullite_hle.spares: $(HANDOFF_DIR)/mullite_hle.spares.sha256 build/mullite_hle/place.spares \
+  scripts/write_spare_map.py scripts/write_scandef.py $(SCANDEF_BLOCKS_mullite_hle)
+	@mkdir -p $(@D)
+	python3 scripts/write_spare_map.py $(HANDOFF_TOP_DEF) --placed build/mullite_hle/place.spares \
+	  $(addprefix --block ,$(SCANDEF_BLOCKS_mullite_hle)) $(addprefix --used ,$(SPARE_USED)) \
+	  --liberty $(SCANDEF_LIBS) --out $@ | tee $(@D)/mullite_hle.spares.log
 
 # compare each level's chains with the chain tracer's
 # Both levels are compared on every call, and the call fails if either differs.

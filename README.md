@@ -250,6 +250,7 @@ steps in 10.9 minutes on 8 cores. The later commits change documents only.
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks (floorplan and spare cells of the placed and the final layouts, flat timing, SLVT share, scan shift, scan capture, four-state reset). `SIGNOFF_FLAGS=--record` or `--release` is passed to each level's run |
 | `make scan-capture` | The scan capture test of both levels' final netlists (see the integration notes) |
 | `make capture-fault`, `make spare-fault` | Show the capture test and the spare checks failing on a faulty copy of a final netlist or layout |
+| `make stash-mark-final-check`, `make eco-spare-fault` | The floorplan and spare checks of the stash high-water mark ECO's final top with its list of used spares, and the same checks failing on a copy with an unlisted spare rewired and a used spare moved |
 | `make spare-pictures` | The pictures of each level with its spare clusters marked |
 | `make ir-maps` | The drop maps of both rails at both levels from the last whole runs |
 | `make handoff` | The views for chip integration, with the ScanDEF chain descriptions checked against the chain tracer and the spare maps (see the integration notes) |

@@ -245,3 +245,114 @@ Review of the changed plan
        taken at exactly edge 260), ``reset_update`` (``rst_n`` in each cycle
        of an update's pass), ``crossing_clk`` and ``crossing_both``
        (``rst_n`` alone and with ``hresetn`` in each cycle of a crossing)
+
+Stash high-water mark ECO
+-------------------------
+
+The plan of the metal-only ECO of release 1.3 (section Stash high-water
+marks) was reviewed twice against the requirements before its layout was
+built. E1 to E5 are the first review's findings and M1 to M5 the second's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The released testbench reads 0x0150 as an unmapped address and
+       expects ERROR. With the marks mapped the read ends with OKAY, so the
+       ``ahb`` run, and the gate simulation, coverage and mutants with it,
+       fail.
+     - high
+     - The testbench patch moves the unmapped probe to 0x0160 and adds
+       0x0150 and 0x015C to the read-only registers whose writes must end
+       with ERROR.
+     - The patched testbench's ``ahb`` run passes on the patched RTL and
+       fails on the released RTL (runs/stash_mark_bench.rst).
+   * - E2
+     - Every spare gate, tie cell and tie net is dont-touch, and the
+       database refuses to change a pin of a dont-touch instance or net, so
+       the first edit of a spare was refused.
+     - high
+     - The ECO stage lifts dont-touch from each spare and tie net that it
+       edits and sets it again on every spare and tie net before it saves.
+     - The connect step's log lists each lifted and restored dont-touch,
+       and the spare check of the ECO's final layout finds every spare and
+       tie net dont-touch (``make stash-mark-final-check``).
+   * - E3
+     - A detailed route of the whole block also moves neighbouring nets and
+       clock trunks, which moved slack by up to 7 ps, against a flat hold
+       margin of 10.4 ps.
+     - high
+     - Only the changed nets are routed, with every other net held as
+       special wiring in a scratch session and the new wiring spliced back.
+       A goal holds ``nets_rerouted`` to the patch's count.
+     - The ECO's frozen figures and hold at FF, top and flat, against
+       release 1.2's (runs/release_1_3.rst).
+   * - E4
+     - A cluster has one AO21, AO22 and OA21 and two flip-flops with only QN
+       and no reset, so the patch needs cells from many clusters and long
+       nets from x1 drivers.
+     - medium
+     - The plan's table counts the patch's cells by kind against the free
+       spares near the anchors. The ECO stage places gates by wire length
+       and puts a spare buffer or inverter pair on every net over 40 um.
+     - The table in the plan, the ECO's sign-off (slew, capacitance, setup
+       and hold), and the patch's own reports of its paths and nets.
+   * - E5
+     - No record held release 1.2's final DEF hashes, and an ECO design
+       file in ``designs/`` would change a released file.
+     - medium
+     - ``eco/stash_mark/start.sha256`` holds both levels' hashes, the ECO
+       stops on a difference, and the ECO's files live under ``eco/``
+       with only its configuration in ``signoff/``.
+     - The ECO's start check in ``make signoff``, and an empty
+       ``git diff 919c41c`` over the released files.
+   * - M1
+     - The patch loads existing nets (the occupancy registers' and the
+       copied address's QN, the read register's D, a reset buffer). The
+       first layout lost 190 ps on the counter read path, from 166 ps of
+       slack to -35 ps at SS, because the copied address's flip-flop drove
+       four new loads and the counter value passed an inverter and a NAND2.
+     - medium
+     - The counter value passes one OA21x2, the copied address bits and the
+       table flag each take one load, kept beside their flip-flop, and the
+       sign-off times every endpoint.
+     - The ECO's sign-off and flat timing, and the patch's setup report
+       (runs/release_1_3.rst).
+   * - M2
+     - If the read register held its value through D, the mark term, which
+       depends only on the copied address, could change a read in flight
+       while the ``hclk`` side samples it.
+     - medium
+     - None needed: the register is loaded only through its clock gate,
+       while a counter or table read is taken. The plan says so.
+     - ``equiv`` against the patched RTL, and the ``marks`` run.
+   * - M3
+     - A net that only loses a pin (a used spare's tie, the read register's
+       old D net, address bit 4) would keep its old wire on the reused pin
+       and short it.
+     - low
+     - Every net that gains or loses a pin counts as changed, loses its
+       wires and is routed again.
+     - The routing and LVS checks of the ECO's sign-off, and the frozen
+       check's count of rerouted nets.
+   * - M4
+     - An occupancy read waiting when ``rst_n`` falls can end with OKAY and
+       the count from before the reset, after the reset has ended, while
+       the mark then reads 0.
+     - low
+     - The interface limits the guarantee to occupancy reads taken after
+       the clear that follows the last reset.
+     - The interface text, and the ``marks`` run's reads after the clear.
+   * - M5
+     - The plan's table pooled clusters that lie 39 to 52 um from the
+       occupancy and read registers.
+     - low
+     - The table separates the anchors and says that the patch reaches
+       further, with repeaters on long nets.
+     - The plan's table and the ECO stage's list of each build.

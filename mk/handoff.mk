@@ -1,6 +1,9 @@
 # Hand-off views for chip integration
 
 HANDOFF_DIR = build/handoff
+
+# The top's views come from release 1.3's layout, the stash mark ECO's.
+HANDOFF_TOP = build/stash_mark
 HANDOFF_VIEWS = $(HANDOFF_DIR)/views/mullite_hle.lef $(HANDOFF_DIR)/views/mullite_hle.lib \
   $(HANDOFF_DIR)/views/mullite_hle_typical.lib $(HANDOFF_DIR)/views/mullite_hle_fast.lib \
   $(foreach corner,slow typical fast,$(HANDOFF_DIR)/mullite_hle.$(corner).spef)
@@ -17,7 +20,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SPEF) $(HANDOFF_DIR)/mullite_hle.gds \
 	@echo "handoff: views in $(HANDOFF_DIR)"
 
 # layout with the partitions and cells merged
-$(HANDOFF_DIR)/mullite_hle.gds: build/mullite_hle/final.gds
+$(HANDOFF_DIR)/mullite_hle.gds: $(HANDOFF_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -30,6 +33,14 @@ $(HANDOFF_DIR)/%.pg.v: build/%/final.def flow/write_netlist.tcl flow/settings/%.
 	@mkdir -p $(@D)
 	DESIGN=$* DEF_FILE=$< NETLIST_OUT=$@ SUPPLY_PINS=1 BLOCK_LEFS="$(BLOCK_LEFS_$*)" \
 	  $(PNR) flow/write_netlist.tcl > $(@D)/$*.pg.netlist.log 2>&1 || { tail -20 $(@D)/$*.pg.netlist.log; exit 1; }
+$(HANDOFF_DIR)/mullite_hle.v: $(HANDOFF_TOP)/final.def flow/write_netlist.tcl flow/settings/mullite_hle.tcl
+	@mkdir -p $(@D)
+	DESIGN=mullite_hle DEF_FILE=$< NETLIST_OUT=$@ BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" \
+	  $(PNR) flow/write_netlist.tcl > $(@D)/mullite_hle.netlist.log 2>&1 || { tail -20 $(@D)/mullite_hle.netlist.log; exit 1; }
+$(HANDOFF_DIR)/mullite_hle.pg.v: $(HANDOFF_TOP)/final.def flow/write_netlist.tcl flow/settings/mullite_hle.tcl
+	@mkdir -p $(@D)
+	DESIGN=mullite_hle DEF_FILE=$< NETLIST_OUT=$@ SUPPLY_PINS=1 BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" \
+	  $(PNR) flow/write_netlist.tcl > $(@D)/mullite_hle.pg.netlist.log 2>&1 || { tail -20 $(@D)/mullite_hle.pg.netlist.log; exit 1; }
 
 # scan chains of both levels in ScanDEF, traced through each final layout
 # The cells' functions come from the slow corner's Liberty, since every corner
@@ -42,7 +53,10 @@ $(HANDOFF_DIR)/%.scandef: build/%/final.def scripts/write_scandef.py
 	@mkdir -p $(@D)
 	python3 scripts/write_scandef.py $< $(addprefix --block ,$(SCANDEF_BLOCKS_$*)) --liberty $(SCANDEF_LIBS) \
 	  --out $@ | tee $(@D)/$*.scandef.log
-$(HANDOFF_DIR)/mullite_hle.scandef: $(SCANDEF_BLOCKS_mullite_hle)
+$(HANDOFF_DIR)/mullite_hle.scandef: $(HANDOFF_TOP)/final.def scripts/write_scandef.py $(SCANDEF_BLOCKS_mullite_hle)
+	@mkdir -p $(@D)
+	python3 scripts/write_scandef.py $< $(addprefix --block ,$(SCANDEF_BLOCKS_mullite_hle)) --liberty $(SCANDEF_LIBS) \
+	  --out $@ | tee $(@D)/mullite_hle.scandef.log
 
 # spare cells of both levels, with their places, chains and tie nets
 # Each map fails when a spare that the place stage listed is gone.
@@ -51,14 +65,12 @@ $(HANDOFF_DIR)/%.spares: build/%/final.def build/%/place.spares scripts/write_sp
 	python3 scripts/write_spare_map.py $< --placed build/$*/place.spares $(addprefix --block ,$(SCANDEF_BLOCKS_$*)) \
 	  --liberty $(SCANDEF_LIBS) --out $@ | tee $(@D)/$*.spares.log
 
-# The top's map may be written from a metal-only change's final DEF, with
-# the list of the spares that the change used, for example
-# HANDOFF_TOP_DEF=build/stash_mark/final.def SPARE_USED=build/stash_mark/eco/spares_used.txt.
-# The other views are still written from the release's layouts.
+# The top's map is written from the metal-only change's final DEF, with
+# the list of the spares that the change used.
 # The stamp holds the hash of the DEF and the list, so that the map is
 # written again when either is changed or another is named.
-HANDOFF_TOP_DEF ?= build/mullite_hle/final.def
-SPARE_USED ?=
+HANDOFF_TOP_DEF ?= $(HANDOFF_TOP)/final.def
+SPARE_USED ?= $(HANDOFF_TOP)/eco/spares_used.txt
 $(HANDOFF_DIR)/mullite_hle.spares.sha256: $(HANDOFF_TOP_DEF) $(SPARE_USED) flow-recheck
 	$(call stamp,$(HANDOFF_TOP_DEF) $(SPARE_USED))
 $(HANDOFF_DIR)/mullite_hle.spares: $(HANDOFF_DIR)/mullite_hle.spares.sha256 build/mullite_hle/place.spares \
@@ -82,9 +94,9 @@ scandef-check: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).scandef build/n
 # The port delays refer to the clock tree's mean arrival, which the timer
 # resolves to a reference pin, so the file needs no helper of its own.
 $(HANDOFF_DIR)/mullite_hle.%.sdc: constraints/mullite_hle.%.sdc constraints/mullite_hle.common.sdc \
-  build/mullite_hle/final.odb $(HANDOFF_DIR)/mullite_hle.slow.spef flow/handoff_sdc.tcl
+  $(HANDOFF_TOP)/final.odb $(HANDOFF_DIR)/mullite_hle.slow.spef flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	DESIGN=mullite_hle STAGE_IN=build/mullite_hle/final.odb SPEF_FILE=$(HANDOFF_DIR)/mullite_hle.slow.spef \
+	DESIGN=mullite_hle STAGE_IN=$(HANDOFF_TOP)/final.odb SPEF_FILE=$(HANDOFF_DIR)/mullite_hle.slow.spef \
 	  SDC_FILE=$< SDC_OUT=$@ BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
 	  $(PNR) flow/handoff_sdc.tcl > $(@D)/mullite_hle.$*.sdc.log 2>&1 || { tail -20 $(@D)/mullite_hle.$*.sdc.log; exit 1; }
 
@@ -98,7 +110,7 @@ $(HANDOFF_DIR)/hle_bank.%.spef: $(BANK_VIEWS)
 # the port drivers, which the timing model would count into every arc, and
 # without the case analysis on scan_en, so that the views keep its checks.
 # Each reads the partition's view of the same corner.
-$(HANDOFF_VIEWS) &: build/mullite_hle/final.odb flow/views.tcl $(CONSTRAINTS_mullite_hle)
+$(HANDOFF_VIEWS) &: $(HANDOFF_TOP)/final.odb flow/views.tcl $(CONSTRAINTS_mullite_hle)
 	@mkdir -p $(HANDOFF_DIR)/views build/mullite_hle/logs
 	sed -e '/^source constraints\/mullite_hle.common.sdc/{r constraints/mullite_hle.common.sdc' -e 'd;}' \
 	  constraints/mullite_hle.func.sdc | sed -e '/set_driving_cell/d' -e '/set_case_analysis .*scan_en/d' \
@@ -108,7 +120,7 @@ $(HANDOFF_VIEWS) &: build/mullite_hle/final.odb flow/views.tcl $(CONSTRAINTS_mul
 	  block_lib=build/hle_bank/abstract/hle_bank$$( [ $$corner = slow ] || echo _$$corner ).lib; \
 	  DESIGN=mullite_hle CORNER=$$corner SDC_FILE=$(HANDOFF_DIR)/views/mullite_hle.views.sdc \
 	    BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$$block_lib" \
-	    STAGE_IN=build/mullite_hle/final.odb STAGE_OUT=$(HANDOFF_DIR)/views REPORTS_DIR=build/mullite_hle/reports \
+	    STAGE_IN=$(HANDOFF_TOP)/final.odb STAGE_OUT=$(HANDOFF_DIR)/views REPORTS_DIR=build/mullite_hle/reports \
 	    $(PNR) flow/views.tcl > build/mullite_hle/logs/handoff_$$corner.log 2>&1 \
 	    || { tail -20 build/mullite_hle/logs/handoff_$$corner.log; exit 1; }; \
 	  mv $(HANDOFF_DIR)/views.$$corner.spef $(HANDOFF_DIR)/mullite_hle.$$corner.spef; \

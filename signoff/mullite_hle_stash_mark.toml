@@ -14,11 +14,13 @@ def = "build/stash_mark/final.def"
 gds = "build/stash_mark/final.gds"
 
 # Release 1.2's final layout, rebuilt from its unchanged files, is the start.
-# The marks use its spare cells, so only wires and vias may change.
+# The marks use its spare cells, so only signal wires and vias on M1 to M7
+# may change. The layers listed here are those held unchanged: the top's
+# supply layers M8 and M9 and the vias that join them.
 [frozen]
 start = "build/mullite_hle/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "release 1.2's base layers are taken as made, so the marks are built from its spare cells with metal and vias alone"
 
 [[goal]]

@@ -123,3 +123,15 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(TOP_BLOCK_GDS) flow/top_gds.py
 stash-mark: stash-mark-sources stash-mark-synth
 	$(MAKE) --no-print-directory stash-mark-route
 	$(MAKE) --no-print-directory $(ECO_DIR)/final.gds
+
+# picture of the hub with the used spares by group and the rerouted wires
+ECO_PICTURE_LABEL ?= of build/stash_mark
+ECO_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BLOCK_LEFS_mullite_hle)
+.PHONY: stash-mark-picture
+stash-mark-picture: doc/images/mullite_hle_eco.png
+doc/images/mullite_hle_eco.png: build/stash_mark/final.def build/stash_mark/eco/spares_used.txt build/stash_mark/eco/nets.txt eco/stash_mark/eco_picture.py
+	python3 eco/stash_mark/eco_picture.py $< --lef $(ECO_PICTURE_LEFS) \
+	  --used $(ECO_DIR)/eco/spares_used.txt --nets $(ECO_DIR)/eco/nets.txt --out $@ \
+	  --title "mullite_hle hub after the stash mark ECO: used spares by group, free spares in grey, wires of the rerouted nets by layer, $(ECO_PICTURE_LABEL)"

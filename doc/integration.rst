@@ -524,6 +524,19 @@ later updates wait behind it, and ``req_ready`` falls once ``MOVER_QUEUE``
 updates are waiting. Lookups of the retired map during the clear return its
 old entries or MISS.
 
+Watching the stashes
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, each partition's stash has a high-water mark at 0x0150 to
+0x015C (partitions 0 to 3), next to the occupancy at 0x0140 to 0x014C. The
+mark holds the highest occupancy since the ``clk`` domain's reset and is
+lowered by nothing but that reset, so one read after a burst shows whether a
+stash came close to full, which polling the occupancy can miss. A mark of 15
+means that the stash was full, and an insert may have been refused with
+FULL. The marks are read-only, and like the counters they end with ERROR
+until STATUS bit 0 reads 1. On release 1.2 and earlier these words end with
+ERROR as unmapped addresses.
+
 Hand-off views
 --------------
 
@@ -795,17 +808,83 @@ on M1. The cells, the fill, the taps and V0 are never changed. A change to
 ``hle_bank`` is made once and applies to all four partitions, because the
 top places one layout four times.
 
-The start database of a change is the release's final database
-(``build/hle_bank/final.odb`` or ``build/mullite_hle/final.odb``), which
-``make signoff`` rebuilds on the release's commit. The change has a sign-off
-configuration of its own with the same limits and a ``[frozen]`` table that
-compares its final layout with that start::
+The start database of a change is the release's final database, which
+``make signoff`` rebuilds on the release's commit. For the partition that is
+``build/hle_bank/final.odb``. For the top it is release 1.3's, the stash
+high-water mark change applied to release 1.2's layout
+(``build/stash_mark/final.odb``), so the next change at the top starts from
+that database and from the spare map of release 1.3, in which the spares that
+the marks use are marked. The change has a sign-off configuration of its own
+with the same limits and a ``[frozen]`` table that compares its final layout
+with that start::
 
    [frozen]
-   start = "build/mullite_hle/final.odb"
+   start = "build/stash_mark/final.def"
    keep = ["base_layers", "pins", "pin_order", "outline"]
+   layers = ["M8", "M9", "V7", "V8"]
 
 ``base_layers`` requires the same cells in the same places, fill included,
 ``pins`` the same pin shapes, ``pin_order`` the same edge and order of the
-pins, and ``outline`` the same die and core. Run ``signoff help logic`` for
-the other entries of the table.
+pins, and ``outline`` the same die and core. ``layers`` names the layers
+whose wires and vias must stay as they are, here the top's supply layers.
+Run ``signoff help logic`` for the other entries of the table.
+
+Release 1.3's change
+~~~~~~~~~~~~~~~~~~~~
+
+The stash high-water marks (0x0150 to 0x015C) were added to release 1.2's
+top by a metal-only change, kept in ``eco/stash_mark``. Its RTL, model and
+testbench changes are patches that make applies to a copy, its layout stage
+starts from release 1.2's final top layout after checking its SHA-256 sum,
+and ``signoff/mullite_hle_stash_mark.toml`` signs it off. The partitions do
+not change.
+
+.. list-table:: Spares that the change uses
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - Kind
+     - Used
+     - Free after
+     - Function
+   * - ``dff``
+     - 16
+     - 58
+     - The 16 mark bits
+   * - ``ao21``, ``oa21``
+     - 17, 20
+     - 20, 17
+     - The four comparators, address bit 4, the read terms
+   * - ``ao22``
+     - 18
+     - 19
+     - Mark bits and read terms
+   * - ``nand2``, ``nor2``
+     - 27, 28
+     - 47, 46
+     - Mark bits, clears, decodes
+   * - ``inv``, ``inv4``
+     - 17, 17
+     - 57, 20
+     - Polarity, decodes, inverter-pair repeaters
+   * - ``buf``
+     - 18
+     - 19
+     - The marks' reset and repeaters
+   * - ``xor2``, ``hdff``
+     - 0, 0
+     - 37, 4
+     -
+
+The 178 used spares come from clusters c00 to c25, in the lower half of the
+hub between y 9 and 111 um, around the mover's occupancy registers, the
+AHB-Lite decode and the bridge's read register. Clusters c26 to c36 are
+untouched. The change rerouted 264 nets: the new nets, the nets that gained
+a load (the occupancy registers', the copied address's, the address bits',
+the engine reset's and the spare flip-flops' QN), the read register's old D
+nets and address bit 4, which lost one, and the tie nets of every used
+cluster. Its wires lie on M2 to M7 with vias V1 to V6. M8, M9 and their vias,
+and every other net's wires, are as in release 1.2. The hand-off spare map
+lists each used spare with its function and its changed pins, and counts the
+free spares by cluster and by grid row. The release record gives the
+figures of the clean run.

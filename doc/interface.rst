@@ -498,9 +498,13 @@ cycle apart, a read of a mark never returns less than an occupancy that an
 earlier read of the same partition's occupancy returned after the clear that
 follows the last reset (from STATUS[0] reading 1). An occupancy read that was
 waiting when ``rst_n`` fell can still end with OKAY and the count from before
-the reset, which the cleared mark does not hold. Like
-the other counters, the marks are read-only, so a write ends with ERROR, and
-a read during the reset and the clear that follows it ends with ERROR.
+the reset, which the cleared mark does not hold. The occupancy counts every
+valid stash entry, including the entry that holds a cuckoo walk's displaced
+key while the walk runs, so a walk that ends in a table slot can leave a
+mark one above every occupancy that a read returned. The stash holds 15
+entries, so a mark of 15 means that the stash was full. Like the other
+counters, the marks are read-only, so a write ends with ERROR, and a read
+ends with ERROR from the reset until STATUS[0] reads 1 after the clear.
 
 The MAP_CLEAR write is acknowledged once the clear is registered. The clear
 then takes one write of each row of the map's range in each partition, and one

@@ -17,9 +17,13 @@ SIM = poppy sim
 
 # simulation of a routed netlist from the kit's cell models
 # The models' specify blocks hold only zero delays and timing checks, so
-# they are left out.
+# they are left out. Its helper threads are capped too, because a
+# two-thread run without --build-threads kept over six cores busy.
 SIM_THREADS ?= 2
-SIM_NETLIST = $(SIM) -nospecify --threads $(SIM_THREADS)
+SIM_NETLIST = $(SIM) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+
+# the simulator's note when it starts a run again without its threads
+SIM_RESTART = starting anew
 
 # equivalence
 EQUIV = eqcheck

@@ -106,7 +106,14 @@ scan-sim xcheck:
 # time-out or an early end fails.
 CAPTURE_PATTERNS ?= 4
 CAPTURE_SEED ?= 1
-CAPTURE_TIMEOUT ?= 1800
+
+# time-out of each run in seconds
+# Every run of either level took under 4 s on 2 threads. 60 s leaves a wide
+# margin for a busy machine, and still stops within a minute a run that has
+# slowed down the way the first run did while the second run's forces were
+# compiled into it.
+CAPTURE_TIMEOUT ?= 60
+
 CAPTURE_BLOCKS_mullite_hle = --block $(CHECK_DIR)/hle_bank/final.v
 
 # flop list, patterns and state access
@@ -118,25 +125,45 @@ python3 scripts/capture_bench.py $(2) --top $(1) $(CAPTURE_BLOCKS_$(1)) --cells 
   --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --out $(3)
 endef
 
+# one run of one level, with its wall time and every restart that the
+# simulator notes
+# A restart does not fail the run, but the simulator goes on without its
+# threads after it, so the count shows why a run came near its time-out.
+# $(1): level, $(2): simulation files, $(3): folder, $(4): first or second,
+# $(5): load or capture, $(6): defines of the run
+define capture_run
+{ echo "capture: $(1), $(4) run, log in $(3)/$(5).log"; \
+  start=$$EPOCHREALTIME; \
+  status=0; \
+  timeout $(CAPTURE_TIMEOUT) $(SIM_NETLIST) --top scan_capture_tb $(SIM_DEFINES_$(1)) $(6) +incdir+$(3) $(2) \
+    test/scan_capture_tb.sv +run=$(5) +state=$(3) 2>&1 | tee $(3)/$(5).log | \
+    grep --line-buffered -E "^capture:|FATAL|[Ee]rror|$(SIM_RESTART)" | \
+    sed -u "/$(SIM_RESTART)/s/^/capture: $(1), $(4) run, /" || status=$$?; \
+  if [ $$status = 124 ]; then echo "capture: $(1), $(4) run stopped by the time-out of $(CAPTURE_TIMEOUT) s"; fi; \
+  echo "capture: $(1), $(4) run ended with exit $$status after" \
+    "$$(awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "%.1f", end - start }') s and" \
+    "$$(grep -c "$(SIM_RESTART)" $(3)/$(5).log) restarts of the simulator"; \
+  [ $$status = 0 ]; }
+endef
+
 # both runs of one level
+# The state-setting forces are compiled into the second run alone.
 # $(1): level, $(2): simulation files, $(3): folder of the test data and runs
 define run_capture
 rm -f $(3)/*.txt && \
-echo "capture: $(1), first run, log in $(3)/load.log" && \
-timeout $(CAPTURE_TIMEOUT) $(SIM_NETLIST) --top scan_capture_tb $(SIM_DEFINES_$(1)) +incdir+$(3) $(2) \
-  test/scan_capture_tb.sv +run=load +state=$(3) 2>&1 | tee $(3)/load.log | grep --line-buffered -E "^capture:|FATAL|[Ee]rror" && \
+$(call capture_run,$(1),$(2),$(3),first,load,) && \
 grep -q "^capture: load PASS" $(3)/load.log && \
-echo "capture: $(1), second run, log in $(3)/capture.log" && \
-timeout $(CAPTURE_TIMEOUT) $(SIM_NETLIST) --top scan_capture_tb $(SIM_DEFINES_$(1)) +incdir+$(3) $(2) \
-  test/scan_capture_tb.sv +run=capture +state=$(3) 2>&1 | tee $(3)/capture.log | grep --line-buffered -E "^capture:|FATAL|[Ee]rror" && \
+$(call capture_run,$(1),$(2),$(3),second,capture,+define+CAPTURE_SECOND_RUN) && \
 grep -q "^capture: PASS" $(3)/capture.log
 endef
 
 CAPTURE_DATA_INPUTS = $(CELL_MODELS) $(PROJECT_MODELS) scripts/capture_bench.py scripts/scan_chains.py mk/netlist_checks.mk
-$(CHECK_DIR)/hle_bank/capture/capture_data.svh $(CHECK_DIR)/hle_bank/capture/capture_access.svh &: \
+$(CHECK_DIR)/hle_bank/capture/capture_data.svh $(CHECK_DIR)/hle_bank/capture/capture_access.svh \
+  $(CHECK_DIR)/hle_bank/capture/capture_set.svh &: \
   $(CHECK_DIR)/hle_bank/final.v $(CHECK_DIR)/hle_bank/chains.txt $(CHECK_DIR)/hle_bank/chain_order.txt $(CAPTURE_DATA_INPUTS)
 	$(call write_capture_bench,hle_bank,$<,$(@D))
-$(CHECK_DIR)/mullite_hle/capture/capture_data.svh $(CHECK_DIR)/mullite_hle/capture/capture_access.svh &: \
+$(CHECK_DIR)/mullite_hle/capture/capture_data.svh $(CHECK_DIR)/mullite_hle/capture/capture_access.svh \
+  $(CHECK_DIR)/mullite_hle/capture/capture_set.svh &: \
   $(CHECK_DIR)/mullite_hle/final.v $(CHECK_DIR)/hle_bank/final.v $(CHECK_DIR)/mullite_hle/chains.txt \
   $(CHECK_DIR)/mullite_hle/chain_order.txt $(CAPTURE_DATA_INPUTS)
 	$(call write_capture_bench,mullite_hle,$<,$(@D))
@@ -151,14 +178,21 @@ $(CHECK_DIR)/mullite_hle/capture.pass: $(SIM_FILES_mullite_hle) $(CHECK_DIR)/mul
 	touch $@
 
 # run the capture test on each level, partition first
+# The summary counts the simulator's restarts in the logs that stand after
+# the call, which are those of the runs behind each level's result.
 scan-capture:
 	@failed=""; \
+	restarts=0; \
 	for level in $(LEVELS); do \
 	  echo "$@: $$level"; \
 	  $(MAKE) --no-print-directory $(CHECK_DIR)/$$level/capture.pass || failed="$$failed $$level"; \
+	  for log in load capture; do \
+	    count=$$(grep -c "$(SIM_RESTART)" $(CHECK_DIR)/$$level/capture/$$log.log 2>/dev/null || true); \
+	    restarts=$$((restarts + $${count:-0})); \
+	  done; \
 	done; \
-	if [ -n "$$failed" ]; then echo "$@: FAILED:$$failed"; exit 1; fi; \
-	echo "$@: every level passed"
+	if [ -n "$$failed" ]; then echo "$@: FAILED:$$failed, $$restarts restarts of the simulator"; exit 1; fi; \
+	echo "$@: every level passed, $$restarts restarts of the simulator"
 
 # show that the capture test finds a stuck scan enable pin
 # A copy of one level's netlist gets one flop's SE pin tied to 1. The shift

@@ -71,7 +71,7 @@ def main():
     parser.add_argument("--order", required=True, help="flop order file of the scan chain tracer")
     parser.add_argument("--patterns", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--out", required=True, help="folder for capture_data.svh and capture_access.svh")
+    parser.add_argument("--out", required=True, help="folder for capture_data.svh, capture_access.svh and capture_set.svh")
     arguments = parser.parse_args()
     if arguments.patterns < 4:
         raise SystemExit("capture: give at least 4 patterns (zeros, ones and two random)")
@@ -169,7 +169,7 @@ def main():
         out.write(",\n".join(f"  {INPUT_BITS}'h{value:x}" for value in inputs))
         out.write("\n};\n")
 
-    # write the state access
+    # write the state access of both runs
     with open(os.path.join(arguments.out, "capture_access.svh"), "w") as out:
         out.write(f"// Capture test state access of {arguments.top}, written by scripts/capture_bench.py\n\n")
         out.write("function automatic string flop_path(int index);\n  case (index)\n")
@@ -182,6 +182,16 @@ def main():
             out.write(f"  flop_state[{number}] = ~{reference(path)}.QN;\n")
         out.write("endtask\n\n")
 
+        out.write("task automatic write_srams(int file);\n")
+        for path, _, _ in srams:
+            out.write(f"  $fdisplay(file, \"%b\", {reference(path)}.rd_out);\n")
+            out.write(f"  for (int row = 0; row < {sram_rows}; row++) $fdisplay(file, \"%b\", {reference(path)}.mem[row]);\n")
+        out.write("endtask\n")
+
+    # write the state setting of the second run
+    # It stands in a file of its own, which the first run leaves out.
+    with open(os.path.join(arguments.out, "capture_set.svh"), "w") as out:
+        out.write(f"// Capture test state setting of {arguments.top}, written by scripts/capture_bench.py\n\n")
         out.write("task automatic force_flops();\n")
         for number, (path, _, holds) in enumerate(flops):
             out.write(f"  force {reference(path)}.int_fwire_d = ~load_state[{number}];\n")
@@ -203,12 +213,6 @@ def main():
             out.write(f"  force {reference(path)}.SE = 1'b0;\n")
         out.write("endtask\n\n")
 
-        out.write("task automatic write_srams(int file);\n")
-        for path, _, _ in srams:
-            out.write(f"  $fdisplay(file, \"%b\", {reference(path)}.rd_out);\n")
-            out.write(f"  for (int row = 0; row < {sram_rows}; row++) $fdisplay(file, \"%b\", {reference(path)}.mem[row]);\n")
-        out.write("endtask\n\n")
-
         out.write("task automatic read_srams(int file);\n  logic [SRAM_BITS-1:0] value;\n")
         for path, _, (width, rows) in srams:
             out.write(f"  if ($fscanf(file, \"%b\\n\", value) != 1) $fatal(1, \"capture: no output register of {path}\");\n")
@@ -218,7 +222,7 @@ def main():
             out.write(f"    {reference(path)}.mem[row] = value[{width - 1}:0];\n")
             out.write("  end\n")
         out.write("endtask\n")
-    print(f"capture: wrote {arguments.patterns} patterns (seed {arguments.seed}) and the state access to {arguments.out}")
+    print(f"capture: wrote {arguments.patterns} patterns (seed {arguments.seed}) and the state access and setting to {arguments.out}")
 
 
 if __name__ == "__main__":

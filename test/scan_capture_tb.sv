@@ -217,6 +217,17 @@ module scan_capture_tb;
 
 `include "capture_access.svh"
 
+  // Compile the state-setting forces into the second run alone. A force on a
+  // net inside a cell model, even one that never executes, slows every event
+  // of the netlist, and the first run's shifting then takes many times longer.
+`ifdef CAPTURE_SECOND_RUN
+`include "capture_set.svh"
+
+  localparam string RUN = "capture";
+`else
+  localparam string RUN = "load";
+`endif
+
   localparam int SAMPLES = SCAN_EN_RISE / 2 - 1;
 
   string folder;
@@ -314,6 +325,7 @@ module scan_capture_tb;
     $fclose(file);
   endtask
 
+`ifdef CAPTURE_SECOND_RUN
   // set the state of the first run after loading
   // The flop models are built on UDPs, which take no deposit, so every flop
   // is clocked once through its forced CLK pin while the model's internal D
@@ -335,6 +347,7 @@ module scan_capture_tb;
     $fclose(file);
     #1;
   endtask
+`endif
 
   // capture window from the last shift edge until the clocks are low again
   task automatic capture(int pattern, int outputs_file);
@@ -473,6 +486,7 @@ module scan_capture_tb;
              load_checked, PATTERNS * SCAN_FLOPS, PATTERNS, other_unknown, PATTERNS * (FLOPS - SCAN_FLOPS), unload_unknown);
   endtask
 
+`ifdef CAPTURE_SECOND_RUN
   task automatic second_run_patterns();
     bit failed = 1'b0;
     int revealing = 0;
@@ -542,6 +556,7 @@ module scan_capture_tb;
     $display("capture: %0d of %0d scan flops captured other than a shift in at least one pattern, so a stuck SE pin shows there",
              revealing, SCAN_FLOPS);
   endtask
+`endif
 
   initial begin
     automatic string run;
@@ -551,17 +566,21 @@ module scan_capture_tb;
     if (!$value$plusargs("run=%s", run) || !(run inside {"load", "capture"})) begin
       $fatal(1, "capture: give +run=load or +run=capture");
     end
+    if (run != RUN) begin
+      $fatal(1, "capture: +run=%s needs the testbench compiled for the %s run (CAPTURE_SECOND_RUN %s)", run, run,
+             run == "capture" ? "defined" : "undefined");
+    end
     if (FUNCTIONAL_BITS > INPUT_BITS) begin
       $fatal(1, "capture: %0d functional inputs, the patterns give %0d", FUNCTIONAL_BITS, INPUT_BITS);
     end
     second_run = (run == "capture");
     $display("capture: %s run, %0d patterns (seed %0d), %0d scan flops on %0d chains of up to %0d, %0d other flops, %0d SRAMs, %0d clock gates",
              run, PATTERNS, SEED, SCAN_FLOPS, CHAINS, LONGEST, FLOPS - SCAN_FLOPS, SRAMS, GATES);
-    if (second_run) begin
-      second_run_patterns();
-    end else begin
-      first_run();
-    end
+`ifdef CAPTURE_SECOND_RUN
+    second_run_patterns();
+`else
+    first_run();
+`endif
     $finish;
   end
 

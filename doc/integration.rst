@@ -448,8 +448,12 @@ fault fails (b) with 2 of 11,908 bits, and the top's is
 bits and (c) with 36 of 84 samples, since that flip-flop drives an output.
 Both copies pass the scan shift simulation.
 
-On 4 simulator threads the partition's two runs take about half a minute and
-the top's about 8 minutes, most of it in the first run.
+The forces that set the second run's state are compiled into the second run
+only, because a force on a net inside the flip-flop model slows the whole
+simulation even where it never acts (runs/capture_time.rst). On 2 simulator
+threads the partition's two runs then take about a second and the top's about
+6 s. Each run stops after 60 s, and the log gives each run's wall time and
+every restart that the simulator reports.
 
 What the test does not cover
 ''''''''''''''''''''''''''''

@@ -220,10 +220,14 @@ doc/images/hle_bank.png: build/hle_bank/final.png
 	  image.resize((800, 800 * image.height // image.width), Image.LANCZOS).quantize(64).save(sys.argv[2], optimize=True)' $< $@
 
 # picture of the finished top for the documents, reduced like the partition's
+# The documents show release 1.3's top, the stash mark ECO's layout.
 build/mullite_hle/final.png: build/mullite_hle/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/mullite_hle/final.def IMAGE_FILE=$@ \
 	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
-doc/images/mullite_hle.png: build/mullite_hle/final.png
+build/stash_mark/final.png: build/stash_mark/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/stash_mark/final.def IMAGE_FILE=$@ \
+	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
+doc/images/mullite_hle.png: build/stash_mark/final.png
 	@mkdir -p $(@D)
 	python3 -c 'import sys; from PIL import Image; image = Image.open(sys.argv[1]).convert("RGB"); \
 	  image.resize((800, 800 * image.height // image.width), Image.LANCZOS).quantize(64).save(sys.argv[2], optimize=True)' $< $@

@@ -1113,8 +1113,8 @@ decode's loads of bit 4, not the address registers'.
      - 38
      - 74
    * - ``inv``, ``inv4``
-     - 22
-     - ``m``, ``gt``, address bits, table flag, ``nbase``
+     - 26, and 8 in repeaters
+     - ``m``, ``gt``, address bits, table flag, ``nbase``, inverter pairs
      - 38, 19
      - 74, 37
    * - ``ao21``
@@ -1142,8 +1142,8 @@ decode's loads of bit 4, not the address registers'.
      - 6 mark bits, decodes
      - 38
      - 74
-   * - ``buf``, inverter pairs
-     - 4 and repeaters
+   * - ``buf``
+     - 4, and 14 in repeaters
      - The marks' reset, one per mark, and repeaters
      - 19
      - 37
@@ -1158,8 +1158,9 @@ least lengthens its wires, with wire beyond 30 um counted three times. A net
 that runs more than 40 um from its driver to a load then gets a spare BUFx4
 between them, or an inverter pair of one cluster where no buffer is free
 nearer. The ECO stage's list (build/stash_mark/eco/plan.log) gives the
-figures of each build. The one of the clean run is recorded in the release
-record. The marks' reset is taken from the nearest buffer of the engine
+figures of each build. The clean run of release 1.3 used 178 spares from
+clusters c00 to c25, with 18 repeaters (14 buffers and 4 inverter pairs),
+and changed 264 nets. The marks' reset is taken from the nearest buffer of the engine
 reset's tree through one spare BUFx4 for each mark.
 
 Flow

@@ -34,3 +34,21 @@ mullite_hle,setup_slack_ns,0.059336
 mullite_hle,synth_cells,21711
 mullite_hle,timed_endpoints,41411
 mullite_hle,wire_length_um,717402
+mullite_hle_stash_mark,bench_accept_pct,105.802
+mullite_hle_stash_mark,bench_accept_pct_hot,99.981
+mullite_hle_stash_mark,bench_latency_max,12
+mullite_hle_stash_mark,bench_window_end_ns,9754.9
+mullite_hle_stash_mark,bench_window_start_ns,2029.8
+mullite_hle_stash_mark,cell_area_um2,5306.14
+mullite_hle_stash_mark,core_area_um2,74057.8
+mullite_hle_stash_mark,die_area_um2,76549.2
+mullite_hle_stash_mark,excepted_endpoints,15064
+mullite_hle_stash_mark,exceptions,7
+mullite_hle_stash_mark,hold_slack_ns,0.012153
+mullite_hle_stash_mark,max_delays_ns,10.943
+mullite_hle_stash_mark,period_ns,0.943
+mullite_hle_stash_mark,power_mw,64.2945
+mullite_hle_stash_mark,setup_slack_ns,0.055337
+mullite_hle_stash_mark,synth_cells,21777
+mullite_hle_stash_mark,timed_endpoints,41443
+mullite_hle_stash_mark,wire_length_um,721160

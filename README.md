@@ -13,50 +13,56 @@ updates, and an AHB-Lite port writes the tables and reads the counters. The
 
 ## State
 
-**Signed off, release 1.2.** A clean `make signoff` on commit `919c41c`,
-from a fresh clone with an empty build folder, gave
+**Signed off, release 1.3.** Release 1.3 adds a stash high-water mark for
+each partition at 0x0150 to 0x015C, built at the top from release 1.2's
+spare cells by a metal-only ECO (`eco/stash_mark`). A clean
+`make signoff` on commit `cb33fb1`, from a fresh clone with an empty build
+folder, rebuilt release 1.2's layouts, found their hashes equal to release
+1.2's, applied the ECO and gave
 
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS mullite_hle_stash_mark: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-and every one of the project's own checks passed: the floorplan checks of
-both levels on the placed and the final layouts, now with the spare cells
-counted, compared with their places and measured for reach, flat timing
-across the hierarchy at SS and FF in both modes, the SLVT share, the scan
-shift simulation through all 21 chains, the scan capture test of both levels
-and the four-state reset check
-([runs/release_1_2.rst](runs/release_1_2.rst)). The list of open items,
-[signoff/pending](signoff/pending), is empty. Only the `signoff` command's
-SIGNOFF PASS counts as signed off. Later commits change documents and
-records only.
+and every one of the project's own checks passed: the floorplan and spare
+checks, now with the ECO's list of used spares, flat timing across the
+hierarchy at SS and FF in both modes, the SLVT share, the scan shift
+simulation through all 21 chains, the scan capture test and the four-state
+reset check, all on the ECO's top ([runs/release_1_3.rst](runs/release_1_3.rst)).
+The ECO's frozen check against release 1.2's final layout passed with no
+cell added, removed, resized or moved and 264 nets rerouted. The list of
+open items, [signoff/pending](signoff/pending), is empty. Only the `signoff`
+command's SIGNOFF PASS counts as signed off. Later commits change documents
+and records only.
 
 What stays open or was not reached is listed under [Known limits](#known-limits).
 
 ## Targets and results
 
-Figures come from the clean sign-off run of commit `919c41c` and are recorded
-in [runs/signoff.csv](runs/signoff.csv). The SRAMs' timing rests on the kit's
+Figures come from the clean sign-off run of commit `cb33fb1` and are recorded
+in [runs/signoff.csv](runs/signoff.csv). The top is the ECO's,
+`mullite_hle_stash_mark`. The SRAMs' timing rests on the kit's
 typical-only view with a 10% derate, so slack on paths through an SRAM is an
 estimate, and so are the power and drop, which take the SRAMs' power from
 the specification.
 
 | Target | Limit | Partition `hle_bank` | Top `mullite_hle` |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | >= 0 | +275 ps | +59.3 ps (flat across the hierarchy: +57.9 ps) |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | >= 0 | +275 ps | +55.3 ps (flat across the hierarchy: +55.1 ps) |
 | Hold slack, every corner and mode, 8 ps uncertainty | >= 0 | +9.7 ps (FF) | +12.2 ps (FF; flat: +10.4 ps) |
 | Shift mode at 100 MHz, with `scan_en` timed against its budget | closed | +3.25 ns setup, +9.7 ps hold | +3.62 ns setup, +12.2 ps hold |
 | Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% | 0.66% |
 | Total drop at 1.25 x power-virus power | <= 3% | | 1.07% ((0.66% + 0.19%) x 1.25) |
-| Power at the power-virus load | | 9.04 mW (7.84 mW of SRAMs) | 64.4 mW, partitions included |
-| Placed instances (no fill or tap) | about 105,000 whole block | 10,353, 192 of them spare | 32,740 own (596 spare), 74,152 with the four partitions |
+| Power at the power-virus load | | 9.04 mW (7.84 mW of SRAMs) | 64.3 mW, partitions included |
+| Placed instances (no fill or tap) | about 105,000 whole block | 10,353, 192 of them spare | 32,740 own (596 spare, 178 of them used by the ECO), 74,152 with the four partitions |
 | Spare cells within reach of every logic cell | <= 20 um | 16.6 um | 12.7 um |
+| ECO against release 1.2's final layout | no cell added, removed, resized or moved | | 0, 0, 0, 0; 264 nets rerouted |
 | SLVT share of cells | <= 25% | 0% | 0.02% |
 | Die | about 2:1, 54% start | 156.816 x 88.02 um | 398.196 x 192.24 um (2.07:1) |
 | Channel between partitions | <= 12 um | | 11.93 um |
 | Lookup latency without contention | <= 16 clocks | | 12 clocks (`latency_max`) |
-| Accepted requests, power-virus workload | >= 99.9% | | 106.2% (`accept_pct`) |
-| Accepted requests, saturated partition, hot flow | | | 99.92% (`accept_pct_hot`) |
-| RTL lines and branches covered | >= 90% | 97% and 100% | 99% and 99% |
+| Accepted requests, power-virus workload | >= 99.9% | | 105.8% (`accept_pct`) |
+| Accepted requests, saturated partition, hot flow | | | 99.98% (`accept_pct_hot`) |
+| RTL lines and branches covered | >= 90% | 97% and 100% | 99% and 99% (patched RTL) |
 | Mutants caught, all and control | >= 85% and 70% | 93% and 90% | 97% and 95% |
 
 The power-virus figure of `accept_pct` exceeds 100% because updates in the
@@ -103,6 +109,94 @@ and the reason.
   array in `rtl/hle_mover_queue.sv`, where a 4-bit stash entry number selects
   one of 15 bits. Entry 15 never occurs, and the RTL was left as frozen.
 
+## Release 1.3
+
+Release 1.3 adds the stash high-water marks (0x0150 to 0x015C), so that
+firmware sees how full each partition's stash has been, not only how full it
+is when polled. The partitions do not change. The marks are built at the top
+by a metal-only ECO on release 1.2's final layout, from 178 of its spare
+cells, with wires and vias on M1 to M7: the RTL, model and testbench changes
+are patches in `eco/stash_mark` that make applies to a copy, and the released
+RTL, testbench, constraints, flow and configurations are unchanged
+(`git diff 919c41c -- rtl tb constraints flow designs signoff/hle_bank.toml
+signoff/mullite_hle.toml` is empty). Release 1.2 is still built by
+`make signoff` on commit `919c41c`, and by this commit as the ECO's start,
+with the same hashes of both final DEFs. The ECO has its own sign-off
+configuration, `signoff/mullite_hle_stash_mark.toml`, with the same limits,
+a `[frozen]` table against release 1.2's final layout and goals that no cell
+is added, removed, resized or moved and that at most the 264 nets that the
+patch changes are rerouted ([runs/release_1_3.rst](runs/release_1_3.rst)).
+It rests on the clean `make signoff` of commit `cb33fb1`. On that build,
+`signoff run --release` gave
+
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle_stash_mark: 31 passed; not applicable: antenna, rebuilt, faults
+
+in 591 s and 1,157 s, with the record check comparing the figures with those
+that the clean run wrote to [runs/signoff.csv](runs/signoff.csv).
+
+The open list is empty. `make handoff` then wrote every hand-off view from
+the ECO's layout on that build in 33 s, without rebuilding a layout. Its
+chain descriptions matched the chain tracer on all 21 chains, and the top's
+spare map lists the 178 used spares with their functions and the free ones
+by cluster and grid row.
+
+| Top after the ECO | Used spares (colour) and rerouted nets |
+|---|---|
+| ![top layout](doc/images/mullite_hle.png) | ![ECO](doc/images/mullite_hle_eco.png) |
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Top spares used, free (gates and flip-flops) | 0, 522 | 178, 344 |
+| Free dff, nand2, nor2, inv, inv4, ao22, ao21, oa21, xor2, buf | 74, 74, 74, 74, 37, 37, 37, 37, 37, 37 | 58, 47, 46, 57, 20, 19, 20, 17, 37, 19 |
+| Nets rerouted at the top | | 264 |
+| Setup at SS, partition, top, flat | +275.0, +59.3, +57.9 ps | +275.0, +55.3, +55.1 ps |
+| Hold at FF, partition, top, flat | +9.7, +12.2, +10.4 ps | +9.7, +12.2, +10.4 ps |
+| Power at the power-virus load, whole block | 64.4 mW | 64.3 mW |
+| Static drop, partition, top (worst rail) | 0.19%, 0.66% | 0.19%, 0.66% |
+| Placed instances, partition, top own, whole block | 10,353, 32,740, 74,152 | 10,353, 32,740, 74,152 |
+
+The top's worst setup path is the mover's, as in release 1.2, and lost 4 ps
+to the coupling of new wires beside its held wires. The power comes from the
+patched testbench's workload, which also reads the marks.
+
+These were not run or are only partly covered in releases 1.2 and 1.3:
+
+- The kit's DRC deck ran on a sample of windows, 36 of 144 in the partition
+  and 160 of 800 at the top. Other windows can be drawn with `--seed`.
+- LVS traced the GDS's metal and vias to the cells' pins. The kit has no LVS
+  deck, so no device was extracted, and the partitions were traced to their
+  pins at the top.
+- The top's equivalence of RTL and final netlist is not a full proof: 46 of
+  24,136 compare points rest on 20,000 random cycles.
+- The kit has no antenna rules, so antenna was not checked.
+- The SRAMs have no layout, so the chip's merge must add it.
+- The stash mark ECO is the only metal-only change made. None was made in
+  the partition. Its timing through the patch (+63.6 ps setup, +45.6 ps
+  hold) and its nets' slew and load come from the router's timer on its
+  own extraction; the sign-off command times every path but does not
+  report them by the patch's nets.
+- No mutant of the 50 drawn for the ECO's configuration fell in the lines
+  that the RTL patch adds. Eleven hand-made changes of that logic, each in a
+  scratch copy, were all caught by the patched testbench
+  ([runs/stash_mark_bench.rst](runs/stash_mark_bench.rst)).
+- The scan capture test switches `scan_en` around one capture pulse on each
+  clock and checks loading, the switching of every scan-enable pin, capture
+  through the clock gates and unloading. It runs without delays, so timing
+  rests on sign-off alone. About a fifth of the flip-flops (614 of 2,977 in
+  the partition, 3,602 of 19,091 at the top of release 1.3) capture what a shift would
+  have in all four patterns, mostly behind clock gates that stay closed, so
+  a stuck scan enable there would not show. Flip-flops that capture SRAM
+  read data capture an unknown value in both runs and are not compared. The
+  function of the captured logic is left to the equivalence proofs.
+- The top keeps 38% of release 1.0's hold cells (3,495 of 9,084), above the
+  aim of a third. The clock trees with the spare flip-flops gave 99 more
+  hold cells in the partition and 292 more at the top than release 1.1, on
+  the flip-flops' data pins (runs/release_1_2.rst).
+- The ScanDEF files give each chain's inversion in a comment, since the
+  format has no field for it.
+
+
 ## Release 1.2
 
 Release 1.2 readies the block for tapeout without a change of function.
@@ -147,34 +241,14 @@ Release 1.1 is still built by `make signoff` on commit `9720d62`
 ([runs/release_1_1.rst](runs/release_1_1.rst)), and release 1.0 on commit
 `de3beff`.
 
-These were not run or are only partly covered:
-
-- The kit's DRC deck ran on a sample of windows, 36 of 144 in the partition
-  and 160 of 800 at the top. Other windows can be drawn with `--seed`.
-- LVS traced the GDS's metal and vias to the cells' pins. The kit has no LVS
-  deck, so no device was extracted, and the partitions were traced to their
-  pins at the top.
-- The top's equivalence of RTL and final netlist is not a full proof: 46 of
-  24,136 compare points rest on 20,000 random cycles.
-- The kit has no antenna rules, so antenna was not checked.
-- The SRAMs have no layout, so the chip's merge must add it.
-- No spare has been used in a metal-only change, so the `[frozen]` check
-  that such a change must pass has not been run on this design.
-- The scan capture test switches `scan_en` around one capture pulse on each
-  clock and checks loading, the switching of every scan-enable pin, capture
-  through the clock gates and unloading. It runs without delays, so timing
-  rests on sign-off alone. About a fifth of the flip-flops (614 of 2,977 in
-  the partition, 3,601 of 19,091 at the top) capture what a shift would
-  have in all four patterns, mostly behind clock gates that stay closed, so
-  a stuck scan enable there would not show. Flip-flops that capture SRAM
-  read data capture an unknown value in both runs and are not compared. The
-  function of the captured logic is left to the equivalence proofs.
-- The top keeps 38% of release 1.0's hold cells (3,495 of 9,084), above the
-  aim of a third. The clock trees with the spare flip-flops gave 99 more
-  hold cells in the partition and 292 more at the top than release 1.1, on
-  the flip-flops' data pins (runs/release_1_2.rst).
-- The ScanDEF files give each chain's inversion in a comment, since the
-  format has no field for it.
+The capture test of release 1.2, as built by `make signoff` on `919c41c`,
+has a known limit: a second clean run of commit `08f302c` on another
+machine of this kind ended `signoff: FAILED: scan-capture`, because the top's
+first capture run reached its 1,800 s time-out after all four patterns had
+loaded and captured with 0 wrong flip-flops, and the simulator had twice
+restarted behind an internal fault. Release 1.3's capture test finishes in
+seconds on the same netlists ([runs/capture_time.rst](runs/capture_time.rst)).
+What was not run for release 1.2 is listed under release 1.3.
 
 ## Release 1.1
 
@@ -237,17 +311,21 @@ The test command, which CI runs through `.ci/run`, is
 
 It needs the `signoff` command, which is the project's sign-off, the team
 tools listed in [tools/README.rst](tools/README.rst), Verilator, Yosys,
-OpenROAD and KLayout, all installed on the project's machines. A fresh clone
-of commit `42807e9`, run with an empty home folder, passed CI with 8 of 8
-steps in 10.9 minutes on 8 cores. The later commits change documents only.
+OpenROAD and KLayout, all installed on the project's machines, and the
+Debian package `patch`, which `.ci/run` installs where it is missing. A fresh
+clone of commit `2843429`, run with an empty home folder and 6 cores while
+the clean sign-off run used the others, passed CI with 9 of 9 steps in 19.4
+minutes. The later commits change documents and records only.
 
 | Target | What it does |
 |---|---|
-| `make ci` | Sign-off's lock, design, bench, mutant and coverage checks of both levels, the partition's flow through placement with its checks, the equivalence of the placed netlist with the RTL, early sign-off of both levels, and the floorplan check |
+| `make ci` | Sign-off's lock, design, bench, mutant and coverage checks of both levels and of the stash mark ECO's configuration, the partition's flow through placement with its checks, the equivalence of the placed netlist with the RTL, early sign-off of both levels, and the floorplan check |
 | `make bench` | Every testbench run (`tb/run.sh`) |
 | `make model` | The mover's protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make top-place` | Each level through placement |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks (floorplan and spare cells of the placed and the final layouts, flat timing, SLVT share, scan shift, scan capture, four-state reset). `SIGNOFF_FLAGS=--record` or `--release` is passed to each level's run |
+| `make signoff` | Every level from a clean checkout to GDS, with release 1.2's top as the ECO's start and the stash mark ECO on it, the sign-off command on the partition and the ECO's top, then the project's own checks (floorplan and spare cells of the placed and the final layouts, flat timing, SLVT share, scan shift, scan capture, four-state reset, all on the ECO's top). `SIGNOFF_FLAGS=--record` or `--release` is passed to each level's run |
+| `make stash-mark` | The stash mark ECO alone: the patched copy and its synthesis, the start's hash check, the gate list on the spares, the connected, routed and final layouts and the GDS, in `build/stash_mark` |
+| `make stash-mark-picture` | The picture of the ECO's used spares and rerouted nets |
 | `make scan-capture` | The scan capture test of both levels' final netlists (see the integration notes) |
 | `make capture-fault`, `make spare-fault` | Show the capture test and the spare checks failing on a faulty copy of a final netlist or layout |
 | `make stash-mark-final-check`, `make eco-spare-fault` | The floorplan and spare checks of the stash high-water mark ECO's final top with its list of used spares, and the same checks failing on a copy with an unlisted spare rewired and a used spare moved |
@@ -258,7 +336,8 @@ steps in 10.9 minutes on 8 cores. The later commits change documents only.
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the pipeline, the
-  mover, the floorplan, clocking, power, size, budgets and RTL freeze
+  mover, the floorplan, clocking, power, size, budgets, RTL freeze and the
+  stash high-water marks
 - [doc/interface.rst](doc/interface.rst): ports, registers, hashes, update
   rules, ordering and resets
 - [doc/integration.rst](doc/integration.rst): notes for chip integration,
@@ -266,4 +345,6 @@ steps in 10.9 minutes on 8 cores. The later commits change documents only.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   their tests
 - [doc/model_check.rst](doc/model_check.rst): the mover's protocol models
+- [eco/stash_mark/](eco/stash_mark/): the stash mark ECO's patches, design
+  file, make rules and scripts
 - [runs/](runs/): the table of runs and their records

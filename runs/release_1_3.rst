@@ -107,7 +107,11 @@ The partition's and the start's hashes equal those of release 1.2's clean
 runs, recorded in ``eco/stash_mark/start.sha256``, and the ECO's final DEF
 equals the one of the working build in which the stage was developed.
 ``git diff 919c41c -- rtl tb constraints flow designs signoff/hle_bank.toml
-signoff/mullite_hle.toml`` is empty.
+signoff/mullite_hle.toml`` is empty. With one recorded hash changed by hand
+in a working copy, the start check stopped the ECO::
+
+  sha256sum: WARNING: 1 computed checksum did NOT match
+  stash-mark: the start differs from release 1.2's final layout; the ECO stops
 
 The frozen check compared the ECO's final DEF with the start::
 

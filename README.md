@@ -32,7 +32,7 @@ The ECO's frozen check against release 1.2's final layout passed with no
 cell added, removed, resized or moved and 264 nets rerouted. The list of
 open items, [signoff/pending](signoff/pending), is empty. Only the `signoff`
 command's SIGNOFF PASS counts as signed off. Later commits change documents
-and records only.
+and records, and the make rule that draws the top's picture.
 
 What stays open or was not reached is listed under [Known limits](#known-limits).
 
@@ -103,7 +103,8 @@ and the reason.
 - The top's drop is highest at the hub's edges by the channel, where the
   bus's crossing buffers stand: 4.2 mV against 3.5 mV in the rest of the hub
   in release 1.0 ([runs/mullite_hle_ir.rst](runs/mullite_hle_ir.rst)), 4.17
-  mV at worst in release 1.1, and 4.64 mV in release 1.2.
+  mV at worst in release 1.1, 4.64 mV in release 1.2 and 4.63 mV in release
+  1.3.
 - The RTL was frozen at `e006181`, and one change followed at `430d3dd` (the
   plan's section RTL freeze). Synthesis warns of an index past the end of an
   array in `rtl/hle_mover_queue.sv`, where a 4-bit stash entry number selects

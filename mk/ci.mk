@@ -8,7 +8,7 @@ CI_DIR = build/ci
 
 .PHONY: ci mutants bank-place-checks bank-equiv
 .PHONY: ci-checks-hle_bank ci-checks-mullite_hle ci-checks-mullite_hle_stash_mark ci-place ci-place-checks ci-equiv
-.PHONY: ci-early-hle_bank ci-early-mullite_hle ci-floorplan
+.PHONY: ci-early-hle_bank ci-early-mullite_hle ci-floorplan ci-stash-mark-plan
 .PHONY: mutants-hle_bank mutants-mullite_hle
 
 # The SRAM Liberty copies are named by the target sram-libs, because this file
@@ -48,11 +48,15 @@ ci-early-mullite_hle: build/mullite_hle/place.odb sram-libs
 
 ci-floorplan: bank-check
 
+# the ECO's plan under three hash seeds, on the committed copy of its inputs,
+# and the check seen failing on a plan that sums over a set
+ci-stash-mark-plan: stash-mark-plan-check stash-mark-seed-fault
+
 # run every step, time it and count the results
 # Each step is a make call of its own, so one failure stops no other step. A
 # step written as NAME:NEEDED is counted as failed without a run when the step
 # that it needs failed, rather than build the placement again.
-CI_STEPS = checks-hle_bank checks-mullite_hle checks-mullite_hle_stash_mark place place-checks:place equiv:place-checks \
+CI_STEPS = checks-hle_bank checks-mullite_hle checks-mullite_hle_stash_mark stash-mark-plan place place-checks:place equiv:place-checks \
   early-hle_bank:place early-mullite_hle floorplan:place
 ci:
 	@mkdir -p $(CI_DIR)

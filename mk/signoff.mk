@@ -33,7 +33,7 @@ signoff: $(SIGNOFF_BUILT) sram-libs
 	  echo "signoff: whole run of $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	for check in bank-check top-check bank-final-check stash-mark-final-check flat-timing slvt-share scan-sim scan-capture xcheck; do \
+	for check in bank-check top-check bank-final-check stash-mark-final-check stash-mark-seed-check flat-timing slvt-share scan-sim scan-capture xcheck; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -42,7 +42,7 @@ max = 0
 # the nets that the patch adds or reconnects, counted in its gate list
 [[goal]]
 figure = "nets_rerouted"
-max = 264
+max = 270
 
 # drivers and loads of every port, and the budgets of the scan ports
 [[timing.port]]

@@ -135,3 +135,39 @@ doc/images/mullite_hle_eco.png: build/stash_mark/final.def build/stash_mark/eco/
 	python3 eco/stash_mark/eco_picture.py $< --lef $(ECO_PICTURE_LEFS) \
 	  --used $(ECO_DIR)/eco/spares_used.txt --nets $(ECO_DIR)/eco/nets.txt --out $@ \
 	  --title "mullite_hle hub after the stash mark ECO: used spares by group, free spares in grey, wires of the rerouted nets by layer, $(ECO_PICTURE_LABEL)"
+
+# the plan under three string hash seeds of the interpreter
+# stash-mark-seed-check runs it on the start's anchors and the blocked list of
+# this build, and also compares the lists with the ones that the ECO's layout
+# was built from. stash-mark-plan-check runs it on the committed copy of
+# release 1.3.1's anchors (eco/stash_mark/test), without the layout, and
+# compares the lists with the sums recorded for release 1.3.1
+# (eco/stash_mark/test/lists.sha256, written by sha256sum from the lists that
+# stash-mark-plan-check wrote). The first also checks that the committed copy
+# equals this build's anchors and blocked list.
+# stash-mark-seed-fault shows the check failing on a copy of the plan whose
+# placement sums over a set again.
+SEED_CHECK = eco/stash_mark/seed_check.sh
+.PHONY: stash-mark-seed-check stash-mark-plan-check stash-mark-seed-fault
+stash-mark-seed-check: $(ECO_DIR)/eco/anchors.txt $(ECO_DIR)/eco/blocked.txt
+	$(SEED_CHECK) $(ECO_DIR)/eco/anchors.txt $(ECO_DIR)/eco/blocked.txt $(ECO_DIR)/seed_check --same $(ECO_DIR)/eco
+	@for list in anchors.txt blocked.txt; do \
+	  if sed '/^#/d' eco/stash_mark/test/$$list | cmp -s - $(ECO_DIR)/eco/$$list; then \
+	    echo "stash-mark-seed-check: eco/stash_mark/test/$$list equals this build's $$list"; \
+	  else \
+	    echo "stash-mark-seed-check: FAIL, eco/stash_mark/test/$$list differs from this build's $$list"; exit 1; \
+	  fi; \
+	done
+stash-mark-plan-check:
+	$(SEED_CHECK) eco/stash_mark/test/anchors.txt eco/stash_mark/test/blocked.txt $(ECO_DIR)/plan_check \
+	  --expect eco/stash_mark/test/lists.sha256
+stash-mark-seed-fault:
+	@mkdir -p $(ECO_DIR)/seed_fault
+	sed 's/touched = sorted(set(users_of\[gate.name\]) | set(users_of\[other.name\] if other else ()))/touched = set(users_of[gate.name]) | set(users_of[other.name] if other else ())/' \
+	  eco/stash_mark/plan_patch.py > $(ECO_DIR)/seed_fault/plan_patch.py
+	@if cmp -s eco/stash_mark/plan_patch.py $(ECO_DIR)/seed_fault/plan_patch.py; then \
+	  echo "stash-mark-seed-fault: the faulty copy equals the plan"; exit 1; fi
+	@if $(SEED_CHECK) eco/stash_mark/test/anchors.txt eco/stash_mark/test/blocked.txt $(ECO_DIR)/seed_fault/run \
+	  --plan $(ECO_DIR)/seed_fault/plan_patch.py; then \
+	  echo "stash-mark-seed-fault: the check passed a plan that sums over a set"; exit 1; fi
+	@echo "stash-mark-seed-fault: the check failed on a plan that sums over a set, as it should"

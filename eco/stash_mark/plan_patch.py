@@ -131,7 +131,7 @@ def read_start(path):
     with open(path) as file:
         for line in file:
             words = line.split()
-            if not words:
+            if not words or words[0].startswith("#"):
                 continue
             if words[0] == "anchor":
                 anchors[words[1]] = (words[2], float(words[3]), float(words[4]))
@@ -304,17 +304,19 @@ def main():
             cost *= 8.0
         return cost
 
-    users_of = collections.defaultdict(set)
-    for gate in gates:
-        for signal in gate.pins.values():
-            users_of[gate.name].add(signal)
+    # Every sum below runs over the signals in sorted order: a float sum
+    # taken in a set's order, which follows the interpreter's string hash
+    # seed, differs in its last bits from run to run, and the annealing then
+    # takes other moves. The plan must follow from its inputs alone.
+    users_of = {gate.name: sorted(set(gate.pins.values())) for gate in gates}
+    every_signal = sorted(set(driver) | set(loads))
     holder = {gate.spare["name"]: gate for gate in gates}
     random = __import__("random").Random(1)
     candidates = {}
     for gate in gates:
         kinds = [gate.kind] + (["inv4"] if gate.kind == "inv" else [])
         candidates[gate.name] = [s for kind in kinds for s in free[kind]]
-    total = sum(weighted(s) for s in set(driver) | set(loads))
+    total = sum(weighted(s) for s in every_signal)
     temperature = 20.0
     steps = 400000
     for step in range(steps):
@@ -325,7 +327,7 @@ def main():
         other = holder.get(spare["name"])
         if other is not None and other.kind != gate.kind:
             continue
-        touched = users_of[gate.name] | (users_of[other.name] if other else set())
+        touched = sorted(set(users_of[gate.name]) | set(users_of[other.name] if other else ()))
         before = sum(weighted(s) for s in touched)
         mine = gate.spare
         gate.spare = spare
@@ -353,7 +355,7 @@ def main():
     # loads takes them, chosen so that the longer of its two wires is least,
     # and a wire still too long gets another
     repeaters = 0
-    pending = sorted(set(driver) | set(loads), key=str)
+    pending = list(every_signal)
     while pending:
         signal = pending.pop(0)
         if signal in ("@hi", "@lo"):
@@ -477,7 +479,7 @@ def main():
     clusters = sorted({gate.spare["cluster"] for gate in gates})
     print(f"plan_patch: {len(gates)} spares from {len(clusters)} clusters, {repeaters} repeaters,"
           f" {len(changed)} nets changed")
-    longest = sorted(((length(s), s) for s in set(driver) | set(loads) if s not in ("@hi", "@lo")), reverse=True)[:5]
+    longest = sorted(((length(s), s) for s in sorted(set(driver) | set(loads)) if s not in ("@hi", "@lo")), reverse=True)[:5]
     print("plan_patch: longest nets " + ", ".join(f"{s} {l:.0f} um" for l, s in longest))
 
 

@@ -37,12 +37,20 @@ seeds=(0 1 2)
 lists=(patch.txt spares_used.txt nets.txt patch.v)
 rm -rf "$out"
 failed=0
+# the three plans run side by side, one process each
+pids=()
 for seed in "${seeds[@]}"; do
   dir=$out/seed$seed
   mkdir -p "$dir"
-  if ! PYTHONHASHSEED=$seed python3 "$plan" "$anchors" --exclude "$blocked" \
-       --patch "$dir/patch.txt" --used "$dir/spares_used.txt" --nets "$dir/nets.txt" \
-       --verilog "$dir/patch.v" > "$dir/plan.log" 2>&1; then
+  PYTHONHASHSEED=$seed python3 "$plan" "$anchors" --exclude "$blocked" \
+    --patch "$dir/patch.txt" --used "$dir/spares_used.txt" --nets "$dir/nets.txt" \
+    --verilog "$dir/patch.v" > "$dir/plan.log" 2>&1 &
+  pids+=($!)
+done
+for index in "${!seeds[@]}"; do
+  seed=${seeds[$index]}
+  dir=$out/seed$seed
+  if ! wait "${pids[$index]}"; then
     echo "seed-check: FAIL, the plan stopped under PYTHONHASHSEED=$seed:"
     tail -n 5 "$dir/plan.log"
     exit 1

@@ -814,11 +814,13 @@ top places one layout four times.
 
 The start database of a change is the release's final database, which
 ``make signoff`` rebuilds on the release's commit. For the partition that is
-``build/hle_bank/final.odb``. For the top it is release 1.3's, the stash
+``build/hle_bank/final.odb``. For the top it is release 1.3.1's, the stash
 high-water mark change applied to release 1.2's layout
 (``build/stash_mark/final.odb``), so the next change at the top starts from
-that database and from the spare map of release 1.3, in which the spares that
-the marks use are marked. The change has a sign-off configuration of its own
+that database and from the spare map of release 1.3.1, in which the spares
+that the marks use are marked. Take it from a build of release 1.3.1's
+commit, not of release 1.3's: a build of release 1.3 could place the marks
+on other spares (section Release 1.3's change). The change has a sign-off configuration of its own
 with the same limits and a ``[frozen]`` table that compares its final layout
 with that start::
 
@@ -842,6 +844,15 @@ testbench changes are patches that make applies to a copy, its layout stage
 starts from release 1.2's final top layout after checking its SHA-256 sum,
 and ``signoff/mullite_hle_stash_mark.toml`` signs it off. The partitions do
 not change.
+
+Release 1.3.1 builds the same change with a plan that follows from its
+inputs alone. In release 1.3 the choice of spares depended on the
+interpreter's string hash seed, which differs from process to process, so
+two clean builds of release 1.3 could use different spares (178 in its
+record, 173 in another build) and reroute a different number of nets. From
+release 1.3.1 every build gives one layout, whose final DEF has the SHA-256
+sum ``410595b05b4e2e5c520c4e3b6f111091c980e3cd0bbbf79b83a0113233186fc3``.
+The table and the figures below are release 1.3.1's.
 
 .. list-table:: Spares that the change uses
    :header-rows: 1
@@ -868,22 +879,22 @@ not change.
      - 47, 46
      - Mark bits, clears, decodes
    * - ``inv``, ``inv4``
-     - 17, 17
-     - 57, 20
+     - 25, 15
+     - 49, 22
      - Polarity, decodes, inverter-pair repeaters
    * - ``buf``
-     - 18
-     - 19
+     - 20
+     - 17
      - The marks' reset and repeaters
    * - ``xor2``, ``hdff``
      - 0, 0
      - 37, 4
      -
 
-The 178 used spares come from clusters c00 to c25, in the lower half of the
-hub between y 9 and 111 um, around the mover's occupancy registers, the
-AHB-Lite decode and the bridge's read register. Clusters c26 to c36 are
-untouched. The change rerouted 264 nets: the new nets, the nets that gained
+The 186 used spares come from 25 clusters, c00 to c26 but c02 and c25, in
+the lower half of the hub, around the mover's occupancy registers, the
+AHB-Lite decode and the bridge's read register. Clusters c02, c25 and c27 to
+c36 are untouched. The change rerouted 270 nets: the new nets, the nets that gained
 a load (the occupancy registers', the copied address's, the address bits',
 the engine reset's and the spare flip-flops' QN), the read register's old D
 nets and address bit 4, which lost one, and the tie nets of every used

@@ -1113,7 +1113,7 @@ decode's loads of bit 4, not the address registers'.
      - 38
      - 74
    * - ``inv``, ``inv4``
-     - 26, and 8 in repeaters
+     - 26, and 14 in repeaters
      - ``m``, ``gt``, address bits, table flag, ``nbase``, inverter pairs
      - 38, 19
      - 74, 37
@@ -1143,7 +1143,7 @@ decode's loads of bit 4, not the address registers'.
      - 38
      - 74
    * - ``buf``
-     - 4, and 14 in repeaters
+     - 4, and 16 in repeaters
      - The marks' reset, one per mark, and repeaters
      - 19
      - 37
@@ -1157,11 +1157,19 @@ further: the ECO stage places each gate on the free spare of its kind that
 least lengthens its wires, with wire beyond 30 um counted three times. A net
 that runs more than 40 um from its driver to a load then gets a spare BUFx4
 between them, or an inverter pair of one cluster where no buffer is free
-nearer. The ECO stage's list (build/stash_mark/eco/plan.log) gives the
-figures of each build. The clean run of release 1.3 used 178 spares from
-clusters c00 to c25, with 18 repeaters (14 buffers and 4 inverter pairs),
-and changed 264 nets. The marks' reset is taken from the nearest buffer of the engine
-reset's tree through one spare BUFx4 for each mark.
+nearer. The assignment is improved by simulated annealing from a fixed
+random seed, and every sum of wire lengths runs over the signals in sorted
+order, so that the plan follows from the anchors and the blocked list alone.
+A sum taken in the order of a Python set follows the interpreter's string
+hash seed, differs in its last bits, and leads the annealing to other moves:
+release 1.3's plan did so, and gave 172 to 179 spares from one start under
+three seeds. ``make stash-mark-seed-check`` runs the plan under three seeds
+and compares the lists byte for byte. The ECO stage's list
+(build/stash_mark/eco/plan.log) gives the figures. Release 1.3.1 uses 186
+spares from 25 clusters (c00 to c26 but c02 and c25), with 23 repeaters (16
+buffers and 7 inverter pairs), and changes 270 nets. The marks' reset is
+taken from the nearest buffer of the engine reset's tree through one spare
+BUFx4 for each mark.
 
 Flow
 ~~~~

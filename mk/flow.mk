@@ -220,7 +220,7 @@ doc/images/hle_bank.png: build/hle_bank/final.png
 	  image.resize((800, 800 * image.height // image.width), Image.LANCZOS).quantize(64).save(sys.argv[2], optimize=True)' $< $@
 
 # picture of the finished top for the documents, reduced like the partition's
-# The documents show release 1.3's top, the stash mark ECO's layout.
+# The documents show the top as the stash mark ECO has changed it.
 build/mullite_hle/final.png: build/mullite_hle/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/mullite_hle/final.def IMAGE_FILE=$@ \
 	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" $(OPENROAD) -no_init -no_splash -exit flow/image.tcl

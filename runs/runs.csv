@@ -49,3 +49,6 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-26,mullite_hle_stash_mark,eco,48.0,0.0,12.2,,,,release_1_3
 2026-12-26,hle_bank,signoff,275.0,0.0,9.7,0,0,,release_1_3
 2026-12-26,mullite_hle_stash_mark,signoff,55.3,0.0,12.2,0,0,,release_1_3
+2026-12-26,mullite_hle_stash_mark,eco,48.0,0.0,12.4,,,,release_1_3_1
+2026-12-26,hle_bank,signoff,275.0,0.0,9.7,0,0,,release_1_3_1
+2026-12-26,mullite_hle_stash_mark,signoff,55.3,0.0,12.2,0,0,,release_1_3_1

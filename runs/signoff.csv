@@ -44,11 +44,11 @@ mullite_hle_stash_mark,core_area_um2,74057.8
 mullite_hle_stash_mark,die_area_um2,76549.2
 mullite_hle_stash_mark,excepted_endpoints,15064
 mullite_hle_stash_mark,exceptions,7
-mullite_hle_stash_mark,hold_slack_ns,0.012153
+mullite_hle_stash_mark,hold_slack_ns,0.012157
 mullite_hle_stash_mark,max_delays_ns,10.943
 mullite_hle_stash_mark,period_ns,0.943
-mullite_hle_stash_mark,power_mw,64.2945
-mullite_hle_stash_mark,setup_slack_ns,0.055337
+mullite_hle_stash_mark,power_mw,64.2939
+mullite_hle_stash_mark,setup_slack_ns,0.055343
 mullite_hle_stash_mark,synth_cells,21777
 mullite_hle_stash_mark,timed_endpoints,41443
-mullite_hle_stash_mark,wire_length_um,721160
+mullite_hle_stash_mark,wire_length_um,721153

@@ -547,9 +547,10 @@ Hand-off views
 ``make handoff`` collects the views for chip integration in
 ``build/handoff/`` from the final layouts of both levels. Like the flow's own
 targets, it first brings those layouts up to date where their inputs have
-changed. The views of release 1.2 were written by ``make handoff`` on the
-build of the clean sign-off run of commit ``919c41c``, and no layout was
-rebuilt for them.
+changed. From release 1.3 the top's views are written from the stash mark
+change's final layout (``build/stash_mark``). The views of release 1.3.1
+were written by ``make handoff`` on the build of the clean sign-off run of
+commit ``61692b8``, and no layout was rebuilt for them.
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +756,9 @@ listed is missing from the final layout, if a spare flop is on no chain, or
 if a line of the DEF or of the list cannot be read.
 
 After a metal-only change at the top, the top's map is written from the
-change's final DEF and its list of used spares (see Metal-only changes)::
+change's final DEF and its list of used spares (see Metal-only changes).
+For the stash mark change these are the defaults; for another change name
+them::
 
    make handoff HANDOFF_TOP_DEF=build/stash_mark/final.def \
      SPARE_USED=build/stash_mark/eco/spares_used.txt
@@ -768,8 +771,9 @@ A grid row spans the hub, so its record counts what is left across the hub
 within half a row pitch (7.2 um at the top) of its height. A tie net whose
 loads were all taken shows ``-``. The map fails if a listed spare is no spare
 of the layout, has another cell, or has a listed pin on another net. Only the
-spare map follows the change. The other views are still written from the
-release's layouts.
+spare map follows ``HANDOFF_TOP_DEF``. The other views are written from the
+top that ``HANDOFF_TOP`` in ``mk/handoff.mk`` names, the stash mark
+change's.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

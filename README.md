@@ -13,32 +13,36 @@ updates, and an AHB-Lite port writes the tables and reads the counters. The
 
 ## State
 
-**Signed off, release 1.3.** Release 1.3 adds a stash high-water mark for
+**Signed off, release 1.3.1.** Release 1.3 added a stash high-water mark for
 each partition at 0x0150 to 0x015C, built at the top from release 1.2's
-spare cells by a metal-only ECO (`eco/stash_mark`). A clean
-`make signoff` on commit `cb33fb1`, from a fresh clone with an empty build
-folder, rebuilt release 1.2's layouts, found their hashes equal to release
-1.2's, applied the ECO and gave
+spare cells by a metal-only ECO (`eco/stash_mark`). Release 1.3.1 builds the
+same change with a spare plan that no longer depends on the interpreter's
+string hash seed, so that every clean build gives one layout. A clean
+`make signoff` on commit `61692b8`, from a fresh clone with an empty build
+folder and an empty home folder, rebuilt release 1.2's layouts, found their
+hashes equal to release 1.2's, applied the ECO (final DEF `410595b0...`) and
+gave
 
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mullite_hle_stash_mark: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 and every one of the project's own checks passed: the floorplan and spare
-checks, now with the ECO's list of used spares, flat timing across the
-hierarchy at SS and FF in both modes, the SLVT share, the scan shift
-simulation through all 21 chains, the scan capture test and the four-state
-reset check, all on the ECO's top ([runs/release_1_3.rst](runs/release_1_3.rst)).
-The ECO's frozen check against release 1.2's final layout passed with no
-cell added, removed, resized or moved and 264 nets rerouted. The list of
-open items, [signoff/pending](signoff/pending), is empty. Only the `signoff`
-command's SIGNOFF PASS counts as signed off. Later commits change documents
-and records, and the make rule that draws the top's picture.
+checks with the ECO's list of used spares, the plan's check under three hash
+seeds, flat timing across the hierarchy at SS and FF in both modes, the SLVT
+share, the scan shift simulation through all 21 chains, the scan capture
+test and the four-state reset check, all on the ECO's top
+([runs/release_1_3_1.rst](runs/release_1_3_1.rst)). The ECO's frozen check
+against release 1.2's final layout passed with no cell added, removed,
+resized or moved and 270 nets rerouted. The list of open items,
+[signoff/pending](signoff/pending), is empty. Only the `signoff` command's
+SIGNOFF PASS counts as signed off. Later commits run the seed check's plans
+side by side and change documents and records.
 
 What stays open or was not reached is listed under [Known limits](#known-limits).
 
 ## Targets and results
 
-Figures come from the clean sign-off run of commit `cb33fb1` and are recorded
+Figures come from the clean sign-off run of commit `61692b8` and are recorded
 in [runs/signoff.csv](runs/signoff.csv). The top is the ECO's,
 `mullite_hle_stash_mark`. The SRAMs' timing rests on the kit's
 typical-only view with a 10% derate, so slack on paths through an SRAM is an
@@ -53,9 +57,9 @@ the specification.
 | Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% | 0.66% |
 | Total drop at 1.25 x power-virus power | <= 3% | | 1.07% ((0.66% + 0.19%) x 1.25) |
 | Power at the power-virus load | | 9.04 mW (7.84 mW of SRAMs) | 64.3 mW, partitions included |
-| Placed instances (no fill or tap) | about 105,000 whole block | 10,353, 192 of them spare | 32,740 own (596 spare, 178 of them used by the ECO), 74,152 with the four partitions |
+| Placed instances (no fill or tap) | about 105,000 whole block | 10,353, 192 of them spare | 32,740 own (596 spare, 186 of them used by the ECO), 74,152 with the four partitions |
 | Spare cells within reach of every logic cell | <= 20 um | 16.6 um | 12.7 um |
-| ECO against release 1.2's final layout | no cell added, removed, resized or moved | | 0, 0, 0, 0; 264 nets rerouted |
+| ECO against release 1.2's final layout | no cell added, removed, resized or moved | | 0, 0, 0, 0; 270 nets rerouted |
 | SLVT share of cells | <= 25% | 0% | 0.02% |
 | Die | about 2:1, 54% start | 156.816 x 88.02 um | 398.196 x 192.24 um (2.07:1) |
 | Channel between partitions | <= 12 um | | 11.93 um |
@@ -103,12 +107,72 @@ and the reason.
 - The top's drop is highest at the hub's edges by the channel, where the
   bus's crossing buffers stand: 4.2 mV against 3.5 mV in the rest of the hub
   in release 1.0 ([runs/mullite_hle_ir.rst](runs/mullite_hle_ir.rst)), 4.17
-  mV at worst in release 1.1, 4.64 mV in release 1.2 and 4.63 mV in release
-  1.3.
+  mV at worst in release 1.1, 4.64 mV in release 1.2 and 4.63 mV in releases
+  1.3 and 1.3.1.
 - The RTL was frozen at `e006181`, and one change followed at `430d3dd` (the
   plan's section RTL freeze). Synthesis warns of an index past the end of an
   array in `rtl/hle_mover_queue.sv`, where a 4-bit stash entry number selects
   one of 15 bits. Entry 15 never occurs, and the RTL was left as frozen.
+
+## Release 1.3.1
+
+Release 1.3.1 makes the stash mark ECO give one layout from every clean
+build. In release 1.3 the ECO's spare plan (`eco/stash_mark/plan_patch.py`)
+summed wire lengths over Python sets, whose order follows the interpreter's
+string hash seed, drawn anew for each process. Its annealing then took other
+moves, and one start gave 172 to 179 spares and 256 to 265 changed nets
+under three seeds, so that a clean build of release 1.3 could give another
+layout than its record, or fail its own goal of at most 264 rerouted nets.
+The plan now sums in sorted order. Under the seeds 0, 1 and 2 it writes
+byte-identical lists, two builds of the ECO stage under different seeds
+wrote one final DEF, and the clean run wrote that DEF again. `make signoff`
+runs the plan under three seeds and compares the lists with those that the
+layout was built from (`make stash-mark-seed-check`), and CI runs the same
+check on a committed copy of the plan's inputs against recorded sums
+(`make stash-mark-plan-check`), with `make stash-mark-seed-fault` showing
+it failing on a plan that sums over a set. The project's other Python
+scripts were read for the same fault, none was found, and each gave
+byte-identical outputs under two seeds
+([runs/release_1_3_1.rst](runs/release_1_3_1.rst)).
+
+The released RTL, testbench, constraints, flow and partition configuration
+and the three patches are unchanged (`git diff 919c41c -- rtl tb constraints
+flow designs signoff/hle_bank.toml signoff/mullite_hle.toml` is empty, and
+`git diff cb33fb1 -- eco/stash_mark/*.patch` too). The ECO's layout changed
+once, to the fixed plan's: 186 spares with 23 repeaters, and 270 rerouted
+nets, which is now the configuration's `nets_rerouted` goal. On the clean
+build of commit `61692b8`, `signoff run --release` gave
+
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle_stash_mark: 31 passed; not applicable: antenna, rebuilt, faults
+
+in 596 s and 1,195 s, with the record check comparing the figures with those
+that the clean run wrote to [runs/signoff.csv](runs/signoff.csv). `make
+handoff` then wrote every hand-off view from the ECO's layout on that build
+in 33 s, without rebuilding a layout. Its chain descriptions matched
+the chain tracer on all 21 chains, and the top's spare map lists the 186
+used spares with their functions and the free ones by cluster and grid row.
+
+| Top after the ECO | Used spares (colour) and rerouted nets |
+|---|---|
+| ![top layout](doc/images/mullite_hle.png) | ![ECO](doc/images/mullite_hle_eco.png) |
+
+| Figure | Release 1.2 | Release 1.3 (record) | Release 1.3.1 |
+|---|---|---|---|
+| Top spares used, free (gates and flip-flops) | 0, 522 | 178, 344 | 186, 336 |
+| Free dff, nand2, nor2, inv, inv4, ao22, ao21, oa21, xor2, buf | 74, 74, 74, 74, 37, 37, 37, 37, 37, 37 | 58, 47, 46, 57, 20, 19, 20, 17, 37, 19 | 58, 47, 46, 49, 22, 19, 20, 17, 37, 17 |
+| Repeaters; nets rerouted at the top | | 18; 264 | 23; 270 |
+| Final DEF of the top (SHA-256) | `81bed573...` | `da562625...` | `410595b0...` |
+| Setup at SS, partition, top, flat | +275.0, +59.3, +57.9 ps | +275.0, +55.3, +55.1 ps | +275.0, +55.3, +55.1 ps |
+| Counter read path through the patch, SS, router's timer | +165.6 ps | +63.6 ps | +78.4 ps |
+| Hold at FF, partition, top, flat | +9.7, +12.2, +10.4 ps | +9.7, +12.2, +10.4 ps | +9.7, +12.2, +10.4 ps |
+| Power at the power-virus load, whole block | 64.4 mW | 64.3 mW | 64.3 mW |
+| Static drop, partition, top (worst rail) | 0.19%, 0.66% | 0.19%, 0.66% | 0.19%, 0.66% |
+| Placed instances, partition, top own, whole block | 10,353, 32,740, 74,152 | 10,353, 32,740, 74,152 | 10,353, 32,740, 74,152 |
+
+The top's worst setup path is the mover's, as in releases 1.2 and 1.3. The
+power comes from the patched testbench's workload, which also reads the
+marks.
 
 ## Release 1.3
 
@@ -134,7 +198,8 @@ It rests on the clean `make signoff` of commit `cb33fb1`. On that build,
     SIGNOFF PASS mullite_hle_stash_mark: 31 passed; not applicable: antenna, rebuilt, faults
 
 in 591 s and 1,157 s, with the record check comparing the figures with those
-that the clean run wrote to [runs/signoff.csv](runs/signoff.csv).
+that the clean run wrote to [runs/signoff.csv](runs/signoff.csv) (since
+replaced by release 1.3.1's).
 
 The open list is empty. `make handoff` then wrote every hand-off view from
 the ECO's layout on that build in 33 s, without rebuilding a layout. Its
@@ -142,26 +207,15 @@ chain descriptions matched the chain tracer on all 21 chains, and the top's
 spare map lists the 178 used spares with their functions and the free ones
 by cluster and grid row.
 
-| Top after the ECO | Used spares (colour) and rerouted nets |
-|---|---|
-| ![top layout](doc/images/mullite_hle.png) | ![ECO](doc/images/mullite_hle_eco.png) |
+Release 1.3's known limit: its ECO could give another spare assignment
+from build to build, because its plan followed the interpreter's string hash
+seed. Another clean build of its documents commit `ac72af8` used 173 spares
+and rerouted 255 nets (final DEF `3b29770e...`), and a plan that changes
+more than 264 nets fails its `nets_rerouted` goal. Release 1.3.1 fixes this.
+Release 1.3's recorded figures stand in the table of release 1.3.1 above;
+the pictures there are release 1.3.1's layout.
 
-| Figure | Release 1.2 | Release 1.3 |
-|---|---|---|
-| Top spares used, free (gates and flip-flops) | 0, 522 | 178, 344 |
-| Free dff, nand2, nor2, inv, inv4, ao22, ao21, oa21, xor2, buf | 74, 74, 74, 74, 37, 37, 37, 37, 37, 37 | 58, 47, 46, 57, 20, 19, 20, 17, 37, 19 |
-| Nets rerouted at the top | | 264 |
-| Setup at SS, partition, top, flat | +275.0, +59.3, +57.9 ps | +275.0, +55.3, +55.1 ps |
-| Hold at FF, partition, top, flat | +9.7, +12.2, +10.4 ps | +9.7, +12.2, +10.4 ps |
-| Power at the power-virus load, whole block | 64.4 mW | 64.3 mW |
-| Static drop, partition, top (worst rail) | 0.19%, 0.66% | 0.19%, 0.66% |
-| Placed instances, partition, top own, whole block | 10,353, 32,740, 74,152 | 10,353, 32,740, 74,152 |
-
-The top's worst setup path is the mover's, as in release 1.2, and lost 4 ps
-to the coupling of new wires beside its held wires. The power comes from the
-patched testbench's workload, which also reads the marks.
-
-These were not run or are only partly covered in releases 1.2 and 1.3:
+These were not run or are only partly covered in releases 1.2, 1.3 and 1.3.1:
 
 - The kit's DRC deck ran on a sample of windows, 36 of 144 in the partition
   and 160 of 800 at the top. Other windows can be drawn with `--seed`.
@@ -173,9 +227,9 @@ These were not run or are only partly covered in releases 1.2 and 1.3:
 - The kit has no antenna rules, so antenna was not checked.
 - The SRAMs have no layout, so the chip's merge must add it.
 - The stash mark ECO is the only metal-only change made. None was made in
-  the partition. Its timing through the patch (+63.6 ps setup, +45.6 ps
-  hold) and its nets' slew and load come from the router's timer on its
-  own extraction; the sign-off command times every path but does not
+  the partition. Its timing through the patch (release 1.3.1: +78.4 ps
+  setup, +42.3 ps hold) and its nets' slew and load come from the router's
+  timer on its own extraction; the sign-off command times every path but does not
   report them by the patch's nets.
 - No mutant of the 50 drawn for the ECO's configuration fell in the lines
   that the RTL patch adds. Eleven hand-made changes of that logic, each in a
@@ -185,7 +239,7 @@ These were not run or are only partly covered in releases 1.2 and 1.3:
   clock and checks loading, the switching of every scan-enable pin, capture
   through the clock gates and unloading. It runs without delays, so timing
   rests on sign-off alone. About a fifth of the flip-flops (614 of 2,977 in
-  the partition, 3,602 of 19,091 at the top of release 1.3) capture what a shift would
+  the partition, 3,603 of 19,091 at the top of release 1.3.1, 3,602 in release 1.3) capture what a shift would
   have in all four patterns, mostly behind clock gates that stay closed, so
   a stuck scan enable there would not show. Flip-flops that capture SRAM
   read data capture an unknown value in both runs and are not compared. The
@@ -314,19 +368,20 @@ It needs the `signoff` command, which is the project's sign-off, the team
 tools listed in [tools/README.rst](tools/README.rst), Verilator, Yosys,
 OpenROAD and KLayout, all installed on the project's machines, and the
 Debian package `patch`, which `.ci/run` installs where it is missing. A fresh
-clone of commit `2843429`, run with an empty home folder and 6 cores while
-the clean sign-off run used the others, passed CI with 9 of 9 steps in 19.4
+clone of commit `6080058`, run with an empty home folder and 6 cores while
+the clean sign-off run used the others, passed CI with 10 of 10 steps in 19.2
 minutes. The later commits change documents and records only.
 
 | Target | What it does |
 |---|---|
-| `make ci` | Sign-off's lock, design, bench, mutant and coverage checks of both levels and of the stash mark ECO's configuration, the partition's flow through placement with its checks, the equivalence of the placed netlist with the RTL, early sign-off of both levels, and the floorplan check |
+| `make ci` | Sign-off's lock, design, bench, mutant and coverage checks of both levels and of the stash mark ECO's configuration, the partition's flow through placement with its checks, the equivalence of the placed netlist with the RTL, early sign-off of both levels, the floorplan check, and the stash mark plan under three hash seeds on its committed inputs with the check seen failing on a faulty plan |
 | `make bench` | Every testbench run (`tb/run.sh`) |
 | `make model` | The mover's protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make top-place` | Each level through placement |
-| `make signoff` | Every level from a clean checkout to GDS, with release 1.2's top as the ECO's start and the stash mark ECO on it, the sign-off command on the partition and the ECO's top, then the project's own checks (floorplan and spare cells of the placed and the final layouts, flat timing, SLVT share, scan shift, scan capture, four-state reset, all on the ECO's top). `SIGNOFF_FLAGS=--record` or `--release` is passed to each level's run |
+| `make signoff` | Every level from a clean checkout to GDS, with release 1.2's top as the ECO's start and the stash mark ECO on it, the sign-off command on the partition and the ECO's top, then the project's own checks (floorplan and spare cells of the placed and the final layouts, the ECO plan under three hash seeds, flat timing, SLVT share, scan shift, scan capture, four-state reset, all on the ECO's top). `SIGNOFF_FLAGS=--record` or `--release` is passed to each level's run |
 | `make stash-mark` | The stash mark ECO alone: the patched copy and its synthesis, the start's hash check, the gate list on the spares, the connected, routed and final layouts and the GDS, in `build/stash_mark` |
 | `make stash-mark-picture` | The picture of the ECO's used spares and rerouted nets |
+| `make stash-mark-seed-check`, `make stash-mark-plan-check`, `make stash-mark-seed-fault` | The ECO's plan under the hash seeds 0, 1 and 2, compared byte for byte: on this build's inputs and against the lists the layout was built from; on the committed copy of its inputs against recorded sums; and the check failing on a plan that sums over a set |
 | `make scan-capture` | The scan capture test of both levels' final netlists (see the integration notes) |
 | `make capture-fault`, `make spare-fault` | Show the capture test and the spare checks failing on a faulty copy of a final netlist or layout |
 | `make stash-mark-final-check`, `make eco-spare-fault` | The floorplan and spare checks of the stash high-water mark ECO's final top with its list of used spares, and the same checks failing on a copy with an unlisted spare rewired and a used spare moved |

@@ -72,7 +72,8 @@
       "+test=reset_both",
       "+test=ahb",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=marks"
     ]
   },
   "spec": "doc/interface.rst",

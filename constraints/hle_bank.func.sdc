@@ -1,6 +1,6 @@
 # Inner-bank partition functional mode
 
-set clk_period 943
+source constraints/speed_grade.sdc
 
 # Hold scan_en at 0, so that func times the data pins of the flip-flops.
 # The partition's timing views are written without this line, so that they

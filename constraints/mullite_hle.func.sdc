@@ -1,6 +1,6 @@
 # Mullite-HLE functional mode
 
-set clk_period 943
+source constraints/speed_grade.sdc
 set hclk_period 2500
 
 # Hold scan_en at 0, so that func times the data pins of the flip-flops.

@@ -8,8 +8,8 @@ NETLIST_hle_bank = $(BANK_NETLIST)
 NETLIST_mullite_hle = $(TOP_NETLIST)
 SDC_hle_bank = constraints/hle_bank.func.sdc
 SDC_mullite_hle = constraints/mullite_hle.func.sdc
-CONSTRAINTS_hle_bank = $(SDC_hle_bank) constraints/hle_bank.common.sdc
-CONSTRAINTS_mullite_hle = $(SDC_mullite_hle) constraints/mullite_hle.common.sdc
+CONSTRAINTS_hle_bank = $(SDC_hle_bank) constraints/hle_bank.common.sdc constraints/speed_grade.sdc
+CONSTRAINTS_mullite_hle = $(SDC_mullite_hle) constraints/mullite_hle.common.sdc constraints/speed_grade.sdc
 
 # the top reads the partition as a hardened block
 BANK_VIEWS = build/hle_bank/abstract/hle_bank.lef build/hle_bank/abstract/hle_bank.lib \

@@ -93,7 +93,7 @@ scandef-check: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).scandef build/n
 # constraints of each mode, written by the timer from the extracted top
 # The port delays refer to the clock tree's mean arrival, which the timer
 # resolves to a reference pin, so the file needs no helper of its own.
-$(HANDOFF_DIR)/mullite_hle.%.sdc: constraints/mullite_hle.%.sdc constraints/mullite_hle.common.sdc \
+$(HANDOFF_DIR)/mullite_hle.%.sdc: constraints/mullite_hle.%.sdc constraints/mullite_hle.common.sdc constraints/speed_grade.sdc \
   $(HANDOFF_TOP)/final.odb $(HANDOFF_DIR)/mullite_hle.slow.spef flow/handoff_sdc.tcl
 	@mkdir -p $(@D)
 	DESIGN=mullite_hle STAGE_IN=$(HANDOFF_TOP)/final.odb SPEF_FILE=$(HANDOFF_DIR)/mullite_hle.slow.spef \

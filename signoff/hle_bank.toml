@@ -39,3 +39,13 @@ reason = "the flip-flops become scan flip-flops and the chains are stitched afte
 
 [power]
 workload = "test=workload"
+
+# speed grade of 1.2 GHz, and the highest clock frequency at SS that the
+# functional setup slack leaves
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+[[goal]]
+figure = "fmax_ss_ghz"
+value = "1.0 / (period_clk_ns - setup_slack_func_SS_ns)"

@@ -168,3 +168,13 @@ sources.VSS = [
   ["M9", 362.598, 114.120], ["M9", 362.598, 118.120], ["M9", 362.598, 122.120], ["M9", 362.598, 126.120],
   ["M9", 368.598, 114.120], ["M9", 368.598, 118.120], ["M9", 368.598, 122.120], ["M9", 368.598, 126.120],
 ]
+
+# speed grade of 1.2 GHz, and the highest clock frequency at SS that the
+# functional setup slack leaves
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+[[goal]]
+figure = "fmax_ss_ghz"
+value = "1.0 / (period_clk_ns - setup_slack_func_SS_ns)"

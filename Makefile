@@ -80,5 +80,3 @@ signoff-ci: $(SRAM_LIBS)
 	signoff run signoff/hle_bank.toml --only lock,design,bench --out build/signoff/hle_bank.ci
 	signoff run signoff/mullite_hle.toml --only lock,design,bench --out build/signoff/mullite_hle.ci
 
-# metal-only changes on a released layout, each in its own folder
-include $(wildcard eco/*/eco.mk)

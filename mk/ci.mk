@@ -7,19 +7,14 @@ CI_STEP_LIMIT ?= 1200
 CI_DIR = build/ci
 
 .PHONY: ci mutants bank-place-checks bank-equiv
-.PHONY: ci-checks-hle_bank ci-checks-mullite_hle ci-checks-mullite_hle_stash_mark ci-place ci-place-checks ci-equiv
-.PHONY: ci-early-hle_bank ci-early-mullite_hle ci-floorplan ci-stash-mark-plan
+.PHONY: ci-checks-hle_bank ci-checks-mullite_hle ci-place ci-place-checks ci-equiv
+.PHONY: ci-early-hle_bank ci-early-mullite_hle ci-floorplan
 .PHONY: mutants-hle_bank mutants-mullite_hle
 
 # The SRAM Liberty copies are named by the target sram-libs, because this file
 # is read before the Makefile sets SRAM_LIBS.
 ci-checks-hle_bank ci-checks-mullite_hle: ci-checks-%: sram-libs
 	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_CORES) --out build/signoff/ci_$*
-
-# the ECO's configuration reads the patched copy of the RTL and testbench
-ci-checks-mullite_hle_stash_mark: sram-libs stash-mark-sources stash-mark-synth
-	signoff run signoff/mullite_hle_stash_mark.toml --only $(CI_CHECKS) -j $(CI_CORES) \
-	  --out build/signoff/ci_mullite_hle_stash_mark
 
 # check the placed partition and write its netlist
 BANK_MODES = constraints/hle_bank.func.sdc constraints/hle_bank.shift.sdc
@@ -46,17 +41,15 @@ ci-early-mullite_hle: build/mullite_hle/place.odb sram-libs
 	signoff run signoff/mullite_hle.toml --early build/mullite_hle/place.def -j $(CI_CORES) \
 	  --out build/signoff/ci_mullite_hle_early
 
-ci-floorplan: bank-check
-
-# the ECO's plan under three hash seeds, on the committed copy of its inputs,
-# and the check seen failing on a plan that sums over a set
-ci-stash-mark-plan: stash-mark-plan-check stash-mark-seed-fault
+# both levels' placements against the floorplan and scan targets, and the
+# top's pin check seen failing on a moved pin
+ci-floorplan: bank-check top-check pin-fault
 
 # run every step, time it and count the results
 # Each step is a make call of its own, so one failure stops no other step. A
 # step written as NAME:NEEDED is counted as failed without a run when the step
 # that it needs failed, rather than build the placement again.
-CI_STEPS = checks-hle_bank checks-mullite_hle checks-mullite_hle_stash_mark stash-mark-plan place place-checks:place equiv:place-checks \
+CI_STEPS = checks-hle_bank checks-mullite_hle place place-checks:place equiv:place-checks \
   early-hle_bank:place early-mullite_hle floorplan:place
 ci:
 	@mkdir -p $(CI_DIR)

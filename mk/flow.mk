@@ -220,42 +220,35 @@ doc/images/hle_bank.png: build/hle_bank/final.png
 	  image.resize((800, 800 * image.height // image.width), Image.LANCZOS).quantize(64).save(sys.argv[2], optimize=True)' $< $@
 
 # picture of the finished top for the documents, reduced like the partition's
-# The documents show the top as the stash mark ECO has changed it.
 build/mullite_hle/final.png: build/mullite_hle/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/mullite_hle/final.def IMAGE_FILE=$@ \
 	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
-build/stash_mark/final.png: build/stash_mark/final.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=build/stash_mark/final.def IMAGE_FILE=$@ \
-	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" $(OPENROAD) -no_init -no_splash -exit flow/image.tcl
-doc/images/mullite_hle.png: build/stash_mark/final.png
+doc/images/mullite_hle.png: build/mullite_hle/final.png
 	@mkdir -p $(@D)
 	python3 -c 'import sys; from PIL import Image; image = Image.open(sys.argv[1]).convert("RGB"); \
 	  image.resize((800, 800 * image.height // image.width), Image.LANCZOS).quantize(64).save(sys.argv[2], optimize=True)' $< $@
 
 # hold the placed design to the floorplan and scan targets
-# The spares are compared with the places that the place stage wrote. The
-# release's checks clear SPARE_USED, which a call may set for the hand-off
-# of a metal-only change.
+# The spares are compared with the places that the place stage wrote.
 SPARE_PLACES_hle_bank ?= build/hle_bank/place.spares
 SPARE_PLACES_mullite_hle ?= build/mullite_hle/place.spares
 bank-check: build/hle_bank/place.odb
-	SPARE_USED= SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
+	SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
 	  $(PNR) scripts/check_floorplan.tcl
 top-check: build/mullite_hle/place.odb
-	SPARE_USED= SPARE_PLACES=$(SPARE_PLACES_mullite_hle) DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
+	SPARE_PLACES=$(SPARE_PLACES_mullite_hle) DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
 	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
 	  $(PNR) scripts/check_floorplan.tcl
 
 # hold the final layouts to the same targets, because the chains are
 # stitched again after the clock tree
 bank-final-check: build/hle_bank/final.odb
-	FINAL_LAYOUT=1 SPARE_USED= SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
+	FINAL_LAYOUT=1 SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=build/hle_bank/reports \
 	  $(PNR) scripts/check_floorplan.tcl
 top-final-check: build/mullite_hle/final.odb
-	FINAL_LAYOUT=1 SPARE_USED= SPARE_PLACES=$(SPARE_PLACES_mullite_hle) DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
+	FINAL_LAYOUT=1 SPARE_PLACES=$(SPARE_PLACES_mullite_hle) DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=build/mullite_hle/reports \
 	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
 	  $(PNR) scripts/check_floorplan.tcl
-
 
 # show the spare checks failing on a copy of the final partition with one
 # spare moved, one resized and one removed
@@ -266,49 +259,13 @@ spare-fault: build/hle_bank/final.odb
 	@mkdir -p $(SPARE_FAULT_DIR)
 	DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) FAULT_OUT=$(SPARE_FAULT_DIR)/final.odb \
 	  $(PNR) scripts/spare_fault.tcl > $(SPARE_FAULT_DIR)/fault.log 2>&1 || { tail -20 $(SPARE_FAULT_DIR)/fault.log; exit 1; }
-	@if FINAL_LAYOUT=1 SPARE_USED= SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$(SPARE_FAULT_DIR)/final.odb \
+	@if FINAL_LAYOUT=1 SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$(SPARE_FAULT_DIR)/final.odb \
 	  SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=$(SPARE_FAULT_DIR) $(PNR) scripts/check_floorplan.tcl > $(SPARE_FAULT_DIR)/check.log 2>&1; then \
 	  echo "spare-fault: the check passed the faulty layout"; exit 1; fi
 	@grep 'check: FAIL' $(SPARE_FAULT_DIR)/check.log
 	@grep -q 'FAIL spare_places: .*1 missing spare_c05_nand2_1, 1 resized {spare_c07_buf_0 BUFx2_ASAP7_75t_L}, 1 moved {spare_c03_inv_0' \
 	  $(SPARE_FAULT_DIR)/check.log || { echo "spare-fault: the check missed a fault"; exit 1; }
 	@echo "spare-fault: the check failed on the moved, resized and removed spares, as it should"
-
-# hold the stash high-water mark ECO's final top to the same targets, with
-# the spares that it used in place of the release's ties and open outputs
-STASH_MARK_FINAL ?= build/stash_mark/final.odb
-STASH_MARK_SPARES_USED ?= build/stash_mark/eco/spares_used.txt
-.PHONY: stash-mark-final-check eco-spare-fault
-stash-mark-final-check: $(STASH_MARK_FINAL) $(STASH_MARK_SPARES_USED)
-	FINAL_LAYOUT=1 SPARE_USED=$(STASH_MARK_SPARES_USED) SPARE_PLACES=$(SPARE_PLACES_mullite_hle) DESIGN=mullite_hle \
-	  STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=$(dir $(STASH_MARK_FINAL))reports \
-	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
-	  $(PNR) scripts/check_floorplan.tcl
-
-# show the spare checks failing on a copy of the ECO's final top with a free
-# gate's input joined to a used gate's output and one used spare moved
-# The target passes only when the check names both spares.
-ECO_SPARE_FAULT_DIR = build/eco_spare_fault
-eco-spare-fault: $(STASH_MARK_FINAL) $(STASH_MARK_SPARES_USED)
-	@mkdir -p $(ECO_SPARE_FAULT_DIR)
-	FAULT=eco SPARE_USED=$(STASH_MARK_SPARES_USED) DESIGN=mullite_hle STAGE_IN=$< SDC_FILE=$(SDC_mullite_hle) \
-	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" FAULT_OUT=$(ECO_SPARE_FAULT_DIR)/final.odb \
-	  $(PNR) scripts/spare_fault.tcl > $(ECO_SPARE_FAULT_DIR)/fault.log 2>&1 || { tail -20 $(ECO_SPARE_FAULT_DIR)/fault.log; exit 1; }
-	@grep '^fault: ' $(ECO_SPARE_FAULT_DIR)/fault.log
-	@if FINAL_LAYOUT=1 SPARE_USED=$(STASH_MARK_SPARES_USED) SPARE_PLACES=$(SPARE_PLACES_mullite_hle) DESIGN=mullite_hle \
-	  STAGE_IN=$(ECO_SPARE_FAULT_DIR)/final.odb SDC_FILE=$(SDC_mullite_hle) REPORTS_DIR=$(ECO_SPARE_FAULT_DIR) \
-	  BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" BLOCK_LIBS="$(BLOCK_LIBS_mullite_hle)" \
-	  $(PNR) scripts/check_floorplan.tcl > $(ECO_SPARE_FAULT_DIR)/check.log 2>&1; then \
-	  echo "eco-spare-fault: the check passed the faulty layout"; exit 1; fi
-	@grep 'check: FAIL' $(ECO_SPARE_FAULT_DIR)/check.log
-	@rewired=$$(sed -n 's|^fault: rewired \([^/]*\)/.*|\1|p' $(ECO_SPARE_FAULT_DIR)/fault.log); \
-	moved=$$(sed -n 's|^fault: moved \([^,]*\),.*|\1|p' $(ECO_SPARE_FAULT_DIR)/fault.log); \
-	if [ -z "$$rewired" ] || [ -z "$$moved" ]; then echo "eco-spare-fault: the fault script named no spare"; exit 1; fi; \
-	grep -q "FAIL spare_ties: .*{$$rewired/A on [^,]*, spare not in the used list}" $(ECO_SPARE_FAULT_DIR)/check.log \
-	  || { echo "eco-spare-fault: the check did not name $$rewired as missing from the list"; exit 1; }; \
-	grep -q "FAIL spare_places: .* 1 moved {$$moved (used) " $(ECO_SPARE_FAULT_DIR)/check.log \
-	  || { echo "eco-spare-fault: the check did not name the moved $$moved"; exit 1; }; \
-	echo "eco-spare-fault: the check failed on $$rewired, rewired but not listed, and on the moved $$moved, as it should"
 
 # pictures of each level's final layout with the spare clusters marked, and
 # a circle of 20 um round each

@@ -2,8 +2,7 @@
 
 HANDOFF_DIR = build/handoff
 
-# The top's views come from release 1.3's layout, the stash mark ECO's.
-HANDOFF_TOP = build/stash_mark
+HANDOFF_TOP = build/mullite_hle
 HANDOFF_VIEWS = $(HANDOFF_DIR)/views/mullite_hle.lef $(HANDOFF_DIR)/views/mullite_hle.lib \
   $(HANDOFF_DIR)/views/mullite_hle_typical.lib $(HANDOFF_DIR)/views/mullite_hle_fast.lib \
   $(foreach corner,slow typical fast,$(HANDOFF_DIR)/mullite_hle.$(corner).spef)
@@ -33,14 +32,6 @@ $(HANDOFF_DIR)/%.pg.v: build/%/final.def flow/write_netlist.tcl flow/settings/%.
 	@mkdir -p $(@D)
 	DESIGN=$* DEF_FILE=$< NETLIST_OUT=$@ SUPPLY_PINS=1 BLOCK_LEFS="$(BLOCK_LEFS_$*)" \
 	  $(PNR) flow/write_netlist.tcl > $(@D)/$*.pg.netlist.log 2>&1 || { tail -20 $(@D)/$*.pg.netlist.log; exit 1; }
-$(HANDOFF_DIR)/mullite_hle.v: $(HANDOFF_TOP)/final.def flow/write_netlist.tcl flow/settings/mullite_hle.tcl
-	@mkdir -p $(@D)
-	DESIGN=mullite_hle DEF_FILE=$< NETLIST_OUT=$@ BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" \
-	  $(PNR) flow/write_netlist.tcl > $(@D)/mullite_hle.netlist.log 2>&1 || { tail -20 $(@D)/mullite_hle.netlist.log; exit 1; }
-$(HANDOFF_DIR)/mullite_hle.pg.v: $(HANDOFF_TOP)/final.def flow/write_netlist.tcl flow/settings/mullite_hle.tcl
-	@mkdir -p $(@D)
-	DESIGN=mullite_hle DEF_FILE=$< NETLIST_OUT=$@ SUPPLY_PINS=1 BLOCK_LEFS="$(BLOCK_LEFS_mullite_hle)" \
-	  $(PNR) flow/write_netlist.tcl > $(@D)/mullite_hle.pg.netlist.log 2>&1 || { tail -20 $(@D)/mullite_hle.pg.netlist.log; exit 1; }
 
 # scan chains of both levels in ScanDEF, traced through each final layout
 # The cells' functions come from the slow corner's Liberty, since every corner
@@ -53,10 +44,7 @@ $(HANDOFF_DIR)/%.scandef: build/%/final.def scripts/write_scandef.py
 	@mkdir -p $(@D)
 	python3 scripts/write_scandef.py $< $(addprefix --block ,$(SCANDEF_BLOCKS_$*)) --liberty $(SCANDEF_LIBS) \
 	  --out $@ | tee $(@D)/$*.scandef.log
-$(HANDOFF_DIR)/mullite_hle.scandef: $(HANDOFF_TOP)/final.def scripts/write_scandef.py $(SCANDEF_BLOCKS_mullite_hle)
-	@mkdir -p $(@D)
-	python3 scripts/write_scandef.py $< $(addprefix --block ,$(SCANDEF_BLOCKS_mullite_hle)) --liberty $(SCANDEF_LIBS) \
-	  --out $@ | tee $(@D)/mullite_hle.scandef.log
+$(HANDOFF_DIR)/mullite_hle.scandef $(HANDOFF_DIR)/mullite_hle.spares: $(SCANDEF_BLOCKS_mullite_hle)
 
 # spare cells of both levels, with their places, chains and tie nets
 # Each map fails when a spare that the place stage listed is gone.
@@ -64,21 +52,6 @@ $(HANDOFF_DIR)/%.spares: build/%/final.def build/%/place.spares scripts/write_sp
 	@mkdir -p $(@D)
 	python3 scripts/write_spare_map.py $< --placed build/$*/place.spares $(addprefix --block ,$(SCANDEF_BLOCKS_$*)) \
 	  --liberty $(SCANDEF_LIBS) --out $@ | tee $(@D)/$*.spares.log
-
-# The top's map is written from the metal-only change's final DEF, with
-# the list of the spares that the change used.
-# The stamp holds the hash of the DEF and the list, so that the map is
-# written again when either is changed or another is named.
-HANDOFF_TOP_DEF ?= $(HANDOFF_TOP)/final.def
-SPARE_USED ?= $(HANDOFF_TOP)/eco/spares_used.txt
-$(HANDOFF_DIR)/mullite_hle.spares.sha256: $(HANDOFF_TOP_DEF) $(SPARE_USED) flow-recheck
-	$(call stamp,$(HANDOFF_TOP_DEF) $(SPARE_USED))
-$(HANDOFF_DIR)/mullite_hle.spares: $(HANDOFF_DIR)/mullite_hle.spares.sha256 build/mullite_hle/place.spares \
-  scripts/write_spare_map.py scripts/write_scandef.py $(SCANDEF_BLOCKS_mullite_hle)
-	@mkdir -p $(@D)
-	python3 scripts/write_spare_map.py $(HANDOFF_TOP_DEF) --placed build/mullite_hle/place.spares \
-	  $(addprefix --block ,$(SCANDEF_BLOCKS_mullite_hle)) $(addprefix --used ,$(SPARE_USED)) \
-	  --liberty $(SCANDEF_LIBS) --out $@ | tee $(@D)/mullite_hle.spares.log
 
 # compare each level's chains with the chain tracer's
 # Both levels are compared on every call, and the call fails if either differs.

@@ -2,8 +2,7 @@
 
 CHECK_DIR = build/netlist_checks
 FINAL_DEF_hle_bank ?= build/hle_bank/final.def
-# The top is release 1.3's, the ECO's layout on release 1.2's.
-FINAL_DEF_mullite_hle ?= build/stash_mark/final.def
+FINAL_DEF_mullite_hle ?= build/mullite_hle/final.def
 
 .PHONY: scan-sim xcheck scan-capture capture-fault
 

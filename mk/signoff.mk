@@ -7,35 +7,35 @@ FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 
 # sign-off outputs that flat timing reads, by default the whole runs'
-FLAT_TOP_OUT ?= build/signoff/mullite_hle_stash_mark
+FLAT_TOP_OUT ?= build/signoff/mullite_hle
 FLAT_BLOCK_OUT ?= build/signoff/hle_bank
 
 .PHONY: signoff flat-timing slvt-share
 
-# the configurations signed off: the partition, and the top as release 1.3's
-# ECO has changed it
-# The ECO's start, release 1.2's top, is built and its hash checked on the way,
-# but needs no sign-off of its own.
-SIGNOFF_CONFIGS = hle_bank mullite_hle_stash_mark
+# the configurations signed off
+SIGNOFF_CONFIGS = $(LEVELS)
+SUBMAKE = $(MAKE) --no-print-directory
 
 # every level's layout, its GDS and the views that the top reads
 SIGNOFF_BUILT = build/hle_bank/final.gds $(BANK_VIEWS) build/mullite_hle/final.gds
 
 # run the sign-off command on each level, partition first, then the
 # project's own checks
+# The checks are called through SUBMAKE rather than by name, because make
+# carries out a line that names it even under -n, and make -n signoff is
+# meant to show the run, not start it.
 # SIGNOFF_FLAGS passes --record or --release to each level's run.
 # Every step runs even when one before it failed, so that one call shows all
 # that is open, and the call fails at the end if any step failed.
 signoff: $(SIGNOFF_BUILT) sram-libs
-	$(MAKE) --no-print-directory stash-mark
 	@failed=""; \
 	for level in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: whole run of $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	for check in bank-check top-check bank-final-check stash-mark-final-check stash-mark-seed-check flat-timing slvt-share scan-sim scan-capture xcheck; do \
+	for check in bank-check top-check bank-final-check top-final-check flat-timing slvt-share scan-sim scan-capture xcheck; do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(SUBMAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
@@ -63,6 +63,6 @@ slvt-share:
 IR_LABEL ?= of build/signoff
 .PHONY: ir-maps
 ir-maps:
-	@for pair in hle_bank:hle_bank mullite_hle_stash_mark:mullite_hle; do \
-	  python3 scripts/ir_map.py build/signoff/$${pair%%:*} doc/images/$${pair#*:}_ir --label "$(IR_LABEL)" || exit 1; \
+	@for level in $(LEVELS); do \
+	  python3 scripts/ir_map.py build/signoff/$$level doc/images/$${level}_ir --label "$(IR_LABEL)" || exit 1; \
 	done

@@ -24,6 +24,7 @@ set targets {
     pin_sides {req_* top resp_* top ahb_* bottom scan_* bottom clk bottom rst_n bottom
                hclk bottom hresetn bottom pt_in_* left pt_out_* right}
     macro_orientations {u_bank0 R0 u_bank1 MX u_bank2 MY u_bank3 R180}
+    pin_list flow/settings/mullite_hle.pins
   }
 }
 set target [dict get $targets $design]
@@ -176,6 +177,144 @@ foreach bterm [$block getBTerms] {
   incr checked
 }
 result pin_sides [expr {[llength $wrong] == 0}] "$checked ports, [llength $wrong] misplaced [lrange $wrong 0 4]"
+
+# every signal port as the pin list places it
+# The list gives each port's layer, its rectangle relative to its placement
+# point with that point and orientation, its edge and its order along the
+# edge, in DEF units. Each port is compared as the box that its pin covers.
+set pin_list [expr {[dict exists $target pin_list] ? [dict get $target pin_list] : ""}]
+if {[info exists ::env(PIN_LIST)] && $::env(PIN_LIST) ne ""} {
+  set pin_list $::env(PIN_LIST)
+}
+if {$pin_list eq ""} {
+  puts "check: no pin list for $design, so its ports are held to their sides alone"
+} else {
+
+  # read the list
+  set listed [dict create]
+  set unread {}
+  set units ""
+  if {[catch {open $pin_list} handle]} {
+    lappend unread "cannot read $pin_list"
+  } else {
+    set number 0
+    while {[gets $handle line] >= 0} {
+      incr number
+      set words [regexp -all -inline {\S+} $line]
+      if {[llength $words] == 0 || [string match #* [lindex $words 0]]} {
+        continue
+      }
+      lassign $words name layer x0 y0 x1 y1 x y orient edge order
+      if {$name eq "units" && [llength $words] == 2 && [string is integer -strict $layer] && $units eq ""} {
+        set units $layer
+        continue
+      }
+      set readable [expr {[llength $words] == 11 && $name ne "units" && $orient in {N W S E FN FW FS FE}
+                          && $edge in {north south west east}}]
+      foreach value [list $x0 $y0 $x1 $y1 $x $y $order] {
+        if {![string is integer -strict $value]} {
+          set readable 0
+        }
+      }
+      if {!$readable} {
+        lappend unread "line $number"
+        continue
+      }
+      if {[dict exists $listed $name]} {
+        lappend unread "line $number ($name again)"
+        continue
+      }
+
+      # turn the rectangle by the orientation and move it to the placement point
+      lassign [dict get {N {1 0 0 1} W {0 -1 1 0} S {-1 0 0 -1} E {0 1 -1 0}
+                         FN {-1 0 0 1} FW {0 -1 -1 0} FS {1 0 0 -1} FE {0 1 1 0}} $orient] a b c d
+      set xs [list [expr {$x + $a * $x0 + $b * $y0}] [expr {$x + $a * $x1 + $b * $y1}]]
+      set ys [list [expr {$y + $c * $x0 + $d * $y0}] [expr {$y + $c * $x1 + $d * $y1}]]
+      set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+      dict set listed $name [list $layer $box $edge $order]
+    }
+    close $handle
+    if {$units eq ""} {
+      lappend unread "no units line"
+    } elseif {$units != $dbu} {
+      lappend unread "units $units, database [expr {int($dbu)}]"
+    }
+  }
+
+  # layer, box and edge of each signal port in the layout
+  set die [$block getDieArea]
+  set actual [dict create]
+  set along [dict create north {} south {} west {} east {}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $boxes] != 1} {
+      dict set actual $name [list "[llength $boxes] shapes" {} none 0]
+      continue
+    }
+    set box [lindex $boxes 0]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set edges {}
+    foreach {edge touches} [list north [expr {$y1 >= [$die yMax]}] south [expr {$y0 <= [$die yMin]}] \
+                              west [expr {$x0 <= [$die xMin]}] east [expr {$x1 >= [$die xMax]}]] {
+      if {$touches} {
+        lappend edges $edge
+      }
+    }
+    set edge [expr {[llength $edges] == 1 ? $edges : "none"}]
+    dict set actual $name [list [[$box getTechLayer] getName] [list $x0 $y0 $x1 $y1] $edge 0]
+    if {$edge ne "none"} {
+      dict lappend along $edge [list [expr {$edge in {north south} ? $x0 + $x1 : $y0 + $y1}] [[$box getTechLayer] getName] $name]
+    }
+  }
+
+  # order each edge from its low end by the middle of each pin
+  # Equal middles are ordered by layer, then by name, as the list's writer does.
+  dict for {edge entries} $along {
+    set order 0
+    foreach entry [lsort -integer -index 0 [lsort -ascii -index 1 [lsort -ascii -index 2 $entries]]] {
+      incr order
+      set name [lindex $entry 2]
+      dict set actual $name [lreplace [dict get $actual $name] 3 3 $order]
+    }
+  }
+
+  # compare both ways
+  set missing {}
+  set extra {}
+  set differing {}
+  dict for {name entry} $listed {
+    if {![dict exists $actual $name]} {
+      lappend missing $name
+      continue
+    }
+    set faults {}
+    foreach field {layer box edge order} wanted $entry found [dict get $actual $name] {
+      if {$wanted ne $found} {
+        lappend faults "$field $found, listed $wanted"
+      }
+    }
+    if {[llength $faults] > 0} {
+      lappend differing "$name [join $faults {, }]"
+    }
+  }
+  dict for {name entry} $actual {
+    if {![dict exists $listed $name]} {
+      lappend extra $name
+    }
+  }
+  set faults [expr {[llength $missing] + [llength $extra] + [llength $differing] + [llength $unread]}]
+  result pin_list [expr {$faults == 0 && [dict size $listed] > 0}] \
+    "[dict size $actual] signal ports against [dict size $listed] in $pin_list:\
+    [llength $missing] missing [lrange $missing 0 4], [llength $extra] extra [lrange $extra 0 4],\
+    [llength $differing] differing [lrange $differing 0 4], [llength $unread] faults of the list [lrange $unread 0 2]"
+}
 
 # macro orientations
 set wrong {}
@@ -356,8 +495,7 @@ if {$design eq "mullite_hle"} {
 
 # trace each scan chain from its scan_in port
 # loads of a net and of the buffers and inverters behind it
-# A buffer with an open output, such as a spare that a change left half
-# wired, ends its branch.
+# A buffer with an open output ends its branch.
 proc loads_past_buffers {net} {
   set loads {}
   set frontier [list $net]
@@ -611,45 +749,6 @@ result spare_counts $counts_ok \
   "[dict size $spare_clusters] clusters of $grid_points grid points ($extra_clusters with extra flops): [join $counted {, }];\
   [llength $wrong_cell] of the wrong cell [lrange $wrong_cell 0 3], [llength $unnamed] misnamed [lrange $unnamed 0 3]"
 
-# read the spares that a metal-only change used
-# Each line gives the instance, its cell, its function and the pins whose
-# net the change set, as pin=net. The pins that it does not list keep the
-# wiring of the release.
-set used_list [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
-set used [dict create]
-set used_unread {}
-if {$used_list ne ""} {
-  if {[catch {open $used_list} handle]} {
-    lappend used_unread "cannot open $used_list"
-  } else {
-    set number 0
-    while {[gets $handle line] >= 0} {
-      incr number
-      set words [regexp -all -inline {\S+} $line]
-      if {[llength $words] == 0 || [string match #* [lindex $words 0]]} {
-        continue
-      }
-      set pins [dict create]
-      foreach word [lrange $words 3 end] {
-        if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $word -> pin net] || [dict exists $pins $pin]} {
-          set pins ""
-          break
-        }
-        dict set pins $pin $net
-      }
-      set name [lindex $words 0]
-      if {[llength $words] < 4 || $pins eq ""} {
-        lappend used_unread "line $number"
-      } elseif {[dict exists $used $name]} {
-        lappend used_unread "line $number ($name again)"
-      } else {
-        dict set used $name [list [lindex $words 1] [lindex $words 2] $pins]
-      }
-    }
-    close $handle
-  }
-}
-
 # compare the spares with the places that the place stage wrote
 # A metal-only change relies on every spare keeping its cell and place.
 set reference [expr {[info exists ::env(SPARE_PLACES)] ? $::env(SPARE_PLACES) : "build/$design/place.spares"}]
@@ -680,7 +779,7 @@ if {[catch {open $reference} places]} {
     } elseif {[[$inst getMaster] getName] ne $master} {
       lappend resized "$name [[$inst getMaster] getName]"
     } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
-      lappend moved "$name[expr {[dict exists $used $name] ? " (used)" : ""}] [$inst getLocation] [$inst getOrient]"
+      lappend moved "$name [$inst getLocation] [$inst getOrient]"
     }
     if {$inst ne "NULL" && ![$inst isFixed]} {
       lappend unfixed $name
@@ -737,21 +836,7 @@ proc source_port {net} {
   return [list "" "an open input or a loop"]
 }
 
-# where a change lists its spares, say in each wiring fault whether the
-# spare or the pin is missing from the list
-proc unlisted {name pin} {
-  if {$::used_list eq ""} {
-    return ""
-  } elseif {![dict exists $::used $name]} {
-    return ", spare not in the used list"
-  } elseif {![dict exists [lindex [dict get $::used $name] 2] $pin]} {
-    return ", pin not in the used list"
-  }
-  return ""
-}
-
 # check the wiring of each spare
-# A used spare's listed pins are checked against the list further down.
 set spare_flop_clock ""
 foreach {clock clusters count} $spare_clock_flops {
   set spare_flop_clock $clock
@@ -785,7 +870,6 @@ dict for {name entry} $spares {
   set is_flop [expr {[[$inst getMaster] findMTerm SI] ne "NULL"}]
   incr flops $is_flop
   set tie_net spare_${cluster}_[expr {[dict exists $spare_kind_tie $kind] ? [dict get $spare_kind_tie $kind] : "lo"}]
-  set listed_pins [expr {[dict exists $used $name] ? [lindex [dict get $used $name] 2] : {}}]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -793,38 +877,34 @@ dict for {name entry} $spares {
       continue
     }
     if {[$iterm isOutputSignal]} {
-      if {$is_flop && $pin eq "QN" && [dict exists $used $name]} {
-        continue
-      } elseif {$is_flop && $pin eq "QN"} {
+      if {$is_flop && $pin eq "QN"} {
         if {$net eq "NULL"} {
           lappend open_faults "$name/QN open"
           continue
         }
         foreach load [loads_past_buffers $net] {
           if {[string match *dbITerm* $load] && ![regexp {^(SI|scan_in)} [[$load getMTerm] getName]]} {
-            lappend open_faults "$name/QN reaches [[$load getInst] getName]/[[$load getMTerm] getName][unlisted $name QN]"
+            lappend open_faults "$name/QN reaches [[$load getInst] getName]/[[$load getMTerm] getName]"
           }
         }
-      } elseif {[dict exists $listed_pins $pin]} {
-        continue
       } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend open_faults "$name/$pin drives [$net getName][unlisted $name $pin]"
+        lappend open_faults "$name/$pin drives [$net getName]"
       }
     } elseif {$is_flop && $pin eq "CLK"} {
       set wanted [expr {$kind eq "hdff" ? $spare_flop_clock : $spare_clock}]
       lassign [source_port $net] port detail
       if {$port ne $wanted || $detail % 2} {
-        lappend clock_faults "$name/CLK from [expr {$port eq "" ? $detail : "$port with $detail inverters"}][unlisted $name CLK]"
+        lappend clock_faults "$name/CLK from [expr {$port eq "" ? $detail : "$port with $detail inverters"}]"
       }
     } elseif {$is_flop && $pin eq "SE"} {
       lassign [source_port $net] port detail
       if {$port ne "scan_en" || $detail % 2} {
-        lappend enable_faults "$name/SE from [expr {$port eq "" ? $detail : "$port with $detail inverters"}][unlisted $name SE]"
+        lappend enable_faults "$name/SE from [expr {$port eq "" ? $detail : "$port with $detail inverters"}]"
       }
-    } elseif {($is_flop && $pin eq "SI") || [dict exists $listed_pins $pin]} {
+    } elseif {$is_flop && $pin eq "SI"} {
       continue
     } elseif {$net eq "NULL" || [$net getName] ne $tie_net} {
-      lappend tie_faults "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}][unlisted $name $pin]"
+      lappend tie_faults "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
     }
   }
 }
@@ -836,128 +916,6 @@ result spare_clocks [expr {[llength $clock_faults] == 0 && $flops > 0}] \
   "$flops flops, [llength $clock_faults] clocked other than from their clock port through buffers [lrange $clock_faults 0 3]"
 result spare_scan_enable [expr {[llength $enable_faults] == 0}] \
   "[llength $enable_faults] SE pins off the scan_en tree [lrange $enable_faults 0 3] (the scan_enable check counts them too)"
-
-# hold the used spares to their list
-# Every listed pin is on its net, every input of a used spare has a driver
-# and every output a load. Net names are compared without their escapes,
-# which the list may leave out.
-if {$used_list ne ""} {
-  set unknown {}
-  set recelled {}
-  set off_net {}
-  set drive_faults {}
-  set unloaded {}
-  set used_kinds [dict create]
-  set pin_count 0
-  dict for {name entry} $used {
-    lassign $entry cell function pins
-    if {![dict exists $spares $name]} {
-      lappend unknown "$name [expr {[$block findInst $name] eq "NULL" ? "missing" : "no spare"}]"
-      continue
-    }
-    lassign [dict get $spares $name] inst cluster kind
-    if {[string match tie* $kind]} {
-      lappend unknown "$name tie cell"
-      continue
-    }
-    dict incr used_kinds $kind
-    if {[[$inst getMaster] getName] ne $cell} {
-      lappend recelled "$name [[$inst getMaster] getName], listed $cell"
-    }
-    dict for {pin wanted} $pins {
-      incr pin_count
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL"} {
-        lappend off_net "$name/$pin no such pin"
-      } elseif {[$iterm getNet] eq "NULL"} {
-        lappend off_net "$name/$pin open, listed $wanted"
-      } elseif {[string map {\\ {}} [[$iterm getNet] getName]] ne [string map {\\ {}} $wanted]} {
-        lappend off_net "$name/$pin on [[$iterm getNet] getName], listed $wanted"
-      }
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      set net [$iterm getNet]
-      set drivers 0
-      set loads 0
-      if {$net ne "NULL"} {
-        foreach other [$net getITerms] {
-          if {$other eq $iterm} {
-            continue
-          }
-          incr drivers [$other isOutputSignal]
-          incr loads [$other isInputSignal]
-        }
-        foreach bterm [$net getBTerms] {
-          incr drivers [expr {[$bterm getIoType] eq "INPUT"}]
-          incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
-        }
-      }
-      if {[$iterm isOutputSignal] && $loads == 0} {
-        lappend unloaded "$name/$pin"
-      }
-      if {[$iterm isOutputSignal] && $drivers > 0} {
-        lappend drive_faults "$name/$pin with $drivers more drivers"
-      } elseif {[$iterm isInputSignal] && $drivers != 1} {
-        lappend drive_faults "$name/$pin with $drivers drivers"
-      }
-    }
-  }
-  result spare_used [expr {[dict size $used] > 0 && [llength $unknown] + [llength $recelled] + [llength $used_unread] == 0}] \
-    "[dict size $used] spares in $used_list: [llength $unknown] missing, tie cells or no spares [lrange $unknown 0 2],\
-    [llength $recelled] of another cell than listed [lrange $recelled 0 2], [llength $used_unread] lines unread [lrange $used_unread 0 2]"
-  result spare_used_pins [expr {[llength $off_net] + [llength $drive_faults] + [llength $unloaded] == 0}] \
-    "$pin_count pins listed, [llength $off_net] off their listed net [lrange $off_net 0 2],\
-    [llength $drive_faults] pins on a net without exactly one driver [lrange $drive_faults 0 2],\
-    [llength $unloaded] outputs without a load [lrange $unloaded 0 2]"
-
-  # keep every spare and tie net dont-touch after the change
-  set loose {}
-  set tie_nets 0
-  dict for {name entry} $spares {
-    if {![[lindex $entry 0] isDoNotTouch]} {
-      lappend loose $name
-    }
-  }
-  foreach cluster [lsort [dict keys $spare_clusters]] {
-    foreach level {lo hi} {
-      set net [$block findNet spare_${cluster}_$level]
-      if {$net ne "NULL"} {
-        incr tie_nets
-        if {![$net isDoNotTouch]} {
-          lappend loose [$net getName]
-        }
-      }
-    }
-  }
-  result spare_dont_touch [expr {[llength $loose] == 0}] \
-    "[dict size $spares] spares and $tie_nets tie nets, [llength $loose] not dont-touch [lrange $loose 0 3]"
-
-  # count the used and the free spares of each kind
-  set all_kinds [dict create]
-  dict for {name entry} $spares {
-    set kind [lindex $entry 2]
-    if {![string match tie* $kind]} {
-      dict incr all_kinds $kind
-    }
-  }
-  set used_counts {}
-  set free_counts {}
-  set used_total 0
-  set free_total 0
-  foreach kind [lsort [dict keys $all_kinds]] {
-    set taken [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
-    set left [expr {[dict get $all_kinds $kind] - $taken}]
-    lappend used_counts "$kind $taken"
-    lappend free_counts "$kind $left"
-    incr used_total $taken
-    incr free_total $left
-  }
-  puts "check: spares used $used_total ([join $used_counts {, }]), free $free_total ([join $free_counts {, }])"
-}
 
 # every spare flop on a chain of its own clock
 # The chain checks above cover every scan flop, spares included, and this

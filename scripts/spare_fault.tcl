@@ -38,81 +38,7 @@ if {$fault eq "places"} {
 
   # remove one spare
   odb::dbInst_destroy [$block findInst spare_c05_nand2_1]
-} elseif {$fault eq "eco"} {
-
-  # read the spares that the change used, with the nets that it set
-  set handle [open $::env(SPARE_USED)]
-  set used [dict create]
-  set order {}
-  while {[gets $handle line] >= 0} {
-    set words [regexp -all -inline {\S+} $line]
-    if {[llength $words] >= 4 && ![string match #* [lindex $words 0]]} {
-      dict set used [lindex $words 0] [lrange $words 3 end]
-      lappend order [lindex $words 0]
-    }
-  }
-  close $handle
-
-  # join a free gate's input to the output of the first used gate
-  foreach name $order {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] findMTerm SI] ne "NULL"} {
-      continue
-    }
-    foreach word [dict get $used $name] {
-      set iterm [$inst findITerm [lindex [split $word =] 0]]
-      if {$iterm ne "NULL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set used_gate $name
-        set target [$iterm getNet]
-        break
-      }
-    }
-    if {[info exists used_gate]} {
-      break
-    }
-  }
-
-  # take a free gate of the same cluster where there is one
-  regexp {^spare_(c[0-9]+)_} $used_gate -> cluster
-  set candidates {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^spare_c[0-9]+_(nand2|nor2|inv|xor2|buf)_[0-9]+$} $name] && ![dict exists $used $name]} {
-      lappend candidates [list [expr {![string match spare_${cluster}_* $name]}] $name]
-    }
-  }
-  set free_gate [lindex [lsort -integer -index 0 [lsort -dictionary -index 1 $candidates]] 0 1]
-  set iterm [[$block findInst $free_gate] findITerm A]
-  set held [$target isDoNotTouch]
-  $target setDoNotTouch 0
-  rewire $iterm $target
-  $target setDoNotTouch $held
-  puts "fault: rewired $free_gate/A to [$target getName], which $used_gate drives"
-
-  # move the first other used spare by ten sites
-  foreach name $order {
-    if {$name ne $used_gate && [$block findInst $name] ne "NULL"} {
-      set inst [$block findInst $name]
-      lassign [$inst getLocation] x y
-      $inst setPlacementStatus PLACED
-      $inst setLocation [expr {$x + 540}] $y
-      puts "fault: moved $name, which the list gives, by ten sites"
-      break
-    }
-  }
-
-  # hold every spare and tie net again, as the change leaves them
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-  foreach net [$block getNets] {
-    if {[regexp {^spare_c[0-9]+_(lo|hi)$} [$net getName]]} {
-      $net setDoNotTouch 1
-    }
-  }
-} else {
+} elseif {$fault eq "wiring"} {
 
   # tie an input to the other level and another to a neighbour's tie
   set iterm [[$block findInst spare_c01_nor2_0] findITerm A]
@@ -155,6 +81,8 @@ if {$fault eq "places"} {
       odb::dbInst_destroy $inst
     }
   }
+} else {
+  error "fault: no fault mode $fault, only places and wiring"
 }
 
 write_db $::env(FAULT_OUT)

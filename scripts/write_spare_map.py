@@ -75,34 +75,6 @@ def read_reference(path):
     return names
 
 
-def read_used(path):
-    """Spares that a change took: instance, cell, function and the pins that it set."""
-    used = {}
-    try:
-        handle = open(path)
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    with handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split()
-            if not words or words[0].startswith("#"):
-                continue
-            pins = [word.partition("=") for word in words[3:]]
-            if len(words) < 4 or any(not pin or not net or not re.fullmatch(r"\w+", pin) for pin, _, net in pins):
-                fail(f"{path}:{number}: cannot read {line.strip()[:80]}")
-            if words[0] in used:
-                fail(f"{path}:{number}: {words[0]} is listed twice")
-            used[words[0]] = (words[1], words[2], [(pin, net) for pin, _, net in pins])
-    if not used:
-        fail(f"{path} lists no spares")
-    return used
-
-
-def bare(net):
-    """A net's name without the escapes of DEF, which a list may leave out."""
-    return net.replace("\\", "")
-
-
 def tie_level(cell):
     """Output pin and constant level of a tie cell, or None for any other cell."""
     inputs = [pin for pin, direction in cell.direction.items() if direction == "input"]
@@ -112,8 +84,8 @@ def tie_level(cell):
     return outputs[0], int(cell.function[outputs[0]])
 
 
-def header(layout, reference, used_path, kinds):
-    lines = [
+def header(layout, reference):
+    return [
         f"# Spare cells of {layout.design}, written by scripts/write_spare_map.py from {layout.path}",
         "#",
         "# A line \"cell\" gives each spare cell, and a line \"tie\" each tie net of a cluster.",
@@ -131,21 +103,8 @@ def header(layout, reference, used_path, kinds):
         "# flip-flop's CLK, SE and SI, and every output is open except a flip-flop's QN,",
         "# which drives the next scan input of its chain.",
         f"# Every spare that {reference} lists is present.",
+        "",
     ]
-    if used_path:
-        lines += [
-            "#",
-            f"# The spares that {used_path} lists are used, and the rule above holds for",
-            "# each of them except at the pins that its \"used\" line gives. A tie net may",
-            "# then have no loads (\"-\"). A \"free\" line counts the spares of each kind",
-            "# that are still unused, for each cluster at the middle of its cells' origins,",
-            "# for each row of the grid (rowNN, counted from the south, at its height)",
-            "# and for the whole level (all).",
-            "#",
-            "#   used instance function pin=net ...",
-            f"#   free region x y {' '.join(kinds)}",
-        ]
-    return lines + [""]
 
 
 def main():
@@ -154,7 +113,6 @@ def main():
     parser.add_argument("--placed", required=True, help="spares that the place stage wrote")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty of the cells and macros")
     parser.add_argument("--block", action="append", default=[], help="final DEF of a hardened partition")
-    parser.add_argument("--used", help="spares that a metal-only change used, with the pins that it set")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -167,9 +125,6 @@ def main():
         block_layouts.append(scandef.Layout(path))
     reference = read_reference(arguments.placed)
     print(f"spares: {len(layout.places)} spares in the layout, {len(reference)} in {arguments.placed}")
-    used = read_used(arguments.used) if arguments.used else {}
-    if used:
-        print(f"spares: {len(used)} used spares in {arguments.used}")
 
     # every listed spare is still there
     missing = [name for name in reference if name not in layout.places]
@@ -212,9 +167,9 @@ def main():
             net = layout.pin_net.get((name, pin)) or fail(f"the output {pin} of {name} is open")
             loads = [f"{component or 'PIN'}/{load_pin}" for component, load_pin in layout.net_pins[net]
                      if (component, load_pin) != (name, pin)]
-            if not loads and not used:
+            if not loads:
                 fail(f"tie net {net} of {name} has no loads")
-            tie_lines.append(f"tie {net} {name} {value} {','.join(loads) or '-'}")
+            tie_lines.append(f"tie {net} {name} {value} {','.join(loads)}")
             cell_lines.append(f"cell {name} {master} tie{level} {cluster} {place} - - -")
         elif cell.kind == "flop":
             if name not in position:
@@ -225,64 +180,10 @@ def main():
         else:
             cell_lines.append(f"cell {name} {master} {kind} {cluster} {place} - - -")
 
-    # the used spares, each as wired in the layout
-    used_lines = []
-    for name, (master, function, pins) in used.items():
-        if name not in names or SPARE_NAME.match(name).group(2):
-            fail(f"{arguments.used} lists {name}, which is no spare gate or flop of {arguments.def_file}")
-        if layout.master[name] != master:
-            fail(f"{arguments.used} lists {name} as {master}, and the layout has {layout.master[name]}")
-        for pin, net in pins:
-            found = layout.pin_net.get((name, pin))
-            if found is None or bare(found) != bare(net):
-                fail(f"{arguments.used} puts {name}/{pin} on {net}, and the layout on {found or 'no net'}")
-        used_lines.append(f"used {name} {function} {' '.join(f'{pin}={net}' for pin, net in pins)}")
-
-    # count the free spares of each kind by cluster, by row of the grid and in all
-    kinds = []
-    members = {}
-    for name in sorted(names, key=names.get):
-        cluster, level, kind = SPARE_NAME.match(name).groups()
-        members.setdefault(cluster, []).append(name)
-        if kind and kind not in kinds:
-            kinds.append(kind)
-    kinds.sort()
-    free_lines = []
-    if used:
-        def counts(spares):
-            free = [SPARE_NAME.match(name).group(3) for name in spares if name not in used]
-            return " ".join(str(free.count(kind)) for kind in kinds)
-
-        middles = {}
-        for cluster, spares in members.items():
-            xs = [layout.places[name][0] / layout.units for name in spares]
-            ys = [layout.places[name][1] / layout.units for name in spares]
-            middles[cluster] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
-            free_lines.append(f"free {cluster} {middles[cluster][0]:.3f} {middles[cluster][1]:.3f} {counts(spares)}")
-
-        # Clusters of one grid row stand in the same two cell rows, so a gap
-        # of more than 3 um in height starts the next grid row.
-        rows = []
-        for cluster in sorted(members, key=lambda cluster: middles[cluster][1]):
-            if not rows or middles[cluster][1] - middles[rows[-1][-1]][1] > 3.0:
-                rows.append([])
-            rows[-1].append(cluster)
-        for index, row in enumerate(rows, 1):
-            height = sum(middles[cluster][1] for cluster in row) / len(row)
-            spares = [name for cluster in row for name in members[cluster]]
-            free_lines.append(f"free row{index:02d} - {height:.3f} {counts(spares)}")
-        free_lines.append(f"free all - - {counts(names)}")
-
     with open(arguments.out, "w") as out:
-        body = cell_lines + [""] + tie_lines
-        if used:
-            body += [""] + used_lines + [""] + free_lines
-        out.write("\n".join(header(layout, arguments.placed, arguments.used, kinds) + body) + "\n")
+        out.write("\n".join(header(layout, arguments.placed) + cell_lines + [""] + tie_lines) + "\n")
     print(f"spares: wrote {arguments.out}, {len(cell_lines)} spares in {len(clusters)} clusters, "
           f"{flops} flops on chains, {len(tie_lines)} tie nets")
-    if used:
-        free = free_lines[-1].split()[4:]
-        print(f"spares: {len(used_lines)} used, free {', '.join(f'{kind} {count}' for kind, count in zip(kinds, free))}")
 
 
 if __name__ == "__main__":

@@ -177,6 +177,44 @@ proc write_stage {} {
   puts "flow: wrote $base.odb and $base.def"
 }
 
+# list every endpoint that fails setup, with its worst path's start, logic
+# depth and wire share
+# The depth counts the cells after the launching register or port. The wire
+# share is the part of the data path's delay spent between a driver's output
+# and the next input.
+proc report_failing {file} {
+  set out [open $file w]
+  puts $out "# slack_ps depth data_ps wire_pct startpoint endpoint"
+  set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+  foreach path $paths {
+    set points [get_property $path points]
+    set start_pin [get_property [lindex $points 0] pin]
+    set start_inst [expr {[get_property $start_pin is_port] ? "" : [get_full_name [get_property $start_pin instance]]}]
+    set depth 0
+    set wire 0.0
+    set last_out [get_property [lindex $points 0] arrival]
+    foreach point [lrange $points 1 end] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[get_property $pin is_port]} {
+        set wire [expr {$wire + $arrival - $last_out}]
+      } elseif {[get_property $pin direction] eq "output"} {
+        if {[get_full_name [get_property $pin instance]] ne $start_inst} {
+          incr depth
+        }
+        set last_out $arrival
+      } else {
+        set wire [expr {$wire + $arrival - $last_out}]
+      }
+    }
+    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set share [expr {$data > 0 ? 100.0 * $wire / $data : 0.0}]
+    puts $out [format "%.1f %d %.1f %.1f %s %s" [get_property $path slack] $depth $data $share \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $out
+}
+
 # report timing, area and design limits
 # Parasitics are estimated from the placement or the global routes; with
 # "extracted" the caller has read them already.
@@ -196,6 +234,7 @@ proc report_stage {name {parasitics placement}} {
   report_design_area >> $folder/$name.summary.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     >> $folder/$name.summary.rpt
+  report_failing $folder/$name.failing.txt
   puts "flow: $name setup WNS [format %.1f [worst_slack -max]] ps,\
     TNS [format %.1f [total_negative_slack -max]] ps,\
     hold WNS [format %.1f [worst_slack -min]] ps"

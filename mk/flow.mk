@@ -104,6 +104,11 @@ build/hle_bank/final.sha256: build/hle_bank/route.odb flow-recheck
 build/hle_bank/final.odb: build/hle_bank/final.sha256
 	$(call run_stage,hle_bank,flow/finish.tcl,final,build/hle_bank/route.odb)
 
+# each level's final DEF and its list of placed spares, written beside the
+# stages' databases
+build/hle_bank/final.def build/mullite_hle/final.def: build/%/final.def: build/%/final.odb ;
+build/hle_bank/place.spares build/mullite_hle/place.spares: build/%/place.spares: build/%/place.odb ;
+
 # GDS of the partition, streamed by the open layout tool from the final DEF
 # The SRAMs have no layout in the kit and stay empty cells.
 BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and
 again when the mover's algorithm, the key-0 rule, the map clear and the AHB row
-protocol changed. Each row gives the failing case that was shown, its
+protocol changed. The stash mark ECO and the 1.2 GHz grade had reviews of
+their own. Each row gives the failing case that was shown, its
 severity, the fix, and the test or run that covers it. Bench runs are named by
 their plusargs (``+test=NAME``). The cases ``stale``, ``read_hold``,
 ``reset_release``, ``reset_update``, ``crossing_clk`` and ``crossing_both``
@@ -252,6 +253,9 @@ Stash high-water mark ECO
 The plan of the metal-only ECO of release 1.3 (section Stash high-water
 marks) was reviewed twice against the requirements before its layout was
 built. E1 to E5 are the first review's findings and M1 to M5 the second's.
+The ECO's stage, configuration and checks left the build in release 2.0,
+which has the marks in its RTL. The ECO's tests below ran in its build, which
+``make signoff`` still makes on commit ``61692b8``.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +286,8 @@ built. E1 to E5 are the first review's findings and M1 to M5 the second's.
        edits and sets it again on every spare and tie net before it saves.
      - The connect step's log lists each lifted and restored dont-touch,
        and the spare check of the ECO's final layout finds every spare and
-       tie net dont-touch (``make stash-mark-final-check``).
+       tie net dont-touch (``make stash-mark-final-check`` on commit
+       ``61692b8``).
    * - E3
      - A detailed route of the whole block also moves neighbouring nets and
        clock trunks, which moved slack by up to 7 ps, against a flat hold
@@ -310,8 +315,9 @@ built. E1 to E5 are the first review's findings and M1 to M5 the second's.
      - ``eco/stash_mark/start.sha256`` holds both levels' hashes, the ECO
        stops on a difference, and the ECO's files live under ``eco/``
        with only its configuration in ``signoff/``.
-     - The ECO's start check in ``make signoff``, and an empty
-       ``git diff 919c41c`` over the released files.
+     - The ECO's start check in ``make signoff`` on commit ``61692b8``, and
+       an empty ``git diff 919c41c`` over the files of release 1.2 at that
+       commit.
    * - M1
      - The patch loads existing nets (the occupancy registers' and the
        copied address's QN, the read register's D, a reset buffer). The
@@ -355,4 +361,92 @@ built. E1 to E5 are the first review's findings and M1 to M5 the second's.
      - low
      - The table separates the anchors and says that the patch reaches
        further, with repeaters on long nets.
-     - The plan's table and the ECO stage's list of each build.
+     - The table of release 1.3's plan and the ECO stage's list of each
+       build on commit ``61692b8``.
+
+1.2 GHz speed grade
+-------------------
+
+The plan of release 2.0, which implements both levels again at 833 ps in
+release 1.3's outline and pins with the stash marks in the RTL, was reviewed
+once against the requirements and the released project. Its S1 to S5 are
+distinct from the second review's S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The floorplan check holds the hub to 54.0 +/- 1.5%, at most
+       8,392 um2 of its 15,120 um2. Release 1.3 placed 55.3%, and the marks
+       add 66 cells, which left about 20 um2. A register on ``mv_key``
+       (104 flip-flops, about 38 um2) gives 55.62%, and a lookup stage at
+       the top 55.74%, so the top's check fails in the clean run, the only
+       place where it ran.
+     - high
+     - The plan states the hub's area budget and takes fixes that cost no
+       area first (SLVT on the same footprint, placement, skew with a
+       written reason), then narrow registers, then wider ones paid for by
+       spare kinds that release 1.3 left unused. The top's floorplan check
+       joins CI. The top placed 55.1% at 833 ps with no register added.
+     - The top's floorplan check in CI and in the clean run
+       (@@top starting utilization in the clean run@@), and the plan's
+       section Hub area budget against the placed hub.
+   * - S2
+     - A register on ``mv_`` would put a mover command on a partition in
+       the same cycle as a lookup, which the partition interface forbids. A
+       stage in edges 0 to 10 would land every bubble one cycle off, so
+       each SRAM write would cost two lookup clocks, and the hot-flow run
+       would measure about 91% against its bar of 99.9%.
+     - high
+     - None needed, because release 2.0 added no stage. The plan (section
+       Adding a pipeline stage) puts any stage in edges 0 to 10, on ``mv_``
+       or ``mvr_`` or in the mover's hash first into the timing table, then
+       into the pipeline model, then into the RTL, and a lookup stage after
+       edge 11.
+     - ``hotflow`` at 833 ps (``accept_pct_hot``
+       @@accept_pct_hot in the clean run@@) and ``make model``, with the
+       pipeline and the latency of 12 clocks unchanged.
+   * - S3
+     - Both design files gave ``clk`` a ``period_ns`` of 0.943, which
+       sign-off passes to every bench run. The workload on the final netlist
+       would run at 943 ps, and the power check fails a workload whose main
+       clock is slower than the signed-off period, at both levels.
+     - high
+     - ``period_ns`` and ``target_ns`` of ``clk`` are 0.833 in both design
+       files, the constraints set the period once, and each configuration
+       has a period goal of at most 0.833 ns. ``hclk`` stays at 2.5 ns.
+     - The power check at both levels in the clean run, with the workload
+       at 833 ps (@@partition power at the power-virus load@@,
+       @@top power at the power-virus load@@).
+   * - S4
+     - ``make signoff`` signed off the ECO's configuration, and flat timing,
+       the SLVT share, the scan shift, capture and ScanDEF checks, the
+       hand-off views, the layout picture and a CI step read the ECO's
+       build. With the marks in ``rtl/`` the ECO's patch no longer applies,
+       so each of them would fail without its input.
+     - medium
+     - Every such consumer reads the top's own build, and ``make signoff``
+       signs off ``hle_bank`` and ``mullite_hle``. The ECO's files and
+       configuration left the tree and are kept at commit ``61692b8``.
+     - ``make -n signoff handoff`` on a fresh clone, then the clean run
+       (@@SIGNOFF result of both levels in the clean run@@).
+   * - S5
+     - The integration notes publish each top pin's layer and place, and
+       each ``pt_in`` bit faces its ``pt_out`` bit. With 335 ps left inside,
+       a move of ``pt_in_data[k]`` by 1 um would meet the block's budget
+       while the parser's wire missed, so the block would no longer drop
+       into the cluster.
+     - medium
+     - Every top pin keeps release 1.3's name, layer, shape, edge and order
+       through a committed pin list, which the floorplan check compares
+       with the placed and the final top. A pin path that misses stays on
+       the open list.
+     - The floorplan check's ``pin_list`` in CI and in the clean run, and
+       ``make pin-fault``, which passes only when the check fails on a copy
+       with ``pt_in_data[7]`` moved by one track.

@@ -9,6 +9,11 @@ what you need to place, connect, time, power, test and program it. The ports
 and registers themselves are specified in the Interface document, and the
 sizes and budgets are derived in the plan.
 
+Release 2.0 is the block's 1.2 GHz speed grade, with ``clk`` at 833 ps. It
+is a drop-in for release 1.3 in the cluster, with the same outline, pins,
+supplies and bumps, and a lookup is still answered 12 clocks after it is
+accepted.
+
 Placement and pins
 ------------------
 
@@ -18,9 +23,11 @@ stage to its east. The block routes its signals on M1 to M7 and builds its
 supply grid on M7, M8 and M9 over the whole die, so route no chip wire across
 it. The pass-through bus is the only path across.
 
-Coordinates below are pin centres from the block's lower-left corner, as
-placed in the final layout of the clean sign-off run of commit ``919c41c``,
-where they stand as in release 1.0.
+Coordinates below are pin centres from the block's lower-left corner. They
+have not moved since release 1.0. From release 2.0 the floorplan check holds
+every signal pin of the placed and the final layout to release 1.3's pin
+list (``flow/settings/mullite_hle.pins``), in name, layer, shape, place,
+edge and order.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -120,7 +127,7 @@ Clocks and resets
      - Scan shift
      - Notes
    * - ``clk``
-     - 943 ps (1.06 GHz)
+     - 833 ps (1.2 GHz)
      - 10 ns
      - Engine and pass-through bus. The block's tree balances its own
        registers, its five SRAMs and the partitions' clock pins.
@@ -184,12 +191,12 @@ registers is in the block's timing views.
    * - ``req_*`` inputs, ``req_ready``, ``resp_*``
      - ``clk``
      - 425
-     - 490
+     - 380
      - 9,547
    * - ``pt_in_*``, ``pt_out_*``
      - ``clk``
      - 470
-     - 445
+     - 335
      - 9,502
    * - ``ahb_*``, ``hresetn`` (input only)
      - ``hclk``
@@ -199,7 +206,7 @@ registers is in the block's timing views.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
      - 300
-     - 615
+     - 505
      - 9,672
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``hclk``
@@ -213,7 +220,7 @@ registers is in the block's timing views.
      - 4,972
 
 ``rst_n`` is bounded to one ``clk`` period from the port into its synchronizer
-(943 ps in func and 10 ns in shift), without clock latency and without a hold
+(833 ps in func and 10 ns in shift), without clock latency and without a hold
 check. The crossings between ``clk`` and ``hclk`` are bounded the same way
 inside the block and need nothing from you. The pass-through bus has exactly
 two registers inside the block, so its latency is two clocks.
@@ -223,13 +230,16 @@ because it reaches flip-flops and clock gates of each, and its budget counts
 from each clock's mean arrival like the other ports. It may change only
 within the 5,000 ps that follow a clock edge, and never before the edge, so
 that it has settled at every register by the next edge 10 ns later. Inside
-the block the top's tree reaches the partitions' pins 585 ps after the block's
-pin at SS, and each partition's tree reaches its last load, the test enable
-of a clock gate, 541 ps after the partition's pin. With the whole 5,000 ps
-used outside, 3,697 ps of setup slack are left at the partitions' pins. Every
-``scan_en`` path meets hold at FF with at least 10.4 ps, the worst hold slack
-of the shift mode across the hierarchy. These figures come from the clean
-sign-off run of commit ``919c41c``.
+the block the top's tree reaches the partitions' pins
+@@scan_en delay, top pin to partition pins, SS@@ after the block's pin at
+SS, and each partition's tree reaches its last load, the test enable of a
+clock gate, @@scan_en delay, partition pin to last load, SS@@ after the
+partition's pin. With the whole 5,000 ps used outside,
+@@scan_en setup slack at the partitions' pins@@ of setup slack are left at
+the partitions' pins. Every ``scan_en`` path meets hold at FF with at least
+@@worst shift hold slack at FF, flat@@, the worst hold slack of the shift
+mode across the hierarchy. These figures come from release 2.0's clean
+sign-off run.
 
 Around a capture pulse, let ``scan_en`` fall within the window after the last
 shift edge, so that the capture edge finds it at 0 at every register, and let
@@ -262,14 +272,18 @@ the partitions' pins and the top's cells) and 0.5% inside each partition. The
 sign-off of both levels feeds each rail at the bump points as ideal sources,
 so the whole 3% is used from the bumps down. Your package, bumps and anything
 above M9 must therefore hold each bump at the nominal 0.7 V out of the chip's
-own budget. In the clean sign-off run of commit ``919c41c`` the top dropped
-0.66% on VDD and 0.62% on VSS and the partition 0.19% on each, so the
-hierarchy takes 0.85%, or 1.07% at 1.25 times the power.
+own budget. In release 2.0's clean sign-off run the top dropped
+@@top static drop, VDD and VSS@@ and the partition
+@@partition static drop, VDD and VSS@@, so the hierarchy takes
+@@hierarchy drop, worst rail@@, or @@hierarchy drop at 1.25 times@@ at 1.25
+times the power.
 
 For sizing your supply, take the power of the block at the power-virus
-workload from the latest sign-off run. Its 64.4 mW (clean run of commit
-``919c41c``, partitions included) gives 80.5 mW at 1.25 times, or 115 mA per
-rail at 0.7 V, which is about 7.2 mA per bump on average.
+workload from the latest sign-off run. Its
+@@block power at the power-virus load, partitions included@@ (release 2.0's
+clean run) gives @@1.25 times that power@@ at 1.25 times, or
+@@current per rail at 0.7 V@@ per rail at 0.7 V, which is about
+@@current per bump@@ per bump on average.
 
 Test
 ----
@@ -289,16 +303,17 @@ clocks.
      - Path
    * - 0 to 15
      - ``clk``
-     - 1,179 to 1,181
-     - 435 or 436 of the top's own flops, then chain *c* of partition *p*
-       for chain 4 *p* + *c* (744 or 745 flops)
+     - @@flops per clk chain@@
+     - @@top's own flops per clk chain@@ of the top's own flops, then
+       chain *c* of partition *p* for chain 4 *p* + *c*
+       (@@flops per partition chain@@ flops)
    * - 16
      - ``hclk``
-     - 218
+     - @@flops on chain 16@@
      - The AHB-Lite slave's flops and four spare flops.
 
 The chains hold the spare flip-flops too (see Spare cells). The lengths are
-those of the clean sign-off run of commit ``919c41c``. Some
+those of release 2.0's clean sign-off run. Some
 chains invert between ``scan_in`` and ``scan_out``, and the order, the lengths
 and the inversion change with each stitching. Take them from the scan chain
 descriptions below, which ``make handoff`` writes from the final layouts. The
@@ -547,10 +562,10 @@ Hand-off views
 ``make handoff`` collects the views for chip integration in
 ``build/handoff/`` from the final layouts of both levels. Like the flow's own
 targets, it first brings those layouts up to date where their inputs have
-changed. From release 1.3 the top's views are written from the stash mark
-change's final layout (``build/stash_mark``). The views of release 1.3.1
-were written by ``make handoff`` on the build of the clean sign-off run of
-commit ``61692b8``, and no layout was rebuilt for them.
+changed. The top's views are written from the top's own final layout
+(``build/mullite_hle``). Releases 1.3 and 1.3.1 wrote them from the stash
+mark change's layout instead, as ``make handoff`` on commit ``61692b8``
+still does.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +589,8 @@ commit ``61692b8``, and no layout was rebuilt for them.
    * - ``views/mullite_hle.lib``, ``views/mullite_hle_typical.lib``,
        ``views/mullite_hle_fast.lib``
      - Timing models at SS, TT and FF for chip timing, from the functional
-       constraints without the port drivers and without the case analysis
+       constraints (``clk`` at 833 ps) without the port drivers and without
+       the case analysis
        on ``scan_en``, so that they carry its setup and hold checks against
        ``clk`` and ``hclk``.
      - ``flow/views.tcl`` in the router, one session per corner, each reading
@@ -703,7 +719,8 @@ At the top, the two clusters nearest the AHB-Lite slave's flops contain two
 more flops each, of kind ``hdff``, clocked by ``hclk``. A cluster is named
 ``cNN`` and its cells ``spare_cNN_KIND_N``, for example ``spare_c04_nand2_1``.
 The partition holds 192 spare cells, 24 of them flops, and the top holds 596
-of its own, 78 of them flops.
+of its own, 78 of them flops. Release 2.0 uses none of them, so all 1,364
+spares of the block are free.
 
 Every input of a spare is on a tie net of its own cluster, except a flop's
 CLK, SE and SI. A flop's CLK is a leaf of its clock's tree with no clock gate
@@ -736,13 +753,6 @@ holds ``-``.
    * - ``tie``
      - net, tie cell, level (0 or 1), and the net's loads as
        ``instance/pin`` separated by commas
-   * - ``used``
-     - instance, function, and each pin that a metal-only change connected,
-       as ``pin=net`` (after a change only)
-   * - ``free``
-     - region, x and y of its middle in um, and the count of unused spares
-       of each kind, in the order that the comment gives (after a change
-       only)
 
 A flop's position counts the flops of its chain from ``scan_in``, the first
 flop being 1, and a partition's chain inside a chain of the top counts as its
@@ -755,26 +765,6 @@ number of flops. For example::
 listed is missing from the final layout, if a spare flop is on no chain, or
 if a line of the DEF or of the list cannot be read.
 
-After a metal-only change at the top, the top's map is written from the
-change's final DEF and its list of used spares (see Metal-only changes).
-For the stash mark change these are the defaults; for another change name
-them::
-
-   make handoff HANDOFF_TOP_DEF=build/stash_mark/final.def \
-     SPARE_USED=build/stash_mark/eco/spares_used.txt
-
-The map then also has a ``used`` record for each spare that the change took
-and a table of ``free`` records. The table has one record for each cluster
-(``c00`` and on), one for each row of the grid, counted from the south
-(``row01`` and on, with ``-`` for x), and one for the whole level (``all``).
-A grid row spans the hub, so its record counts what is left across the hub
-within half a row pitch (7.2 um at the top) of its height. A tie net whose
-loads were all taken shows ``-``. The map fails if a listed spare is no spare
-of the layout, has another cell, or has a listed pin on another net. Only the
-spare map follows ``HANDOFF_TOP_DEF``. The other views are written from the
-top that ``HANDOFF_TOP`` in ``mk/handoff.mk`` names, the stash mark
-change's.
-
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
@@ -784,30 +774,11 @@ To use a spare, take its inputs off the tie net, connect them and its output
 to the logic, and route the new connections. A flop's CLK, SE and SI stay as
 they are. Choose spares from the map, nearest to the logic that you change.
 
-The change lists the spares that it used, one line each, with the instance,
-its cell, the function that it serves and every pin whose net it set or
-names, as ``pin=net``. Lines that begin with ``#`` are comments::
-
-   spare_c11_ao21_0 AO21x1_ASAP7_75t_L read_or[1] A1=spare_c11_hi A2=eco_r01_1 B=eco_r23_1 Y=eco_read1
-
-A listed input may stay on its cluster's tie net, as ``A1`` does where an
-AO21 serves as a two-input OR. A pin that is not listed keeps the release's
-wiring, so a used flop keeps its CLK, SE and SI, and its QN stays on the chain
-and may gain loads.
-
-The floorplan check reads the list from the environment variable
-``SPARE_USED``, and ``make stash-mark-final-check`` runs it on the stash
-high-water mark change. With the list, the check requires every listed pin on
-its listed net, exactly one driver on each input of a used spare, a load on
-each of its outputs, and dont-touch on every spare and tie net. Like the free
-spares, the used ones keep their cell, place, clock and scan enable, and each
-flop stays on a chain of its clock. A free spare keeps its ties and open
-outputs. A spare that is wired otherwise
-and is not in the list fails the tie or output check, which names it as not
-in the list. The check also prints the used and free spares of each kind.
-``make eco-spare-fault`` shows it failing on a copy of the change's layout
-with one free gate's input joined to a used gate's output and one used spare
-moved.
+As released, the floorplan check requires every spare's inputs on its
+cluster's ties and its outputs open, but for a flop's QN on its chain, and
+the spare map has no record of use. A change that uses spares must
+therefore give the check its list of used spares and their pins, and the map
+a record of each, as release 1.3's change did.
 
 The change may alter the wires on M1 to M6 and the vias V1 to V5 in the
 partition, and M1 to M7 with V1 to V6 at the top. The router's signal layers
@@ -817,19 +788,14 @@ on M1. The cells, the fill, the taps and V0 are never changed. A change to
 top places one layout four times.
 
 The start database of a change is the release's final database, which
-``make signoff`` rebuilds on the release's commit. For the partition that is
-``build/hle_bank/final.odb``. For the top it is release 1.3.1's, the stash
-high-water mark change applied to release 1.2's layout
-(``build/stash_mark/final.odb``), so the next change at the top starts from
-that database and from the spare map of release 1.3.1, in which the spares
-that the marks use are marked. Take it from a build of release 1.3.1's
-commit, not of release 1.3's: a build of release 1.3 could place the marks
-on other spares (section Release 1.3's change). The change has a sign-off configuration of its own
-with the same limits and a ``[frozen]`` table that compares its final layout
-with that start::
+``make signoff`` rebuilds on the release's commit. For release 2.0 these are
+``build/hle_bank/final.odb`` and ``build/mullite_hle/final.odb``, rebuilt by
+``make signoff`` on release 2.0's commit. The change has a sign-off
+configuration of its own with the same limits and a ``[frozen]`` table that
+compares its final layout with that start::
 
    [frozen]
-   start = "build/stash_mark/final.def"
+   start = "build/mullite_hle/final.def"
    keep = ["base_layers", "pins", "pin_order", "outline"]
    layers = ["M8", "M9", "V7", "V8"]
 
@@ -839,71 +805,13 @@ pins, and ``outline`` the same die and core. ``layers`` names the layers
 whose wires and vias must stay as they are, here the top's supply layers.
 Run ``signoff help logic`` for the other entries of the table.
 
-Release 1.3's change
-~~~~~~~~~~~~~~~~~~~~
+Releases 1.3 and 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~
 
-The stash high-water marks (0x0150 to 0x015C) were added to release 1.2's
-top by a metal-only change, kept in ``eco/stash_mark``. Its RTL, model and
-testbench changes are patches that make applies to a copy, its layout stage
-starts from release 1.2's final top layout after checking its SHA-256 sum,
-and ``signoff/mullite_hle_stash_mark.toml`` signs it off. The partitions do
-not change.
-
-Release 1.3.1 builds the same change with a plan that follows from its
-inputs alone. In release 1.3 the choice of spares depended on the
-interpreter's string hash seed, which differs from process to process, so
-two clean builds of release 1.3 could use different spares (178 in its
-record, 173 in another build) and reroute a different number of nets. From
-release 1.3.1 every build gives one layout, whose final DEF has the SHA-256
-sum ``410595b05b4e2e5c520c4e3b6f111091c980e3cd0bbbf79b83a0113233186fc3``.
-The table and the figures below are release 1.3.1's.
-
-.. list-table:: Spares that the change uses
-   :header-rows: 1
-   :widths: 12 10 12 66
-
-   * - Kind
-     - Used
-     - Free after
-     - Function
-   * - ``dff``
-     - 16
-     - 58
-     - The 16 mark bits
-   * - ``ao21``, ``oa21``
-     - 17, 20
-     - 20, 17
-     - The four comparators, address bit 4, the read terms
-   * - ``ao22``
-     - 18
-     - 19
-     - Mark bits and read terms
-   * - ``nand2``, ``nor2``
-     - 27, 28
-     - 47, 46
-     - Mark bits, clears, decodes
-   * - ``inv``, ``inv4``
-     - 25, 15
-     - 49, 22
-     - Polarity, decodes, inverter-pair repeaters
-   * - ``buf``
-     - 20
-     - 17
-     - The marks' reset and repeaters
-   * - ``xor2``, ``hdff``
-     - 0, 0
-     - 37, 4
-     -
-
-The 186 used spares come from 25 clusters, c00 to c26 but c02 and c25, in
-the lower half of the hub, around the mover's occupancy registers, the
-AHB-Lite decode and the bridge's read register. Clusters c02, c25 and c27 to
-c36 are untouched. The change rerouted 270 nets: the new nets, the nets that gained
-a load (the occupancy registers', the copied address's, the address bits',
-the engine reset's and the spare flip-flops' QN), the read register's old D
-nets and address bit 4, which lost one, and the tie nets of every used
-cluster. Its wires lie on M2 to M7 with vias V1 to V6. M8, M9 and their vias,
-and every other net's wires, are as in release 1.2. The hand-off spare map
-lists each used spare with its function and its changed pins, and counts the
-free spares by cluster and by grid row. The release record gives the
-figures of the clean run.
+Release 1.3 added the stash high-water marks to release 1.2's top by a
+metal-only change, and release 1.3.1 builds the same change with a spare
+plan that does not depend on the interpreter's hash seed. ``make signoff``
+on commit ``61692b8`` builds release 1.3.1 (final DEF SHA-256
+``410595b0...``), and release 1.3's own clean run was of commit
+``cb33fb1``. The records of both releases, with the spares that the change
+used, are in runs/.

@@ -29,7 +29,7 @@ asynchronous.
      - Description
    * - ``clk``
      - in
-     - Engine clock, 943 ps.
+     - Engine clock, 833 ps.
    * - ``rst_n``
      - in
      - Engine reset, active low, asynchronous. It takes effect at once and
@@ -461,9 +461,9 @@ another size ends with ERROR.
      - Stash occupancy of partitions 0 to 3.
    * - 0x0150 to 0x015C
      - R
-     - Stash high-water mark of partitions 0 to 3, added in release 1.3.
-       [3:0] the highest occupancy that the partition's stash has held
-       since the ``clk`` domain's reset, [31:4] zero.
+     - Stash high-water mark of partitions 0 to 3. [3:0] the highest
+       occupancy that the partition's stash has held since the ``clk``
+       domain's reset, [31:4] zero.
    * - 0x4000 to 0x5FFF
      - R/W
      - Outer table. Address = 0x4000 + SRAM x 0x800 + row x 8 + word x 4.
@@ -511,3 +511,25 @@ then takes one write of each row of the map's range in each partition, and one
 stash sweep in each, and STATUS[1] is 1 until it is done. Updates wait behind
 it, so ``req_ready`` stays 0 while ``MOVER_QUEUE`` updates wait. Software
 must clear a map before it reuses its descriptor or its rows.
+
+Change history
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Release
+     - Change at the ports and registers
+   * - 1.0
+     - First release, with ``clk`` at 943 ps. Reads of 0x0150 to 0x015C end
+       with ERROR as unmapped addresses.
+   * - 1.1, 1.2
+     - None.
+   * - 1.3
+     - The stash high-water marks at 0x0150 to 0x015C.
+   * - 1.3.1
+     - None.
+   * - 2.0
+     - ``clk`` at 833 ps (1.2 GHz). No change of ports, registers or
+       latency.

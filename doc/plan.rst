@@ -359,12 +359,46 @@ for one cycle when the mover asks for a bubble, for one cycle under the
 response rule above, for one cycle for each AHB table access, and while the
 count of accepted updates not yet answered equals ``MOVER_QUEUE``.
 
+Adding a pipeline stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mover asks for a bubble a fixed number of cycles ahead, from constants
+built on the lookup pipeline's depths (``RESULT_LATENCY``, ``PROBE_LATENCY``
+and ``HASH_LATENCY`` in ``hle_mover``, and the leads derived from them). The
+mover's pipeline model (Model check of the mover, section Pipeline model) is
+built on the same latencies. A stage in edges 0 to 10, on the ``mv_`` or
+``mvr_`` channels or in the mover's hash would move every bubble one cycle
+off the slot that it was asked for, so each SRAM write would cost two lookup
+clocks, and the hot-flow run would measure about 91% against its bar of
+99.9%. A register on ``mv_`` would also put a mover command on a partition
+in the same cycle as a lookup, which the partition interface forbids.
+
+Such a stage therefore goes first into the lookup pipeline table above, then
+into the pipeline model, checked with ``make model``, and only then into the
+RTL with the constants derived again. The hot-flow run and the mover's own bench
+judge the result. A stage that only the lookup path needs goes after edge 11,
+where no bubble depends on it, and adds one clock of latency. Release 2.0
+added no stage, so the latency of 12 clocks, the bubbles and the cycle model
+are those of release 1.0.
+
 Clocks and resets
 -----------------
 
 ``clk`` clocks the whole engine, its five SRAMs, the four partitions and the
 pass-through registers. ``hclk`` clocks the AHB-Lite slave alone. The two are
 asynchronous.
+
+Release 2.0 is the block's 1.2 GHz speed grade. ``clk`` has a period of
+833 ps at SS (0.63 V, 100 C, 5% OCV) at both levels, with 28 ps of setup and
+8 ps of hold uncertainty. Releases 1.0 to 1.3.1 ran it at 943 ps (1.06 GHz),
+which stays the longest period that the specification allows. ``hclk`` keeps
+2.5 ns, and both clocks run at 10 ns in the shift mode. The period is set
+once, as ``clk_period`` in ``constraints/speed_grade.sdc``, which the
+functional mode of each level reads. The design files give ``clk`` 0.833 ns
+as its period and target, so that the workload runs at the signed-off
+period, and each sign-off configuration has a goal of at most 0.833 ns and
+records the highest frequency at SS that the setup slack leaves
+(``fmax_ss_ghz``).
 
 ``rst_n`` sets the two flip-flops of the reset synchronizer asynchronously,
 and is released through them into the active-high synchronous reset ``rst``
@@ -594,12 +628,21 @@ Every figure is an estimate in part, because the SRAMs' power is the
 specification's figure rather than a characterized one, and the activity is
 that of the power-virus workload in the RTL simulation.
 
+The table is at 943 ps. At 833 ps the power, and with it the drop, rises by
+at most 943 / 833 = 1.13 times, which gives at most 1.12% at 1.25 times the
+power against the limit of 3%, so the split between the levels stands.
+
 Floorplan
 ---------
 
 The die is about 2:1 with its long side east-west. The four partitions stand
 in two pairs, with the hub of the top between the pairs and a routing channel
 between the north and the south partitions.
+
+The 1.2 GHz grade is a drop-in for the cluster. Release 2.0 keeps the die
+and the core of each level, the top's pins, the supplies and the bumps of
+release 1.3, and only the clock period changes. The outlines derived below
+were fixed at the first RTL freeze and stand for every release.
 
 .. list-table:: Partition placement
    :header-rows: 1
@@ -694,6 +737,29 @@ cells) / 0.54 over the core height of 187.9 um gives 80.46 um. The die is then
 which is 2.07:1. The channel between the pairs is 11.93 um after track
 alignment, within the 12 um limit. It holds only the pass-through bus's port
 buffers, at its two ends, and its wires.
+
+Hub area budget
+~~~~~~~~~~~~~~~
+
+The floorplan check holds each level's starting utilization to
+54.0 +/- 1.5%, so the hub's cells, taps and SRAMs may take at most 55.5% of
+its 15,120 um2, which is 8,392 um2. Release 1.3's top placed 55.3%. With the
+marks in the RTL, release 2.0's top placed 55.1% at 833 ps (about
+8,330 um2), which leaves about 60 um2, and the partition placed 54.2%. A
+register on ``mv_key`` alone is 104 flip-flops, about 38 um2, and a lookup
+stage at the top takes over 150, so a timing fix at the top spends area only
+when nothing else serves. Fixes are taken in this order:
+
+#. SLVT on the same footprint, within the limit of 25% of cells,
+#. placement,
+#. clock skew at the path's registers, with its reason written beside it,
+#. a narrow register, and
+#. a wider register, paid for by spare kinds that release 1.3's change left
+   unused (``xor2`` and ``hdff``), as long as every logic cell keeps a
+   cluster within 20 um.
+
+Release 2.0 needed nothing beyond the flow's own repair after the clock tree,
+which sizes, buffers and chooses SLVT where it helps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -810,7 +876,8 @@ cell to its nearest cluster. A grid point on an SRAM or its halo gets no cluster
 leaves out 15 of the top's 52 points, along the two SRAM columns, and the
 logic between the columns is then served by the clusters beside them. The
 partition has 12 clusters (192 cells) and the top 37 (596 cells), each about
-2% of the level's placed instances. No cluster falls in a channel, in the pin
+2% of the level's placed instances. In release 2.0 every spare is free, 1,364
+in the whole block. No cluster falls in a channel, in the pin
 band, in an SRAM's halo or in a partition's keep-out.
 
 The spares are added after global placement and ahead of the scan stitching,
@@ -823,9 +890,8 @@ stitched again. The flow's dont-use list also bars every scan flip-flop size
 from the repairs. The floorplan check counts the spares by kind on the placed
 and on the final layout, compares each with the place that the place stage
 listed, and measures the largest distance from a logic cell to the nearest
-cluster's centre. On the final layout of a metal-only change it also reads
-the change's list of used spares and holds the used spares to their listed
-pins (integration, section Metal-only changes).
+cluster's centre. It also requires every spare's inputs on its cluster's ties
+and its outputs open, but for the flip-flops' QN on the chains.
 
 RTL freeze
 ~~~~~~~~~~
@@ -834,13 +900,48 @@ The RTL was frozen at commit ``e006181``. From then on an RTL change needs a
 reason from a report, a review or a failing test. One such change followed:
 commit ``430d3dd`` sets the reset synchronizer asynchronously, because the
 gate simulation of the sign-off command, which starts from random states,
-failed in the cycles before the synchronizer had flushed. After release 1.2
-the RTL under ``rtl/`` stays as released, and a later change is made as a
-metal-only ECO with its RTL as a patch (section Stash high-water marks). The
-first is the stash high-water marks of release 1.3, because firmware that
-polls the stash occupancy misses a stash that fills and drains between two
-polls. The outline derived above
-from the measured areas at 54% starting utilization is fixed with it:
+failed in the cycles before the synchronizer had flushed. Releases 1.0 to
+1.3.1 keep that RTL, and release 1.3 added the stash high-water marks to
+release 1.2's layout as a metal-only change (section Stash high-water
+marks).
+
+Release 2.0 implements both levels again at 833 ps. Its RTL freeze is at
+commit ``2d6d3a5``, which takes the marks into ``rtl/``, and was declared
+once the placed and clock-tree timing at SS met 833 ps at both levels. The
+trial that decided it ran the released flow with only the period changed.
+Setup WNS at SS in the flow's timer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Stage
+     - Partition
+     - Top
+   * - Global placement
+     - +190.1 ps
+     - -52.8 ps, 30 failing endpoints
+   * - Placement, after repair
+     - +138.7 ps
+     - -51.5 ps, 7 failing endpoints
+   * - Clock tree, before its repair
+     -
+     - -96.2 ps, 118 failing endpoints
+   * - Clock tree, after repair
+     - +124.7 ps
+     - +7.1 ps (hold +7.0 ps)
+   * - Routing, router's estimate
+     - +122.6 ps
+     - +34.6 ps after the timing ECO stage of the routed top
+
+Before the clock tree's repair, 90 of the top's failing endpoints were the
+bus's outputs, with 43% of their delay in wire, and 22 were paths from the
+partitions' pins to the result register. The flow's repair met every one,
+and so did the mover's ``head_index`` to ``plan_count`` path, which was
+expected to miss by about 55 ps. No RTL change beyond the marks was needed.
+
+The outline derived above from the measured areas at 54% starting
+utilization was fixed at the first freeze, and release 2.0 keeps it:
 
 .. list-table::
    :header-rows: 1
@@ -881,10 +982,21 @@ Pins
    * - ``pt_out_*``
      - East, beside the channel
 
+The cluster's wires to the filter cores, the parser and the action stage are
+laid to the top's pins, so every pin keeps its name, layer, shape, place,
+edge and order from release 1.3. ``flow/settings/mullite_hle.pins`` lists
+the 1,524 signal ports as release 1.3's final top layout placed them (DEF
+SHA-256 ``410595b0...``), written by ``scripts/write_pin_list.py``. The
+floorplan check compares the placed and the final top with the list (check
+``pin_list``), and ``make pin-fault`` shows it failing on a copy of the
+placed top with ``pt_in_data[7]`` moved by one track. A pin path that misses
+its budget is listed in ``signoff/pending`` and is never met by moving the
+pin.
+
 Budgets
 -------
 
-.. list-table:: Port budgets at 943 ps
+.. list-table:: Port budgets at 833 ps
    :header-rows: 1
    :widths: 40 30 30
 
@@ -893,21 +1005,31 @@ Budgets
      - Left inside
    * - Request input to the first register
      - 425 ps
-     - 943 - 425 - 28 = 490 ps
+     - 833 - 425 - 28 = 380 ps
    * - Last register to the response output
      - 425 ps
-     - 490 ps
+     - 380 ps
    * - Pass-through bus, each side
      - 470 ps
-     - 445 ps
+     - 833 - 470 - 28 = 335 ps
    * - Top register to partition register, each side of the boundary
      - 300 ps
-     - 615 ps
+     - 833 - 300 - 28 = 505 ps
+
+The budgets outside keep their values in picoseconds from release 1.0, so
+every path inside has 110 ps less than at 943 ps. The bus's 335 ps take it
+from its west pins across a partition on M6 to its first register in the
+hub. An SRAM read takes about 240 ps of a stage (218 ps from clock to data
+in the kit's typical view, plus the 10% derate), which leaves about 565 ps
+for the logic behind it.
 
 The partition's inputs and outputs are budgeted at 300 ps each. The top drives
 ``lk_`` from a register and ``mv_valid`` through one gate after a register, and
 registers ``lkr_`` and ``mvr_`` directly, so its side needs about 100 to 150
-ps. The partition registers at its pins and keeps 615 ps on each side.
+ps. The split stays at 300 ps on each side at 833 ps, and the partition,
+which registers at its pins, keeps 505 ps on each side. The split only
+budgets each level's own timing. Flat timing across the hierarchy times the
+real paths through the boundary and is the check.
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` in the constraints. Outputs
 carry 5 fF at the top and 3 fF at the partition. The chains' scan ports have
@@ -1056,162 +1178,26 @@ wires across the channel.
 Stash high-water marks
 ----------------------
 
-Release 1.3 adds one register per partition at 0x0150 to 0x015C, the highest
-stash occupancy since the ``clk`` domain's reset (interface, section Register
-map). Release 1.2's base layers are taken as made, so the marks are built at
-the top from its spare cells and joined with metal and vias alone. The
-partitions do not change. The change is kept in ``eco/stash_mark``: the RTL,
-model and testbench patches, the design file that names the patched copy,
-the make rules and the scripts of the ECO stage.
+Each partition has a stash high-water mark, read at 0x0150 to 0x015C
+(interface, section Register map). The four marks are 4-bit registers in
+``hle_counters``, cleared by the ``clk`` reset. A mark takes the partition's
+stash occupancy at the edge after the occupancy first exceeds it, so it
+holds the highest occupancy since the reset, one cycle behind. Deletes,
+moves and map clears lower the occupancy, never the mark. The AHB-Lite
+decode maps the four words as read-only counter words 20 to 23, after the
+occupancy words. Firmware that polls the occupancy can miss a stash that
+fills and drains between two polls, and one read of a mark shows it.
 
-Logic
-~~~~~
-
-Each mark is four spare flip-flops on the ungated ``clk``. The spare
-flip-flop has only QN and no reset, so each mark bit ``m`` is stored true,
-read as ``nm`` from QN and turned back by an inverter, and the reset is a
-synchronous clear through the last gate ahead of D. The occupancy registers
-of the mover also give only QN (``nocc``). With these polarities the
-comparison needs no further inverter. Bit by bit from bit 0,
-
-* ``ng0 = nocc0 | m0`` and ``ngi = MAJ(nocc_i, m_i, ng_(i-1))``, so that
-  ``ng3`` is 1 when the occupancy is not above the mark. Each majority is an
-  OA21 and an AO21.
-* ``gt = ~ng3``, and ``D_i = ~rst & (ng3 ? m_i : occ_i)``, built either as
-  ``NOR2(rst, AO22(ng3, nm_i, gt, nocc_i))`` or, where no AO22 is near, as
-  ``NOR2(rst, NAND2(NAND2(ng3, nm_i), NAND2(gt, nocc_i)))``.
-
-The read multiplexer joins the word at the bridge's read register. That
-register is loaded only through its clock gate, while a counter read or a
-table read is taken, and its D is then the counter value, which is 0 for
-words 20 to 23, or the table data. ``base`` decodes word bits [4:2] = 101 of
-the bridge's copied address with the copy not a table access, the two low
-bits select the partition, and each of the four low data bits gets
-``D_new = D_old | sel0 & m0 | sel1 & m1 | sel2 & m2 | sel3 & m3`` from two
-AO22 and two OA21 with B tied high (each an OR2). The counter value's path
-into the register has the least slack of the paths that the patch touches
-(166 ps at SS in release 1.2), so ``D_old`` passes one OA21x2 only, and the
-copied address bits, which drive the counters' read decode, each get one new
-load, an inverter beside their flip-flop. The AHB-Lite slave's decode sees
-address bit 4 as 0 when bits [15:5] are 0x00A, so that 0x0150 to 0x015C
-decode as the readable, read-only counter words 0x0140 to 0x014C, while the
-captured address keeps the true bit. This takes 11 gates and moves only the
-decode's loads of bit 4, not the address registers'.
-
-.. list-table:: Cells of the patch against the top's spares
-   :header-rows: 1
-   :widths: 14 10 28 16 12
-
-   * - Kind
-     - Needed
-     - Use
-     - Free within 30 um of the anchors
-     - Free in all 37 clusters
-   * - ``dff``
-     - 16
-     - Mark bits
-     - 38
-     - 74
-   * - ``inv``, ``inv4``
-     - 26, and 14 in repeaters
-     - ``m``, ``gt``, address bits, table flag, ``nbase``, inverter pairs
-     - 38, 19
-     - 74, 37
-   * - ``ao21``
-     - 17
-     - Comparators, address bit 4
-     - 19
-     - 37
-   * - ``oa21``
-     - 20
-     - Comparators, read terms
-     - 19
-     - 37
-   * - ``ao22``
-     - 18
-     - 10 mark bits, 8 read terms
-     - 19
-     - 37
-   * - ``nor2``
-     - 28
-     - Clears, decodes
-     - 38
-     - 74
-   * - ``nand2``
-     - 27
-     - 6 mark bits, decodes
-     - 38
-     - 74
-   * - ``buf``
-     - 4, and 16 in repeaters
-     - The marks' reset, one per mark, and repeaters
-     - 19
-     - 37
-
-The anchors are the mover's occupancy registers (about x 203, y 50 um), the
-bridge's copied address (x 192, y 35) and read register (x 195 to 200, y 54
-to 114), and the AHB-Lite decode (x 189, y 13), and 19 clusters lie within
-30 um of one of them. Only 11 lie within 30 um of the occupancy registers,
-and the AO21, AO22 and OA21 are one to a cluster, so the patch reaches
-further: the ECO stage places each gate on the free spare of its kind that
-least lengthens its wires, with wire beyond 30 um counted three times. A net
-that runs more than 40 um from its driver to a load then gets a spare BUFx4
-between them, or an inverter pair of one cluster where no buffer is free
-nearer. The assignment is improved by simulated annealing from a fixed
-random seed, and every sum of wire lengths runs over the signals in sorted
-order, so that the plan follows from the anchors and the blocked list alone.
-A sum taken in the order of a Python set follows the interpreter's string
-hash seed, differs in its last bits, and leads the annealing to other moves:
-release 1.3's plan did so, and gave 172 to 179 spares from one start under
-three seeds. ``make stash-mark-seed-check`` runs the plan under three seeds
-and compares the lists byte for byte. The ECO stage's list
-(build/stash_mark/eco/plan.log) gives the figures. Release 1.3.1 uses 186
-spares from 25 clusters (c00 to c26 but c02 and c25), with 23 repeaters (16
-buffers and 7 inverter pairs), and changes 270 nets. The marks' reset is
-taken from the nearest buffer of the engine reset's tree through one spare
-BUFx4 for each mark.
-
-Flow
-~~~~
-
-The start is release 1.2's final top layout, rebuilt by make from the
-unchanged files with the thread count pinned. Its final DEF and the
-partition's must have the SHA-256 sums that a clean build of release 1.2
-wrote, which ``eco/stash_mark/start.sha256`` records, and the ECO stops on a
-difference. The stage then
-
-#. lists the anchors in the start (the occupancy registers' QN nets, the
-   copied address and table flag, the read register's D pins, the address
-   bits after their port buffers, the engine reset's tree) and the free
-   spares,
-#. writes the patch's gate list and assigns each gate to a free spare of its
-   kind by wire length, with repeaters on long nets (first checkpoint),
-#. lifts dont-touch from the spares and tie nets that it edits, cuts each used
-   input from its tie, connects, and sets dont-touch again on every spare and
-   tie net (second checkpoint, the connected layout),
-#. routes only the changed nets: in a scratch session every other net is made
-   special, with its shapes as special wires, so the router cannot move it,
-   and the new wiring is spliced into the connected layout (third
-   checkpoint). A changed net is every new net and every net that gains or
-   loses a pin, so the tie nets of the used spares, the read register's old
-   D net and address bit 4 are routed again too. A spare pin that the held
-   wires shut in stops the router, and the stage then writes the gate list
-   again without that spare, and
-#. extracts, reports the timing, slew and capacitance of the patch's nets,
-   and writes the final layout and its GDS.
-
-A detailed route of the whole block would also move neighbouring nets and
-the clock trunks, and such moves changed slack by up to 7 ps on this kit,
-against a flat hold margin of 10.4 ps in release 1.2. Holding every other
-net keeps their wires as released. The paths of the block can still change
-where they pass a net that the patch loads (an anchor), which is why the
-critical anchors take one load beside their driver. The sign-off command
-times every endpoint of both modes at both corners, and flat timing times
-the whole block, so a loss anywhere shows there.
-The ECO's sign-off configuration has a ``[frozen]`` table with release 1.2's
-final DEF as the start, keeps the base layers, pins, their order and the
-outline, allows wires and vias on M1 to M7, and counts the rerouted nets
-against the nets that the patch changes.
+Release 1.3 built the marks at the top of release 1.2's layout as a
+metal-only change. Its RTL, model and testbench changes were patches that
+make applied to a copy. A plan placed the gates on free spare cells, only
+the changed nets were routed and spliced into the held wiring, and the build
+checked the SHA-256 sums of release 1.2's final DEFs at the start and, from
+release 1.3.1 on, ran the plan under three hash seeds. Release 2.0 applies
+the three patches to ``rtl/``, the reference model and the testbench as they
+were and builds the marks like any other logic. Release 1.3.1 is still built
+that way by ``make signoff`` on commit ``61692b8``, and the runs of both
+releases are recorded in runs/.
 
 Known limits
 ------------

@@ -450,3 +450,75 @@ distinct from the second review's S1 to S4.
      - The floorplan check's ``pin_list`` in CI and in the clean run, and
        ``make pin-fault``, which passes only when the check fails on a copy
        with ``pt_in_data[7]`` moved by one track.
+
+Review of release 2.0's changed plan
+------------------------------------
+
+The plan as changed for release 2.0 was then read once more against the
+requirements alone, by a reviewer who had no part in it, for faults in the
+changed budgets, the area, the power and drop at 833 ps, the mover's bubbles,
+the pins and the freeze. Five faults came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Each SRAM counts 1.9 mW or 1.1 mW, the specification's figures at
+       1.06 GHz. At 1.2 GHz they would be 2.15 mW and 1.25 mW, so the
+       drop that sign-off reports leaves out about 1.0 mW in each partition
+       and 0.7 mW at the top.
+     - medium
+     - The locked limits carry the specification's figures and sign-off
+       uses them as they stand. The plan's section Power gives, as an
+       estimate, each level's drop with the SRAMs' share scaled by
+       1.2 / 1.06.
+     - The drop of the clean run and the scaled estimate in the plan
+       (@@scaled drop estimate at 1.25 times@@).
+   * - T2
+     - The plan said the top registers ``lkr_`` and ``mvr_`` directly and
+       needs 100 to 150 ps on its side of the boundary, yet the trial had
+       22 endpoints failing from the partitions' pins to the result
+       register.
+     - medium
+     - ``mvr_valid`` enables the victim key and the other result registers
+       through a fanout tree, 657 ps on the top's side after placement in
+       the trial. The plan now says so. The split of 300 ps each side
+       stays, since it budgets each level's own timing, and flat timing
+       times the real paths.
+     - Flat timing at SS and FF in both modes in the clean run
+       (@@flat setup and hold in the clean run@@).
+   * - T3
+     - Taking the plan's 91% for two lookup clocks per write, and the
+       mover bench's 1.021 lookup clocks lost per write, one insert with
+       one move every 16 clocks would accept 99.70% of the stated rate,
+       below the bar of 99.9%.
+     - medium
+     - None. The bar is measured, not derived: the locked bench's hot-flow
+       run drives a saturated partition with updates and counts accepted
+       requests against clocks less SRAM writes.
+     - ``hotflow`` in the clean run at 833 ps
+       (@@accept_pct_hot in the clean run@@).
+   * - T4
+     - The freeze was said to follow placed timing at 833 ps, yet the
+       placed top had -51.5 ps, 6.2% of the period, above the aim of 5%.
+     - low
+     - The plan states the criterion that was used, timing after the
+       clock tree's repair at both levels, and the placed miss with the
+       paths behind it.
+     - The trial record in runs/ (release 2.0, baseline and trial).
+   * - T5
+     - Paths from the SRAMs are timed with the kit's typical view plus a
+       10% derate, which is no slow-corner figure, and the plan did not
+       mark their slack as an estimate.
+     - low
+     - The plan marks slack on SRAM paths as an estimate and gives the
+       derate as the project's margin. The kit has no slow SRAM view, so no
+       run can scale it, and the limit stays listed.
+     - None beyond sign-off with the derate. Listed in the README's known
+       limits.

@@ -906,10 +906,13 @@ release 1.2's layout as a metal-only change (section Stash high-water
 marks).
 
 Release 2.0 implements both levels again at 833 ps. Its RTL freeze is at
-commit ``2d6d3a5``, which takes the marks into ``rtl/``, and was declared
-once the placed and clock-tree timing at SS met 833 ps at both levels. The
-trial that decided it ran the released flow with only the period changed.
-Setup WNS at SS in the flow's timer:
+commit ``2d6d3a5``, which takes the marks into ``rtl/``. It was declared
+once the timing at SS after the clock tree's repair met 833 ps at both
+levels. The placed top alone missed the aim of 5% of the period: its
+-51.5 ps after the placement repair is 6.2% of 833 ps, on a request port
+path and on the fanout of ``mvr_valid``, both of which the repair after the
+clock tree met. The trial that decided it ran the released flow with only
+the period changed. Setup WNS at SS in the flow's timer:
 
 .. list-table::
    :header-rows: 1
@@ -1025,11 +1028,21 @@ for the logic behind it.
 
 The partition's inputs and outputs are budgeted at 300 ps each. The top drives
 ``lk_`` from a register and ``mv_valid`` through one gate after a register, and
-registers ``lkr_`` and ``mvr_`` directly, so its side needs about 100 to 150
-ps. The split stays at 300 ps on each side at 833 ps, and the partition,
-which registers at its pins, keeps 505 ps on each side. The split only
-budgets each level's own timing. Flat timing across the hierarchy times the
-real paths through the boundary and is the check.
+registers the data of ``lkr_`` and ``mvr_`` directly, so those paths need
+about 100 to 150 ps on its side. ``mvr_valid`` is the exception: it enables
+the 104-bit victim key and the other result registers through a tree of
+fanout buffers. In the trial at 833 ps that path took 657 ps on the top's
+side after placement (13 cells, 11% of it wire), missed by 30.4 ps there and
+by 65.0 ps once the clock tree was built, and was met by the repair after
+the clock tree.
+The split stays at 300 ps on each side at 833 ps, and the partition, which
+registers at its pins, keeps 505 ps on each side. The split only budgets each
+level's own timing. Flat timing across the hierarchy times the real paths
+through the boundary and is the check.
+
+Slack on a path that starts or ends at an SRAM is an estimate, because the
+kit's SRAM view is typical only. The 10% derate stands in for the missing
+slow view. It is the project's margin, not a slow-corner figure.
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` in the constraints. Outputs
 carry 5 fF at the top and 3 fF at the partition. The chains' scan ports have

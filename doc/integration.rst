@@ -230,16 +230,13 @@ because it reaches flip-flops and clock gates of each, and its budget counts
 from each clock's mean arrival like the other ports. It may change only
 within the 5,000 ps that follow a clock edge, and never before the edge, so
 that it has settled at every register by the next edge 10 ns later. Inside
-the block the top's tree reaches the partitions' pins
-@@scan_en delay, top pin to partition pins, SS@@ after the block's pin at
-SS, and each partition's tree reaches its last load, the test enable of a
-clock gate, @@scan_en delay, partition pin to last load, SS@@ after the
-partition's pin. With the whole 5,000 ps used outside,
-@@scan_en setup slack at the partitions' pins@@ of setup slack are left at
-the partitions' pins. Every ``scan_en`` path meets hold at FF with at least
-@@worst shift hold slack at FF, flat@@, the worst hold slack of the shift
-mode across the hierarchy. These figures come from release 2.0's clean
-sign-off run.
+the block the slowest ``scan_en`` path reaches its last load, the scan
+enable of a result flip-flop in a partition, 1,335 ps after the block's pin
+at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,467 ps
+of setup slack on it, and every ``scan_en`` path meets hold at FF with at
+least 10.1 ps, the worst hold slack of the shift mode across the hierarchy.
+These figures come from the flat timing of release 2.0's clean sign-off run
+(commit ``fadef54``).
 
 Around a capture pulse, let ``scan_en`` fall within the window after the last
 shift edge, so that the capture edge finds it at 0 at every register, and let
@@ -272,18 +269,14 @@ the partitions' pins and the top's cells) and 0.5% inside each partition. The
 sign-off of both levels feeds each rail at the bump points as ideal sources,
 so the whole 3% is used from the bumps down. Your package, bumps and anything
 above M9 must therefore hold each bump at the nominal 0.7 V out of the chip's
-own budget. In release 2.0's clean sign-off run the top dropped
-@@top static drop, VDD and VSS@@ and the partition
-@@partition static drop, VDD and VSS@@, so the hierarchy takes
-@@hierarchy drop, worst rail@@, or @@hierarchy drop at 1.25 times@@ at 1.25
-times the power.
+own budget. In release 2.0's clean sign-off run the top dropped 0.79% on VDD
+and 0.78% on VSS and the partition 0.19% and 0.20%, so the hierarchy takes
+0.98% on the worst rail, or 1.22% at 1.25 times the power.
 
 For sizing your supply, take the power of the block at the power-virus
-workload from the latest sign-off run. Its
-@@block power at the power-virus load, partitions included@@ (release 2.0's
-clean run) gives @@1.25 times that power@@ at 1.25 times, or
-@@current per rail at 0.7 V@@ per rail at 0.7 V, which is about
-@@current per bump@@ per bump on average.
+workload from the latest sign-off run. Its 69.3 mW (release 2.0's clean run)
+gives 86.6 mW at 1.25 times, or 124 mA per rail at 0.7 V, which is about 7.7
+mA per bump on average.
 
 Test
 ----
@@ -303,13 +296,13 @@ clocks.
      - Path
    * - 0 to 15
      - ``clk``
-     - @@flops per clk chain@@
-     - @@top's own flops per clk chain@@ of the top's own flops, then
+     - 1,180 to 1,182
+     - 436 or 437 of the top's own flops, then
        chain *c* of partition *p* for chain 4 *p* + *c*
-       (@@flops per partition chain@@ flops)
+       (744 or 745 flops)
    * - 16
      - ``hclk``
-     - @@flops on chain 16@@
+     - 218
      - The AHB-Lite slave's flops and four spare flops.
 
 The chains hold the spare flip-flops too (see Spare cells). The lengths are

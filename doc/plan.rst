@@ -599,7 +599,7 @@ first M6 strap, so the strip's east corner drops 1.3 mV against at most
 0.5%, and denser M5 straps in the strip would take routing tracks from the
 corner where the command pins enter, so the spot is left as it is.
 
-.. list-table:: Static drop at the power-virus power, clean sign-off run of commit ``de3beff``
+.. list-table:: Static drop at the power-virus power at 833 ps, clean sign-off run of commit ``fadef54``
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -608,29 +608,34 @@ corner where the command pins enter, so the spot is left as it is.
      - VSS
      - Limit
    * - Top ``mullite_hle``
-     - 0.60% (4.20 mV)
-     - 0.60% (4.19 mV)
+     - 0.79% (5.55 mV)
+     - 0.78% (5.44 mV)
      - 1.9%
    * - Partition ``hle_bank``
-     - 0.18% (1.28 mV)
-     - 0.19% (1.32 mV)
+     - 0.19% (1.30 mV)
+     - 0.20% (1.37 mV)
      - 0.5%
    * - Sum across the hierarchy
-     - 0.78%
-     - 0.79%
+     - 0.98%
+     - 0.97%
      - 2.4%
    * - Sum at 1.25 times the power
-     - 0.98%
-     - 0.99%
+     - 1.22%
+     - 1.22%
      - 3%
 
 Every figure is an estimate in part, because the SRAMs' power is the
 specification's figure rather than a characterized one, and the activity is
-that of the power-virus workload in the RTL simulation.
-
-The table is at 943 ps. At 833 ps the power, and with it the drop, rises by
-at most 943 / 833 = 1.13 times, which gives at most 1.12% at 1.25 times the
-power against the limit of 3%, so the split between the levels stands.
+that of the power-virus workload in the RTL simulation. The specification
+gives 1.9 mW and 1.1 mW for each SRAM at 1.06 GHz, and sign-off uses them as
+they stand at 833 ps. Scaled by 1.2 / 1.06, the SRAMs' 37.2 mW of the
+block's 69.3 mW would become 42.1 mW, and the partition's 7.9 mW of 9.3 mW
+would become 8.9 mW. Taking the drop in proportion to each level's power,
+the estimate is 0.85% and 0.83% at the top, 0.21% and 0.22% in a partition,
+and 1.32% on the worst rail at 1.25 times the power, against 3%. The
+release 1.0 run at 943 ps gave 0.78% and 0.79% across the hierarchy
+(commit ``de3beff``), and the rise follows the higher clock and the power
+that release 1.2's spares and release 1.3's marks add.
 
 Floorplan
 ---------

@@ -52,3 +52,12 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-26,mullite_hle_stash_mark,eco,48.0,0.0,12.4,,,,release_1_3_1
 2026-12-26,hle_bank,signoff,275.0,0.0,9.7,0,0,,release_1_3_1
 2026-12-26,mullite_hle_stash_mark,signoff,55.3,0.0,12.2,0,0,,release_1_3_1
+2026-12-26,mullite_hle,place,44.0,0.0,11.6,,,,release_2_0_trial
+2026-12-26,hle_bank,place,138.7,0.0,5.3,,,,release_2_0_trial
+2026-12-26,hle_bank,cts,124.7,0.0,10.1,,,,release_2_0_trial
+2026-12-26,hle_bank,route,122.6,0.0,10.4,,,,release_2_0_trial
+2026-12-26,mullite_hle,place,-51.5,-207.3,11.9,,,,release_2_0_trial
+2026-12-26,mullite_hle,cts,7.1,0.0,7.0,,,,release_2_0_trial
+2026-12-26,mullite_hle,eco,34.6,0.0,13.0,,,,release_2_0_trial
+2026-12-26,hle_bank,signoff,130.9,0.0,10.1,0,0,,release_2_0
+2026-12-26,mullite_hle,signoff,42.0,0.0,12.8,0,0,,release_2_0

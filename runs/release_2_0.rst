@@ -1,0 +1,108 @@
+Release 2.0: clean sign-off at 833 ps
+=======================================
+
+Release 2.0 is the 1.2 GHz speed grade of both levels, with release 1.3's
+stash high-water marks in the RTL. The baseline at 943 ps and the trial at
+833 ps that decided it are recorded in ``release_2_0_trial.rst``. This record
+holds the build's structure before the first long run, the clean sign-off
+run, the release bars, the hand-off and CI.
+
+The build without the ECO
+-------------------------
+
+The ECO stage, its configuration and its checks left ``make signoff``,
+``make handoff`` and CI (commit ``612a00b``), and every consumer reads the
+top's own build again. On a fresh clone with an empty build folder,
+``make -n signoff handoff`` lists the flow of both levels, the sign-off runs
+of ``hle_bank`` and ``mullite_hle``, the project's checks and the hand-off
+views, all from ``build/hle_bank`` and ``build/mullite_hle``::
+
+  signoff run signoff/$level.toml -j 8  --out build/signoff/$level || failed="$failed $level"; \
+  for check in bank-check top-check bank-final-check top-final-check flat-timing slvt-share scan-sim scan-capture xcheck; do \
+  ... STAGE_IN=build/mullite_hle/final.odb STAGE_OUT=build/handoff/views ... flow/views.tcl
+  cp build/mullite_hle/final.gds build/handoff/mullite_hle.gds
+
+Two faults of the make rules showed on the way. ``make -n signoff`` started
+the project's checks for real, because make carries out a recipe line that
+names ``$(MAKE)`` even under ``-n``; the checks are now called through a
+variable of their own. The same call stopped at the hand-off's first
+netlist, because the final DEF and the placed-spare list had no rule of their
+own, only their stage's database; each now has an empty rule on that
+database (commit ``6770aa5``).
+
+Clean sign-off run
+------------------
+
+A fresh clone of commit ``fadef54`` with an empty build folder and an empty
+home folder, ``make signoff SIGNOFF_FLAGS=--record``, ran in 2,247 s and ended::
+
+  SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  signoff: every level and check passed
+
+The build is the trial's: both final DEFs have the trial run's hashes
+(partition ``d2ba91e656a8...``, top ``498dd7f0ad94...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and spare checks, placed partition and top
+     - every check passed; utilization 54.2% and 55.1% of the hub; ``pin_list`` 1,524 ports, 0 differing
+   * - Floorplan and spare checks, final partition and top
+     - every check passed; spare reach 16.61 um and 12.63 um; ``pin_list`` 0 differing
+   * - Flat timing, func at SS and FF
+     - setup +30.7 ps and +128.6 ps, hold +28.7 ps and +10.1 ps, TNS 0
+   * - Flat timing, shift at SS and FF
+     - setup +3,467.0 ps and +4,148.7 ps, hold +28.7 ps and +10.1 ps
+   * - SLVT share
+     - partition 0 of 10,289 cells, top 227 of 32,958 (0.69%)
+   * - Scan shift
+     - every chain of both levels closes and holds every scan flop once (4 and 17 chains)
+   * - Scan capture
+     - partition 11,908 of 11,908 bits, top 76,428 of 76,428, 0 restarts of the simulator
+   * - Four-state reset
+     - no control output unknown after reset at either level; ``req_ready`` first 1 after 250 clocks
+
+Release bars and hand-off
+-------------------------
+
+@@RELEASE@@
+
+CI
+--
+
+A fresh clone of ``fadef54`` with an empty home folder, run by ``.ci/run``
+on 6 cores beside the clean run, passed 8 of 8 steps in 15.8 minutes::
+
+  checks-hle_bank      passed     403 s
+  checks-mullite_hle   passed     435 s
+  place                passed       5 s
+  place-checks         passed       1 s
+  equiv                passed       2 s
+  early-hle_bank       passed      21 s
+  early-mullite_hle    passed      80 s
+  floorplan            passed       2 s
+  8 passed, 0 failed
+
+The floorplan step checked both placed levels (the top's ``pin_list``:
+1,524 signal ports, 0 differing) and ran ``make pin-fault``::
+
+  check: FAIL pin_list: ... 1 differing {pt_in_data[7] box 0 71744 70 71776, listed 0 71808 70 71840}, ...
+  pin-fault: the check failed on the moved pt_in_data[7], as it should
+
+Not run
+-------
+
+- No RTL change beyond the marks was made, so no new stage met the mover's
+  bubbles; ``make model`` was run once on the unchanged models and passed
+  (``mover_msgs`` 4,290,700 states in 62 s, ``mover_pipe`` 4,997,464
+  states in 153 s).
+- The SRAM powers are the specification's figures at 1.06 GHz, used as they
+  stand; the plan gives the drop with them scaled by 1.2 / 1.06 as an
+  estimate (1.32% on the worst rail at 1.25 times the power).
+- No timing run of the 833 ps layouts at 943 ps.
+- The kit's DRC deck ran on a sample of windows; LVS traced metal and vias
+  only; the top's equivalence rests partly on random cycles (46 of 24,191
+  compare points); the kit has no antenna rules; the SRAMs have no layout.

@@ -1,7 +1,7 @@
 # Mullite-HLE
 
 Mullite-HLE is the hash-of-maps lookup engine of one packet filter cluster, in
-ASAP7 at 1.06 GHz. A filter program names a map by a 32-bit outer key and an
+ASAP7 at 1.2 GHz. A filter program names a map by a 32-bit outer key and an
 entry by a 104-bit 5-tuple. The engine finds the map's descriptor in an outer
 cuckoo table, hashes the 5-tuple with the map's seed, and probes one of four
 hardened inner-bank partitions (two cuckoo tables of two slots in four SRAMs,
@@ -13,70 +13,73 @@ updates, and an AHB-Lite port writes the tables and reads the counters. The
 
 ## State
 
-**Signed off, release 1.3.1.** Release 1.3 added a stash high-water mark for
-each partition at 0x0150 to 0x015C, built at the top from release 1.2's
-spare cells by a metal-only ECO (`eco/stash_mark`). Release 1.3.1 builds the
-same change with a spare plan that no longer depends on the interpreter's
-string hash seed, so that every clean build gives one layout. A clean
-`make signoff` on commit `61692b8`, from a fresh clone with an empty build
-folder and an empty home folder, rebuilt release 1.2's layouts, found their
-hashes equal to release 1.2's, applied the ECO (final DEF `410595b0...`) and
-gave
+**Signed off, release 2.0.** Release 2.0 is the block's 1.2 GHz speed grade:
+`clk` runs at 833 ps at both levels, in release 1.3's outlines and top pins,
+with release 1.3's stash high-water marks (0x0150 to 0x015C) now part of the
+RTL. A clean `make signoff` on commit `fadef54`, from a fresh clone with an
+empty build folder and an empty home folder, gave
 
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS mullite_hle_stash_mark: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 and every one of the project's own checks passed: the floorplan and spare
-checks with the ECO's list of used spares, the plan's check under three hash
-seeds, flat timing across the hierarchy at SS and FF in both modes, the SLVT
-share, the scan shift simulation through all 21 chains, the scan capture
-test and the four-state reset check, all on the ECO's top
-([runs/release_1_3_1.rst](runs/release_1_3_1.rst)). The ECO's frozen check
-against release 1.2's final layout passed with no cell added, removed,
-resized or moved and 270 nets rerouted. The list of open items,
+checks of the placed and final layouts, with the top's pins against release
+1.3's pin list, flat timing across the hierarchy at SS and FF in both modes,
+the SLVT share, the scan shift simulation through all 21 chains, the scan
+capture test and the four-state reset check
+([runs/release_2_0.rst](runs/release_2_0.rst)). The list of open items,
 [signoff/pending](signoff/pending), is empty. Only the `signoff` command's
-SIGNOFF PASS counts as signed off. Later commits run the seed check's plans
-side by side and change documents and records.
+SIGNOFF PASS counts as signed off. Later commits change documents and
+records only.
+
+Release 1.3.1, the same function at 1.06 GHz with the marks added by a
+metal-only ECO, is still built by `make signoff` on commit `61692b8`.
 
 What stays open or was not reached is listed under [Known limits](#known-limits).
 
 ## Targets and results
 
-Figures come from the clean sign-off run of commit `61692b8` and are recorded
-in [runs/signoff.csv](runs/signoff.csv). The top is the ECO's,
-`mullite_hle_stash_mark`. The SRAMs' timing rests on the kit's
+Figures come from the clean sign-off run of commit `fadef54` and are recorded
+in [runs/signoff.csv](runs/signoff.csv). The SRAMs' timing rests on the kit's
 typical-only view with a 10% derate, so slack on paths through an SRAM is an
 estimate, and so are the power and drop, which take the SRAMs' power from
-the specification.
+the specification (its figures at 1.06 GHz, used as they stand).
 
 | Target | Limit | Partition `hle_bank` | Top `mullite_hle` |
 |---|---|---|---|
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty, func | >= 0 | +275 ps | +55.3 ps (flat across the hierarchy: +55.1 ps) |
-| Hold slack, every corner and mode, 8 ps uncertainty | >= 0 | +9.7 ps (FF) | +12.2 ps (FF; flat: +10.4 ps) |
-| Shift mode at 100 MHz, with `scan_en` timed against its budget | closed | +3.25 ns setup, +9.7 ps hold | +3.62 ns setup, +12.2 ps hold |
-| Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% | 0.66% |
-| Total drop at 1.25 x power-virus power | <= 3% | | 1.07% ((0.66% + 0.19%) x 1.25) |
-| Power at the power-virus load | | 9.04 mW (7.84 mW of SRAMs) | 64.3 mW, partitions included |
-| Placed instances (no fill or tap) | about 105,000 whole block | 10,353, 192 of them spare | 32,740 own (596 spare, 186 of them used by the ECO), 74,152 with the four partitions |
-| Spare cells within reach of every logic cell | <= 20 um | 16.6 um | 12.7 um |
-| ECO against release 1.2's final layout | no cell added, removed, resized or moved | | 0, 0, 0, 0; 270 nets rerouted |
-| SLVT share of cells | <= 25% | 0% | 0.02% |
-| Die | about 2:1, 54% start | 156.816 x 88.02 um | 398.196 x 192.24 um (2.07:1) |
+| `clk` period at SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 833 ps (1.2 GHz grade) | 833 ps | 833 ps |
+| Setup slack at SS, func | >= 0 | +130.9 ps | +42.0 ps (flat across the hierarchy: +30.7 ps) |
+| Highest `clk` frequency at SS, 1 / (period - slack) | | 1.424 GHz | 1.264 GHz (flat: 1.246 GHz) |
+| Hold slack, every corner and mode, 8 ps uncertainty | >= 0 | +10.1 ps (FF) | +12.8 ps (FF; flat: +10.1 ps) |
+| Shift mode at 100 MHz, with `scan_en` timed against its budget | closed | +3.07 ns setup, +10.1 ps hold | +3.53 ns setup, +12.8 ps hold |
+| Static IR drop at power-virus power, each rail | 0.5% partition, 1.9% top | 0.19% VDD, 0.20% VSS | 0.79% VDD, 0.78% VSS |
+| Total drop at 1.25 x power-virus power | <= 3% | | 1.22% ((0.79% + 0.19%) x 1.25 on VDD) |
+| Power at the power-virus load | | 9.30 mW (7.89 mW of SRAMs), leakage 0.017 mW | 69.3 mW with the partitions (42.8 mW of partitions and SRAMs), own leakage 0.052 mW |
+| SLVT share of cells | <= 25% | 0% | 0.69% (227 of 32,958) |
+| Placed instances (no fill or tap) | about 105,000 whole block | 10,285, 192 of them spare | 32,949 own (596 spare), 74,089 with the four partitions |
+| Free spare cells, reach of every logic cell | <= 20 um | 192, 16.6 um | 596, 12.6 um |
+| Starting utilization | 54.0 +/- 1.5% | 54.2% | 55.1% of the hub |
+| Die | about 2:1, fixed | 156.816 x 88.02 um | 398.196 x 192.24 um (2.07:1), pins as release 1.3 |
 | Channel between partitions | <= 12 um | | 11.93 um |
 | Lookup latency without contention | <= 16 clocks | | 12 clocks (`latency_max`) |
-| Accepted requests, power-virus workload | >= 99.9% | | 105.8% (`accept_pct`) |
-| Accepted requests, saturated partition, hot flow | | | 99.98% (`accept_pct_hot`) |
-| RTL lines and branches covered | >= 90% | 97% and 100% | 99% and 99% (patched RTL) |
+| Accepted requests, power-virus workload | >= 99.9% | | 106.3% (`accept_pct`) |
+| Accepted requests, saturated partition, hot flow | >= 99.9% | | 99.98% (`accept_pct_hot`) |
+| RTL lines and branches covered | >= 90% | 97% and 100% | 99% and 99% |
 | Mutants caught, all and control | >= 85% and 70% | 93% and 90% | 97% and 95% |
 
 The power-virus figure of `accept_pct` exceeds 100% because updates in the
 workload write partitions that lookups leave free, while the formula still
 subtracts their writes. The whole block has fewer instances than the estimate
-of 105,000, because a partition synthesizes to 8,258 cells against an
+of 105,000, because a partition synthesizes to about 8,300 cells against an
 estimate of 22,000 even with the deepest stash allowed (15 entries), and
 release 1.1 removed most of the hold cells. The counts include the 1,364
-spare cells of release 1.2. The plan's section Size gives the count by kind
-and the reason.
+spare cells. The plan's section Size gives the count by kind and the reason.
+
+The SRAMs draw the specification's power at 1.06 GHz, which sign-off uses
+as it stands. Scaled by 1.2 / 1.06 they would add about 4.9 mW to the
+block's 69.3 mW, and the drop in proportion gives an estimated 0.85% at the
+top, 0.22% in a partition and 1.32% on the worst rail at 1.25 times the
+power (the plan's section Power).
 
 | Drop map | VDD | VSS |
 |---|---|---|
@@ -86,171 +89,145 @@ and the reason.
 ## Known limits
 
 - The SRAMs are empty cells in the GDS, because the kit has no layout for
-  them, and their timing view is typical only.
+  them, and their timing view is typical only. Their 10% derate is the
+  project's margin, not a slow-corner figure.
+- The SRAM powers are the specification's figures at 1.06 GHz. Sign-off uses
+  them as they stand at 1.2 GHz, so the drop it reports leaves out the
+  SRAMs' higher power at the faster clock. The estimate above scales them.
 - The SRAM Liberty copies without power groups still leave about 0.06 mW for
-  each macro, so the partition's macro power reads 7.84 mW against 7.6 mW.
+  each macro, so the partition's macro power reads 7.89 mW against 7.6 mW.
 - Updates without SRAM writes still take a response slot, and in a saturated
   partition a stash command bubble. The serial mover sustains one insert
   every 16 clocks up to 75% occupancy, a DELETE between inserts at one update
   every 8 clocks is not sustained, and a map clear holds later updates
   (the plan's Known limits).
-- Two mutants survive at the top. Survivor 11 writes a value into a row that
-  a zero key clears, and survivor 99 changes `s6_update` in the cycle after a
-  reset, which every reader ignores. No port observes either, by the
-  reasoning in [runs/bench_1.rst](runs/bench_1.rst); the sign-off proofs of
-  both stopped undecided.
+- Two mutants survive at the top and four in the partition, as in release
+  1.3.1. Survivor 11 writes a value into a row that a zero key clears, and
+  survivor 99 changes `s6_update` in the cycle after a reset, which every
+  reader ignores. No port observes either, by the reasoning in
+  [runs/bench_1.rst](runs/bench_1.rst); the sign-off proofs of both stopped
+  undecided.
 - The testbench accepts, for a lookup accepted while updates are outstanding,
   any intermediate state of those updates. A lookup with no update
   outstanding must match exactly.
 - The three SPEF files of each level are one extraction, because the kit has
   one set of extraction rules for every corner.
-- The top's drop is highest at the hub's edges by the channel, where the
-  bus's crossing buffers stand: 4.2 mV against 3.5 mV in the rest of the hub
-  in release 1.0 ([runs/mullite_hle_ir.rst](runs/mullite_hle_ir.rst)), 4.17
-  mV at worst in release 1.1, 4.64 mV in release 1.2 and 4.63 mV in releases
-  1.3 and 1.3.1.
-- The RTL was frozen at `e006181`, and one change followed at `430d3dd` (the
-  plan's section RTL freeze). Synthesis warns of an index past the end of an
-  array in `rtl/hle_mover_queue.sv`, where a 4-bit stash entry number selects
-  one of 15 bits. Entry 15 never occurs, and the RTL was left as frozen.
-
-## Release 1.3.1
-
-Release 1.3.1 makes the stash mark ECO give one layout from every clean
-build. In release 1.3 the ECO's spare plan (`eco/stash_mark/plan_patch.py`)
-summed wire lengths over Python sets, whose order follows the interpreter's
-string hash seed, drawn anew for each process. Its annealing then took other
-moves, and one start gave 172 to 179 spares and 256 to 265 changed nets
-under three seeds, so that a clean build of release 1.3 could give another
-layout than its record, or fail its own goal of at most 264 rerouted nets.
-The plan now sums in sorted order. Under the seeds 0, 1 and 2 it writes
-byte-identical lists, two builds of the ECO stage under different seeds
-wrote one final DEF, and the clean run wrote that DEF again. `make signoff`
-runs the plan under three seeds and compares the lists with those that the
-layout was built from (`make stash-mark-seed-check`), and CI runs the same
-check on a committed copy of the plan's inputs against recorded sums
-(`make stash-mark-plan-check`), with `make stash-mark-seed-fault` showing
-it failing on a plan that sums over a set. The project's other Python
-scripts were read for the same fault, none was found, and each gave
-byte-identical outputs under two seeds
-([runs/release_1_3_1.rst](runs/release_1_3_1.rst)).
-
-The released RTL, testbench, constraints, flow and partition configuration
-and the three patches are unchanged (`git diff 919c41c -- rtl tb constraints
-flow designs signoff/hle_bank.toml signoff/mullite_hle.toml` is empty, and
-`git diff cb33fb1 -- eco/stash_mark/*.patch` too). The ECO's layout changed
-once, to the fixed plan's: 186 spares with 23 repeaters, and 270 rerouted
-nets, which is now the configuration's `nets_rerouted` goal. On the clean
-build of commit `61692b8`, `signoff run --release` gave
-
-    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS mullite_hle_stash_mark: 31 passed; not applicable: antenna, rebuilt, faults
-
-in 596 s and 1,195 s, with the record check comparing the figures with those
-that the clean run wrote to [runs/signoff.csv](runs/signoff.csv). `make
-handoff` then wrote every hand-off view from the ECO's layout on that build
-in 33 s, without rebuilding a layout. Its chain descriptions matched
-the chain tracer on all 21 chains, and the top's spare map lists the 186
-used spares with their functions and the free ones by cluster and grid row.
-
-| Top after the ECO | Used spares (colour) and rerouted nets |
-|---|---|
-| ![top layout](doc/images/mullite_hle.png) | ![ECO](doc/images/mullite_hle_eco.png) |
-
-| Figure | Release 1.2 | Release 1.3 (record) | Release 1.3.1 |
-|---|---|---|---|
-| Top spares used, free (gates and flip-flops) | 0, 522 | 178, 344 | 186, 336 |
-| Free dff, nand2, nor2, inv, inv4, ao22, ao21, oa21, xor2, buf | 74, 74, 74, 74, 37, 37, 37, 37, 37, 37 | 58, 47, 46, 57, 20, 19, 20, 17, 37, 19 | 58, 47, 46, 49, 22, 19, 20, 17, 37, 17 |
-| Repeaters; nets rerouted at the top | | 18; 264 | 23; 270 |
-| Final DEF of the top (SHA-256) | `81bed573...` | `da562625...` | `410595b0...` |
-| Setup at SS, partition, top, flat | +275.0, +59.3, +57.9 ps | +275.0, +55.3, +55.1 ps | +275.0, +55.3, +55.1 ps |
-| Counter read path through the patch, SS, router's timer | +165.6 ps | +63.6 ps | +78.4 ps |
-| Hold at FF, partition, top, flat | +9.7, +12.2, +10.4 ps | +9.7, +12.2, +10.4 ps | +9.7, +12.2, +10.4 ps |
-| Power at the power-virus load, whole block | 64.4 mW | 64.3 mW | 64.3 mW |
-| Static drop, partition, top (worst rail) | 0.19%, 0.66% | 0.19%, 0.66% | 0.19%, 0.66% |
-| Placed instances, partition, top own, whole block | 10,353, 32,740, 74,152 | 10,353, 32,740, 74,152 | 10,353, 32,740, 74,152 |
-
-The top's worst setup path is the mover's, as in releases 1.2 and 1.3. The
-power comes from the patched testbench's workload, which also reads the
-marks.
-
-## Release 1.3
-
-Release 1.3 adds the stash high-water marks (0x0150 to 0x015C), so that
-firmware sees how full each partition's stash has been, not only how full it
-is when polled. The partitions do not change. The marks are built at the top
-by a metal-only ECO on release 1.2's final layout, from 178 of its spare
-cells, with wires and vias on M1 to M7: the RTL, model and testbench changes
-are patches in `eco/stash_mark` that make applies to a copy, and the released
-RTL, testbench, constraints, flow and configurations are unchanged
-(`git diff 919c41c -- rtl tb constraints flow designs signoff/hle_bank.toml
-signoff/mullite_hle.toml` is empty). Release 1.2 is still built by
-`make signoff` on commit `919c41c`, and by this commit as the ECO's start,
-with the same hashes of both final DEFs. The ECO has its own sign-off
-configuration, `signoff/mullite_hle_stash_mark.toml`, with the same limits,
-a `[frozen]` table against release 1.2's final layout and goals that no cell
-is added, removed, resized or moved and that at most the 264 nets that the
-patch changes are rerouted ([runs/release_1_3.rst](runs/release_1_3.rst)).
-It rests on the clean `make signoff` of commit `cb33fb1`. On that build,
-`signoff run --release` gave
-
-    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS mullite_hle_stash_mark: 31 passed; not applicable: antenna, rebuilt, faults
-
-in 591 s and 1,157 s, with the record check comparing the figures with those
-that the clean run wrote to [runs/signoff.csv](runs/signoff.csv) (since
-replaced by release 1.3.1's).
-
-The open list is empty. `make handoff` then wrote every hand-off view from
-the ECO's layout on that build in 33 s, without rebuilding a layout. Its
-chain descriptions matched the chain tracer on all 21 chains, and the top's
-spare map lists the 178 used spares with their functions and the free ones
-by cluster and grid row.
-
-Release 1.3's known limit: its ECO could give another spare assignment
-from build to build, because its plan followed the interpreter's string hash
-seed. Another clean build of its documents commit `ac72af8` used 173 spares
-and rerouted 255 nets (final DEF `3b29770e...`), and a plan that changes
-more than 264 nets fails its `nets_rerouted` goal. Release 1.3.1 fixes this.
-Release 1.3's recorded figures stand in the table of release 1.3.1 above;
-the pictures there are release 1.3.1's layout.
-
-These were not run or are only partly covered in releases 1.2, 1.3 and 1.3.1:
-
+- The top's drop is highest where the bus's buffers crowd. In release 2.0
+  the worst points are port buffers in the channel's west end, 5.55 mV on
+  VDD and 5.44 mV on VSS, against 4.63 mV at the hub's edge in release
+  1.3.1 ([runs/mullite_hle_ir.rst](runs/mullite_hle_ir.rst) for release
+  1.0).
+- The placed top missed the aim of 5% of the period before the RTL freeze
+  (-51.5 ps, 6.2%, on a request port path and the fanout of `mvr_valid`),
+  and the freeze rests on the timing after the clock tree's repair, which
+  met 833 ps at both levels (the plan's section RTL freeze).
+- Synthesis warns of an index past the end of an array in
+  `rtl/hle_mover_queue.sv`, where a 4-bit stash entry number selects one of
+  15 bits. Entry 15 never occurs, and the RTL was left as frozen.
 - The kit's DRC deck ran on a sample of windows, 36 of 144 in the partition
   and 160 of 800 at the top. Other windows can be drawn with `--seed`.
 - LVS traced the GDS's metal and vias to the cells' pins. The kit has no LVS
   deck, so no device was extracted, and the partitions were traced to their
   pins at the top.
 - The top's equivalence of RTL and final netlist is not a full proof: 46 of
-  24,136 compare points rest on 20,000 random cycles.
+  24,191 compare points rest on 20,000 random cycles.
 - The kit has no antenna rules, so antenna was not checked.
-- The SRAMs have no layout, so the chip's merge must add it.
-- The stash mark ECO is the only metal-only change made. None was made in
-  the partition. Its timing through the patch (release 1.3.1: +78.4 ps
-  setup, +42.3 ps hold) and its nets' slew and load come from the router's
-  timer on its own extraction; the sign-off command times every path but does not
-  report them by the patch's nets.
-- No mutant of the 50 drawn for the ECO's configuration fell in the lines
-  that the RTL patch adds. Eleven hand-made changes of that logic, each in a
-  scratch copy, were all caught by the patched testbench
-  ([runs/stash_mark_bench.rst](runs/stash_mark_bench.rst)).
 - The scan capture test switches `scan_en` around one capture pulse on each
   clock and checks loading, the switching of every scan-enable pin, capture
   through the clock gates and unloading. It runs without delays, so timing
-  rests on sign-off alone. About a fifth of the flip-flops (614 of 2,977 in
-  the partition, 3,603 of 19,091 at the top of release 1.3.1, 3,602 in release 1.3) capture what a shift would
-  have in all four patterns, mostly behind clock gates that stay closed, so
-  a stuck scan enable there would not show. Flip-flops that capture SRAM
-  read data capture an unknown value in both runs and are not compared. The
-  function of the captured logic is left to the equivalence proofs.
-- The top keeps 38% of release 1.0's hold cells (3,495 of 9,084), above the
-  aim of a third. The clock trees with the spare flip-flops gave 99 more
-  hold cells in the partition and 292 more at the top than release 1.1, on
-  the flip-flops' data pins (runs/release_1_2.rst).
+  rests on sign-off alone. About a fifth of the flip-flops (658 of 2,977 in the partition,
+  3,622 of 19,107 at the top) capture what a shift would have in all four
+  patterns, mostly behind clock gates that stay closed, so a stuck scan
+  enable there would not show. Flip-flops that capture SRAM
+  read data capture an unknown value in both runs and are not compared.
+- The top keeps 38% of release 1.0's hold cells (3,470 of 9,084), above the
+  aim of a third.
 - The ScanDEF files give each chain's inversion in a comment, since the
   format has no field for it.
+- No metal-only change has been made on release 2.0. The checks of a used
+  spare list left the floorplan check and the spare map with release 1.3's
+  ECO, so the next such change brings its own (the integration notes).
+- No timing run of the 833 ps layouts at 943 ps was made. Every `clk` path
+  gains the same 110 ps there and hold does not change.
 
+## Release 2.0
+
+Release 2.0 implements both levels again at 833 ps as a drop-in for the
+cluster: the same die and core at each level, the same top pins, supplies
+and bumps, `hclk` and scan shift unchanged, and the port budgets at their
+values in picoseconds. The period stands once in
+`constraints/speed_grade.sdc`, both design files give 0.833 ns, and each
+configuration has a period goal of at most 0.833 ns.
+
+The stash marks moved into `rtl/`, the model and the testbench (the ECO's
+patches applied as they were; the testbench equals release 1.3's), and the
+ECO stage left the build. `make signoff` signs off `hle_bank` and
+`mullite_hle` again, and every check, view and picture reads the top's own
+build. At 943 ps the folded RTL passed the bench, coverage and mutant checks
+with release 1.3.1's figures and survivors. The trial at 833 ps ran the
+released flow with only the period changed: the partition never failed, and
+the top's 118 failing endpoints once its clock tree was built (the bus's
+outputs, a request port path, the fanout of `mvr_valid`, the inner S-box into
+the CRC and the mover's queue head) were all met by the flow's own repair
+after the clock tree, which moved 8 cells to SLVT. No pipeline stage,
+floorplan change or skew was needed, so the latency stays 12 clocks
+([runs/release_2_0_trial.rst](runs/release_2_0_trial.rst)). The top's
+worst path is still the mover's `head_index` to `plan_count`, now at
++42.0 ps.
+
+The top's pins are held to release 1.3's pin list
+(`flow/settings/mullite_hle.pins`), which the floorplan check compares with
+the placed and final top, and `make pin-fault` shows the check failing on a
+moved pin. The top's floorplan check now runs in CI too.
+
+On the clean build of commit `fadef54`, `signoff run --release` gave
+
+@@VERDICTS_RELEASE@@
+
+with the record check comparing the figures with those that the clean run
+wrote to [runs/signoff.csv](runs/signoff.csv). `make handoff` then wrote
+every hand-off view from that build @@HANDOFF@@
+
+| Figure | Release 1.3 (1.3.1, `61692b8`) | Release 2.0 (`fadef54`) |
+|---|---|---|
+| `clk` period | 943 ps | 833 ps |
+| Setup WNS at SS, partition, top, flat (TNS 0 everywhere) | +275.0, +55.3, +55.1 ps | +130.9, +42.0, +30.7 ps |
+| Highest `clk` frequency at SS, partition, top, flat | 1.497, 1.127, 1.126 GHz | 1.424, 1.264, 1.246 GHz |
+| Hold at FF, partition, top, flat (func and shift alike) | +9.7, +12.2, +10.4 ps | +10.1, +12.8, +10.1 ps |
+| SLVT share, partition, top | 0%, 0.02% | 0%, 0.69% |
+| Placed instances, partition, top own, whole block | 10,353, 32,740, 74,152 | 10,285, 32,949, 74,089 |
+| Of these logic, repair, clock cells (partition; top own) | 8,016, 1,974, 171; 21,457, 10,295, 392 | 8,053, 1,872, 168; 21,794, 10,021, 538 |
+| Hold cells, partition, top own, whole block | 608, 3,495, 5,927 | 515, 3,470, 5,530 |
+| Cell area, partition, top own | 1,870.6, 5,306.1 um2 | 1,864.8, 5,323.5 um2 |
+| Starting utilization, partition, hub | 54.2%, 55.3% | 54.2%, 55.1% |
+| Power at the power-virus load, partition, whole block | 9.04, 64.3 mW | 9.30, 69.3 mW |
+| Leakage at the power corner, partition, top own | 0.017, 0.051 mW | 0.017, 0.052 mW |
+| Drop, partition VDD/VSS, top VDD/VSS | 0.19/0.19%, 0.66/0.62% | 0.19/0.20%, 0.79/0.78% |
+| Total drop at 1.25 x, worst rail | 1.07% | 1.22% |
+| Lookup latency, `accept_pct`, `accept_pct_hot` | 12, 105.8, 99.98% | 12, 106.3, 99.98% |
+| Free spares, partition, top; reach | 192, 410; 16.6, 12.7 um | 192, 596; 16.6, 12.6 um |
+
+The SLVT cells cost about 1 uW of leakage at the top. The hold cells follow
+release 1.1's stitching order at both levels; their count fell by 93 in the
+partition and 25 at the top. Release 1.3.1's top figures are those of its
+ECO's layout (`mullite_hle_stash_mark`).
+
+## Earlier releases
+
+Release 1.3 added the stash high-water marks at the top from 178 of release
+1.2's spare cells by a metal-only ECO, with wires and vias on M1 to M7
+(clean run of commit `cb33fb1`, [runs/release_1_3.rst](runs/release_1_3.rst)).
+Release 1.3.1 made the ECO's spare plan independent of the interpreter's
+string hash seed, so that every clean build gives one layout, with 186
+spares and 270 rerouted nets (clean run of commit `61692b8`,
+[runs/release_1_3_1.rst](runs/release_1_3_1.rst)). On those builds
+`signoff run --release` gave
+
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle_stash_mark: 31 passed; not applicable: antenna, rebuilt, faults
+
+Their ECO stage, its configuration and its seed checks are kept at commit
+`61692b8`, which `make signoff` still builds.
 
 ## Release 1.2
 
@@ -303,7 +280,7 @@ first capture run reached its 1,800 s time-out after all four patterns had
 loaded and captured with 0 wrong flip-flops, and the simulator had twice
 restarted behind an internal fault. Release 1.3's capture test finishes in
 seconds on the same netlists ([runs/capture_time.rst](runs/capture_time.rst)).
-What was not run for release 1.2 is listed under release 1.3.
+What was not run for release 1.2 is listed in this file at commit `61692b8`.
 
 ## Release 1.1
 
@@ -366,25 +343,22 @@ The test command, which CI runs through `.ci/run`, is
 
 It needs the `signoff` command, which is the project's sign-off, the team
 tools listed in [tools/README.rst](tools/README.rst), Verilator, Yosys,
-OpenROAD and KLayout, all installed on the project's machines, and the
-Debian package `patch`, which `.ci/run` installs where it is missing. A fresh
-clone of commit `6080058`, run with an empty home folder and 6 cores while
-the clean sign-off run used the others, passed CI with 10 of 10 steps in 19.2
+OpenROAD and KLayout, all installed on the project's machines, and Debian's
+`make`, `perl` and `python3`, which `.ci/run` installs where they are
+missing. A fresh
+clone of commit `fadef54`, run with an empty home folder on 6 cores while
+the clean sign-off run used the others, passed CI with 8 of 8 steps in 15.8
 minutes. The later commits change documents and records only.
 
 | Target | What it does |
 |---|---|
-| `make ci` | Sign-off's lock, design, bench, mutant and coverage checks of both levels and of the stash mark ECO's configuration, the partition's flow through placement with its checks, the equivalence of the placed netlist with the RTL, early sign-off of both levels, the floorplan check, and the stash mark plan under three hash seeds on its committed inputs with the check seen failing on a faulty plan |
-| `make bench` | Every testbench run (`tb/run.sh`) |
+| `make ci` | Sign-off's lock, design, bench, mutant and coverage checks of both levels, the partition's flow through placement with its checks, the equivalence of the placed netlist with the RTL, early sign-off of both levels, and the floorplan check of both placed levels with the pin check seen failing on a moved pin |
+| `make bench` | Every testbench run (`tb/run.sh`), at the bench's own 943 ps; sign-off's bench runs take the period of the design files |
 | `make model` | The mover's protocol models (needs the Debian package `rumur`) |
 | `make bank-place`, `make top-place` | Each level through placement |
-| `make signoff` | Every level from a clean checkout to GDS, with release 1.2's top as the ECO's start and the stash mark ECO on it, the sign-off command on the partition and the ECO's top, then the project's own checks (floorplan and spare cells of the placed and the final layouts, the ECO plan under three hash seeds, flat timing, SLVT share, scan shift, scan capture, four-state reset, all on the ECO's top). `SIGNOFF_FLAGS=--record` or `--release` is passed to each level's run |
-| `make stash-mark` | The stash mark ECO alone: the patched copy and its synthesis, the start's hash check, the gate list on the spares, the connected, routed and final layouts and the GDS, in `build/stash_mark` |
-| `make stash-mark-picture` | The picture of the ECO's used spares and rerouted nets |
-| `make stash-mark-seed-check`, `make stash-mark-plan-check`, `make stash-mark-seed-fault` | The ECO's plan under the hash seeds 0, 1 and 2, compared byte for byte: on this build's inputs and against the lists the layout was built from; on the committed copy of its inputs against recorded sums; and the check failing on a plan that sums over a set |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on both levels, then the project's own checks (floorplan, pins and spare cells of the placed and the final layouts, flat timing, SLVT share, scan shift, scan capture, four-state reset). `SIGNOFF_FLAGS=--record` or `--release` is passed to each level's run |
 | `make scan-capture` | The scan capture test of both levels' final netlists (see the integration notes) |
-| `make capture-fault`, `make spare-fault` | Show the capture test and the spare checks failing on a faulty copy of a final netlist or layout |
-| `make stash-mark-final-check`, `make eco-spare-fault` | The floorplan and spare checks of the stash high-water mark ECO's final top with its list of used spares, and the same checks failing on a copy with an unlisted spare rewired and a used spare moved |
+| `make capture-fault`, `make spare-fault`, `make pin-fault` | Show the capture test, the spare checks and the pin check failing on a faulty copy of a final netlist or layout |
 | `make spare-pictures` | The pictures of each level with its spare clusters marked |
 | `make ir-maps` | The drop maps of both rails at both levels from the last whole runs |
 | `make handoff` | The views for chip integration, with the ScanDEF chain descriptions checked against the chain tracer and the spare maps (see the integration notes) |
@@ -392,8 +366,8 @@ minutes. The later commits change documents and records only.
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the pipeline, the
-  mover, the floorplan, clocking, power, size, budgets, RTL freeze and the
-  stash high-water marks
+  mover, the floorplan, clocking at 833 ps, power, size, budgets, RTL
+  freeze and the stash high-water marks
 - [doc/interface.rst](doc/interface.rst): ports, registers, hashes, update
   rules, ordering and resets
 - [doc/integration.rst](doc/integration.rst): notes for chip integration,
@@ -401,6 +375,4 @@ minutes. The later commits change documents and records only.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and
   their tests
 - [doc/model_check.rst](doc/model_check.rst): the mover's protocol models
-- [eco/stash_mark/](eco/stash_mark/): the stash mark ECO's patches, design
-  file, make rules and scripts
 - [runs/](runs/): the table of runs and their records

@@ -395,7 +395,7 @@ distinct from the second review's S1 to S4.
        spare kinds that release 1.3 left unused. The top's floorplan check
        joins CI. The top placed 55.1% at 833 ps with no register added.
      - The top's floorplan check in CI and in the clean run
-       (@@top starting utilization in the clean run@@), and the plan's
+       (55.1% of the hub in the clean run of commit ``fadef54``), and the plan's
        section Hub area budget against the placed hub.
    * - S2
      - A register on ``mv_`` would put a mover command on a partition in
@@ -410,7 +410,7 @@ distinct from the second review's S1 to S4.
        into the pipeline model, then into the RTL, and a lookup stage after
        edge 11.
      - ``hotflow`` at 833 ps (``accept_pct_hot``
-       @@accept_pct_hot in the clean run@@) and ``make model``, with the
+       99.981% in the clean run) and ``make model``, with the
        pipeline and the latency of 12 clocks unchanged.
    * - S3
      - Both design files gave ``clk`` a ``period_ns`` of 0.943, which
@@ -422,8 +422,8 @@ distinct from the second review's S1 to S4.
        files, the constraints set the period once, and each configuration
        has a period goal of at most 0.833 ns. ``hclk`` stays at 2.5 ns.
      - The power check at both levels in the clean run, with the workload
-       at 833 ps (@@partition power at the power-virus load@@,
-       @@top power at the power-virus load@@).
+       at 833 ps (9.30 mW in the partition,
+       69.3 mW for the whole block).
    * - S4
      - ``make signoff`` signed off the ECO's configuration, and flat timing,
        the SLVT share, the scan shift, capture and ScanDEF checks, the
@@ -435,7 +435,7 @@ distinct from the second review's S1 to S4.
        signs off ``hle_bank`` and ``mullite_hle``. The ECO's files and
        configuration left the tree and are kept at commit ``61692b8``.
      - ``make -n signoff handoff`` on a fresh clone, then the clean run
-       (@@SIGNOFF result of both levels in the clean run@@).
+       (SIGNOFF PASS at both levels, every own check passing).
    * - S5
      - The integration notes publish each top pin's layer and place, and
        each ``pt_in`` bit faces its ``pt_out`` bit. With 335 ps left inside,
@@ -479,7 +479,7 @@ the pins and the freeze. Five faults came back.
        estimate, each level's drop with the SRAMs' share scaled by
        1.2 / 1.06.
      - The drop of the clean run and the scaled estimate in the plan
-       (@@scaled drop estimate at 1.25 times@@).
+       (1.22% on the worst rail at 1.25 times the power, 1.32% with the SRAMs scaled).
    * - T2
      - The plan said the top registers ``lkr_`` and ``mvr_`` directly and
        needs 100 to 150 ps on its side of the boundary, yet the trial had
@@ -492,7 +492,7 @@ the pins and the freeze. Five faults came back.
        stays, since it budgets each level's own timing, and flat timing
        times the real paths.
      - Flat timing at SS and FF in both modes in the clean run
-       (@@flat setup and hold in the clean run@@).
+       (setup +30.7 ps at SS, hold +10.1 ps at FF).
    * - T3
      - Taking the plan's 91% for two lookup clocks per write, and the
        mover bench's 1.021 lookup clocks lost per write, one insert with
@@ -503,7 +503,7 @@ the pins and the freeze. Five faults came back.
        run drives a saturated partition with updates and counts accepted
        requests against clocks less SRAM writes.
      - ``hotflow`` in the clean run at 833 ps
-       (@@accept_pct_hot in the clean run@@).
+       (99.981% in the clean run).
    * - T4
      - The freeze was said to follow placed timing at 833 ps, yet the
        placed top had -51.5 ps, 6.2% of the period, above the aim of 5%.

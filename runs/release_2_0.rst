@@ -65,6 +65,23 @@ The build is the trial's: both final DEFs have the trial run's hashes
    * - Four-state reset
      - no control output unknown after reset at either level; ``req_ready`` first 1 after 250 clocks
 
+A new mutant survivor
+---------------------
+
+The partition's mutant check passed with 27 of 30 (at least 85%), one fewer
+than at 943 ps. Mutant 0 changes ``rtl/hle_bank_stash.sv:60`` so that a
+``clk`` reset sets each stash entry's valid bit instead of clearing it::
+
+  at 943 ps (baseline): 0,all,caught,test=reset_both,"rtl/hle_bank_stash.sv:60: bit 0 of a constant inverted in 'entry_valid[i] <= 1'b0;' ..."
+  at 833 ps (clean run): 0,all,survived,,"rtl/hle_bank_stash.sv:60: bit 0 of a constant inverted in 'entry_valid[i] <= 1'b0;' ..."
+
+The draw is the same at both periods. The locked testbench runs its cases
+at the design file's period in sign-off, so its timing against the resets
+moves with the period, and at 833 ps no run looks up a key that such an
+entry holds. The testbench is locked and takes no new case, so the survivor
+stands in ``signoff/pending`` with that reason. The other four survivors
+(20, 24, 95 and 108) are release 1.3.1's.
+
 Release bars and hand-off
 -------------------------
 

@@ -77,8 +77,8 @@ than at 943 ps. Mutant 0 changes ``rtl/hle_bank_stash.sv:60`` so that a
 
 The draw is the same at both periods. The locked testbench runs its cases
 at the design file's period in sign-off, so its timing against the resets
-moves with the period, and at 833 ps no run looks up a key that such an
-entry holds. The testbench is locked and takes no new case, so the survivor
+moves with the period, and at 833 ps no run observes the wrongly valid
+entries. Why the ``reset_both`` run no longer does was not traced. The testbench is locked and takes no new case, so the survivor
 stands in ``signoff/pending`` with that reason. The other four survivors
 (20, 24, 95 and 108) are release 1.3.1's.
 

@@ -176,7 +176,8 @@ released flow with only the period changed: the partition never failed, and
 the top's 118 failing endpoints once its clock tree was built (the bus's
 outputs, a request port path, the fanout of `mvr_valid`, the inner S-box into
 the CRC and the mover's queue head) were all met by the flow's own repair
-after the clock tree, which moved 8 cells to SLVT. No pipeline stage,
+after the clock tree, which resized 1,884 cells (8 of them to another
+threshold voltage) and removed 791 buffers for 138. No pipeline stage,
 floorplan change or skew was needed, so the latency stays 12 clocks
 ([runs/release_2_0_trial.rst](runs/release_2_0_trial.rst)). The top's
 worst path is still the mover's `head_index` to `plan_count`, now at
@@ -215,10 +216,11 @@ every hand-off view from that build @@HANDOFF@@
 | Mutants caught (all), partition, top | 28 of 30, 29 of 30 | 27 of 30, 29 of 30 |
 | Free spares, partition, top; reach | 192, 410; 16.6, 12.7 um | 192, 596; 16.6, 12.6 um |
 
-The SLVT cells cost about 1 uW of leakage at the top. The hold cells follow
-release 1.1's stitching order at both levels; their count fell by 93 in the
-partition and 25 at the top. Release 1.3.1's top figures are those of its
-ECO's layout (`mullite_hle_stash_mark`).
+The top's leakage rose by 1.6 uW with its 227 SLVT cells, which synthesis
+chose, and the other changes. The hold cells follow release 1.1's stitching
+order at both levels; their count fell by 93 in the partition and 25 at the
+top. Release 1.3.1's top figures are those of its ECO's layout
+(`mullite_hle_stash_mark`).
 
 ## Earlier releases
 

@@ -217,10 +217,10 @@ every hand-off view from that build @@HANDOFF@@
 | Free spares, partition, top; reach | 192, 410; 16.6, 12.7 um | 192, 596; 16.6, 12.6 um |
 
 The top's leakage rose by 1.6 uW with its 227 SLVT cells, which synthesis
-chose, and the other changes. The hold cells follow release 1.1's stitching
-order at both levels; their count fell by 93 in the partition and 25 at the
-top. Release 1.3.1's top figures are those of its ECO's layout
-(`mullite_hle_stash_mark`).
+and the repairs chose, and the other changes. The hold cells follow release
+1.1's stitching order at both levels; their count fell by 93 in the
+partition and 25 at the top. Release 1.3.1's top figures are those of its
+ECO's layout (`mullite_hle_stash_mark`).
 
 ## Earlier releases
 

@@ -85,7 +85,23 @@ stands in ``signoff/pending`` with that reason. The other four survivors
 Release bars and hand-off
 -------------------------
 
-@@RELEASE@@
+On the same build, with ``signoff/pending`` empty as at ``fadef54``::
+
+  signoff run signoff/hle_bank.toml -j 8 --release      (738 s)
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff run signoff/mullite_hle.toml -j 8 --release   (1,291 s)
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` then wrote every view in 35 s without rebuilding a
+layout::
+
+  scandef-check: hle_bank: all 4 chains match the tracer
+  scandef-check: mullite_hle: all 17 chains match the tracer
+  spares: wrote build/handoff/mullite_hle.spares, 596 spares in 37 clusters, 78 flops on chains, 74 tie nets
+  spares: wrote build/handoff/hle_bank.spares, 192 spares in 12 clusters, 24 flops on chains, 24 tie nets
+  handoff: views in build/handoff
 
 CI
 --
@@ -102,6 +118,9 @@ on 6 cores beside the clean run, passed 8 of 8 steps in 15.8 minutes::
   early-mullite_hle    passed      80 s
   floorplan            passed       2 s
   8 passed, 0 failed
+
+A fresh clone of ``4baa1e0`` (the open list's row, the documents and CI's
+package list added) passed 8 of 8 steps in 14.9 minutes the same way.
 
 The floorplan step checked both placed levels (the top's ``pin_list``:
 1,524 signal ports, 0 differing) and ran ``make pin-fault``::

@@ -188,13 +188,17 @@ The top's pins are held to release 1.3's pin list
 the placed and final top, and `make pin-fault` shows the check failing on a
 moved pin. The top's floorplan check now runs in CI too.
 
-On the clean build of commit `fadef54`, `signoff run --release` gave
+On the clean build of commit `fadef54`, `signoff run --release` gave, in
+738 s and 1,291 s,
 
-@@VERDICTS_RELEASE@@
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 with the record check comparing the figures with those that the clean run
 wrote to [runs/signoff.csv](runs/signoff.csv). `make handoff` then wrote
-every hand-off view from that build @@HANDOFF@@
+every hand-off view from that build in 35 s, without rebuilding a layout.
+Its chain descriptions matched the chain tracer on all 21 chains, and both
+spare maps list every spare as free (192 and 596).
 
 | Figure | Release 1.3 (1.3.1, `61692b8`) | Release 2.0 (`fadef54`) |
 |---|---|---|
@@ -355,10 +359,10 @@ It needs the `signoff` command, which is the project's sign-off, the team
 tools listed in [tools/README.rst](tools/README.rst), Verilator, Yosys,
 OpenROAD and KLayout, all installed on the project's machines, and Debian's
 `make`, `perl` and `python3`, which `.ci/run` installs where they are
-missing. A fresh
-clone of commit `fadef54`, run with an empty home folder on 6 cores while
-the clean sign-off run used the others, passed CI with 8 of 8 steps in 15.8
-minutes. The later commits change documents and records only.
+missing. A fresh clone of commit `4baa1e0`, run with an empty home folder
+on 6 cores while a sign-off run used the others, passed CI with 8 of 8
+steps in 14.9 minutes, and one of the release commit `fadef54` in 15.8
+minutes. The later commits change the README and records only.
 
 | Target | What it does |
 |---|---|

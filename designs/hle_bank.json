@@ -62,7 +62,8 @@
       "+test=reset_both",
       "+test=ahb",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reset_both +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -30,8 +30,8 @@ netlist, because the final DEF and the placed-spare list had no rule of their
 own, only their stage's database; each now has an empty rule on that
 database (commit ``6770aa5``).
 
-Clean sign-off run
-------------------
+First clean sign-off run
+------------------------
 
 A fresh clone of commit ``fadef54`` with an empty build folder and an empty
 home folder, ``make signoff SIGNOFF_FLAGS=--record``, ran in 2,247 s and ended::
@@ -40,33 +40,11 @@ home folder, ``make signoff SIGNOFF_FLAGS=--record``, ran in 2,247 s and ended::
   SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
   signoff: every level and check passed
 
-The build is the trial's: both final DEFs have the trial run's hashes
-(partition ``d2ba91e656a8...``, top ``498dd7f0ad94...``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - Floorplan and spare checks, placed partition and top
-     - every check passed; utilization 54.2% and 55.1% of the hub; ``pin_list`` 1,524 ports, 0 differing
-   * - Floorplan and spare checks, final partition and top
-     - every check passed; spare reach 16.61 um and 12.63 um; ``pin_list`` 0 differing
-   * - Flat timing, func at SS and FF
-     - setup +30.7 ps and +128.6 ps, hold +28.7 ps and +10.1 ps, TNS 0
-   * - Flat timing, shift at SS and FF
-     - setup +3,467.0 ps and +4,148.7 ps, hold +28.7 ps and +10.1 ps
-   * - SLVT share
-     - partition 0 of 10,289 cells, top 227 of 32,958 (0.69%)
-   * - Scan shift
-     - every chain of both levels closes and holds every scan flop once (4 and 17 chains)
-   * - Scan capture
-     - partition 11,908 of 11,908 bits, top 76,428 of 76,428, 0 restarts of the simulator
-   * - Four-state reset
-     - no control output unknown after reset at either level; ``req_ready`` first 1 after 250 clocks
-
-A new mutant survivor
----------------------
+Its release bars on the same build passed too (``hle_bank`` 29 passed in
+738 s, ``mullite_hle`` 30 passed in 1,291 s, record checks passing), and
+``make handoff`` wrote every view in 35 s. The build is the trial's: both
+final DEFs have the trial run's hashes (partition ``d2ba91e656a8...``, top
+``498dd7f0ad94...``).
 
 The partition's mutant check passed with 27 of 30 (at least 85%), one fewer
 than at 943 ps. Mutant 0 changes ``rtl/hle_bank_stash.sv:60`` so that a
@@ -75,33 +53,43 @@ than at 943 ps. Mutant 0 changes ``rtl/hle_bank_stash.sv:60`` so that a
   at 943 ps (baseline): 0,all,caught,test=reset_both,"rtl/hle_bank_stash.sv:60: bit 0 of a constant inverted in 'entry_valid[i] <= 1'b0;' ..."
   at 833 ps (clean run): 0,all,survived,,"rtl/hle_bank_stash.sv:60: bit 0 of a constant inverted in 'entry_valid[i] <= 1'b0;' ..."
 
-The draw is the same at both periods. The locked testbench runs its cases
-at the design file's period in sign-off, so its timing against the resets
-moves with the period, and at 833 ps no run observes the wrongly valid
-entries. Why the ``reset_both`` run no longer does was not traced. The testbench is locked and takes no new case, so the survivor
-stands in ``signoff/pending`` with that reason. The other four survivors
-(20, 24, 95 and 108) are release 1.3.1's.
+The draw is the same at both periods. Sign-off runs the testbench at the
+design file's period, so the cases' timing against the resets moves with
+it. A scratch copy of the RTL with the mutant, built with the locked
+testbench as ``tb/run.sh`` builds it and run with sign-off's random start,
+showed the cause::
 
-Release bars and hand-off
--------------------------
+  0.943 +test=reset_both -> BENCH FAIL        0.833 +test=reset_both -> BENCH PASS
+  0.943 +test=reset_clk  -> BENCH FAIL        0.833 +test=reset_clk  -> BENCH PASS
+  0.833 +test=reset_both, seeds 2, 3, 4, 6, 7 -> BENCH FAIL; seed 5 -> BENCH PASS
+  ERROR at 2114.571 ns, clk 2539: response tag 14c [REPLACED value 505965 map 1 where a000] does not match:
+    op 2 tag 14c ... accepted at clk 2523, expected [INSERTED value afbce7 map 1 where a000]
 
-On the same build, with ``signoff/pending`` empty as at ``fadef54``::
+With seed 1 at 833 ps, no lookup after the resets reaches a stash entry that
+the mutant leaves valid. The other runs of the locked testbench
+(``reset_update``, ``reset_release``, ``stale``) pass on the mutant at both
+periods.
 
-  signoff run signoff/hle_bank.toml -j 8 --release      (738 s)
-  PASS  record       20 of 20 items passed, 0 s
-  SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  signoff run signoff/mullite_hle.toml -j 8 --release   (1,291 s)
-  PASS  record       21 of 21 items passed, 0 s
-  SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+The better test
+---------------
 
-``make handoff`` then wrote every view in 35 s without rebuilding a
-layout::
+Commit ``91ca255`` adds the locked testbench's ``reset_both`` run under seed
+2 to the partition's bench list in ``designs/hle_bank.json``. The testbench
+and the mutant draw are unchanged. On the RTL at 833 ps::
 
-  scandef-check: hle_bank: all 4 chains match the tracer
-  scandef-check: mullite_hle: all 17 chains match the tracer
-  spares: wrote build/handoff/mullite_hle.spares, 596 spares in 37 clusters, 78 flops on chains, 74 tie nets
-  spares: wrote build/handoff/hle_bank.spares, 192 spares in 12 clusters, 24 flops on chains, 24 tie nets
-  handoff: views in build/handoff
+  signoff run signoff/hle_bank.toml --only lock,design,bench,mutants,coverage -j 8
+  PASS  bench        14 of 14 items passed, 240 s
+  PASS  mutants      2 of 2 items passed, 260 s
+  0,all,caught,"test=reset_both,seed=2","rtl/hle_bank_stash.sv:60: bit 0 of a constant inverted in 'entry_valid[i] <= 1'b0 ..."
+
+The survivors are then release 1.3.1's (20, 24, 95 and 108), and the open
+list stays empty. Because the bench list is an input of sign-off, release
+2.0 rests on a second clean run of that commit.
+
+Release run
+-----------
+
+@@RUN2@@
 
 CI
 --

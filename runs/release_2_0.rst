@@ -107,8 +107,10 @@ on 6 cores beside the clean run, passed 8 of 8 steps in 15.8 minutes::
   floorplan            passed       2 s
   8 passed, 0 failed
 
-A fresh clone of ``4baa1e0`` (the open list's row, the documents and CI's
-package list added) passed 8 of 8 steps in 14.9 minutes the same way.
+A fresh clone of ``4baa1e0`` (documents and CI's package list added)
+passed 8 of 8 steps in 14.9 minutes the same way, and one of the release
+commit ``91ca255`` 8 of 8 in 16.0 minutes (``checks-hle_bank`` 420 s,
+``checks-mullite_hle`` 433 s, the rest as above).
 
 The floorplan step checked both placed levels (the top's ``pin_list``:
 1,524 signal ports, 0 differing) and ran ``make pin-fault``::

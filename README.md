@@ -362,10 +362,10 @@ It needs the `signoff` command, which is the project's sign-off, the team
 tools listed in [tools/README.rst](tools/README.rst), Verilator, Yosys,
 OpenROAD and KLayout, all installed on the project's machines, and Debian's
 `make`, `perl` and `python3`, which `.ci/run` installs where they are
-missing. A fresh clone of commit `4baa1e0`, run with an empty home folder
-on 6 cores while a sign-off run used the others, passed CI with 8 of 8
-steps in 14.9 minutes, and one of the release commit `fadef54` in 15.8
-minutes. The later commits change the README and records only.
+missing. A fresh clone of the release commit `91ca255`, run with an empty
+home folder on 6 cores while the clean sign-off run used the others, passed
+CI with 8 of 8 steps in 16.0 minutes. The later commits change documents and
+records only.
 
 | Target | What it does |
 |---|---|

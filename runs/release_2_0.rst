@@ -4,8 +4,8 @@ Release 2.0: clean sign-off at 833 ps
 Release 2.0 is the 1.2 GHz speed grade of both levels, with release 1.3's
 stash high-water marks in the RTL. The baseline at 943 ps and the trial at
 833 ps that decided it are recorded in ``release_2_0_trial.rst``. This record
-holds the build's structure before the first long run, the clean sign-off
-run, the release bars, the hand-off and CI.
+holds the build's structure before the first long run, the two clean
+sign-off runs, the release bars, the hand-off and CI.
 
 The build without the ECO
 -------------------------
@@ -89,7 +89,63 @@ list stays empty. Because the bench list is an input of sign-off, release
 Release run
 -----------
 
-@@RUN2@@
+A fresh clone of commit ``91ca255`` with an empty build folder and an empty
+home folder, ``make signoff SIGNOFF_FLAGS=--record``, ran in 2,230 s and ended::
+
+  SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  signoff: every level and check passed
+
+Both final DEFs have the first run's hashes (partition
+``d2ba91e656a8389f...``, top ``498dd7f0ad94ab0e...``), every figure of both
+reports equals the first run's but the partition's mutant share (93.3%
+against 90.0%) and the simulation times, and the record written to
+``runs/signoff.csv`` is the first run's. The partition's survivors are 20,
+24, 95 and 108. The project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and spare checks, placed partition and top
+     - every check passed; utilization 54.2% and 55.1% of the hub; ``pin_list`` 1,524 ports, 0 differing
+   * - Floorplan and spare checks, final partition and top
+     - every check passed; spare reach 16.61 um and 12.63 um; ``pin_list`` 0 differing
+   * - Flat timing, func at SS and FF
+     - setup +30.7 ps and +128.6 ps, hold +28.7 ps and +10.1 ps, TNS 0
+   * - Flat timing, shift at SS and FF
+     - setup +3,467.0 ps and +4,148.7 ps, hold +28.7 ps and +10.1 ps
+   * - SLVT share
+     - partition 0 of 10,289 cells, top 227 of 32,958 (0.69%)
+   * - Scan shift
+     - every chain of both levels closes and holds every scan flop once (4 and 17 chains)
+   * - Scan capture
+     - partition 11,908 of 11,908 bits, top 76,428 of 76,428, 0 restarts of the simulator; 658 and 3,622 flops capture what a shift would in all four patterns
+   * - Four-state reset
+     - no control output unknown after reset at either level; ``req_ready`` first 1 after 250 clocks
+
+On the same build::
+
+  signoff run signoff/hle_bank.toml -j 8 --release      (668 s)
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff run signoff/mullite_hle.toml -j 8 --release   (1,233 s)
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` then wrote every view in 34 s without rebuilding a
+layout::
+
+  scandef-check: hle_bank: all 4 chains match the tracer
+  scandef-check: mullite_hle: all 17 chains match the tracer
+  spares: wrote build/handoff/mullite_hle.spares, 596 spares in 37 clusters, 78 flops on chains, 74 tie nets
+  spares: wrote build/handoff/hle_bank.spares, 192 spares in 12 clusters, 24 flops on chains, 24 tie nets
+  handoff: views in build/handoff
+
+The drop maps and the spare pictures were drawn from this build, the layout
+pictures too (``make doc/images/hle_bank.png doc/images/mullite_hle.png
+ir-maps spare-pictures``).
 
 CI
 --

@@ -16,7 +16,7 @@ updates, and an AHB-Lite port writes the tables and reads the counters. The
 **Signed off, release 2.0.** Release 2.0 is the block's 1.2 GHz speed grade:
 `clk` runs at 833 ps at both levels, in release 1.3's outlines and top pins,
 with release 1.3's stash high-water marks (0x0150 to 0x015C) now part of the
-RTL. A clean `make signoff` on commit `fadef54`, from a fresh clone with an
+RTL. A clean `make signoff` on commit `91ca255`, from a fresh clone with an
 empty build folder and an empty home folder, gave
 
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -41,7 +41,7 @@ What stays open or was not reached is listed under [Known limits](#known-limits)
 
 ## Targets and results
 
-Figures come from the clean sign-off run of commit `fadef54` and are recorded
+Figures come from the clean sign-off run of commit `91ca255` and are recorded
 in [runs/signoff.csv](runs/signoff.csv). The SRAMs' timing rests on the kit's
 typical-only view with a 10% derate, so slack on paths through an SRAM is an
 estimate, and so are the power and drop, which take the SRAMs' power from
@@ -191,19 +191,19 @@ partition's mutant 0, which it had caught at 943 ps, so the partition's
 bench list adds the same run under seed 2, which does. The testbench and
 the mutant draw are unchanged.
 
-On the clean build of commit `fadef54`, `signoff run --release` gave, in
-738 s and 1,291 s,
+On the clean build of commit `91ca255`, `signoff run --release` gave, in
+668 s and 1,233 s,
 
     SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 with the record check comparing the figures with those that the clean run
 wrote to [runs/signoff.csv](runs/signoff.csv). `make handoff` then wrote
-every hand-off view from that build in 35 s, without rebuilding a layout.
+every hand-off view from that build in 34 s, without rebuilding a layout.
 Its chain descriptions matched the chain tracer on all 21 chains, and both
 spare maps list every spare as free (192 and 596).
 
-| Figure | Release 1.3 (1.3.1, `61692b8`) | Release 2.0 (`fadef54`) |
+| Figure | Release 1.3 (1.3.1, `61692b8`) | Release 2.0 (`91ca255`) |
 |---|---|---|
 | `clk` period | 943 ps | 833 ps |
 | Setup WNS at SS, partition, top, flat (TNS 0 everywhere) | +275.0, +55.3, +55.1 ps | +130.9, +42.0, +30.7 ps |

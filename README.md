@@ -109,9 +109,9 @@ power (the plan's section Power).
   reader ignores. No port observes either, by the reasoning in
   [runs/bench_1.rst](runs/bench_1.rst); the sign-off proofs of both stopped
   undecided. The partition's mutant 0 (a `clk` reset setting the stash's
-  valid bits), caught at 943 ps by the `reset_both` run, is caught at
-  833 ps only by that run under seed 2, which the partition's bench list
-  now adds.
+  valid bits), caught at 943 ps by the `reset_both` run, escapes that run
+  at 833 ps and is caught by the same run under seed 2, which the
+  partition's bench list now adds.
 - The testbench accepts, for a lookup accepted while updates are outstanding,
   any intermediate state of those updates. A lookup with no update
   outstanding must match exactly.
@@ -140,11 +140,11 @@ power (the plan's section Power).
 - The scan capture test switches `scan_en` around one capture pulse on each
   clock and checks loading, the switching of every scan-enable pin, capture
   through the clock gates and unloading. It runs without delays, so timing
-  rests on sign-off alone. About a fifth of the flip-flops (658 of 2,977 in the partition,
-  3,622 of 19,107 at the top) capture what a shift would have in all four
-  patterns, mostly behind clock gates that stay closed, so a stuck scan
-  enable there would not show. Flip-flops that capture SRAM
-  read data capture an unknown value in both runs and are not compared.
+  rests on sign-off alone. About a fifth of the flip-flops (658 of 2,977 in
+  the partition, 3,622 of 19,107 at the top) capture what a shift would have
+  in all four patterns, mostly behind clock gates that stay closed, so a
+  stuck scan enable there would not show. Flip-flops that capture SRAM read
+  data capture an unknown value in both runs and are not compared.
 - The top keeps 38% of release 1.0's hold cells (3,470 of 9,084), above the
   aim of a third.
 - The ScanDEF files give each chain's inversion in a comment, since the

@@ -26,7 +26,7 @@ it. The pass-through bus is the only path across.
 Coordinates below are pin centres from the block's lower-left corner. They
 have not moved since release 1.0. From release 2.0 the floorplan check holds
 every signal pin of the placed and the final layout to release 1.3's pin
-list (``flow/settings/mullite_hle.pins``), in name, layer, shape, place,
+list (``tests/cases/mullite_hle.pins``), in name, layer, shape, place,
 edge and order.
 
 .. list-table:: Top-level pins

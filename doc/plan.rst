@@ -992,7 +992,7 @@ Pins
 
 The cluster's wires to the filter cores, the parser and the action stage are
 laid to the top's pins, so every pin keeps its name, layer, shape, place,
-edge and order from release 1.3. ``flow/settings/mullite_hle.pins`` lists
+edge and order from release 1.3. ``tests/cases/mullite_hle.pins`` lists
 the 1,524 signal ports as release 1.3's final top layout placed them (DEF
 SHA-256 ``410595b0...``), written by ``scripts/write_pin_list.py``. The
 floorplan check compares the placed and the final top with the list (check

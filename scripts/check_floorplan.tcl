@@ -24,7 +24,7 @@ set targets {
     pin_sides {req_* top resp_* top ahb_* bottom scan_* bottom clk bottom rst_n bottom
                hclk bottom hresetn bottom pt_in_* left pt_out_* right}
     macro_orientations {u_bank0 R0 u_bank1 MX u_bank2 MY u_bank3 R180}
-    pin_list flow/settings/mullite_hle.pins
+    pin_list tests/cases/mullite_hle.pins
   }
 }
 set target [dict get $targets $design]

@@ -182,7 +182,7 @@ worst path is still the mover's `head_index` to `plan_count`, now at
 +42.0 ps.
 
 The top's pins are held to release 1.3's pin list
-(`flow/settings/mullite_hle.pins`), which the floorplan check compares with
+(`tests/cases/mullite_hle.pins`), which the floorplan check compares with
 the placed and final top, and `make pin-fault` shows the check failing on a
 moved pin. The top's floorplan check now runs in CI too.
 

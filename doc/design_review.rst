@@ -395,7 +395,7 @@ distinct from the second review's S1 to S4.
        spare kinds that release 1.3 left unused. The top's floorplan check
        joins CI. The top placed 55.1% at 833 ps with no register added.
      - The top's floorplan check in CI and in the clean run
-       (55.1% of the hub in the clean run of commit ``91ca255``), and the plan's
+       (55.1% of the hub in the clean run of commit ``d8ce4aa``), and the plan's
        section Hub area budget against the placed hub.
    * - S2
      - A register on ``mv_`` would put a mover command on a partition in

@@ -236,7 +236,7 @@ at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,467 ps
 of setup slack on it, and every ``scan_en`` path meets hold at FF with at
 least 10.1 ps, the worst hold slack of the shift mode across the hierarchy.
 These figures come from the flat timing of release 2.0's clean sign-off run
-(commit ``91ca255``).
+(commit ``d8ce4aa``).
 
 Around a capture pulse, let ``scan_en`` fall within the window after the last
 shift edge, so that the capture edge finds it at 0 at every register, and let

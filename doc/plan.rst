@@ -599,7 +599,7 @@ first M6 strap, so the strip's east corner drops 1.3 mV against at most
 0.5%, and denser M5 straps in the strip would take routing tracks from the
 corner where the command pins enter, so the spot is left as it is.
 
-.. list-table:: Static drop at the power-virus power at 833 ps, clean sign-off run of commit ``91ca255``
+.. list-table:: Static drop at the power-virus power at 833 ps, clean sign-off run of commit ``d8ce4aa``
    :header-rows: 1
    :widths: 40 20 20 20
 

@@ -89,8 +89,15 @@ list stays empty. Because the bench list is an input of sign-off, release
 Release run
 -----------
 
-A fresh clone of commit ``91ca255`` with an empty build folder and an empty
-home folder, ``make signoff SIGNOFF_FLAGS=--record``, ran in 2,230 s and ended::
+A clean run of ``91ca255`` passed at both levels with every own check in
+2,230 s, with the first run's layouts and figures but the partition's mutant
+share, and its release bars passed too (668 s and 1,233 s, record checks
+passing). Commit ``d8ce4aa`` then moved the top's pin list from
+``flow/settings/`` to ``tests/cases/``, which only the floorplan check reads,
+so release 2.0 rests on a third clean run, of that commit.
+
+A fresh clone of commit ``d8ce4aa`` with an empty build folder and an empty
+home folder, ``make signoff SIGNOFF_FLAGS=--record``, ran in 2,108 s and ended::
 
   SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -98,9 +105,9 @@ home folder, ``make signoff SIGNOFF_FLAGS=--record``, ran in 2,230 s and ended::
 
 Both final DEFs have the first run's hashes (partition
 ``d2ba91e656a8389f...``, top ``498dd7f0ad94ab0e...``), every figure of both
-reports equals the first run's but the partition's mutant share (93.3%
-against 90.0%) and the simulation times, and the record written to
-``runs/signoff.csv`` is the first run's. The partition's survivors are 20,
+reports equals the second run's but the simulation times, and the first
+run's but the partition's mutant share (93.3% against 90.0%), and the record
+written to ``runs/signoff.csv`` is the first run's. The partition's survivors are 20,
 24, 95 and 108. The project's own checks:
 
 .. list-table::
@@ -127,14 +134,14 @@ against 90.0%) and the simulation times, and the record written to
 
 On the same build::
 
-  signoff run signoff/hle_bank.toml -j 8 --release      (668 s)
+  signoff run signoff/hle_bank.toml -j 8 --release      (683 s)
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  signoff run signoff/mullite_hle.toml -j 8 --release   (1,233 s)
+  signoff run signoff/mullite_hle.toml -j 8 --release   (1,212 s)
   PASS  record       21 of 21 items passed, 0 s
   SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-``make handoff`` then wrote every view in 34 s without rebuilding a
+``make handoff`` then wrote every view in 33 s without rebuilding a
 layout::
 
   scandef-check: hle_bank: all 4 chains match the tracer
@@ -165,8 +172,10 @@ on 6 cores beside the clean run, passed 8 of 8 steps in 15.8 minutes::
 
 A fresh clone of ``4baa1e0`` (documents and CI's package list added)
 passed 8 of 8 steps in 14.9 minutes the same way, and one of the release
-commit ``91ca255`` 8 of 8 in 16.0 minutes (``checks-hle_bank`` 420 s,
-``checks-mullite_hle`` 433 s, the rest as above).
+commit ``91ca255`` 8 of 8 in 16.0 minutes. A fresh clone of the release
+commit ``d8ce4aa`` passed 8 of 8 in 13.6 minutes (``checks-hle_bank`` 341 s,
+``checks-mullite_hle`` 370 s, the rest as above), its floorplan step reading
+the pin list from ``tests/cases/``.
 
 The floorplan step checked both placed levels (the top's ``pin_list``:
 1,524 signal ports, 0 differing) and ran ``make pin-fault``::

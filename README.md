@@ -16,7 +16,7 @@ updates, and an AHB-Lite port writes the tables and reads the counters. The
 **Signed off, release 2.0.** Release 2.0 is the block's 1.2 GHz speed grade:
 `clk` runs at 833 ps at both levels, in release 1.3's outlines and top pins,
 with release 1.3's stash high-water marks (0x0150 to 0x015C) now part of the
-RTL. A clean `make signoff` on commit `91ca255`, from a fresh clone with an
+RTL. A clean `make signoff` on commit `d8ce4aa`, from a fresh clone with an
 empty build folder and an empty home folder, gave
 
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -31,8 +31,10 @@ capture test and the four-state reset check
 [signoff/pending](signoff/pending), is empty. Only the `signoff` command's
 SIGNOFF PASS counts as signed off. Later commits change documents and
 records only. A first clean run, of commit `fadef54`, passed as well but
-left a new mutant survivor in the partition, which the release commit
-catches with one more run of the locked testbench under another seed.
+left a new mutant survivor in the partition, which commit `91ca255` catches
+with one more run of the locked testbench under another seed. A clean run of
+`91ca255` passed with the same figures, and the release commit then moved
+the top's pin list to `tests/cases/`.
 
 Release 1.3.1, the same function at 1.06 GHz with the marks added by a
 metal-only ECO, is still built by `make signoff` on commit `61692b8`.
@@ -41,7 +43,7 @@ What stays open or was not reached is listed under [Known limits](#known-limits)
 
 ## Targets and results
 
-Figures come from the clean sign-off run of commit `91ca255` and are recorded
+Figures come from the clean sign-off run of commit `d8ce4aa` and are recorded
 in [runs/signoff.csv](runs/signoff.csv). The SRAMs' timing rests on the kit's
 typical-only view with a 10% derate, so slack on paths through an SRAM is an
 estimate, and so are the power and drop, which take the SRAMs' power from
@@ -191,19 +193,19 @@ partition's mutant 0, which it had caught at 943 ps, so the partition's
 bench list adds the same run under seed 2, which does. The testbench and
 the mutant draw are unchanged.
 
-On the clean build of commit `91ca255`, `signoff run --release` gave, in
-668 s and 1,233 s,
+On the clean build of commit `d8ce4aa`, `signoff run --release` gave, in
+683 s and 1,212 s,
 
     SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 with the record check comparing the figures with those that the clean run
 wrote to [runs/signoff.csv](runs/signoff.csv). `make handoff` then wrote
-every hand-off view from that build in 34 s, without rebuilding a layout.
+every hand-off view from that build in 33 s, without rebuilding a layout.
 Its chain descriptions matched the chain tracer on all 21 chains, and both
 spare maps list every spare as free (192 and 596).
 
-| Figure | Release 1.3 (1.3.1, `61692b8`) | Release 2.0 (`91ca255`) |
+| Figure | Release 1.3 (1.3.1, `61692b8`) | Release 2.0 (`d8ce4aa`) |
 |---|---|---|
 | `clk` period | 943 ps | 833 ps |
 | Setup WNS at SS, partition, top, flat (TNS 0 everywhere) | +275.0, +55.3, +55.1 ps | +130.9, +42.0, +30.7 ps |
@@ -362,9 +364,9 @@ It needs the `signoff` command, which is the project's sign-off, the team
 tools listed in [tools/README.rst](tools/README.rst), Verilator, Yosys,
 OpenROAD and KLayout, all installed on the project's machines, and Debian's
 `make`, `perl` and `python3`, which `.ci/run` installs where they are
-missing. A fresh clone of the release commit `91ca255`, run with an empty
+missing. A fresh clone of the release commit `d8ce4aa`, run with an empty
 home folder on 6 cores while the clean sign-off run used the others, passed
-CI with 8 of 8 steps in 16.0 minutes. The later commits change documents and
+CI with 8 of 8 steps in 13.6 minutes. The later commits change documents and
 records only.
 
 | Target | What it does |

@@ -87,4 +87,4 @@ Not run
 
 ``make signoff`` does not build the hand-off views, and it ran without
 ``--release``. Both were run afterwards on the same build and are recorded
-in the README's release section.
+in the Releases document, section Release 1.0.

@@ -1,0 +1,372 @@
+Releases
+========
+
+Mullite-HLE has had six releases. Each rests on a clean ``make signoff`` of
+one commit and on the sign-off command's release bars, which were applied to
+that build with ``signoff run --release``. Releases 1.0 to 1.3.1 run
+``clk`` at 943 ps (1.06 GHz), and release 2.0 is the block's 1.2 GHz speed
+grade, at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 50 28
+
+   * - Release
+     - Commit
+     - Change
+     - Record
+   * - 2.0
+     - ``d8ce4aa``
+     - ``clk`` at 833 ps at both levels, with the stash high-water marks
+       in the RTL
+     - `runs/release_2_0.rst <../runs/release_2_0.rst>`__
+   * - 1.3.1
+     - ``61692b8``
+     - The ECO's spare plan independent of the interpreter's string hash
+       seed
+     - `runs/release_1_3_1.rst <../runs/release_1_3_1.rst>`__
+   * - 1.3
+     - ``cb33fb1``
+     - The stash high-water marks at the top, by a metal-only ECO
+     - `runs/release_1_3.rst <../runs/release_1_3.rst>`__
+   * - 1.2
+     - ``919c41c``
+     - Spare cells at both levels, their maps and the scan capture test
+     - `runs/release_1_2.rst <../runs/release_1_2.rst>`__
+   * - 1.1
+     - ``9720d62``
+     - Scan chains stitched again along the clock tree, ``scan_en`` timed
+       in shift mode, ScanDEF chain descriptions
+     - `runs/release_1_1.rst <../runs/release_1_1.rst>`__
+   * - 1.0
+     - ``de3beff``
+     - The first sign-off
+     - `runs/clean_signoff.rst <../runs/clean_signoff.rst>`__
+
+To rebuild release 1.0, 1.1, 1.2, 1.3.1 or 2.0, run ``make signoff`` on its
+commit. The state of the current release, its targets and its known limits
+are in the README.
+
+Release 2.0
+-----------
+
+Release 2.0 implements both levels again at 833 ps as a drop-in for the
+cluster: the same die and core at each level, the same top pins, supplies
+and bumps, ``hclk`` and scan shift unchanged, and the port budgets at their
+values in picoseconds. The period stands once in
+``constraints/speed_grade.sdc``, both design files give 0.833 ns, and each
+configuration has a period goal of at most 0.833 ns.
+
+The stash marks moved into ``rtl/``, the model and the testbench (the ECO's
+patches applied as they were; the testbench equals release 1.3's), and the
+ECO stage left the build. ``make signoff`` signs off ``hle_bank`` and
+``mullite_hle`` again, and every check, view and picture reads the top's own
+build. At 943 ps the folded RTL passed the bench, coverage and mutant checks
+with release 1.3.1's figures and survivors. The trial at 833 ps ran the
+released flow with only the period changed: the partition never failed, and
+the top's 118 failing endpoints once its clock tree was built (the bus's
+outputs, a request port path, the fanout of ``mvr_valid``, the inner S-box
+into the CRC and the mover's queue head) were all met by the flow's own
+repair after the clock tree, which resized 1,884 cells (8 of them to another
+threshold voltage) and removed 791 buffers for 138. No pipeline stage,
+floorplan change or skew was needed, so the latency stays 12 clocks
+(`runs/release_2_0_trial.rst <../runs/release_2_0_trial.rst>`__). The top's
+worst path is still the mover's ``head_index`` to ``plan_count``, now at
++42.0 ps.
+
+The top's pins are held to release 1.3's pin list
+(``tests/cases/mullite_hle.pins``), which the floorplan check compares with
+the placed and final top, and ``make pin-fault`` shows the check failing on
+a moved pin. The top's floorplan check now runs in CI too.
+
+At 833 ps the locked testbench's ``reset_both`` run no longer caught the
+partition's mutant 0, which it had caught at 943 ps, so the partition's
+bench list adds the same run under seed 2, which does. The testbench and
+the mutant draw are unchanged.
+
+On the clean build of commit ``d8ce4aa``, ``signoff run --release`` gave, in
+683 s and 1,212 s,
+
+::
+
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the record check comparing the figures with those that the clean run
+wrote to `runs/signoff.csv <../runs/signoff.csv>`__. ``make handoff`` then
+wrote every hand-off view from that build in 33 s, without rebuilding a
+layout. Its chain descriptions matched the chain tracer on all 21 chains,
+and both spare maps list every spare as free (192 and 596).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (1.3.1, ``61692b8``)
+     - Release 2.0 (``d8ce4aa``)
+   * - ``clk`` period
+     - 943 ps
+     - 833 ps
+   * - Setup WNS at SS, partition, top, flat (TNS 0 everywhere)
+     - +275.0, +55.3, +55.1 ps
+     - +130.9, +42.0, +30.7 ps
+   * - Highest ``clk`` frequency at SS, partition, top, flat
+     - 1.497, 1.127, 1.126 GHz
+     - 1.424, 1.264, 1.246 GHz
+   * - Hold at FF, partition, top, flat (func and shift alike)
+     - +9.7, +12.2, +10.4 ps
+     - +10.1, +12.8, +10.1 ps
+   * - SLVT share, partition, top
+     - 0%, 0.02%
+     - 0%, 0.69%
+   * - Placed instances, partition, top own, whole block
+     - 10,353, 32,740, 74,152
+     - 10,285, 32,949, 74,089
+   * - Of these logic, repair, clock cells (partition; top own)
+     - 8,016, 1,974, 171; 21,457, 10,295, 392
+     - 8,053, 1,872, 168; 21,794, 10,021, 538
+   * - Hold cells, partition, top own, whole block
+     - 608, 3,495, 5,927
+     - 515, 3,470, 5,530
+   * - Cell area, partition, top own
+     - 1,870.6, 5,306.1 um2
+     - 1,864.8, 5,323.5 um2
+   * - Starting utilization, partition, hub
+     - 54.2%, 55.3%
+     - 54.2%, 55.1%
+   * - Power at the power-virus load, partition, whole block
+     - 9.04, 64.3 mW
+     - 9.30, 69.3 mW
+   * - Leakage at the power corner, partition, top own
+     - 0.017, 0.051 mW
+     - 0.017, 0.052 mW
+   * - Drop, partition VDD/VSS, top VDD/VSS
+     - 0.19/0.19%, 0.66/0.62%
+     - 0.19/0.20%, 0.79/0.78%
+   * - Total drop at 1.25 x, worst rail
+     - 1.07%
+     - 1.22%
+   * - Lookup latency, ``accept_pct``, ``accept_pct_hot``
+     - 12, 105.8, 99.98%
+     - 12, 106.3, 99.98%
+   * - Mutants caught (all), partition, top
+     - 28 of 30, 29 of 30
+     - 28 of 30, 29 of 30
+   * - Free spares, partition, top; reach
+     - 192, 410; 16.6, 12.7 um
+     - 192, 596; 16.6, 12.6 um
+
+The top's leakage rose by 1.6 uW with its 227 SLVT cells, which synthesis
+and the repairs chose, and the other changes. The hold cells follow release
+1.1's stitching order at both levels; their count fell by 93 in the
+partition and 25 at the top. Release 1.3.1's top figures are those of its
+ECO's layout (``mullite_hle_stash_mark``).
+
+The drop maps below were drawn from that build with ``make ir-maps``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Drop map
+     - VDD
+     - VSS
+   * - Top
+     - .. image:: images/mullite_hle_ir_VDD.png
+          :alt: top VDD
+     - .. image:: images/mullite_hle_ir_VSS.png
+          :alt: top VSS
+   * - Partition
+     - .. image:: images/hle_bank_ir_VDD.png
+          :alt: partition VDD
+     - .. image:: images/hle_bank_ir_VSS.png
+          :alt: partition VSS
+
+Releases 1.3 and 1.3.1
+----------------------
+
+Release 1.3 added the stash high-water marks at the top from 178 of release
+1.2's spare cells by a metal-only ECO, with wires and vias on M1 to M7
+(clean run of commit ``cb33fb1``,
+`runs/release_1_3.rst <../runs/release_1_3.rst>`__). Release 1.3.1 made the
+ECO's spare plan independent of the interpreter's string hash seed, so that
+every clean build gives one layout, with 186 spares and 270 rerouted nets
+(clean run of commit ``61692b8``,
+`runs/release_1_3_1.rst <../runs/release_1_3_1.rst>`__). On those builds
+``signoff run --release`` gave
+
+::
+
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle_stash_mark: 31 passed; not applicable: antenna, rebuilt, faults
+
+You find their ECO stage, its configuration and its seed checks at commit
+``61692b8``, which ``make signoff`` still builds.
+
+Release 1.2
+-----------
+
+Release 1.2 readies the block for tapeout without a change of function.
+Both levels carry clusters of spare cells (two scan flip-flops, NAND2, NOR2,
+inverters, AO22, AO21, OA21, XOR2 and a buffer, with their tie cells), 12 in
+the partition and 37 at the top, on grids that put every logic cell within
+20 um of a cluster (the pictures below, drawn from release 2.0's build).
+The spare flip-flops are on the scan chains, clocked by the ungated clocks,
+and every other spare input is tied.
+``make handoff`` writes a map of the spares for metal-only changes, and the
+integration notes say how such a change uses it. A scan capture test of both
+final netlists joins ``make signoff``'s own checks. It rests on the clean
+``make signoff`` of commit ``919c41c``
+(`runs/release_1_2.rst <../runs/release_1_2.rst>`__). On that build,
+``signoff run --release`` gave
+
+::
+
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+in 582 s and 1,415 s, with the record check comparing the figures with those
+that the clean run wrote to `runs/signoff.csv <../runs/signoff.csv>`__.
+
+The open list is empty. ``make handoff`` then wrote every hand-off view from
+that build in 33 s, with both spare maps, without rebuilding a layout. Its
+chain descriptions matched the chain tracer on all 21 chains, and its spare
+maps found every spare that the place stages listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Spare clusters, partition
+     - Spare clusters, top
+   * - .. image:: images/hle_bank_spares.png
+          :alt: partition spares
+     - .. image:: images/mullite_hle_spares.png
+          :alt: top spares
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Spare cells, partition, top own, whole block
+     - none
+     - 192, 596, 1,364
+   * - Placed instances, partition, top own, whole block
+     - 10,094, 31,670, 72,046
+     - 10,353, 32,740, 74,152
+   * - Hold cells, partition, top, whole block
+     - 509, 3,203, 5,239
+     - 608, 3,495, 5,927
+   * - Cell area, partition, top own
+     - 1,843.4, 5,196.3 um2
+     - 1,870.6, 5,306.1 um2
+   * - Power at the power-virus load, whole block
+     - 63.8 mW
+     - 64.4 mW
+   * - Setup at SS, partition, top, flat
+     - +277.3, +64.2, +64.0 ps
+     - +275.0, +59.3, +57.9 ps
+   * - Hold at FF, partition, top, flat
+     - +9.1, +13.8, +9.6 ps
+     - +9.7, +12.2, +10.4 ps
+   * - Static drop, partition, top (worst rail)
+     - 0.19%, 0.60%
+     - 0.19%, 0.66%
+
+Release 1.1 is still built by ``make signoff`` on commit ``9720d62``
+(`runs/release_1_1.rst <../runs/release_1_1.rst>`__), and release 1.0 on
+commit ``de3beff``.
+
+The capture test of release 1.2, as built by ``make signoff`` on
+``919c41c``, has a known limit: a second clean run of commit ``08f302c`` on
+another machine of this kind ended ``signoff: FAILED: scan-capture``,
+because the top's first capture run reached its 1,800 s time-out after all
+four patterns had loaded and captured with 0 wrong flip-flops, and the
+simulator had twice restarted behind an internal fault. Release 1.3's
+capture test finishes in seconds on the same netlists
+(`runs/capture_time.rst <../runs/capture_time.rst>`__). What was not run for
+release 1.2 is listed in the README at commit ``61692b8``, under its
+release 1.3.
+
+Release 1.1
+-----------
+
+Release 1.1 recovers area and power without a change of function: the scan
+chains are stitched again along the clock tree, which removes most of the
+hold cells, and the partition's hold repair may use delay cells
+(`runs/scan_order.rst <../runs/scan_order.rst>`__). It also times
+``scan_en`` in shift mode against an input budget
+(`runs/scan_enable.rst <../runs/scan_enable.rst>`__) and adds a ScanDEF
+description of every chain to the hand-off views. It rests on the clean
+``make signoff`` of commit ``9720d62``. On that build,
+``signoff run --release`` gave
+
+::
+
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+in 641 s and 1,369 s, with the record check comparing the figures with those
+that the clean run wrote to ``runs/signoff.csv`` at that commit.
+
+The open list is empty. ``make handoff`` then wrote every hand-off view from
+that build without rebuilding a layout, and its chain descriptions matched
+the chain tracer on all 21 chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Hold cells, partition, top, whole block
+     - 2,712, 9,084, 19,932
+     - 509, 3,203, 5,239
+   * - Placed instances, partition, top own, whole block
+     - 12,203, 37,526, 86,338
+     - 10,094, 31,670, 72,046
+   * - Cell area, partition, top own
+     - 2,029.2, 5,708.9 um2
+     - 1,843.4, 5,196.3 um2
+   * - Power at the power-virus load, whole block
+     - 64.9 mW
+     - 63.8 mW
+   * - Setup at SS, partition, top, flat
+     - +262.3, +51.1, +46.8 ps
+     - +277.3, +64.2, +64.0 ps
+   * - Hold at FF, partition, top, flat
+     - +8.7, +10.6, +8.7 ps
+     - +9.1, +13.8, +9.6 ps
+   * - Static drop, partition, top
+     - 0.19%, 0.60%
+     - 0.19%, 0.60%
+
+Release 1.0 is still built by ``make signoff`` on commit ``de3beff``
+(`runs/clean_signoff.rst <../runs/clean_signoff.rst>`__).
+
+What was not run for release 1.1 is listed under `Release 1.2`_, apart from
+the items that release 1.2 adds. Its sentence that no simulation switched
+``scan_en`` around a capture pulse is replaced by the scan capture test.
+
+Release 1.0
+-----------
+
+Release 1.0 rests on the clean ``make signoff`` of commit ``de3beff``. On
+the same build, ``signoff run --release`` applies the release bars, under
+which nothing may stand open in the pending list and benches outside the
+design's own do not count. Its record check compared the figures with those
+that the clean run wrote to ``runs/signoff.csv`` at that commit. It gave
+
+::
+
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The open list was empty. ``make handoff`` then wrote every hand-off view
+from that build without rebuilding a layout. What was not run is listed
+under `Release 1.2`_, apart from the items that releases 1.1 and 1.2 add.

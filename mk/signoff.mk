@@ -6,11 +6,15 @@ FLAT_DIR = build/flat
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
 
-# sign-off outputs that flat timing reads, by default the whole runs'
+# least setup slack of flat timing in ps, at every corner and in both modes
+FLAT_SETUP_BAR = 20
+
+# sign-off outputs that flat timing and the SRAM paths read, by default the
+# whole runs'
 FLAT_TOP_OUT ?= build/signoff/mullite_hle
 FLAT_BLOCK_OUT ?= build/signoff/hle_bank
 
-.PHONY: signoff flat-timing slvt-share
+.PHONY: signoff flat-timing flat-fault sram-paths slvt-share
 
 # the configurations signed off
 SIGNOFF_CONFIGS = $(LEVELS)
@@ -47,10 +51,65 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    echo "flat-timing: $$mode at $$corner, log in $(FLAT_DIR)/$${mode}_$$corner.log"; \
-	    MODE=$$mode CORNER=$$corner TOP_OUT=$(FLAT_TOP_OUT) BLOCK_OUT=$(FLAT_BLOCK_OUT) \
+	    MODE=$$mode CORNER=$$corner SETUP_BAR=$(FLAT_SETUP_BAR) SDC_ROOT=. TOP_OUT=$(FLAT_TOP_OUT) BLOCK_OUT=$(FLAT_BLOCK_OUT) \
 	      $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep -E '^flat: (FAIL|PASS|.* setup WNS)' $(FLAT_DIR)/$${mode}_$$corner.log || { echo "flat-timing: no result"; failed=1; }; \
+	    grep -E '^(flat: (FAIL|PASS|.* setup WNS|.* SRAMs, )|Error)' $(FLAT_DIR)/$${mode}_$$corner.log || { echo "flat-timing: no result"; failed=1; }; \
 	  done; \
+	done; \
+	exit $$failed
+
+# show flat timing failing in func at SS on a copy of the constraints whose
+# clk period is cut by FLAT_FAULT_CUT ps, which leaves a positive setup slack
+# under the bar
+# The target passes only when the script fails on the bar.
+FLAT_FAULT_DIR = build/flat_fault
+FLAT_FAULT_CUT = 15
+flat-fault:
+	@rm -rf $(FLAT_FAULT_DIR)
+	@mkdir -p $(FLAT_FAULT_DIR)/constraints
+	@cp constraints/*.sdc $(FLAT_FAULT_DIR)/constraints/
+	@period=$$(awk '$$1 == "set" && $$2 == "clk_period" { print $$3 }' constraints/speed_grade.sdc); \
+	test -n "$$period" || { echo "flat-fault: no clk_period in constraints/speed_grade.sdc"; exit 1; }; \
+	cut_period=$$((period - $(FLAT_FAULT_CUT))); \
+	sed "s/^set clk_period .*/set clk_period $$cut_period/" constraints/speed_grade.sdc > $(FLAT_FAULT_DIR)/constraints/speed_grade.sdc; \
+	grep -qx "set clk_period $$cut_period" $(FLAT_FAULT_DIR)/constraints/speed_grade.sdc || { echo "flat-fault: the period was not cut"; exit 1; }; \
+	echo "flat-fault: clk period cut from $$period ps to $$cut_period ps in $(FLAT_FAULT_DIR)/constraints, log in $(FLAT_FAULT_DIR)/func_SS.log"
+	@if MODE=func CORNER=SS SETUP_BAR=$(FLAT_SETUP_BAR) SDC_ROOT=$(FLAT_FAULT_DIR) TOP_OUT=$(FLAT_TOP_OUT) BLOCK_OUT=$(FLAT_BLOCK_OUT) \
+	  $(PNR) scripts/flat_timing.tcl > $(FLAT_FAULT_DIR)/func_SS.log 2>&1; then \
+	  echo "flat-fault: flat timing passed the cut period"; exit 1; fi
+	@grep -E '^(flat: (FAIL|.* setup WNS)|Error)' $(FLAT_FAULT_DIR)/func_SS.log
+	@grep -q '^flat: FAIL in func at SS, setup WNS .* is under the bar of $(FLAT_SETUP_BAR) ps' $(FLAT_FAULT_DIR)/func_SS.log \
+	  || { echo "flat-fault: flat timing did not fail on the bar of $(FLAT_SETUP_BAR) ps"; exit 1; }
+	@awk '/^flat: func SS setup WNS/ { found = 1; positive = ($$6 > 0) } END { exit !(found && positive) }' $(FLAT_FAULT_DIR)/func_SS.log \
+	  || { echo "flat-fault: the cut left no positive setup slack, so the bar was not what failed"; exit 1; }
+	@echo "flat-fault: flat timing failed on the bar of $(FLAT_SETUP_BAR) ps with a positive slack, as it should"
+
+# worst setup slack of the paths from and to the SRAMs of each level, in func
+# at SS, from the final netlists and parasitics of the sign-off runs
+# The top reads the partition's slow view, as its sign-off does.
+SRAM_PATHS_DIR = build/sram_paths
+SRAM_PATHS_OUT_hle_bank = $(FLAT_BLOCK_OUT)
+SRAM_PATHS_OUT_mullite_hle = $(FLAT_TOP_OUT)
+SRAM_PATHS_LIBS_mullite_hle ?= $(BLOCK_LIBS_mullite_hle)
+sram-paths:
+	@mkdir -p $(SRAM_PATHS_DIR)
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  case $$level in \
+	    hle_bank) out=$(SRAM_PATHS_OUT_hle_bank); libs="$(SRAM_PATHS_LIBS_hle_bank)";; \
+	    mullite_hle) out=$(SRAM_PATHS_OUT_mullite_hle); libs="$(SRAM_PATHS_LIBS_mullite_hle)";; \
+	  esac; \
+	  echo "sram-paths: $$level from $$out, log in $(SRAM_PATHS_DIR)/$$level.log"; \
+	  rm -f $(SRAM_PATHS_DIR)/$$level.txt; \
+	  if LEVEL=$$level LEVEL_OUT=$$out BLOCK_LIBS="$$libs" \
+	    $(PNR) scripts/sram_path_slack.tcl > $(SRAM_PATHS_DIR)/$$level.log 2>&1; then \
+	    grep '^sram: worst' $(SRAM_PATHS_DIR)/$$level.log; \
+	    grep '^sram-paths: ' $(SRAM_PATHS_DIR)/$$level.log > $(SRAM_PATHS_DIR)/$$level.txt || { echo "sram-paths: no result for $$level"; failed=1; }; \
+	    cat $(SRAM_PATHS_DIR)/$$level.txt; \
+	  else \
+	    grep -E '^(sram: FAIL|Error)' $(SRAM_PATHS_DIR)/$$level.log || tail -5 $(SRAM_PATHS_DIR)/$$level.log; \
+	    echo "sram-paths: FAIL for $$level"; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
 

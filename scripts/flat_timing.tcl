@@ -4,6 +4,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set top_out $::env(TOP_OUT)
 set block_out $::env(BLOCK_OUT)
+set setup_bar $::env(SETUP_BAR)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set block_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 puts "flat: mode $mode, corner $corner"
@@ -38,8 +39,13 @@ report_parasitic_annotation
 
 # read the top's constraints after the wires, since the port budgets follow
 # the clock tree's arrivals
+# Read them from SDC_ROOT, a folder that holds a constraints folder, because
+# they source each other by paths from the project's root.
 set ::clock_tree_built 1
+set run_dir [pwd]
+cd $::env(SDC_ROOT)
 read_sdc constraints/mullite_hle.$mode.sdc
+cd $run_dir
 set_propagated_clock [all_clocks]
 
 # Derate the partitions' SRAMs by 10%, as their own constraints do, because
@@ -57,15 +63,33 @@ foreach instance $block_instances {
   report_checks -path_delay min -through [get_pins $instance/*] -digits 1 -format end
 }
 
-# fail on negative slack
+# report the worst paths at the SRAMs of the partitions and of the top
+source [file join [file dirname [info script]] sram_paths.tcl]
+foreach {sram_cell owner} {fakeram_256x128 "partitions'" fakeram_256x64 "top's"} {
+  set srams [get_cells -hierarchical -filter "ref_name == $sram_cell"]
+  lassign [worst_sram_path from $srams] from_slack from_start from_end
+  lassign [worst_sram_path to $srams] to_slack to_start to_end
+  puts [format "flat: %s %s %s SRAMs, setup from %.1f ps (%s to %s), to %.1f ps (%s to %s)" \
+    $mode $corner $owner $from_slack $from_start $from_end $to_slack $to_start $to_end]
+}
+
+# fail on setup slack under the bar or on negative hold slack
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
 puts [format "flat: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
   $mode $corner $setup $setup_tns $hold $hold_tns]
-if {$setup < 0 || $hold < 0} {
-  puts "flat: FAIL in $mode at $corner"
+set failed 0
+if {$setup < $setup_bar} {
+  puts [format "flat: FAIL in %s at %s, setup WNS %.1f ps is under the bar of %s ps" $mode $corner $setup $setup_bar]
+  set failed 1
+}
+if {$hold < 0} {
+  puts [format "flat: FAIL in %s at %s, hold WNS %.1f ps is negative" $mode $corner $hold]
+  set failed 1
+}
+if {$failed} {
   exit 1
 }
-puts "flat: PASS in $mode at $corner"
+puts "flat: PASS in $mode at $corner, setup at least $setup_bar ps and hold at least 0 ps"

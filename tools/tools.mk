@@ -25,6 +25,19 @@ SIM_NETLIST = $(SIM) -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_T
 # the simulator's note when it starts a run again without its threads
 SIM_RESTART = starting anew
 
+# build a testbench with its activity dumped as SAIF, and run it
+# SAIF needs the names with a leading underscore traced. Arrays of up to 64
+# entries are traced, which keeps the mover's stash copy (4 by 15 entries)
+# and leaves out the SRAM models' 256 rows.
+# $(1): build folder, $(2): top, $(3): file list, $(4): plusargs, $(5): log
+define sim_saif
+poppy verilate --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j $(SIM_THREADS) \
+  --trace-saif --trace-underscore --trace-max-array 64 --top-module $(2) \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Mdir $(1) -f $(3) > $(1).build.log 2>&1 || \
+  { tail -30 $(1).build.log; echo "simulator: build of $(2) failed, see $(1).build.log"; exit 1; }
+$(1)/V$(2) $(4) > $(5) 2>&1
+endef
+
 # equivalence
 EQUIV = eqcheck
 

@@ -102,7 +102,11 @@ Every input is registered at the partition's pins (command register, edge C),
 the SRAMs take the rows at C+1, the key compares are registered at C+2 and the
 results at the pins at C+3. The ``lk_`` and ``mv_`` commands are never valid
 in the same cycle, and none is valid in the 256 cycles after ``rst`` falls,
-while the partition writes zero to every row of its SRAMs.
+while the partition writes zero to every row of its SRAMs. The top drives a
+partition's ``lk_`` fields other than ``lk_valid`` with the probe only in a
+cycle in which that partition's ``lk_valid`` is high, and with zeros in every
+other cycle (section Power recovery at 1.2 GHz). The partition reads them only
+with ``lk_valid``, so the zeros change nothing in its function.
 
 .. list-table:: Partition ports
    :header-rows: 1
@@ -636,6 +640,77 @@ and 1.32% on the worst rail at 1.25 times the power, against 3%. The
 release 1.0 run at 943 ps gave 0.78% and 0.79% across the hierarchy
 (commit ``de3beff``), and the rise follows the higher clock and the power
 that release 1.2's spares and release 1.3's marks add.
+
+
+Power recovery at 1.2 GHz
+-------------------------
+
+Release 2.1 lowers the block's power at the power-virus workload at 833 ps,
+with release 2.0's function, interface, outline, pins, supplies and bumps.
+Sign-off charges each SRAM the specification's fixed figure, so only the
+cells and wires can give power back: 32.1 mW of release 2.0's 69.3 mW, of
+which the top's own cells draw 26.5 mW and each partition's 1.41 mW. The
+targets are a tenth of that, at most 66.0 mW for the block and 9.15 mW for a
+partition. Setup at SS keeps at least +20 ps at each level and in the flat
+timing, for the next metal-only change, and hold stays at least 0.
+
+Release 2.0's power breaks down by group, unit and cell role in the run
+record of its power (runs/, release 2.0 power at the workload). At the top,
+the bus draws 59% of the own cells' power: 6.1 mW in its 1,152 BUFx12f
+crossing buffers, 5.2 mW in its port buffers and 3.1 mW in its registers.
+In a partition the clock tree draws 0.45 mW, its registers 0.40 mW and the
+compare logic, which a probe switches in all four partitions, most of the
+rest. The levers follow from that, cheapest first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Lever
+     - Change
+   * - Bus
+     - Each bus register stands beside its crossing buffer at the hub's
+       edge, so the hub's width lies on the path between the two registers,
+       which has a whole clock. A ``pt_in`` crossing buffer then drives only
+       its register (BUFx2), a ``pt_out`` crossing buffer is a BUFx6f, and a
+       ``pt_out`` port buffer, which drives only its pin, a BUFx2.
+   * - Sizing
+     - After the clock tree's repair in the partition and on the extracted
+       wires of the top's timing ECO stage, cells on paths with slack are
+       sized down to a margin. Cells on paths from and to SRAM pins are held,
+       and so are the partition's cells between its ports and its registers.
+   * - Hold
+     - The top's hold repair uses the kit's delay cells, which take about
+       as many cells as buffers at less than half the internal energy.
+   * - Clock tree
+     - The partition's tree keeps to BUFx4 and BUFx8, with BUFx12f at the
+       roots and behind each clock gate, and each SRAM's own clock buffer is
+       a BUFx4 at both levels.
+   * - RTL
+     - The top holds a partition's probe fields at zero unless it probes
+       that partition (section Partition interface), so that a probe switches
+       one partition's pins and input logic instead of four.
+
+Three things bound the levers. The SRAMs are timed on the kit's typical
+view with a 10% derate, while the kit's cells are about 1.36 times slower at
+SS than at typical, so an SRAM read is about 57 ps slower at SS than the
+timer sees. Paths from and to SRAM pins therefore keep their slack, and
+their worst slack at each level may fall by at most 5 ps (``make
+sram-paths``). The top times the partitions through their abstracts and
+read 11.3 ps better than the flat timing in release 2.0, so the top's
+recovery keeps 30 ps in the flow's timer, which read 7.4 ps under the top's
+sign-off, and the flat timing script fails below +20 ps (``make
+flat-fault`` shows it). In the ASAP7 stack M4 and M6 run east-west and M5
+and M7 north-south, M7 to M9 carry the top's grid, and the channel has no
+rows between its ends, so the bus stays on M4 and M6 and both its registers
+stay in the hub. The registers and buffers at the hub's edges are dealt over
+columns as the crossing buffers were, so the drop at the channel's ends does
+not come back.
+
+A lever is judged by the flow's power report with the workload's activity
+after placement and after the clock tree (``build/LEVEL/reports``), and the
+sign-off figure decides. You can break a sign-off run's power down with
+``scripts/power_breakdown.py``.
 
 Floorplan
 ---------

@@ -55,6 +55,14 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 endef
 
+# workload activity of each level for the power reports of placement and the
+# clock tree
+# The activity is an order-only input, so a new run of the workload remakes
+# no layout. WORKLOAD_POWER=0 leaves the reports out.
+WORKLOAD_POWER ?= 1
+ACTIVITY_hle_bank = $(if $(filter 1,$(WORKLOAD_POWER)),build/hle_bank/activity.tcl)
+ACTIVITY_mullite_hle = $(if $(filter 1,$(WORKLOAD_POWER)),build/mullite_hle/activity.tcl)
+
 # run one stage script of a level and keep its log
 # $(1): level, $(2): script, $(3): stage, $(4): database of the stage before
 define run_stage
@@ -62,7 +70,7 @@ define run_stage
 @echo "$(3) of $(1)"
 DESIGN=$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
   STAGE_IN=$(4) STAGE_OUT=build/$(1)/$(3) REPORTS_DIR=build/$(1)/reports \
-  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
+  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" ACTIVITY=$(ACTIVITY_$(1)) \
   $(PNR) $(2) 2>&1 | tee build/$(1)/logs/$(3).log
 endef
 
@@ -85,13 +93,13 @@ build/hle_bank/pdn.odb: build/hle_bank/pdn.sha256
 	$(call run_stage,hle_bank,flow/pdn_bank.tcl,pdn,build/hle_bank/scan.odb)
 
 build/hle_bank/place.sha256: build/hle_bank/pdn.odb flow-recheck
-	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/place.tcl flow/spares.tcl flow/scan_common.tcl flow/scan_stitch.tcl)
-build/hle_bank/place.odb: build/hle_bank/place.sha256
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/place.tcl flow/spares.tcl flow/scan_common.tcl flow/scan_stitch.tcl flow/power_report.tcl)
+build/hle_bank/place.odb: build/hle_bank/place.sha256 | $(ACTIVITY_hle_bank)
 	$(call run_stage,hle_bank,flow/place.tcl,place,build/hle_bank/pdn.odb)
 
 build/hle_bank/cts.sha256: build/hle_bank/place.odb flow-recheck
-	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_restitch.tcl)
-build/hle_bank/cts.odb: build/hle_bank/cts.sha256
+	$(call stamp,$< $(CONSTRAINTS_hle_bank) $(FLOW_COMMON) flow/settings/hle_bank.tcl flow/cts.tcl flow/scan_common.tcl flow/scan_restitch.tcl flow/power_report.tcl)
+build/hle_bank/cts.odb: build/hle_bank/cts.sha256 | $(ACTIVITY_hle_bank)
 	$(call run_stage,hle_bank,flow/cts.tcl,cts,build/hle_bank/place.odb)
 
 build/hle_bank/route.sha256: build/hle_bank/cts.odb flow-recheck
@@ -162,13 +170,13 @@ build/mullite_hle/pdn.odb: build/mullite_hle/pdn.sha256
 	$(call run_stage,mullite_hle,flow/pdn_top.tcl,pdn,build/mullite_hle/scan.odb)
 
 build/mullite_hle/place.sha256: build/mullite_hle/pdn.odb flow-recheck
-	$(call stamp,$< $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/place.tcl flow/spares.tcl flow/scan_common.tcl flow/scan_stitch.tcl)
-build/mullite_hle/place.odb: build/mullite_hle/place.sha256
+	$(call stamp,$< $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/place.tcl flow/spares.tcl flow/scan_common.tcl flow/scan_stitch.tcl flow/power_report.tcl)
+build/mullite_hle/place.odb: build/mullite_hle/place.sha256 | $(ACTIVITY_mullite_hle)
 	$(call run_stage,mullite_hle,flow/place.tcl,place,build/mullite_hle/pdn.odb)
 
 build/mullite_hle/cts.sha256: build/mullite_hle/place.odb flow-recheck
-	$(call stamp,$< $(BANK_VIEWS) $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/top_common.tcl flow/top_cts.tcl flow/scan_common.tcl flow/scan_restitch.tcl)
-build/mullite_hle/cts.odb: build/mullite_hle/cts.sha256
+	$(call stamp,$< $(BANK_VIEWS) $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/top_common.tcl flow/top_cts.tcl flow/scan_common.tcl flow/scan_restitch.tcl flow/power_report.tcl)
+build/mullite_hle/cts.odb: build/mullite_hle/cts.sha256 | $(ACTIVITY_mullite_hle)
 	$(call run_stage,mullite_hle,flow/top_cts.tcl,cts,build/mullite_hle/place.odb)
 
 build/mullite_hle/route.sha256: build/mullite_hle/cts.odb flow-recheck
@@ -177,8 +185,8 @@ build/mullite_hle/route.odb: build/mullite_hle/route.sha256
 	$(call run_stage,mullite_hle,flow/top_route.tcl,route,build/mullite_hle/cts.odb)
 
 build/mullite_hle/eco.sha256: build/mullite_hle/route.odb flow-recheck
-	$(call stamp,$< $(BANK_VIEWS) $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/top_common.tcl flow/top_eco.tcl)
-build/mullite_hle/eco.odb: build/mullite_hle/eco.sha256
+	$(call stamp,$< $(BANK_VIEWS) $(CONSTRAINTS_mullite_hle) $(FLOW_COMMON) flow/settings/mullite_hle.tcl flow/top_common.tcl flow/top_eco.tcl flow/power_report.tcl)
+build/mullite_hle/eco.odb: build/mullite_hle/eco.sha256 | $(ACTIVITY_mullite_hle)
 	$(call run_stage,mullite_hle,flow/top_eco.tcl,eco,build/mullite_hle/route.odb)
 
 build/mullite_hle/final.sha256: build/mullite_hle/eco.odb flow-recheck

@@ -1,0 +1,74 @@
+# Workload activity for the power reports
+
+ACTIVITY_DIR = build/activity
+ACTIVITY_SEED = 1
+ACTIVITY_MIN_SHARE = 95
+
+.PHONY: activity
+activity: build/hle_bank/activity.tcl build/mullite_hle/activity.tcl
+
+# the workload run of the top-level testbench at the speed grade's clock
+# The run ends when the testbench's measuring window closes.
+ACTIVITY_PERIOD_NS = $(shell awk '$$1 == "set" && $$2 == "clk_period" { print $$3 / 1000 }' constraints/speed_grade.sdc)
+ACTIVITY_PLUSARGS = $(shell python3 -c 'import json, sys; \
+  print(next(p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.split()[0] == "+test=workload"))' \
+  designs/mullite_hle.json) +seed=$(ACTIVITY_SEED) +period_ns=$(ACTIVITY_PERIOD_NS)
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
+ACTIVITY_SOURCES = $(call design_files,mullite_hle) $(sort $(wildcard tb/models/*.v)) \
+  $(call bench_files,mullite_hle) test/activity_window.sv
+
+# rewrite the stamp only when a source, the plusargs or the commands change
+$(ACTIVITY_DIR)/inputs.sha256: flow-recheck
+	@mkdir -p $(@D)
+	@{ sha256sum $(ACTIVITY_SOURCES) designs/mullite_hle.json tools/tools.mk; echo "plusargs $(ACTIVITY_PLUSARGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+
+# run the workload and keep its dump only when the window closed cleanly
+$(ACTIVITY_DIR)/workload.saif: $(ACTIVITY_DIR)/inputs.sha256
+	@echo "activity: workload run with $(ACTIVITY_PLUSARGS)"
+	printf '%s\n' $(ACTIVITY_SOURCES) > $(ACTIVITY_DIR)/files.f
+	$(call sim_saif,$(ACTIVITY_DIR)/sim,hle_tb,$(ACTIVITY_DIR)/files.f,$(ACTIVITY_PLUSARGS) +activity_file=$@.part,$(ACTIVITY_DIR)/workload.log)
+	grep -E '^(FIGURE window|activity:)' $(ACTIVITY_DIR)/workload.log || true
+	@if grep -qE '^(ERROR|BENCH FAIL)' $(ACTIVITY_DIR)/workload.log || ! grep -q '^activity: dump ends' $(ACTIVITY_DIR)/workload.log; then \
+	  tail -20 $(ACTIVITY_DIR)/workload.log; echo "activity: the workload run failed before its window closed"; exit 1; fi
+	mv $@.part $@
+
+# activity of one level, mapped onto its synthesized netlist
+# $(1): level, $(2): its instance in the run, $(3): further options
+define level_activity
+@mkdir -p build/$(1)/logs
+@echo "activity of $(1) from $(2)"
+python3 scripts/workload_activity.py --saif $(ACTIVITY_DIR)/workload.saif --log $(ACTIVITY_DIR)/workload.log \
+  --scope $(2) $(3) --netlist $(NETLIST_$(1)) --design designs/$(1).json --sources $(ACTIVITY_DIR)/files.f \
+  --min-share $(ACTIVITY_MIN_SHARE) --out $@.part --unmatched build/$(1)/activity.unmatched 2>&1 | tee build/$(1)/logs/activity.log
+mv $@.part $@
+endef
+
+build/hle_bank/activity.sha256: $(ACTIVITY_DIR)/workload.saif $(NETLIST_hle_bank) flow-recheck
+	$(call stamp,$(ACTIVITY_DIR)/workload.saif $(NETLIST_hle_bank) designs/hle_bank.json scripts/workload_activity.py)
+build/hle_bank/activity.tcl: build/hle_bank/activity.sha256
+	$(call level_activity,hle_bank,hle_tb.dut.u_bank0)
+
+# The partitions are macros in the top's netlist, so their insides are left
+# out and only their outputs are taken from the run.
+build/mullite_hle/activity.sha256: $(ACTIVITY_DIR)/workload.saif $(NETLIST_mullite_hle) flow-recheck
+	$(call stamp,$(ACTIVITY_DIR)/workload.saif $(NETLIST_mullite_hle) designs/mullite_hle.json scripts/workload_activity.py)
+build/mullite_hle/activity.tcl: build/mullite_hle/activity.sha256
+	$(call level_activity,mullite_hle,hle_tb.dut,--exclude 'u_bank*')
+
+# show the matched-share check failing on the partition's netlist read against
+# the top's scope of the run
+# The target passes only when the check fails on the share of matched flops.
+.PHONY: activity-fault
+activity-fault: $(ACTIVITY_DIR)/workload.saif $(NETLIST_hle_bank)
+	@mkdir -p $(ACTIVITY_DIR)/fault
+	@if python3 scripts/workload_activity.py --saif $(ACTIVITY_DIR)/workload.saif --log $(ACTIVITY_DIR)/workload.log \
+	  --scope hle_tb.dut --exclude 'u_bank*' --netlist $(NETLIST_hle_bank) --design designs/hle_bank.json \
+	  --sources $(ACTIVITY_DIR)/files.f --min-share $(ACTIVITY_MIN_SHARE) --out $(ACTIVITY_DIR)/fault/activity.tcl \
+	  > $(ACTIVITY_DIR)/fault/check.log 2>&1; then \
+	  cat $(ACTIVITY_DIR)/fault/check.log; echo "activity-fault: the check passed a run of the wrong scope"; exit 1; fi
+	@cat $(ACTIVITY_DIR)/fault/check.log
+	@grep -q 'FAIL matched share of flops' $(ACTIVITY_DIR)/fault/check.log || \
+	  { echo "activity-fault: the check failed for another reason"; exit 1; }
+	@test ! -e $(ACTIVITY_DIR)/fault/activity.tcl || { echo "activity-fault: the check wrote an activity file"; exit 1; }
+	@echo "activity-fault: the check failed on the wrong scope, as it should"

@@ -269,3 +269,92 @@ proc hold_spare_flops {hold} {
     }
   }
 }
+
+# cells of the logic between a set of nets and the registers, forward to
+# their loads or back to their drivers
+proc logic_cone {nets direction} {
+  set cells [dict create]
+  set frontier $nets
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $cells [$inst getName]]} {
+          continue
+        }
+        dict set cells [$inst getName] $inst
+        foreach other [$inst getITerms] {
+          set onward [$other getNet]
+          if {$onward ne "NULL" && ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
+            lappend next $onward
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $cells]
+}
+
+# recover power on paths with slack to spare
+# The cells on paths from and to the SRAMs are held, because the SRAMs are
+# timed on a typical view that reads about 57 ps faster than a slow-corner
+# read would be. With boundary set, so are the cells between the ports and
+# the registers, whose budgets are no measure of the slack that the top
+# leaves them.
+proc recover_power {margin boundary} {
+  set block [ord::get_db_block]
+  set forward {}
+  set back {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_cells} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend forward $net
+      } elseif {[$iterm isInputSignal]} {
+        lappend back $net
+      }
+    }
+  }
+  set held [concat [logic_cone $forward forward] [logic_cone $back back]]
+  set sram_cells [llength $held]
+  if {$boundary} {
+    set inputs {}
+    set outputs {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk rst rst_n scan_en}} {
+        continue
+      }
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend inputs $net
+      } else {
+        lappend outputs $net
+      }
+    }
+    set held [concat $held [logic_cone $inputs forward] [logic_cone $outputs back]]
+  }
+  set freed {}
+  foreach inst $held {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend freed $inst
+    }
+  }
+  puts "flow: power recovery to $margin ps holds [llength $freed] cells, $sram_cells of them on SRAM paths"
+  repair_timing -recover_power 100 -setup_margin $margin
+  foreach inst $freed {
+    $inst setDoNotTouch 0
+  }
+}

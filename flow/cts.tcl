@@ -2,6 +2,7 @@
 
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir power_report.tcl]
 read_design
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -114,9 +115,11 @@ source [file join $flow_dir scan_restitch.tcl]
 hold_spare_flops 1
 
 report_stage tree_built
+report_workload_power tree_built
 
-# repair setup and hold
+# repair setup, recover power, then repair hold
 repair_timing -setup -setup_margin $setup_margin
+recover_power $recovery_margin 1
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 
@@ -136,5 +139,6 @@ detailed_placement
 check_placement
 
 report_stage cts
+report_workload_power cts
 report_clock_skew
 write_stage

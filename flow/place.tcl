@@ -1,6 +1,7 @@
 # Placement
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir power_report.tcl]
 read_design
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -50,8 +51,9 @@ if {[llength $bus_port_ends] > 0} {
     east [list [expr {[$core xMax] - $zone}] [$core xMax]]]
 
   # spread the port buffers over the rows of the ends
-  # Each buffer is sized to drive the wire across the channel, which has no
-  # rows for repeaters, and takes the free site nearest to its pin's height.
+  # An input's buffer is sized to drive the wire across the channel, which
+  # has no rows for repeaters. An output's buffer drives only its pin. Each
+  # takes the free site nearest to its pin's height.
   # Every row of an end takes an equal share at an even spacing, because the
   # buffers packed beside their pins drew 2.7 mW in 130 um2 at the west end
   # and made a drop hot spot there.
@@ -90,8 +92,9 @@ if {[llength $bus_port_ends] > 0} {
     }
 
     # give each row its share and the spacing that spreads it over the row
+    set port_buffer [expr {[string match pt_out_* $pattern] ? $bus_out_port_buffer : $bus_port_buffer}]
     set share [expr {int(ceil(double([llength $buffers]) / [llength $cursors]))}]
-    set width [expr {(([[[ord::get_db] findMaster $bus_port_buffer] getWidth] + $site_width - 1) / $site_width) * $site_width}]
+    set width [expr {(([[[ord::get_db] findMaster $port_buffer] getWidth] + $site_width - 1) / $site_width) * $site_width}]
     set index 0
     foreach cursor $cursors {
       lassign $cursor y left right
@@ -102,7 +105,7 @@ if {[llength $bus_port_ends] > 0} {
 
     foreach entry [lsort -integer -index 0 $buffers] {
       lassign $entry target inst
-      replace_cell [sta::db_inst_to_sta $inst] $bus_port_buffer
+      replace_cell [sta::db_inst_to_sta $inst] $port_buffer
       set best -1
       set index 0
       foreach cursor $cursors {
@@ -254,4 +257,5 @@ hold_spare_flops 1
 check_placement
 
 report_stage place
+report_workload_power place
 write_stage

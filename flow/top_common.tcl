@@ -18,14 +18,19 @@ foreach corner $timing_corners {
 }
 
 # wires between the bus's port buffers and the hub, with the cells at their
-# ends unless ends is 0
+# ends and the port nets unless ends is 0
 # These wires cross the channel, which has no rows for repeaters, so the
 # repairs leave them and their end cells as the earlier stages sized them.
+# A hold buffer on a port net hid the port buffer from this search, and the
+# next repair then buffered the crossing wire.
 proc channel_crossing {{ends 1}} {
   set objects {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match pt_* [$bterm getName]]} {
       continue
+    }
+    if {$ends} {
+      lappend objects [sta::db_net_to_sta [$bterm getNet]]
     }
     foreach iterm [[$bterm getNet] getITerms] {
       foreach other [[$iterm getInst] getITerms] {

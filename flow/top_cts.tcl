@@ -2,6 +2,7 @@
 
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] top_common.tcl]
+source [file join $flow_dir power_report.tcl]
 read_design
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -12,19 +13,27 @@ foreach net [synchronizer_nets] {
   $net setDoNotTouch 0
 }
 
-# break every wire across the channel at the hub's edge
+# end every wire across the channel at the hub's edge
 # The bus registers stand anywhere in the hub, and the wire from one in its
 # far column to a port buffer ran up to 220 um with 0.40 ns of slew. Each
-# wire now ends at a BUFx12f at the hub's edge on its port's side, and the
-# port buffers, which the repairs had made smaller, get their size back.
-# The buffers of each side are dealt in turn over columns one M7 strap pitch
-# apart. Packed in one column at the east edge they drew about 3 mW in
-# 200 um2, past the hub's last M7 strap, and made the worst drop of the top.
-# Each column further in lengthens the crossing wires, so the west side,
-# whose buffers receive the wires from the port buffers, keeps fewer.
+# wire now ends at a crossing buffer at the hub's edge on its port's side.
+# Each bus register is moved beside its crossing buffer, the second with
+# the cells between them, so that the hub's width lies between the two
+# registers, where the path has a whole clock. The pt_in buffers then only
+# pass the wire's end on to the register, so they are small. As BUFx12f
+# driving registers anywhere in the hub they drew about a tenth of the top's
+# cell power. The port buffers, which the repairs had made smaller, get
+# their size back.
+# The crossing buffers and registers of each side are dealt in turn over
+# columns one M7 strap pitch apart. Packed in one column at the east edge
+# the buffers drew about 3 mW in 200 um2, past the hub's last M7 strap, and
+# made the worst drop of the top. Each column further in lengthens the
+# crossing wires, so the west side, whose registers receive the wires from
+# the port buffers, keeps fewer.
 set dbu [$block getDbUnitsPerMicron]
 set column_pitch [expr {round([dict get $m7_strap -pitch] * $dbu)}]
-set master [[ord::get_db] findMaster $bus_crossing_buffer]
+set masters [dict create pt_in [[ord::get_db] findMaster $bus_in_crossing_buffer] \
+  pt_out [[ord::get_db] findMaster $bus_crossing_buffer]]
 set halo [expr {round($bank_halo * $dbu)}]
 set hub_x0 [[$block getCoreArea] xMin]
 set hub_x1 [[$block getCoreArea] xMax]
@@ -39,21 +48,26 @@ foreach inst [$block getInsts] {
   }
 }
 set added 0
+set moved 0
 set dealt [dict create pt_in 0 pt_out 0]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match pt_* $name]} {
     continue
   }
-  set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
-  if {[[$port_buffer getMaster] getName] ne $bus_port_buffer} {
-    replace_cell [sta::db_inst_to_sta $port_buffer] $bus_port_buffer
-  }
-  set buffer [odb::dbInst_create $block $master channel_edge_$added]
-  set inner [odb::dbNet_create $block channel_edge_net_$added]
   set side [expr {[string match pt_out_* $name] ? "pt_out" : "pt_in"}]
+  set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set size [expr {$side eq "pt_out" ? $bus_out_port_buffer : $bus_port_buffer}]
+  if {[[$port_buffer getMaster] getName] ne $size} {
+    replace_cell [sta::db_inst_to_sta $port_buffer] $size
+  }
   set inset [expr {([dict get $dealt $side] % [dict get $crossing_columns $side]) * $column_pitch}]
   dict incr dealt $side
+  set master [dict get $masters $side]
+  set buffer [odb::dbInst_create $block $master channel_edge_$added]
+  set inner [odb::dbNet_create $block channel_edge_net_$added]
+  set pin [$bterm getBBox]
+  set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
   if {$side eq "pt_out"} {
     set wire [[$port_buffer findITerm A] getNet]
     set driver [$wire getFirstOutput]
@@ -62,26 +76,46 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $wire
     set x [expr {$hub_x1 - $halo - [$master getWidth] - $inset}]
+    set left $x
+    set cell [$driver getInst]
+    while {$cell ne "NULL"} {
+      set left [expr {$left - [[$cell getMaster] getWidth]}]
+      $cell setLocation $left $y
+      $cell setPlacementStatus PLACED
+      if {[[$cell getMaster] isSequential]} {
+        incr moved
+        break
+      }
+      set input [$cell findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        break
+      }
+      set cell [[[$input getNet] getFirstOutput] getInst]
+    }
   } else {
     set wire [[$port_buffer findITerm Y] getNet]
+    set x [expr {$hub_x0 + $halo + $inset}]
     foreach iterm [$wire getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
         $iterm connect $inner
+        set register [$iterm getInst]
+        $register setLocation [expr {$x + [$master getWidth]}] $y
+        $register setPlacementStatus PLACED
+        incr moved
       }
     }
     [$buffer findITerm A] connect $wire
     [$buffer findITerm Y] connect $inner
-    set x [expr {$hub_x0 + $halo + $inset}]
   }
-  set pin [$bterm getBBox]
-  $buffer setLocation $x [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr added
 }
 global_connect
 detailed_placement
-puts "flow: broke $added wires across the channel at the hub's edges, in columns [dict values $crossing_columns]"
+puts "flow: ended the wires across the channel at $added crossing buffers, with $moved registers moved\
+  beside theirs, in columns [dict values $crossing_columns]"
 
 # take the hub SRAMs off the clock net
 set sram_pins {}
@@ -189,6 +223,7 @@ source [file join $flow_dir scan_restitch.tcl]
 hold_spare_flops 1
 
 report_stage tree_built
+report_workload_power tree_built
 
 # repair slew and load, then setup and hold
 # The mode's case analysis on scan_en is lifted for the slew repair, because
@@ -205,5 +240,6 @@ detailed_placement
 check_placement
 
 report_stage cts
+report_workload_power cts
 report_clock_skew
 write_stage

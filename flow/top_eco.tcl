@@ -1,8 +1,9 @@
-# Top hold repair on the extracted layout
+# Top power recovery and hold repair on the extracted layout
 
 set timing_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] top_common.tcl]
+source [file join $flow_dir power_report.tcl]
 read_design
 set_dont_use $dont_use_cells
 set reports $::env(REPORTS_DIR)
@@ -16,16 +17,25 @@ foreach corner $timing_corners {
   read_spef -corner $corner $spef
 }
 report_stage eco_before extracted
+report_workload_power eco_before extracted
+
+# recover power on the extracted wires
+# The bus's crossing wires and their end cells are held, because the
+# recovery otherwise sized the crossing buffers up for the output budget.
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+global_route -start_incremental
+set crossing [channel_crossing]
+set_dont_touch $crossing
+recover_power $recovery_margin 0
+unset_dont_touch $crossing
 
 # repair slew on the extracted wires
 # The wires from the hub's registers into the bus's crossing buffers came
 # out over the slew limit once extracted (0.339 ns at SS against 0.32 ns),
 # so the crossing buffers may now take a repair buffer ahead of them. The
 # crossing wires themselves stay unbuffered.
-set block [ord::get_db_block]
-set before [llength [$block getInsts]]
 set_dont_touch [channel_crossing 0]
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis $scan_en_value [get_ports scan_en]
@@ -62,3 +72,4 @@ foreach corner $timing_corners {
   read_spef -corner $corner $::env(STAGE_OUT).spef
 }
 report_stage eco extracted
+report_workload_power eco extracted

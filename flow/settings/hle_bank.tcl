@@ -86,13 +86,20 @@ set spare_clock_flops {}
 # clock tree
 # Flops and clock buffers are LVT. The SRAMs' inputs need 50 ps of hold at
 # every corner, which the hold repair pads from the fast corner.
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+# The tree keeps to BUFx4 and BUFx8, with BUFx12f at the roots and behind
+# each clock gate. A BUFx12f draws 1.6 times the internal energy of a BUFx8,
+# and as leaves they served 3 to 26 flops.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pin clk
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_spacing 5.4
 set sram_clock_lead 20
 set setup_margin 10
+# Power recovery keeps 45 ps on the estimated wires of the clock tree stage,
+# because the global routes read up to 15 ps worse and the release keeps
+# 20 ps at sign-off.
+set recovery_margin 45
 set hold_margin 10
 set scan_hold_margin 3
 

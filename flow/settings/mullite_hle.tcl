@@ -89,19 +89,25 @@ set sync_first_stage {*_sync.meta*}
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
-# The top's hold repair keeps to buffers, because with the delay cells it
-# added about as many cells.
-set hold_cells {}
+# Hold repair may use the delay cells, which the pattern above bars. They
+# take about as many cells as buffers, at less than half a BUFx2's internal
+# energy.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set buffer_ports 1
 set bus_port_ends {pt_in_* west pt_out_* east}
 # The wires across the channel run about 140 um without a repeater, so
-# each ends at a BUFx12f at the hub's edge, which the clock tree stage puts
-# in. Driven from registers deep in the hub, they reached 0.58 ns of slew
-# against the limit of 0.32 ns. The port buffers stay BUFx6f, because the
-# starting utilization counts them and BUFx10 took it to 55.8%.
+# each ends at a crossing buffer at the hub's edge, which the clock tree
+# stage puts in. Driven from registers deep in the hub, they reached 0.58 ns
+# of slew against the limit of 0.32 ns. The pt_in port buffers stay BUFx6f,
+# because the starting utilization counts them and BUFx10 took it to 55.8%.
+# A pt_out port buffer drives only its pin's 5 fF, and a pt_in crossing
+# buffer only its register beside it. Without the pt_in crossing buffers the
+# registers' hold at FF fell to -2.1 ps, with no net left to pad.
 set bus_port_buffer BUFx6f_ASAP7_75t_L
+set bus_out_port_buffer BUFx2_ASAP7_75t_L
 set bus_crossing_inverter INVx8_ASAP7_75t_L
-set bus_crossing_buffer BUFx12f_ASAP7_75t_L
+set bus_crossing_buffer BUFx6f_ASAP7_75t_L
+set bus_in_crossing_buffer BUFx2_ASAP7_75t_L
 # The pt_in crossing wires, driven by the BUFx6f port buffers, reached
 # 0.34 ns of slew at SS with four columns of crossing buffers, and the pt_out
 # wires 0.324 ns at the port buffers.
@@ -140,12 +146,22 @@ set spare_clock_flops {hclk 2 2}
 # that their timing views give. The SRAMs are hung on the register tree
 # afterwards, each from a buffer of its own, because the tree builder would
 # clock them on a macro tree well ahead of the flops.
+# The tree keeps its BUFx12f and BUFx16f, because without them the
+# insertion delay rose by about 40 ps and the request port's registers,
+# clocked early, kept 1.4 ps of setup slack at sign-off.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_pin clk
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 20
-set setup_margin 10
+# The repairs keep 30 ps of setup slack in the flow's timer, because the
+# release keeps 20 ps at sign-off and the request port's paths read up to
+# 2.5 ps worse there than in the timing ECO stage.
+set setup_margin 30
+# Power recovery on the extracted wires keeps 30 ps, because this stage read
+# 7.4 ps under the top's sign-off, the flat timing 11.3 ps under it again,
+# and the release keeps 20 ps flat.
+set recovery_margin 30
 set hold_margin 10
 set scan_hold_margin 3
 # The route stage repairs the scan hops to 10 ps, because extraction at the

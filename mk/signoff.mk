@@ -125,3 +125,8 @@ ir-maps:
 	@for level in $(LEVELS); do \
 	  python3 scripts/ir_map.py build/signoff/$$level doc/images/$${level}_ir --label "$(IR_LABEL)" || exit 1; \
 	done
+
+# wire length by layer of the bus's crossing wires in the final top
+.PHONY: bus-layers
+bus-layers: build/mullite_hle/final.def
+	python3 scripts/bus_layers.py $<

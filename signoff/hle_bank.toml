@@ -49,3 +49,13 @@ max = 0.833
 [[goal]]
 figure = "fmax_ss_ghz"
 value = "1.0 / (period_clk_ns - setup_slack_func_SS_ns)"
+
+# power recovery at the speed grade: power at the workload, and setup slack
+# kept for metal-only changes
+[[goal]]
+figure = "power_mw"
+max = 9.15
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020

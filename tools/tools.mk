@@ -84,3 +84,28 @@ build/%/equiv/pass.log: build/%/place.v build/%/synth/synth.log tools/equiv.yaml
 	if [[ $$clocks == *,* ]]; then echo "control_rule: off" >> build/$*/equiv/job.yaml; fi
 	cd $$(realpath build/$*/equiv) && $(EQUIV) --config job.yaml 2>&1 | tee run.log
 	mv build/$*/equiv/run.log $@
+
+# prove a synthesized netlist equal to an RTL reference
+# The checker's answer goes into FOLDER/verdict as equal, different or
+# undecided, and the recipe goes on after a difference, so that a fault check
+# can read it. Exit 1 is the checker's proven difference. A spent budget, a
+# hang past it or any other exit is undecided.
+# $(1): folder, $(2): top, $(3): reference file list, $(4): synthesis folder
+# of the netlist, $(5): macro libraries
+EQUIV_RTL_BUDGET ?= 300
+define equiv_rtl
+rm -rf $(1)
+mkdir -p $(1)/in
+$(SYNTH) ref --top $(2) --threads $(SYNTH_THREADS) $(EQUIV_CELL_LIBS:%=--lib %) $(5:%=--lib %) \
+  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $$(cat $(3)) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+cp $(4)/$(2).v $(1)/in/net.v
+cp -r $(4)/stages $(1)/in/stages
+clocks=$$(python3 -c 'import json, sys; print(", ".join(repr(c["port"]) for c in json.load(open(sys.argv[1]))["clocks"]))' designs/$(2).json); \
+libs=$$(for lib in $(EQUIV_CELL_LIBS) $(5); do printf "'%s', " $$lib; done); \
+sed -e "s|@TOP@|$(2)|g" -e "s|@LIBS@|$${libs%, }|" -e "s|@CLOCKS@|$$clocks|" \
+  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_RTL_BUDGET)|" tools/equiv.yaml > $(1)/job.yaml; \
+if [[ $$clocks == *,* ]]; then echo "control_rule: off" >> $(1)/job.yaml; fi
+cd $$(realpath $(1)) && status=0 && { timeout -k 30 $$(( $(EQUIV_RTL_BUDGET) + 60 )) $(EQUIV) --config job.yaml > run.log 2>&1 || status=$$?; } && \
+  case $$status in 0) echo equal;; 1) echo different;; *) echo undecided;; esac > verdict && \
+  echo "equivalence: exit $$status, $$(cat verdict), log in $(1)/run.log"
+endef

@@ -106,7 +106,11 @@ while the partition writes zero to every row of its SRAMs. The top drives a
 partition's ``lk_`` fields other than ``lk_valid`` with the probe only in a
 cycle in which that partition's ``lk_valid`` is high, and with zeros in every
 other cycle (section Power recovery at 1.2 GHz). The partition reads them only
-with ``lk_valid``, so the zeros change nothing in its function.
+with ``lk_valid``, so the zeros change nothing in its function. ``make
+probe-fields-proof`` proves this by equivalence in both directions between
+the partition and a copy whose ``lk_`` fields are gated with ``lk_valid`` at
+its pins, and ``make probe-fields-fault`` shows the proof failing on a copy
+that reads ``lk_update`` without ``lk_valid``.
 
 .. list-table:: Partition ports
    :header-rows: 1
@@ -520,8 +524,9 @@ top.
 The partition's hold repair may also use the kit's delay cells (``HB1xp67``
 to ``HB4xp67``), which the flow otherwise keeps out. One delay cell then
 stands where two or three buffers stood on the paths that need the most
-delay. The top keeps to buffers, because with the delay cells its repair
-added about as many cells.
+delay. From release 2.1 the top's hold repair uses them too. It adds about
+as many delay cells as it added buffers, at less than half of a BUFx2's
+internal energy each.
 
 Clock gates are integrated clock-gating cells behind the ``hle_icg``
 wrapper. They gate the stash entries, the wide pipeline registers that are
@@ -651,7 +656,9 @@ Sign-off charges each SRAM the specification's fixed figure, so only the
 cells and wires can give power back: 32.1 mW of release 2.0's 69.3 mW, of
 which the top's own cells draw 26.5 mW and each partition's 1.41 mW. The
 targets are a tenth of that, at most 66.0 mW for the block and 9.15 mW for a
-partition. Setup at SS keeps at least +20 ps at each level and in the flat
+partition. The 37.2 mW of the SRAMs are the specification's 35.9 mW
+(16 x 1.9 and 5 x 1.1) and 1.25 mW that the timer charges to their output
+pins for switching the read data nets. Setup at SS keeps at least +20 ps at each level and in the flat
 timing, for the next metal-only change, and hold stays at least 0.
 
 Release 2.0's power breaks down by group, unit and cell role in the run
@@ -659,8 +666,9 @@ record of its power (runs/, release 2.0 power at the workload). At the top,
 the bus draws 59% of the own cells' power: 6.1 mW in its 1,152 BUFx12f
 crossing buffers, 5.2 mW in its port buffers and 3.1 mW in its registers.
 In a partition the clock tree draws 0.45 mW, its registers 0.40 mW and the
-compare logic, which a probe switches in all four partitions, most of the
-rest. The levers follow from that, cheapest first.
+compare logic most of the rest. A probe's fields reach all four partitions,
+and their input logic (453 cells, 0.088 mW in each) switches in the three
+that the probe is not for. The levers follow from that, cheapest first.
 
 .. list-table::
    :header-rows: 1
@@ -688,8 +696,10 @@ rest. The levers follow from that, cheapest first.
        a BUFx4 at both levels.
    * - RTL
      - The top holds a partition's probe fields at zero unless it probes
-       that partition (section Partition interface), so that a probe switches
-       one partition's pins and input logic instead of four.
+       that partition (section Partition interface). With one lookup per
+       clock spread evenly over the partitions, a field bit on a partition's
+       pins then toggles 0.22 times a clock instead of 0.5. The 524 AND gates
+       sit behind the shared register, whose fanout they take over.
 
 Three things bound the levers. The SRAMs are timed on the kit's typical
 view with a 10% derate, while the kit's cells are about 1.36 times slower at
@@ -697,15 +707,22 @@ SS than at typical, so an SRAM read is about 57 ps slower at SS than the
 timer sees. Paths from and to SRAM pins therefore keep their slack, and
 their worst slack at each level may fall by at most 5 ps (``make
 sram-paths``). The top times the partitions through their abstracts and
-read 11.3 ps better than the flat timing in release 2.0, so the top's
-recovery keeps 30 ps in the flow's timer, which read 7.4 ps under the top's
-sign-off, and the flat timing script fails below +20 ps (``make
+read 11.3 ps more slack than the flat timing in release 2.0, so the top's
+repairs and recovery keep 30 ps in the flow's timer, which read 7.4 ps less
+slack than the top's sign-off in release 2.0, and the flat timing script
+fails below +20 ps (``make
 flat-fault`` shows it). In the ASAP7 stack M4 and M6 run east-west and M5
 and M7 north-south, M7 to M9 carry the top's grid, and the channel has no
 rows between its ends, so the bus stays on M4 and M6 and both its registers
 stay in the hub. The registers and buffers at the hub's edges are dealt over
 columns as the crossing buffers were, so the drop at the channel's ends does
 not come back.
+
+The partition's recovery keeps 45 ps in the timer of the clock tree stage,
+because its global routes read up to 15 ps less. The top is sized on the
+views of the finished partition. The SRAMs' own clock buffers move their
+clocks, so the worst slack of the SRAM paths is measured after every change
+of them.
 
 A lever is judged by the flow's power report with the workload's activity
 after placement and after the clock tree (``build/LEVEL/reports``), and the
@@ -1107,7 +1124,9 @@ in the kit's typical view, plus the 10% derate), which leaves about 565 ps
 for the logic behind it.
 
 The partition's inputs and outputs are budgeted at 300 ps each. The top drives
-``lk_`` from a register and ``mv_valid`` through one gate after a register, and
+``lk_valid`` from a register, the other ``lk_`` fields through one AND gate
+with it after a register (from release 2.1), and ``mv_valid`` through one
+gate after a register, and
 registers the data of ``lkr_`` and ``mvr_`` directly, so those paths need
 about 100 to 150 ps on its side. ``mvr_valid`` is the exception: it enables
 the 104-bit victim key and the other result registers through a tree of

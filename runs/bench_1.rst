@@ -241,3 +241,116 @@ Not run
 * The crossing sweeps ran with one ``hclk`` phase per run. The stated
   release count assumes that ``rst_n`` rises outside the synchronizer's
   setup and hold window, and the simulation models no metastability.
+
+Partition mutant 0 at 833 ps
+----------------------------
+
+The partition's mutant 0 makes a ``clk`` reset set the stash's valid bits
+(``rtl/hle_bank_stash.sv`` line 60, ``entry_valid[i] <= 1'b1``). The run
+``reset_both`` catches it at 943 ps under seeds 1 and 2, and at 833 ps
+under seeds 2, 3, 4, 6 and 7, but not under seed 1 (the run as listed) or
+seed 5. The mutant was applied to a scratch copy of the RTL, which was built
+as ``tb/run.sh`` builds the bench, with a passive trace of every partition's
+stash commands bound in. It was run with sign-off's start state
+(``+verilator+seed+1 +verilator+rand+reset+1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Run
+     - Result
+     - First error
+   * - seed 1, 943 ps
+     - BENCH FAIL, 7 errors
+     - 6157.319 ns, UPSERT of key 0 in map 3 answered REPLACED
+   * - seed 1, 833 ps
+     - BENCH PASS
+     - none
+   * - seed 2, 943 ps
+     - BENCH FAIL, 2 errors
+     - 5912.139 ns, UPSERT of key 0 in map 1 answered REPLACED
+   * - seed 2, 833 ps
+     - BENCH FAIL, 5 errors
+     - 2114.571 ns, UPSERT of key 0 in map 1 answered REPLACED
+
+The mutant is caught by the response check. A probe that meets a revived
+entry answers from it, so an UPSERT gives REPLACED for INSERTED, a DELETE
+gives DELETED for NOTFOUND, and a LOOKUP gives HIT for MISS. The register
+check at the end of that phase then finds counter 7 (stash inserts) short,
+and at 943 ps under seed 1 the hit and key-miss counters off too::
+
+  ERROR at 6157.319 ns, clk 6530: response tag 3fa [REPLACED value 4f8da9 map 3 where e000] does not match:
+    op 2 tag 3fa outer 620f98b2 key 00000000000000000000000000 accepted at clk 6513, expected [INSERTED value d1cd06 map 3 where e000]
+  ERROR at 7032.084 ns, clk 7457: counter 7 reads 0, expected 2
+
+The stash's map, key and value registers have no reset, so the mutant
+revives every entry with what it last held. At the first reset they hold
+the start state (map 255 under sign-off's start, map 0 under the plain start
+of ``tb/run.sh``), which no test map uses. Each of the four phases of
+``reset_both`` then creates maps 1, 2 and 3 again with new hash seeds. Key 0
+is entry 0 of every traffic pool and always goes to a stash, while the other
+pool keys are new 104-bit draws. Only key 0 can therefore meet a revived
+entry. It must have been written into a partition's stash in one phase, hash
+to the same partition again in a later phase, and be looked up or updated
+there before the mover writes over the entry. The mover's own copy of the
+valid bits is cleared, so it fills that stash from entry 0 up.
+
+The period changes which partitions key 0 goes to. The testbench drives the
+request fields from its main random stream on every ``clk`` edge without an
+offered request, and each map's descriptor and outer row are written over
+AHB, which takes a fixed time in ``hclk`` cycles. At 833 ps the programming
+of one map spans 84 idle edges, against 77 at 943 ps. Map 1 of the first
+phase is drawn at the same edge after the clear at both periods and gets the
+same seed (``9c730788`` under seed 1), but every later seed, pool key and
+request differs. The partition of key 0 under seed 1, for maps 1, 2 and 3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Phase
+     - 833 ps
+     - 943 ps
+   * - 0
+     - 0, 1, 0
+     - 0, 1, 1
+   * - 1
+     - 1, 0, 1
+     - 1, 2, 2
+   * - 2
+     - 0, 1, 1
+     - 2, 3, 3
+   * - 3
+     - 2, 0, 1
+     - 1, 2, 3
+
+At 943 ps, key 0 of map 3 goes to partition 3 in phases 2 and 3, and key 0
+of map 1 to partition 1 in phases 1 and 3. The trace shows the probes of
+phase 3 matching the revived entry 0 of those partitions at 6148.8 ns and
+6590.2 ns, 658 and 1,126 edges after the release. At 833 ps key 0 returns
+to a partition that still holds it from an earlier phase only twice, both
+times in partition 1. Map 2's entry from phase 0 is revived in phase 2, but
+no request of map 2's key 0 comes in that phase, and map 3's key 0 is
+written over entry 0 at 4016.3 ns. Map 3's entry from phase 2 is revived in
+phase 3, but no request of map 3's key 0 comes in that phase. Maps 1 and 2
+also return to partition 0 in phases 2 and 3, but another map's key 0 had
+written over their entries in the phase between (at 2172.9 ns and
+3838.0 ns). Every other request of key 0 reaches a partition that holds no
+entry of that map's key 0, so it misses as the model expects.
+
+The length of the resets and the order of ``clk`` and ``hclk`` edges at the
+release are not the cause. In every run the trace shows all 15 valid bits
+set at each release, and revived entries still valid at their first probe,
+well after the 256 clear cycles. Seed 2 at 833 ps gives map 1's key 0 to
+partition 2 in phases 0 to 2, so it catches the mutant in phase 1 at
+2107.9 ns and again in phase 2, and map 3's key 0 catches it in phase 3.
+This is why the partition's bench list carries ``+test=reset_both
++seed=2``. Any seed or period can still lose the catch, because it rests on
+where the hash seeds send key 0.
+
+The trace covered the stash commands and the testbench's map seeds only.
+Sign-off's mutated netlist was not traced. Its run under seed 2 at 833 ps
+gives the same first four errors as the scratch copy, from 2114.571 ns, but
+not the copy's fifth, at 5993.852 ns in phase 3, which was not looked
+into.

@@ -1,4 +1,4 @@
-# Top power recovery and hold repair on the extracted layout
+# Top timing ECO on the extracted layout
 
 set timing_corners {slow fast}
 set ::clock_tree_built 1
@@ -19,14 +19,17 @@ foreach corner $timing_corners {
 report_stage eco_before extracted
 report_workload_power eco_before extracted
 
-# recover power on the extracted wires
+# repair setup, then recover power, on the extracted wires
 # The bus's crossing wires and their end cells are held, because the
 # recovery otherwise sized the crossing buffers up for the output budget.
+# The recovery is taken back whole when any path stays under its margin, so
+# the setup repair comes first.
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 global_route -start_incremental
 set crossing [channel_crossing]
 set_dont_touch $crossing
+repair_timing -setup -setup_margin $setup_margin
 recover_power $recovery_margin 0
 unset_dont_touch $crossing
 

@@ -37,7 +37,7 @@ signoff: $(SIGNOFF_BUILT) sram-libs
 	  echo "signoff: whole run of $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	for check in bank-check top-check bank-final-check top-final-check flat-timing slvt-share scan-sim scan-capture xcheck; do \
+	for check in bank-check top-check bank-final-check top-final-check flat-timing sram-paths slvt-share scan-sim scan-capture xcheck probe-fields-proof; do \
 	  echo "signoff: $$check"; \
 	  $(SUBMAKE) $$check || failed="$$failed $$check"; \
 	done; \
@@ -87,27 +87,46 @@ flat-fault:
 # worst setup slack of the paths from and to the SRAMs of each level, in func
 # at SS, from the final netlists and parasitics of the sign-off runs
 # The top reads the partition's slow view, as its sign-off does.
-SRAM_PATHS_DIR = build/sram_paths
+SRAM_PATHS_DIR ?= build/sram_paths
 SRAM_PATHS_OUT_hle_bank = $(FLAT_BLOCK_OUT)
 SRAM_PATHS_OUT_mullite_hle = $(FLAT_TOP_OUT)
 SRAM_PATHS_LIBS_mullite_hle ?= $(BLOCK_LIBS_mullite_hle)
+
+# floors in ps, 5 ps under release 2.0's worst paths from and to the SRAMs in
+# the flow's timer (clean sign-off run of commit d8ce4aa)
+SRAM_PATHS_FLOORS_hle_bank = 273.9 146.8
+SRAM_PATHS_FLOORS_mullite_hle = 148.0 86.6
+SRAM_PATHS_SDC_ROOT ?= .
+
+# show the SRAM path check failing at both levels on the constraints of
+# flat-fault, whose clk period is 15 ps shorter
+# The target passes only when the check fails at each level on a floor.
+.PHONY: sram-paths-fault
+sram-paths-fault: flat-fault
+	@if $(SUBMAKE) sram-paths SRAM_PATHS_SDC_ROOT=$(FLAT_FAULT_DIR) SRAM_PATHS_DIR=$(FLAT_FAULT_DIR)/sram_paths > $(FLAT_FAULT_DIR)/sram_paths.log 2>&1; then \
+	  cat $(FLAT_FAULT_DIR)/sram_paths.log; echo "sram-paths-fault: the check passed the cut period"; exit 1; fi
+	@grep -E '^sram: FAIL' $(FLAT_FAULT_DIR)/sram_paths.log
+	@test $$(grep -c '^sram: FAIL, the worst path .* under its floor' $(FLAT_FAULT_DIR)/sram_paths.log) -ge 2 \
+	  || { echo "sram-paths-fault: the check did not fail on a floor at both levels"; exit 1; }
+	@echo "sram-paths-fault: the SRAM path check failed on its floors at both levels, as it should"
 sram-paths:
 	@mkdir -p $(SRAM_PATHS_DIR)
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  case $$level in \
-	    hle_bank) out=$(SRAM_PATHS_OUT_hle_bank); libs="$(SRAM_PATHS_LIBS_hle_bank)";; \
-	    mullite_hle) out=$(SRAM_PATHS_OUT_mullite_hle); libs="$(SRAM_PATHS_LIBS_mullite_hle)";; \
+	    hle_bank) out=$(SRAM_PATHS_OUT_hle_bank); libs="$(SRAM_PATHS_LIBS_hle_bank)"; floors="$(SRAM_PATHS_FLOORS_hle_bank)";; \
+	    mullite_hle) out=$(SRAM_PATHS_OUT_mullite_hle); libs="$(SRAM_PATHS_LIBS_mullite_hle)"; floors="$(SRAM_PATHS_FLOORS_mullite_hle)";; \
 	  esac; \
+	  read -r from_floor to_floor <<< "$$floors"; \
 	  echo "sram-paths: $$level from $$out, log in $(SRAM_PATHS_DIR)/$$level.log"; \
 	  rm -f $(SRAM_PATHS_DIR)/$$level.txt; \
-	  if LEVEL=$$level LEVEL_OUT=$$out BLOCK_LIBS="$$libs" \
+	  if LEVEL=$$level LEVEL_OUT=$$out BLOCK_LIBS="$$libs" FROM_FLOOR=$$from_floor TO_FLOOR=$$to_floor SDC_ROOT=$(SRAM_PATHS_SDC_ROOT) \
 	    $(PNR) scripts/sram_path_slack.tcl > $(SRAM_PATHS_DIR)/$$level.log 2>&1; then \
-	    grep '^sram: worst' $(SRAM_PATHS_DIR)/$$level.log; \
+	    grep -E '^sram: (worst|PASS)' $(SRAM_PATHS_DIR)/$$level.log; \
 	    grep '^sram-paths: ' $(SRAM_PATHS_DIR)/$$level.log > $(SRAM_PATHS_DIR)/$$level.txt || { echo "sram-paths: no result for $$level"; failed=1; }; \
 	    cat $(SRAM_PATHS_DIR)/$$level.txt; \
 	  else \
-	    grep -E '^(sram: FAIL|Error)' $(SRAM_PATHS_DIR)/$$level.log || tail -5 $(SRAM_PATHS_DIR)/$$level.log; \
+	    grep -E '^(sram: (worst|FAIL)|Error)' $(SRAM_PATHS_DIR)/$$level.log || tail -5 $(SRAM_PATHS_DIR)/$$level.log; \
 	    echo "sram-paths: FAIL for $$level"; failed=1; \
 	  fi; \
 	done; \

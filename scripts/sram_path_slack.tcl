@@ -38,9 +38,13 @@ link_design $level
 read_spef $level_out/parasitics/$corner.spef
 report_parasitic_annotation
 
-# read the level's constraints after the wires, as flat timing does
+# read the level's constraints after the wires, as flat timing does, from
+# SDC_ROOT
 set ::clock_tree_built 1
+set run_dir [pwd]
+cd $::env(SDC_ROOT)
 read_sdc constraints/$level.$mode.sdc
+cd $run_dir
 set_propagated_clock [all_clocks]
 
 # find the worst paths from and to the SRAMs
@@ -58,3 +62,13 @@ report_checks -path_delay max -from [get_pins $from_start] -to [get_pins $from_e
 report_checks -path_delay max -from [get_pins $to_start] -to [get_pins $to_end] -fields {slew cap fanout} -digits 1
 
 puts [format "sram-paths: %s from SRAM %.1f ps, to SRAM %.1f ps" $level $from_slack $to_slack]
+
+# hold both to their floors
+foreach {direction slack} [list from $from_slack to $to_slack] {
+  set floor $::env([string toupper $direction]_FLOOR)
+  if {$slack < $floor} {
+    puts [format "sram: FAIL, the worst path %s an SRAM has %.1f ps, under its floor of %.1f ps" $direction $slack $floor]
+    exit 1
+  }
+}
+puts "sram: PASS, both directions at or above their floors"

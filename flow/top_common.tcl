@@ -17,8 +17,8 @@ foreach corner $timing_corners {
   }
 }
 
-# wires between the bus's port buffers and the hub, with the cells at their
-# ends and the port nets unless ends is 0
+# wires between the bus's port buffers and the hub, and the port nets, with
+# the cells at their ends unless ends is 0
 # These wires cross the channel, which has no rows for repeaters, so the
 # repairs leave them and their end cells as the earlier stages sized them.
 # A hold buffer on a port net hid the port buffer from this search, and the
@@ -29,9 +29,7 @@ proc channel_crossing {{ends 1}} {
     if {![string match pt_* [$bterm getName]]} {
       continue
     }
-    if {$ends} {
-      lappend objects [sta::db_net_to_sta [$bterm getNet]]
-    }
+    lappend objects [sta::db_net_to_sta [$bterm getNet]]
     foreach iterm [[$bterm getNet] getITerms] {
       foreach other [[$iterm getInst] getITerms] {
         set net [$other getNet]
@@ -144,4 +142,44 @@ proc partition_steering {} {
     }
   }
   return $steering
+}
+
+# legalize with every movable cell but the bus's port buffers fenced into the
+# hub
+# The ends of the channel have rows, and the cells crowded at the hub's edges
+# spilled into them, as far as 145 um from any spare cluster.
+proc legalize_in_hub {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set hub_x0 [$core xMin]
+  set hub_x1 [$core xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::hardened_blocks} {
+      set box [$inst getBBox]
+      if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
+        set hub_x0 [expr {max($hub_x0, [$box xMax])}]
+      } else {
+        set hub_x1 [expr {min($hub_x1, [$box xMin])}]
+      }
+    }
+  }
+  set port_buffers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[string match pt_* [$bterm getName]]} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        dict set port_buffers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set hub [odb::dbRegion_create $block hub]
+  odb::dbBox_create $hub $hub_x0 [$core yMin] $hub_x1 [$core yMax]
+  set hub_cells [odb::dbGroup_create $hub hub_cells]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && ![dict exists $port_buffers [$inst getName]]} {
+      $hub_cells addInst $inst
+    }
+  }
+  detailed_placement
+  odb::dbGroup_destroy $hub_cells
+  odb::dbRegion_destroy $hub
 }

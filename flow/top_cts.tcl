@@ -113,7 +113,7 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 global_connect
-detailed_placement
+legalize_in_hub
 puts "flow: ended the wires across the channel at $added crossing buffers, with $moved registers moved\
   beside theirs, in columns [dict values $crossing_columns]"
 
@@ -135,7 +135,7 @@ puts "flow: took [llength $sram_pins] SRAM clock pins off the clock net"
 # off the nets into the partitions, whose pins stand 96 nm apart.
 hold_spare_flops 0
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr half
-detailed_placement
+legalize_in_hub
 
 # time the ports against the built tree
 set ::clock_tree_built 1
@@ -176,7 +176,7 @@ foreach pin $sram_pins {
   incr index
 }
 global_connect
-detailed_placement
+legalize_in_hub
 
 # feed each SRAM buffer from the nearest tree net, moving up to the root
 # until the SRAM is clocked no later than the flops' mean less the lead
@@ -236,7 +236,7 @@ set_case_analysis $scan_en_value [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
 unset_dont_touch $crossing
-detailed_placement
+legalize_in_hub
 check_placement
 
 report_stage cts

@@ -53,7 +53,7 @@ set_dont_touch $crossing
 set scan_hold_margin $route_scan_hold_margin
 repair_hold
 
-detailed_placement
+legalize_in_hub
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 unset_dont_touch $crossing
 puts "flow: the repairs on extracted wires added [expr {[llength [$block getInsts]] - $before}] cells"

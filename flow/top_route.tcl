@@ -32,7 +32,7 @@ repair_design -slew_margin $slew_margin
 set_case_analysis $scan_en_value [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold
-detailed_placement
+legalize_in_hub
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 unset_dont_touch $crossing
 report_stage repaired global_routing

@@ -522,3 +522,125 @@ the pins and the freeze. Five faults came back.
        run can scale it, and the limit stays listed.
      - None beyond sign-off with the derate. Listed in the README's known
        limits.
+
+Review of release 2.1's power recovery
+--------------------------------------
+
+The plan's section Power recovery at 1.2 GHz was reviewed against the
+requirements before the levers were tried (P1 to P4). Once the top's RTL held
+a partition's probe fields at zero, the changed plan was read once more
+against the requirements alone, by a reviewer who had no part in it (P5 to
+P10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The SRAMs are timed on the kit's typical view with a 10% derate, 240 ps
+       from clock to data, while a read at SS would take about 297 ps. The
+       compares behind the reads showed +130.9 ps, about +74 ps real, and
+       sizing them down to +20 ps would leave about -37 ps at a real slow
+       corner with every report passing.
+     - high
+     - Power recovery holds every cell between an SRAM's outputs and the
+       registers, and between the registers and an SRAM's inputs, at both
+       levels. ``make sram-paths`` fails when the worst path from or to an
+       SRAM falls more than 5 ps under release 2.0's in the flow's timer.
+     - @SRAM@
+   * - P2
+     - The top's room was counted from its own slack (+42.0 ps), but the flat
+       timing read +30.7 ps, so a boundary path sized to +20 ps by the top's
+       timing would leave about +8.7 ps flat and pass unnoticed. The
+       partition's boundary cells see 300 ps budgets.
+     - high
+     - The top's repairs and recovery keep 30 ps in the flow's timer, which
+       read 7.4 ps less than the top's sign-off. The partition's recovery
+       holds its cells between the ports and the registers. The flat timing
+       script fails below +20 ps.
+     - @FLAT@
+   * - P3
+     - The bus cannot move to M5 or M7: M4 and M6 run east-west, M7 carries
+       the top's grid over the partitions, and the channel has no rows for
+       repeaters.
+     - medium
+     - The bus stays on M4 and M6. Its crossing buffers were made smaller
+       where the slew allows (BUFx2 at ``pt_in``, BUFx6f at ``pt_out``).
+     - @LAYERS@
+   * - P4
+     - A bus register at the channel's west end fails the channel rule and
+       the spares' reach, and turns its input into a hold case of about 2,300
+       buffers.
+     - medium
+     - Both bus registers stay in the hub, beside their crossing buffers at
+       its edges, dealt over the same columns. The top is legalized with
+       every cell but the bus's port buffers fenced into the hub, after a
+       trial in which crowded cells spilled into the channel's ends.
+     - @P4@
+   * - P5
+     - A mutant that removes the zeroing of the probe fields changes nothing
+       at the block's ports, so the top-level testbench cannot kill it, and
+       the claim that the partition reads the fields only with ``lk_valid``
+       was stated, not checked.
+     - high
+     - An assertion at the top checks the zeros in every cycle. A copy with
+       ``lk_key``'s gating removed fails the ``workload`` run at it.
+       ``make probe-fields-proof`` proves by equivalence in both directions
+       that the partition ignores the fields while ``lk_valid`` is low, and
+       ``make probe-fields-fault`` shows it failing on a copy that reads
+       ``lk_update`` without ``lk_valid``. The RTL freeze of release 2.1 is
+       in section RTL freeze.
+     - @P5@
+   * - P6
+     - The plan did not say whether the zeros come from registers (191 um2,
+       which the hub has no room for) or gates, and its saving of one
+       partition in four overstates it: a field bit toggles 0.22 times a
+       clock instead of 0.5, not 0.125.
+     - medium
+     - The zeros come from 524 AND gates behind the shared register. The
+       plan gives the toggle rate. The trial sign-off put the saving at
+       0.028 mW in each partition.
+     - @P6@
+   * - P7
+     - BUFx6f ``pt_out`` crossing buffers spread over three columns come close
+       to the slew that failed with four columns of BUFx6f port buffers
+       driving ``pt_in``, and a repair could size them up unseen.
+     - medium
+     - The ``pt_out`` register and the cells before its crossing buffer move
+       beside it, so the crossing buffer drives only the wire. The recovery
+       holds the crossing buffers, and the slew repair on the extracted wires
+       may size them, as it did in release 2.0.
+     - @P7@
+   * - P8
+     - The partition had no stated recovery margin, and the direction of the
+       top's 7.4 ps offset was unclear: read the other way, the flat timing
+       would be 11.3 ps.
+     - medium
+     - The partition's recovery keeps 45 ps in the timer of the clock tree
+       stage, and the plan says that the flow's timer reads less slack than
+       sign-off. The top is sized on the views of the finished partition.
+     - @P8@
+   * - P9
+     - The SRAMs' own clock buffers move the SRAM clocks, which the bound on
+       the data paths does not cover, and hold at the SRAM pins rests on the
+       typical view too.
+     - medium
+     - The SRAM path check runs on the final layouts of every change. It
+       failed the partition's BUFx4 SRAM clock buffers, whose 101 ps clock
+       slew cost the paths from the SRAMs 17.5 ps, and those buffers went
+       back to BUFx12f. Sign-off's hold at FF covers the SRAM pins with the
+       derate.
+     - @P9@
+   * - P10
+     - The power accounting mixed 35.9 mW of SRAMs with 37.2 mW, and the scan
+       section still said the top's hold repair keeps to buffers.
+     - low
+     - The plan says that 1.25 mW of the 37.2 mW is the switching of the SRAMs'
+       output nets, and the scan section gives the delay cells.
+     - The plan's sections Power recovery at 1.2 GHz and Scan and clock
+       gating.

@@ -692,8 +692,17 @@ that the probe is not for. The levers follow from that, cheapest first.
        as many cells as buffers at less than half the internal energy.
    * - Clock tree
      - The partition's tree keeps to BUFx4 and BUFx8, with BUFx12f at the
-       roots and behind each clock gate, and each SRAM's own clock buffer is
-       a BUFx4 at both levels.
+       roots and behind each clock gate. Each of the top's SRAMs, whose
+       clock pins stand next to their buffers, gets a BUFx4. The partition's
+       SRAMs keep their BUFx12f, because a BUFx4 there slowed their reads.
+   * - RTL
+     - The second bus register holds the complement of its data. The kit's
+       scan flip-flop has only an inverted output, so release 2.0's netlist
+       put an inverter behind each bus register, 1,067 of them drawing
+       0.90 mW in trial 10 (runs/, release 2.1 trials), and one stood in each
+       ``pt_out`` path. With the complement held, the first register's
+       output drives the second's input and the second's drives its crossing
+       buffer, with no inverter.
    * - RTL
      - The top holds a partition's probe fields at zero unless it probes
        that partition (section Partition interface). With one lookup per
@@ -1040,8 +1049,18 @@ partitions' pins to the result register. The flow's repair met every one,
 and so did the mover's ``head_index`` to ``plan_count`` path, which was
 expected to miss by about 55 ps. No RTL change beyond the marks was needed.
 
+Release 2.1 changes the RTL twice, both at the top. Commit ``b07a628``
+holds a partition's probe fields at zero unless it probes that partition,
+and commit ``5ef505b`` asserts it. Commit ``0a3263e`` decodes the stash entry
+number in the mover queue's touched check instead of indexing 15 bits with
+it, which removes a synthesis warning and changes nothing where the old RTL
+was defined. Release 2.1's RTL freeze is at commit ``0a3263e``, declared
+once trial 8 of release 2.1 (runs/, release 2.1 trials) met setup at both
+levels after the clock tree's repair in the flow's timer and at sign-off
+(+34.3 ps at the top). The partition's RTL is release 2.0's.
+
 The outline derived above from the measured areas at 54% starting
-utilization was fixed at the first freeze, and release 2.0 keeps it:
+utilization was fixed at the first freeze, and releases 2.0 and 2.1 keep it:
 
 .. list-table::
    :header-rows: 1

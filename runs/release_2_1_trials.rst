@@ -1,0 +1,168 @@
+Release 2.1 trials: power recovery at 833 ps
+============================================
+
+These runs took release 2.0's layouts of both levels to lower power at the
+power-virus workload. Each one rebuilt the levels whose inputs changed with
+the flow of its commit, and ran the sign-off command's ``power`` and
+``slack`` checks (``--only power,slack``) on the result. The record of
+release 2.0's power (release 2.0 power at the workload) chose the levers.
+Every figure below is from these partial runs, on this machine, unless it
+names another run.
+
+Two things bend the top's power figure in a partial run. The top counts each
+partition with the power of the partition's last whole run, which was
+release 2.0's 9.296 mW until the release run, so the table also gives the
+block with the partition's own trial figure. And the flow's timer reads some
+paths several ps apart from sign-off's, so the flow's slack is given beside
+sign-off's where it decided something.
+
+.. list-table:: Trials, sign-off figures at the power-virus workload (block with the partition's own trial figure in brackets)
+   :header-rows: 1
+   :widths: 8 40 12 12 14 14
+
+   * - Trial
+     - Change
+     - Partition (mW)
+     - Block (mW)
+     - Top setup SS (ps)
+     - Top hold FF (ps)
+   * - 2.0
+     - Clean sign-off run of commit ``d8ce4aa``
+     - 9.296
+     - 69.297
+     - +42.0
+     - +12.8
+   * - 1
+     - First ``pt_in`` registers at the hub's west edge without crossing
+       buffers, ``pt_out`` crossing buffers BUFx8 and port buffers BUFx2,
+       sizing recovery (partition 45 ps off the SRAM paths and ports, top
+       30 ps on the extracted wires)
+     - 9.293
+     - not run
+     - +21.2
+     - +11.4
+   * - 2
+     - ``pt_in`` crossing buffers back as BUFx4 beside their registers, the
+       top's hold repair on delay cells, both trees on BUFx4 and BUFx8 with
+       BUFx12f roots, BUFx8 SRAM clock buffers, the port nets held
+     - 9.272
+     - 66.624 (66.53)
+     - +27.1
+     - +11.3
+   * - 3
+     - ``pt_in`` crossing buffers BUFx2, ``pt_out`` BUFx6f, the crossing
+       cells held in the top's recovery, the partition's SRAM clock buffers
+       BUFx4
+     - 9.266
+     - 65.987 (65.87)
+     - +32.2
+     - +12.5
+   * - 4
+     - The ``pt_out`` register and the cells before its crossing buffer moved
+       beside it, the top's SRAM clock buffers BUFx4
+     - 9.266
+     - 65.291 (65.17)
+     - +1.4
+     - +10.7
+   * - 5
+     - The top's tree back on BUFx12f and BUFx16f, 30 ps of setup margin in
+       its repairs
+     - 9.266
+     - 65.818 (65.70)
+     - +28.5
+     - +9.8
+   * - 6
+     - RTL: a partition's probe fields held at zero unless probed
+     - 9.238
+     - 65.641 (65.41)
+     - +17.2
+     - +12.6
+   * - 7
+     - RTL: the mover queue's entry decode; setup repair on the top's
+       extracted wires
+     - 9.238
+     - not run
+     - -66.4 (flow)
+     - 
+   * - 8
+     - The top legalized with its cells fenced into the hub
+     - 9.238
+     - 65.786 (65.55)
+     - +34.3
+     - +12.2
+
+Bus
+---
+
+Release 2.0's bus drew 14.4 mW of the top's 26.5 mW: 6.1 mW in 1,152
+BUFx12f crossing buffers, 5.2 mW in its port buffers and 3.1 mW in its
+registers. Trial 1 took the ``pt_in`` crossing buffers out and moved the
+first register to the hub's west edge. The hold of those registers at FF
+then fell to -2.1 ps in the flow, with the crossing wire held against
+buffers, so the hold repair put a buffer on the port net instead. That hid
+the port buffer from the search for the crossing wires, and the next repair
+buffered the crossing wire (four ``load_slew`` buffers, one BUFx16f) and
+sized the port buffer down to a BUFx2::
+
+  pt_in_data[234] (in) -> hold10004 BUFx4 -> input206 BUFx2 -> load_slew10795 BUFx16f
+    -> load_slew10819 BUFx2 -> ... -> u_passthru.first_data[234]/D     slack +21.2 ps
+
+Trial 2 gave each ``pt_in`` wire a small crossing buffer again, beside its
+register, and holds the port nets in every repair.
+
+Trial 2's recovery on the extracted wires sized 390 cells up to meet its
+margin, among them ``pt_out`` crossing buffers (to BUFx16f, BUFx10 and
+others), and the route stage's repair added 268 ``load_slew`` buffers. Trial
+3 holds the crossing cells in the recovery. It passed the top's sign-off at
++32.2 ps, but flat timing read +2.8 ps on the ``pt_out`` paths::
+
+  pt_out_side[14]: QN 59.7  rebuffer 31.8  INVx2 24.4  channel_edge BUFx6f 41.8
+    wire and port buffer 148.3 ps, launched 31 ps after the flat mean arrival
+
+Trial 4 moved the ``pt_out`` register and the cells before its crossing
+buffer beside that buffer, so the hub's width lies between the two bus
+registers, which have a whole clock. The ``pt_out`` paths then read +34 ps in
+the flow.
+
+Clock tree and request port
+---------------------------
+
+Trial 4's top tree without BUFx12f and BUFx16f raised the top's insertion
+delay by about 40 ps. The request port's registers, clocked 37 ps before the
+flops' mean, kept +1.4 ps::
+
+  req_opcode[3] (in, 425 ps after the mean arrival 328.7 ps) ... 7 cells
+    -> u_request.open_updates[2]/D, clocked at 292.1 ps     slack +1.4 ps
+
+Trial 5 restored the top's tree and raised the top's setup margin in the
+repairs from 10 to 30 ps, and the top met +28.5 ps. The partition keeps the
+smaller tree, which took its clock network from 0.453 to 0.422 mW with
+setup at SS +137.2 ps.
+
+Probe fields
+------------
+
+In release 2.0 a probe's fields reached all four partitions, and their input
+logic (453 cells, 0.088 mW in each partition) switched in the three that it
+was not for. Trial 6 holds them at zero there. The partition's port buffers
+fell from 0.066 to 0.037 mW and the partition from 9.266 to 9.238 mW. The
+524 AND gates draw 0.134 mW at the top, with the switching of the nets into
+the partitions.
+
+Hub edges
+---------
+
+Trial 7 brought no lever, yet the top failed by 66 ps in the flow. The
+registers and buffers crowded at the hub's edges had been legalized into the
+channel's end rows: a ``first_data`` register at x 25 um and a repair buffer
+145 um from any spare cluster. Trial 8 legalizes the top with every cell but
+the bus's port buffers fenced into the hub, and the final layout passed every
+floorplan and spare check. Its flat timing still read +11.1 ps on the
+``pt_out`` paths, launched 57 ps after the flat mean arrival::
+
+  pt_out_data[498]: QN 76.4  INVx1 27.2  channel_edge BUFx6f 28.6
+    wire and port buffer BUFx2 141.3 ps                         slack +11.1 ps
+
+Sized in place in the flat timing, BUFx4f port buffers gave +24.7 ps, BUFx6f
++28.8 ps, BUFx3 +21.5 ps, and BUFx8 crossing buffers with BUFx2 port buffers
++8.5 ps.

@@ -194,7 +194,16 @@ if {[llength $bus_port_ends] > 0} {
 source [file join $flow_dir spares.tcl]
 
 # stitch the scan chains by location
+# The wires across the channel are freed for this, because a bus register
+# drives its wire straight from its only output, which the next flop's scan
+# input shares.
+if {[llength $crossing_nets] > 0} {
+  unset_dont_touch $crossing_nets
+}
 source [file join $flow_dir scan_stitch.tcl]
+if {[llength $crossing_nets] > 0} {
+  set_dont_touch $crossing_nets
+}
 
 # join the supplies of the scan-out buffers that stitching added
 global_connect

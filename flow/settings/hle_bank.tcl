@@ -92,7 +92,10 @@ set spare_clock_flops {}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pin clk
-set sram_clock_buffer BUFx4_ASAP7_75t_L
+# Each SRAM keeps a BUFx12f on its clock pin. A BUFx4 there raised the
+# clock's slew at the pin to 101 ps, and the worst path from an SRAM lost
+# 17.5 ps.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_spacing 5.4
 set sram_clock_lead 20
 set setup_margin 10

@@ -100,11 +100,14 @@ set bus_port_ends {pt_in_* west pt_out_* east}
 # stage puts in. Driven from registers deep in the hub, they reached 0.58 ns
 # of slew against the limit of 0.32 ns. The pt_in port buffers stay BUFx6f,
 # because the starting utilization counts them and BUFx10 took it to 55.8%.
-# A pt_out port buffer drives only its pin's 5 fF, and a pt_in crossing
-# buffer only its register beside it. Without the pt_in crossing buffers the
-# registers' hold at FF fell to -2.1 ps, with no net left to pad.
+# A pt_in crossing buffer drives only its register beside it. Without the
+# pt_in crossing buffers the registers' hold at FF fell to -2.1 ps, with no
+# net left to pad. A pt_out port buffer drives only its pin's 5 fF, but
+# receives the crossing wire's slow edge: with a BUFx2 there the flat timing
+# of the pt_out paths read 11.1 ps, with a BUFx4f 24.7 ps and with a BUFx6f
+# 28.8 ps.
 set bus_port_buffer BUFx6f_ASAP7_75t_L
-set bus_out_port_buffer BUFx2_ASAP7_75t_L
+set bus_out_port_buffer BUFx4f_ASAP7_75t_L
 set bus_crossing_inverter INVx8_ASAP7_75t_L
 set bus_crossing_buffer BUFx6f_ASAP7_75t_L
 set bus_in_crossing_buffer BUFx2_ASAP7_75t_L

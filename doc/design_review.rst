@@ -530,7 +530,8 @@ The plan's section Power recovery at 1.2 GHz was reviewed against the
 requirements before the levers were tried (P1 to P4). Once the top's RTL held
 a partition's probe fields at zero, the changed plan was read once more
 against the requirements alone, by a reviewer who had no part in it (P5 to
-P10).
+P10), and again by another once the bus's second register held the
+complement of its data (P11 to P13).
 
 .. list-table::
    :header-rows: 1
@@ -644,3 +645,31 @@ P10).
        output nets, and the scan section gives the delay cells.
      - The plan's sections Power recovery at 1.2 GHz and Scan and clock
        gating.
+   * - P11
+     - Without the inverter, the first bus register's x1 output drives the
+       hub's 80 um to the second register, and no scan flip-flop size is
+       open to the repairs, so the slew repair adds a buffer there and the
+       saving comes from the ``pt_out`` side alone.
+     - medium
+     - The plan counts the saving as the inverters' own power and their
+       input nets', net of what the repair adds, and the trial record gives
+       it per side.
+     - @P11@
+   * - P12
+     - The RTL freeze listed three commits and declared the freeze on a trial
+       that still had the inverters.
+     - medium
+     - The RTL freeze names the fourth commit and moves the freeze to it, on
+       the trial that has it. The testbench compares the bus's outputs with
+       its inputs two clocks earlier, which kills a mutant that drops either
+       inversion.
+     - @P12@
+   * - P13
+     - The bus's 59% did not add up from the three figures given, the count
+       of 1,067 inverters left 85 paths unexplained, and the 0.90 mW counted
+       the switching of nets that remain.
+     - low
+     - The plan gives the bus's 15.6 mW with the cells between the figures,
+       says inverter or buffer, and counts the saving without the driven
+       nets.
+     - The plan's section Power recovery at 1.2 GHz.

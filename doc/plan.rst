@@ -663,8 +663,10 @@ timing, for the next metal-only change, and hold stays at least 0.
 
 Release 2.0's power breaks down by group, unit and cell role in the run
 record of its power (runs/, release 2.0 power at the workload). At the top,
-the bus draws 59% of the own cells' power: 6.1 mW in its 1,152 BUFx12f
-crossing buffers, 5.2 mW in its port buffers and 3.1 mW in its registers.
+the bus's cells draw 15.6 mW, 59% of the own cells' power: 6.1 mW in its
+1,152 BUFx12f crossing buffers, 5.2 mW in its port buffers, 3.1 mW in its
+registers and the rest in the inverters, repair and hold buffers between
+them.
 In a partition the clock tree draws 0.45 mW, its registers 0.40 mW and the
 compare logic most of the rest. A probe's fields reach all four partitions,
 and their input logic (453 cells, 0.088 mW in each) switches in the three
@@ -698,11 +700,14 @@ that the probe is not for. The levers follow from that, cheapest first.
    * - RTL
      - The second bus register holds the complement of its data. The kit's
        scan flip-flop has only an inverted output, so release 2.0's netlist
-       put an inverter behind each bus register, 1,067 of them drawing
-       0.90 mW in trial 10 (runs/, release 2.1 trials), and one stood in each
-       ``pt_out`` path. With the complement held, the first register's
-       output drives the second's input and the second's drives its crossing
-       buffer, with no inverter.
+       put an inverter or a buffer behind each bus register (1,067 of them
+       inverters, drawing 0.90 mW with the nets they drive in trial 10 of
+       runs/, release 2.1 trials), and one stood in each ``pt_out`` path.
+       With the complement held, the second register's output drives its
+       crossing buffer beside it, and the first register's output drives the
+       hub's width to the second register through what the slew repair adds,
+       since no scan flip-flop size is open to the repairs. The saving is
+       the inverters' own power and that of their input nets.
    * - RTL
      - The top holds a partition's probe fields at zero unless it probes
        that partition (section Partition interface). With one lookup per
@@ -1049,15 +1054,17 @@ partitions' pins to the result register. The flow's repair met every one,
 and so did the mover's ``head_index`` to ``plan_count`` path, which was
 expected to miss by about 55 ps. No RTL change beyond the marks was needed.
 
-Release 2.1 changes the RTL twice, both at the top. Commit ``b07a628``
+Release 2.1 changes the top's RTL in four commits. Commit ``b07a628``
 holds a partition's probe fields at zero unless it probes that partition,
 and commit ``5ef505b`` asserts it. Commit ``0a3263e`` decodes the stash entry
 number in the mover queue's touched check instead of indexing 15 bits with
 it, which removes a synthesis warning and changes nothing where the old RTL
-was defined. Release 2.1's RTL freeze is at commit ``0a3263e``, declared
-once trial 8 of release 2.1 (runs/, release 2.1 trials) met setup at both
-levels after the clock tree's repair in the flow's timer and at sign-off
-(+34.3 ps at the top). The partition's RTL is release 2.0's.
+was defined. Commit ``c0174da`` makes the bus's second register hold the
+complement of its data, after trial 10 showed the inverters behind the bus
+registers. Release 2.1's RTL freeze is at commit ``c0174da``, declared once
+trial 11 of release 2.1 (runs/, release 2.1 trials) met setup at both levels
+after the clock tree's repair in the flow's timer and at sign-off. The
+partition's RTL is release 2.0's.
 
 The outline derived above from the measured areas at 54% starting
 utilization was fixed at the first freeze, and releases 2.0 and 2.1 keep it:

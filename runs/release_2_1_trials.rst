@@ -90,6 +90,18 @@ sign-off's where it decided something.
      - 65.786 (65.55)
      - +34.3
      - +12.2
+   * - 9
+     - ``pt_out`` port buffers BUFx4f
+     - 9.238
+     - 65.969 (65.74)
+     - +26.4
+     - +11.3
+   * - 10
+     - The partition's SRAM clock buffers back to BUFx12f
+     - 9.256
+     - 66.386 (66.23)
+     - +36.0
+     - +9.6
 
 Bus
 ---
@@ -166,3 +178,27 @@ floorplan and spare check. Its flat timing still read +11.1 ps on the
 Sized in place in the flat timing, BUFx4f port buffers gave +24.7 ps, BUFx6f
 +28.8 ps, BUFx3 +21.5 ps, and BUFx8 crossing buffers with BUFx2 port buffers
 +8.5 ps.
+
+Trial 9 gave the ``pt_out`` ports BUFx4f buffers, and flat timing read +23.2
+ps at SS. ``make sram-paths`` then failed the partition: the worst path from
+an SRAM had 261.4 ps against a floor of 273.9 ps, and the worst path to one
+137.3 ps against 146.8 ps. The partition's BUFx4 SRAM clock buffers gave the
+clock pins 101 ps of slew::
+
+  u_table1_slot0.u_ram/clk slew 101.4 ps, clk to rd_out[125] 239.8 ps
+    ... compare_match[2]/D                                      slack 261.4 ps
+
+With BUFx12f there again and the partition's smaller tree kept, a partition
+run gave 294.4 ps from and 175.4 ps to the SRAMs. Trial 10 rebuilt the top
+on that partition's views. Its own cells drew 0.42 mW more than trial 9's:
+the ``pt_in`` port buffers' switching rose from 2.27 to 2.73 mW with wires of
+about the same length (90,776 um), and the top's clock tree from 3.40 to
+3.67 mW with 82 more buffers. The block passed 66.0 mW in trials 3 to 9 and
+missed it in trial 10, so the levers so far leave no margin for the spread
+between layouts.
+
+Trial 10's netlist had an inverter behind each bus register, because the
+kit's scan flip-flop has an inverted output only: 1,067 inverters, drawing
+0.90 mW, one of them in every ``pt_out`` path (27 ps of trial 8's). From
+commit ``c0174da`` the second bus register holds the complement of its data, so
+no inverter is needed.

@@ -37,10 +37,14 @@ unset_dont_touch $crossing
 # The wires from the hub's registers into the bus's crossing buffers came
 # out over the slew limit once extracted (0.339 ns at SS against 0.32 ns),
 # so the crossing buffers may now take a repair buffer ahead of them. The
-# crossing wires themselves stay unbuffered.
+# crossing wires themselves stay unbuffered. The scan_en tree is freed for
+# this repair, because the bus registers that the clock tree stage moves to
+# the hub's edges left its nets to them with up to 0.36 ns of slew.
 set_dont_touch [channel_crossing 0]
 unset_case_analysis [get_ports scan_en]
+hold_scan_enable_tree 0
 repair_design -slew_margin $slew_margin
+hold_scan_enable_tree 1
 set_case_analysis $scan_en_value [get_ports scan_en]
 unset_dont_touch [channel_crossing 0]
 

@@ -102,6 +102,38 @@ sign-off's where it decided something.
      - 66.386 (66.23)
      - +36.0
      - +9.6
+   * - 11
+     - RTL: the bus's second register holds the complement
+     - 9.256
+     - 65.986 (65.83)
+     - +32.7
+     - +8.2
+   * - 12
+     - The ``scan_en`` tree freed for the slew repairs of the clock tree and
+       timing ECO stages
+     - 9.256
+     - 66.244 (66.08)
+     - -16.6
+     - +12.4
+   * - 13
+     - The bus registers put at the hub's edges in placement
+     - 9.256
+     - 66.377 (66.22)
+     - +37.6
+     - +11.3
+   * - 14
+     - The crossing buffers beside their registers
+     - 9.256
+     - 66.134 (65.97)
+     - +27.1
+     - +10.8
+   * - 15
+     - Trial 11's flow, the ``scan_en`` tree freed in the timing ECO stage's
+       slew repair
+     - 9.256
+     - 65.981 (65.82)
+     - +32.7
+     - +8.5
 
 Bus
 ---
@@ -202,3 +234,41 @@ kit's scan flip-flop has an inverted output only: 1,067 inverters, drawing
 0.90 mW, one of them in every ``pt_out`` path (27 ps of trial 8's). From
 commit ``c0174da`` the second bus register holds the complement of its data, so
 no inverter is needed.
+
+Trial 11 took the inverters out. Its first run stopped in placement,
+because the second register now drives its crossing wire, which the
+placement holds against repairs, straight from the output that the next
+flop's scan input shares, and the stitching could not join a held net. The
+placement now frees those wires while it stitches. The top's own cells drew
+23.22 mW against trial 10's 23.62 mW, flat timing read +25.0 ps at SS and
++7.6 ps of hold at FF, and ``make sram-paths`` passed at both levels (from
+and to the SRAMs: 294.4 and 175.4 ps in the partition, 167.5 and 126.8 ps at
+the top).
+
+The first clean run of release 2.1, of commit ``06f4324`` with trial 11's
+flow, reproduced trial 11's layouts (the partition's final DEF hash equal to
+the working build's) and block power (65.827 mW). Every project check passed,
+and the partition was open on its power goal alone, but the top failed
+sign-off's electrical check::
+
+  fail slew/func/SS: 53 pins over; worst u_passthru.first_data[439]$_DFF_P_/SE 0.362 ns (at most 0.32)
+
+The clock tree stage had moved the bus registers after the placement had
+built the ``scan_en`` tree for their placed spots, and every repair holds
+that tree. Trial 12 freed the tree in the slew repairs of the clock tree and
+timing ECO stages. The buffers that it added at the crowded west edge moved
+the registers from their crossing buffers, and the hold repair put delay
+cells on long wires there (``hold14975``, an HB1xp67 driving 13.1 fF with
+246 ps of slew), so the ``pt_in`` paths missed setup by 16.6 ps. Trial 13
+put the registers at the hub's edges in placement, before the tree: the top
+met +37.6 ps and every electrical item, but the crossing buffers, dropped in
+after the registers, were pushed inward, and the crossing wires' switching
+rose by 0.25 mW. The buffers on the first registers' outputs, which drive
+the hub's width now that no inverter does, drew 1.39 mW (574 of them,
+mostly BUFx2). Trial 14 put each crossing buffer beside its register and met
+66.0 mW by 0.03 mW. Trial 15 keeps trial 11's flow and frees the tree in the
+timing ECO stage's slew repair alone, which touches only the nets over the
+limit after routing. Its layout equals trial 11's up to that stage (setup
++41.1 ps and hold +3.0 ps in the flow before the repairs), every electrical
+item passed, flat timing read +25.1 ps at SS and +7.5 ps of hold at FF, and
+the block drew 65.82 mW. The second clean run rests on this flow.

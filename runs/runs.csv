@@ -61,3 +61,23 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-26,mullite_hle,eco,34.6,0.0,13.0,,,,release_2_0_trial
 2026-12-26,hle_bank,signoff,130.9,0.0,10.1,0,0,,release_2_0
 2026-12-26,mullite_hle,signoff,42.0,0.0,12.8,0,0,,release_2_0
+2026-12-26,mullite_hle,signoff_partial,21.2,0.0,11.4,,,,release_2_1_trials
+2026-12-26,hle_bank,signoff_partial,132.8,0.0,9.8,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,27.1,0.0,11.3,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,32.2,0.0,12.5,,,,release_2_1_trials
+2026-12-26,hle_bank,signoff_partial,137.2,0.0,9.7,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,1.4,0.0,10.7,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,28.5,0.0,9.8,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,17.2,0.0,12.6,,,,release_2_1_trials
+2026-12-26,mullite_hle,eco,-66.4,-499.0,12.2,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,34.3,0.0,12.2,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,26.4,0.0,11.3,,,,release_2_1_trials
+2026-12-26,hle_bank,signoff_partial,149.3,0.0,4.5,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,36.0,0.0,9.6,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,32.7,0.0,8.2,,,,release_2_1_trials
+2026-12-26,hle_bank,signoff,149.3,0.0,4.5,0,0,,release_2_1_trials
+2026-12-26,mullite_hle,signoff,32.7,0.0,8.2,0,0,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,-16.6,-28.0,12.4,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,37.6,0.0,11.3,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,27.1,0.0,10.8,,,,release_2_1_trials
+2026-12-26,mullite_hle,signoff_partial,32.7,0.0,8.5,,,,release_2_1_trials

@@ -553,7 +553,10 @@ complement of its data (P11 to P13).
        registers, and between the registers and an SRAM's inputs, at both
        levels. ``make sram-paths`` fails when the worst path from or to an
        SRAM falls more than 5 ps under release 2.0's in the flow's timer.
-     - @SRAM@
+     - ``make sram-paths`` in the clean run of release 2.1: 294.4 and 175.4 ps
+       from and to the SRAMs in the partition, 167.5 and 126.7 ps at the top,
+       against release 2.0's 278.9, 151.8, 153.0 and 91.6 ps; ``make
+       sram-paths-fault`` fails both levels on a 15 ps shorter period.
    * - P2
      - The top's room was counted from its own slack (+42.0 ps), but the flat
        timing read +30.7 ps, so a boundary path sized to +20 ps by the top's
@@ -564,7 +567,9 @@ complement of its data (P11 to P13).
        read 7.4 ps less than the top's sign-off. The partition's recovery
        holds its cells between the ports and the registers. The flat timing
        script fails below +20 ps.
-     - @FLAT@
+     - Flat timing in the clean run of release 2.1 (setup +25.1 ps at SS,
+       hold +7.5 ps at FF) and ``make flat-fault``, which fails the bar on a
+       period 15 ps shorter (+15.7 ps on release 2.0's layouts).
    * - P3
      - The bus cannot move to M5 or M7: M4 and M6 run east-west, M7 carries
        the top's grid over the partitions, and the channel has no rows for
@@ -572,7 +577,9 @@ complement of its data (P11 to P13).
      - medium
      - The bus stays on M4 and M6. Its crossing buffers were made smaller
        where the slew allows (BUFx2 at ``pt_in``, BUFx6f at ``pt_out``).
-     - @LAYERS@
+     - ``make bus-layers`` on the final top of release 2.1: 84% of the
+       ``pt_in`` and 91% of the ``pt_out`` crossing wires on M4 and M6, and
+       at most 225 and 282 ps of slew at their ends at SS against 320 ps.
    * - P4
      - A bus register at the channel's west end fails the channel rule and
        the spares' reach, and turns its input into a hold case of about 2,300
@@ -582,7 +589,11 @@ complement of its data (P11 to P13).
        its edges, dealt over the same columns. The top is legalized with
        every cell but the bus's port buffers fenced into the hub, after a
        trial in which crowded cells spilled into the channel's ends.
-     - @P4@
+     - The floorplan, pin and spare checks of the placed and final top in
+       the clean run of release 2.1 (1,152 bus buffers and no other cell in
+       the channels, reach 12.7 um); hold cells 513 and 3,280; the top's drop
+       map, whose worst point is now at the hub's east edge (5.81 mV, 0.83%),
+       within 1.9% but above release 2.0's 5.55 mV.
    * - P5
      - A mutant that removes the zeroing of the probe fields changes nothing
        at the block's ports, so the top-level testbench cannot kill it, and
@@ -596,7 +607,10 @@ complement of its data (P11 to P13).
        ``make probe-fields-fault`` shows it failing on a copy that reads
        ``lk_update`` without ``lk_valid``. The RTL freeze of release 2.1 is
        in section RTL freeze.
-     - @P5@
+     - The ``workload`` run on the copy without ``lk_key``'s gating fails at
+       the assertion; ``make probe-fields-proof`` in ``make signoff`` of the
+       clean run; the mutant check of both levels passed with release 2.0's
+       survivors.
    * - P6
      - The plan did not say whether the zeros come from registers (191 um2,
        which the hub has no room for) or gates, and its saving of one
@@ -606,7 +620,10 @@ complement of its data (P11 to P13).
      - The zeros come from 524 AND gates behind the shared register. The
        plan gives the toggle rate. The trial sign-off put the saving at
        0.028 mW in each partition.
-     - @P6@
+     - The top's floorplan check (starting utilization 54.4%) and the power
+       breakdown of the clean run: the request and its fanout fell from
+       0.651 to 0.443 mW at the top, and a partition's port buffers from
+       0.066 to 0.037 mW.
    * - P7
      - BUFx6f ``pt_out`` crossing buffers spread over three columns come close
        to the slew that failed with four columns of BUFx6f port buffers
@@ -616,7 +633,9 @@ complement of its data (P11 to P13).
        beside it, so the crossing buffer drives only the wire. The recovery
        holds the crossing buffers, and the slew repair on the extracted wires
        may size them, as it did in release 2.0.
-     - @P7@
+     - The electrical check of the clean run of release 2.1 (every slew
+       within its limit) and the crossing wires' slew in the release
+       record.
    * - P8
      - The partition had no stated recovery margin, and the direction of the
        top's 7.4 ps offset was unclear: read the other way, the flat timing
@@ -625,7 +644,8 @@ complement of its data (P11 to P13).
      - The partition's recovery keeps 45 ps in the timer of the clock tree
        stage, and the plan says that the flow's timer reads less slack than
        sign-off. The top is sized on the views of the finished partition.
-     - @P8@
+     - Setup at sign-off in the clean run of release 2.1: +149.3 ps in the
+       partition, +32.7 ps at the top and +25.1 ps flat.
    * - P9
      - The SRAMs' own clock buffers move the SRAM clocks, which the bound on
        the data paths does not cover, and hold at the SRAM pins rests on the
@@ -636,7 +656,9 @@ complement of its data (P11 to P13).
        slew cost the paths from the SRAMs 17.5 ps, and those buffers went
        back to BUFx12f. Sign-off's hold at FF covers the SRAM pins with the
        derate.
-     - @P9@
+     - ``make sram-paths`` on trial 9 and on the clean run of release 2.1
+       (runs/, release 2.1 trials); hold at FF +4.5 ps in the partition and
+       +8.5 ps at the top.
    * - P10
      - The power accounting mixed 35.9 mW of SRAMs with 37.2 mW, and the scan
        section still said the top's hold repair keeps to buffers.
@@ -654,7 +676,8 @@ complement of its data (P11 to P13).
      - The plan counts the saving as the inverters' own power and their
        input nets', net of what the repair adds, and the trial record gives
        it per side.
-     - @P11@
+     - The release record: 566 repair buffers, 1.14 mW, on the first bus
+       registers' outputs, and the top's own cells at 23.2 mW against 26.5 mW.
    * - P12
      - The RTL freeze listed three commits and declared the freeze on a trial
        that still had the inverters.
@@ -663,7 +686,10 @@ complement of its data (P11 to P13).
        the trial that has it. The testbench compares the bus's outputs with
        its inputs two clocks earlier, which kills a mutant that drops either
        inversion.
-     - @P12@
+     - The RTL freeze in the plan; a copy whose second register drops the
+       complement fails the ``workload`` run (pass-through
+       output differs from the input two clocks before); the bench and
+       mutant checks of the clean run.
    * - P13
      - The bus's 59% did not add up from the three figures given, the count
        of 1,067 inverters left 85 paths unexplained, and the 0.90 mW counted

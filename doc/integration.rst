@@ -12,7 +12,10 @@ sizes and budgets are derived in the plan.
 Release 2.0 is the block's 1.2 GHz speed grade, with ``clk`` at 833 ps. It
 is a drop-in for release 1.3 in the cluster, with the same outline, pins,
 supplies and bumps, and a lookup is still answered 12 clocks after it is
-accepted.
+accepted. Release 2.1 draws less power at that grade (65.8 mW against
+69.3 mW at the power-virus workload) and is a drop-in for release 2.0. It is
+not signed off, because the partition's own power goal is open (see the
+README's state).
 
 Placement and pins
 ------------------
@@ -232,11 +235,11 @@ within the 5,000 ps that follow a clock edge, and never before the edge, so
 that it has settled at every register by the next edge 10 ns later. Inside
 the block the slowest ``scan_en`` path reaches its last load, the scan
 enable of a result flip-flop in a partition, 1,335 ps after the block's pin
-at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,467 ps
-of setup slack on it, and every ``scan_en`` path meets hold at FF with at
-least 10.1 ps, the worst hold slack of the shift mode across the hierarchy.
-These figures come from the flat timing of release 2.0's clean sign-off run
-(commit ``d8ce4aa``).
+at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,447 ps
+of setup slack in shift mode at SS, and every path of the shift mode meets
+hold at FF with at least 7.5 ps across the hierarchy. These figures come
+from the flat timing of release 2.1's clean sign-off run (commit
+``7b0304c``), and the path to the last load from release 2.0's.
 
 Around a capture pulse, let ``scan_en`` fall within the window after the last
 shift edge, so that the capture edge finds it at 0 at every register, and let
@@ -269,13 +272,13 @@ the partitions' pins and the top's cells) and 0.5% inside each partition. The
 sign-off of both levels feeds each rail at the bump points as ideal sources,
 so the whole 3% is used from the bumps down. Your package, bumps and anything
 above M9 must therefore hold each bump at the nominal 0.7 V out of the chip's
-own budget. In release 2.0's clean sign-off run the top dropped 0.79% on VDD
-and 0.78% on VSS and the partition 0.19% and 0.20%, so the hierarchy takes
-0.98% on the worst rail, or 1.22% at 1.25 times the power.
+own budget. In release 2.1's clean sign-off run the top dropped 0.83% on VDD
+and 0.77% on VSS and the partition 0.18% and 0.19%, so the hierarchy takes
+1.01% on the worst rail, or 1.26% at 1.25 times the power.
 
 For sizing your supply, take the power of the block at the power-virus
-workload from the latest sign-off run. Its 69.3 mW (release 2.0's clean run)
-gives 86.6 mW at 1.25 times, or 124 mA per rail at 0.7 V, which is about 7.7
+workload from the latest sign-off run. Its 65.8 mW (release 2.1's clean run)
+gives 82.3 mW at 1.25 times, or 118 mA per rail at 0.7 V, which is about 7.3
 mA per bump on average.
 
 Test
@@ -306,7 +309,7 @@ clocks.
      - The AHB-Lite slave's flops and four spare flops.
 
 The chains hold the spare flip-flops too (see Spare cells). The lengths are
-those of release 2.0's clean sign-off run. Some
+those of release 2.1's clean sign-off run. Some
 chains invert between ``scan_in`` and ``scan_out``, and the order, the lengths
 and the inversion change with each stitching. Take them from the scan chain
 descriptions below, which ``make handoff`` writes from the final layouts. The
@@ -712,7 +715,7 @@ At the top, the two clusters nearest the AHB-Lite slave's flops contain two
 more flops each, of kind ``hdff``, clocked by ``hclk``. A cluster is named
 ``cNN`` and its cells ``spare_cNN_KIND_N``, for example ``spare_c04_nand2_1``.
 The partition holds 192 spare cells, 24 of them flops, and the top holds 596
-of its own, 78 of them flops. Release 2.0 uses none of them, so all 1,364
+of its own, 78 of them flops. Releases 2.0 and 2.1 use none of them, so all 1,364
 spares of the block are free.
 
 Every input of a spare is on a tie net of its own cluster, except a flop's
@@ -781,9 +784,9 @@ on M1. The cells, the fill, the taps and V0 are never changed. A change to
 top places one layout four times.
 
 The start database of a change is the release's final database, which
-``make signoff`` rebuilds on the release's commit. For release 2.0 these are
+``make signoff`` rebuilds on the release's commit. For release 2.1 these are
 ``build/hle_bank/final.odb`` and ``build/mullite_hle/final.odb``, rebuilt by
-``make signoff`` on release 2.0's commit. The change has a sign-off
+``make signoff`` on release 2.1's commit (release 2.0's on its own). The change has a sign-off
 configuration of its own with the same limits and a ``[frozen]`` table that
 compares its final layout with that start::
 

@@ -608,7 +608,7 @@ first M6 strap, so the strip's east corner drops 1.3 mV against at most
 0.5%, and denser M5 straps in the strip would take routing tracks from the
 corner where the command pins enter, so the spot is left as it is.
 
-.. list-table:: Static drop at the power-virus power at 833 ps, clean sign-off run of commit ``d8ce4aa``
+.. list-table:: Static drop at the power-virus power at 833 ps, clean sign-off run of commit ``7b0304c``
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -617,28 +617,33 @@ corner where the command pins enter, so the spot is left as it is.
      - VSS
      - Limit
    * - Top ``mullite_hle``
-     - 0.79% (5.55 mV)
-     - 0.78% (5.44 mV)
+     - 0.83% (5.81 mV)
+     - 0.77% (5.42 mV)
      - 1.9%
    * - Partition ``hle_bank``
-     - 0.19% (1.30 mV)
-     - 0.20% (1.37 mV)
+     - 0.18% (1.27 mV)
+     - 0.19% (1.31 mV)
      - 0.5%
    * - Sum across the hierarchy
-     - 0.98%
-     - 0.97%
+     - 1.01%
+     - 0.96%
      - 2.4%
    * - Sum at 1.25 times the power
-     - 1.22%
-     - 1.22%
+     - 1.26%
+     - 1.20%
      - 3%
+
+Release 2.1's worst point is a ``pt_out`` crossing buffer at the hub's east
+edge, where the bus's second registers now stand beside their crossing
+buffers. Release 2.0's clean run (commit ``d8ce4aa``) dropped 0.79% and
+0.78% at the top and 0.19% and 0.20% in a partition.
 
 Every figure is an estimate in part, because the SRAMs' power is the
 specification's figure rather than a characterized one, and the activity is
 that of the power-virus workload in the RTL simulation. The specification
 gives 1.9 mW and 1.1 mW for each SRAM at 1.06 GHz, and sign-off uses them as
-they stand at 833 ps. Scaled by 1.2 / 1.06, the SRAMs' 37.2 mW of the
-block's 69.3 mW would become 42.1 mW, and the partition's 7.9 mW of 9.3 mW
+they stand at 833 ps. Scaled by 1.2 / 1.06, the SRAMs' 37.2 mW of release
+2.0's 69.3 mW would become 42.1 mW, and the partition's 7.9 mW of 9.3 mW
 would become 8.9 mW. Taking the drop in proportion to each level's power,
 the estimate is 0.85% and 0.83% at the top, 0.21% and 0.22% in a partition,
 and 1.32% on the worst rail at 1.25 times the power, against 3%. The
@@ -714,6 +719,16 @@ that the probe is not for. The levers follow from that, cheapest first.
        clock spread evenly over the partitions, a field bit on a partition's
        pins then toggles 0.22 times a clock instead of 0.5. The 524 AND gates
        sit behind the shared register, whose fanout they take over.
+
+Release 2.1's clean sign-off run (commit ``7b0304c``) gave 65.821 mW for the
+block and 9.256 mW for a partition. The top's own cells fell from 26.5 to
+23.2 mW: the bus's crossing buffers by 2.35 mW, its port buffers by
+0.80 mW, the logic by 0.81 mW and the hold cells by 0.30 mW, while the repair
+buffers rose by 0.89 mW, most of them on the first bus registers' outputs,
+which drive the hub's width now that no inverter does. The partition's goal
+stays open after three attempts (sizing, its clock tree, and the zeros on the
+probe fields, 0.04 mW in all), because its clock network, its registers'
+clock pins and the compare logic behind the SRAM reads hold the rest.
 
 Three things bound the levers. The SRAMs are timed on the kit's typical
 view with a 10% derate, while the kit's cells are about 1.36 times slower at

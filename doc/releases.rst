@@ -1,11 +1,12 @@
 Releases
 ========
 
-Mullite-HLE has had six releases. Each rests on a clean ``make signoff`` of
+Mullite-HLE has had seven releases. Each rests on a clean ``make signoff`` of
 one commit and on the sign-off command's release bars, which were applied to
 that build with ``signoff run --release``. Releases 1.0 to 1.3.1 run
-``clk`` at 943 ps (1.06 GHz), and release 2.0 is the block's 1.2 GHz speed
-grade, at 833 ps.
+``clk`` at 943 ps (1.06 GHz), release 2.0 is the block's 1.2 GHz speed
+grade, at 833 ps, and release 2.1 lowers its power at that grade. Release
+2.1 is not signed off: its partition's power goal is open.
 
 .. list-table::
    :header-rows: 1
@@ -15,6 +16,11 @@ grade, at 833 ps.
      - Commit
      - Change
      - Record
+   * - 2.1
+     - ``7b0304c``
+     - Power at the workload from 69.3 to 65.8 mW at 833 ps; the
+       partition's goal of 9.15 mW open at 9.256 mW
+     - `runs/release_2_1.rst <../runs/release_2_1.rst>`__
    * - 2.0
      - ``d8ce4aa``
      - ``clk`` at 833 ps at both levels, with the stash high-water marks
@@ -43,9 +49,132 @@ grade, at 833 ps.
      - The first sign-off
      - `runs/clean_signoff.rst <../runs/clean_signoff.rst>`__
 
-To rebuild release 1.0, 1.1, 1.2, 1.3.1 or 2.0, run ``make signoff`` on its
-commit. The state of the current release, its targets and its known limits
+To rebuild release 1.0, 1.1, 1.2, 1.3.1, 2.0 or 2.1, run ``make signoff`` on
+its commit. The state of the current release, its targets and its known limits
 are in the README.
+
+Release 2.1
+-----------
+
+Release 2.1 lowers the block's power at the power-virus workload at 833 ps,
+with release 2.0's function, interface, outline, pins, supplies and bumps.
+A breakdown of release 2.0's power by group, unit and cell role
+(`runs/power_2_0.rst <../runs/power_2_0.rst>`__) showed the bus drawing 59%
+of the top's own cells' power, and the levers followed from it
+(`runs/release_2_1_trials.rst <../runs/release_2_1_trials.rst>`__, and the
+plan's section Power recovery at 1.2 GHz):
+
+* Each bus register stands at the hub's edge beside its crossing buffer, so
+  a ``pt_in`` crossing buffer drives only its register (BUFx2), a ``pt_out``
+  crossing buffer is a BUFx6f and a ``pt_out`` port buffer a BUFx4f.
+* The bus's second register holds the complement of its data, which takes
+  the inverter behind each bus register out of the netlist.
+* The top holds a partition's probe fields at zero unless it probes that
+  partition, which an assertion checks and ``make probe-fields-proof``
+  proves harmless to the partition.
+* Cells on paths with slack are sized down, off the paths from and to the
+  SRAMs and, in the partition, off its ports. The top's hold repair uses
+  delay cells. The partition's tree keeps to BUFx4 and BUFx8, and the top's
+  SRAMs get BUFx4 clock buffers.
+
+The flow reports power with the workload's activity after placement, after
+the clock tree and around the top's timing ECO stage (``make activity``).
+The flat timing fails below +20 ps, and ``make sram-paths`` holds the worst
+SRAM paths of each level to 5 ps under release 2.0's. Synthesis no longer
+warns about the mover queue's stash entry number, and the record of why the
+``reset_both`` run under seed 1 misses the partition's mutant 0 at 833 ps is
+in `runs/bench_1.rst <../runs/bench_1.rst>`__.
+
+The first clean run, of commit ``06f4324``, failed the top's electrical
+check on the scan-enable pins of the bus registers, which the clock tree
+stage moves after the placement built the ``scan_en`` tree. The release
+commit ``7b0304c`` frees that tree in the timing ECO stage's slew repair.
+Its clean run gave, in 2,187 s,
+
+::
+
+    SIGNOFF OPEN hle_bank (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN mullite_hle (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+with every project check passing. The partition's power goal is open after
+three attempts (the release record says what limits it), and the top's
+levels check with it. @RELEASEBARS@
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (``d8ce4aa``)
+     - Release 2.1 (``7b0304c``)
+   * - Power at the workload, block
+     - 69.297 mW
+     - 65.821 mW (goal 66.0 mW)
+   * - Partition: total; clock, registers, combinational, SRAMs
+     - 9.296; 0.453, 0.399, 0.549, 7.894 mW
+     - 9.256; 0.446, 0.399, 0.518, 7.893 mW (goal 9.15 mW)
+   * - Top's own cells: total; clock, registers, combinational
+     - 26.536; 3.396, 8.000, 15.140 mW
+     - 23.215; 3.323, 8.129, 11.763 mW
+   * - Leakage, partition, top's own
+     - 0.017, 0.052 mW
+     - 0.017, 0.045 mW
+   * - Setup WNS at SS, partition, top, flat
+     - +130.9, +42.0, +30.7 ps
+     - +149.3, +32.7, +25.1 ps
+   * - Highest ``clk`` frequency at SS, partition, top, flat
+     - 1.424, 1.264, 1.246 GHz
+     - 1.463, 1.250, 1.238 GHz
+   * - Hold at FF, partition, top, flat
+     - +10.1, +12.8, +10.1 ps
+     - +4.5, +8.5, +7.5 ps
+   * - SLVT share, partition, top
+     - 0%, 0.69%
+     - 0%, 0.13%
+   * - Partition's cells: logic, repair, hold, clock, spare
+     - 5,076, 585, 515, 191, 192
+     - 5,069, 584, 513, 307, 192
+   * - Top's cells: logic, repair, hold, clock, spare
+     - 14,627, 3,874, 3,470, 580, 596
+     - 13,744, 4,694, 3,280, 473, 596
+   * - Cell area, partition, top
+     - 1,864.8, 5,323.5 um2
+     - 1,867.2, 5,079.3 um2
+   * - Starting utilization, partition, top
+     - 54.2%, 55.1%
+     - 54.2%, 54.4%
+   * - Drop, partition VDD and VSS, top VDD and VSS
+     - 0.19%, 0.20%, 0.79%, 0.78%
+     - 0.18%, 0.19%, 0.83%, 0.77%
+   * - Drop on the worst rail at 1.25 times the power
+     - 1.22%
+     - 1.26%
+   * - Clock skew and insertion delay, partition, top
+     - 25.9 and 184.5 ps, 32.0 and 307.7 ps
+     - 15.3 and 195.9 ps, 32.0 and 310.2 ps
+   * - Latency, ``accept_pct``
+     - 12, 106.3
+     - 12, 106.3
+
+The drop maps below were drawn from release 2.1's build with ``make ir-maps``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Drop map
+     - VDD
+     - VSS
+   * - Top
+     - .. image:: images/mullite_hle_ir_VDD.png
+          :alt: top VDD
+     - .. image:: images/mullite_hle_ir_VSS.png
+          :alt: top VSS
+   * - Partition
+     - .. image:: images/hle_bank_ir_VDD.png
+          :alt: partition VDD
+     - .. image:: images/hle_bank_ir_VSS.png
+          :alt: partition VSS
 
 Release 2.0
 -----------
@@ -163,25 +292,8 @@ and the repairs chose, and the other changes. The hold cells follow release
 partition and 25 at the top. Release 1.3.1's top figures are those of its
 ECO's layout (``mullite_hle_stash_mark``).
 
-The drop maps below were drawn from that build with ``make ir-maps``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Drop map
-     - VDD
-     - VSS
-   * - Top
-     - .. image:: images/mullite_hle_ir_VDD.png
-          :alt: top VDD
-     - .. image:: images/mullite_hle_ir_VSS.png
-          :alt: top VSS
-   * - Partition
-     - .. image:: images/hle_bank_ir_VDD.png
-          :alt: partition VDD
-     - .. image:: images/hle_bank_ir_VSS.png
-          :alt: partition VSS
+The drop maps in the section Release 2.1 are release 2.1's, drawn over
+release 2.0's.
 
 Releases 1.3 and 1.3.1
 ----------------------
@@ -211,7 +323,7 @@ Release 1.2 readies the block for tapeout without a change of function.
 Both levels carry clusters of spare cells (two scan flip-flops, NAND2, NOR2,
 inverters, AO22, AO21, OA21, XOR2 and a buffer, with their tie cells), 12 in
 the partition and 37 at the top, on grids that put every logic cell within
-20 um of a cluster (the pictures below, drawn from release 2.0's build).
+20 um of a cluster (the pictures below, drawn from release 2.1's build).
 The spare flip-flops are on the scan chains, clocked by the ungated clocks,
 and every other spare input is tied.
 ``make handoff`` writes a map of the spares for metal-only changes, and the

@@ -98,7 +98,20 @@ Its clean run gave, in 2,187 s,
 
 with every project check passing. The partition's power goal is open after
 three attempts (the release record says what limits it), and the top's
-levels check with it. @RELEASEBARS@
+levels check with it.
+
+On that build, ``signoff run --release`` gave, in 717 s and 1,191 s,
+
+::
+
+    SIGNOFF FAIL hle_bank (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mullite_hle (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+because the release bars allow nothing open: the partition fails on its
+listed power goal and the top on the partition's run, and every other check
+passed, the record checks among them. ``make handoff`` then wrote every
+hand-off view from that build in 33 s, and its chain descriptions matched
+the chain tracer on all 21 chains.
 
 .. list-table::
    :header-rows: 1

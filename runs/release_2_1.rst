@@ -6,7 +6,9 @@ Release 2.1 lowers the block's power at the power-virus workload at the
 outline, pins, supplies and bumps. The trials that chose its levers are
 recorded in ``release_2_1_trials.rst`` and release 2.0's power breakdown in
 ``power_2_0.rst``. This record holds the two clean sign-off runs, the release
-bars, the hand-off and CI.
+bars, the hand-off and CI. CI on a fresh clone of the release commit, with
+an empty home folder on 6 cores beside the clean run, passed 8 of 8 steps in
+14.6 minutes.
 
 First clean sign-off run
 ------------------------
@@ -72,6 +74,22 @@ The final DEFs hash to ``a8562dbfbccb...`` (partition) and
 ``64e30ae03008...`` (top), the same as the working build's trial 15 and, for
 the partition, trial 10's. The flow repeats exactly at its pinned thread
 count, so the release rests on the trials' figures.
+
+Release bars and hand-off
+-------------------------
+
+On that build, ``signoff run --release`` gave, in 717 s and 1,191 s,
+
+::
+
+    SIGNOFF FAIL hle_bank (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL mullite_hle (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+because the release bars allow nothing open: the partition fails on its
+listed power goal and the top on the partition's run, and every other check
+passed, the record checks among them. ``make handoff`` then wrote every
+hand-off view from that build in 33 s, and its chain descriptions matched
+the chain tracer on all 21 chains. Both spare maps list every spare as free (192 and 596).
 
 The partition's power goal
 --------------------------

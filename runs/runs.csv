@@ -81,3 +81,5 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-26,mullite_hle,signoff_partial,37.6,0.0,11.3,,,,release_2_1_trials
 2026-12-26,mullite_hle,signoff_partial,27.1,0.0,10.8,,,,release_2_1_trials
 2026-12-26,mullite_hle,signoff_partial,32.7,0.0,8.5,,,,release_2_1_trials
+2026-12-26,hle_bank,signoff,149.3,0.0,4.5,0,0,,release_2_1
+2026-12-26,mullite_hle,signoff,32.7,0.0,8.5,0,0,,release_2_1

@@ -34,7 +34,10 @@ bar of +20 ps, the SRAM path check, the SLVT share, the scan shift
 simulation through all 21 chains, the scan capture test, the four-state
 reset check and the proof that a partition ignores its probe fields while
 `lk_valid` is low ([runs/release_2_1.rst](runs/release_2_1.rst)). Only the
-`signoff` command's SIGNOFF PASS counts as signed off, so release 2.0
+`signoff` command's SIGNOFF PASS counts as signed off. The release bars
+(`signoff run --release`) fail on the same two items, with every other check
+passing, and `make handoff` wrote every view from that build with the chain
+descriptions matching the chain tracer on all 21 chains. Release 2.0
 (commit `d8ce4aa`) stays the last signed-off release, and `make signoff`
 still builds it on that commit. Later commits change documents and records
 only.

@@ -758,6 +758,89 @@ after placement and after the clock tree (``build/LEVEL/reports``), and the
 sign-off figure decides. You can break a sign-off run's power down with
 ``scripts/power_breakdown.py``.
 
+The partition's SRAM nets (release 2.2)
+---------------------------------------
+
+Release 2.2 brings the partition under its power goal with savings that the
+hardware would make too, and keeps release 2.1's function, interface,
+outline, floorplan, pins, supplies and bumps. Release 2.1's clean sign-off
+run (commit ``7b0304c``) gave 9.256 mW for a partition: 7.6 mW for the SRAMs
+at the specification's figure, 0.293 mW for switching their read data nets
+and 1.363 mW for the cells. The goal of 9.15 mW needs 0.106 mW more, and the
+aim is about 9.10 mW, because a rebuilt tree and new repairs move the figure
+by about 0.02 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Lever
+     - Change
+   * - Write data held
+     - The four SRAMs share 128 write data nets, each with about 12 fF of
+       wire and four 5 fF ``wd_in`` pins. In release 2.1 they came straight
+       from the command register and followed every command's key, though
+       the SRAMs take them only on a write. A register of the row to write
+       (``write_row``, behind a clock gate of its own) now drives them and
+       changes only at an edge that starts a write.
+   * - Spare flip-flops
+     - Each spare cluster's two flip-flops take their clock through a
+       clock gate of the cluster's own, whose enable is tied low and whose
+       test enable is ``scan_en``. In the ``func`` mode their clock is
+       stopped, and while ``scan_en`` is 1 they shift with their chains.
+   * - Compare cells
+     - The partition may use the kit's XOR2xp5 and XNOR2xp5, which take
+       less energy a transition than the x1 and x2 cells. The bar on x0.5
+       cells is lifted for these two cells in the partition alone.
+   * - SRAM clock buffers
+     - BUFx8 instead of BUFx12f, if the SRAM path floors hold with the
+       x0.5 compare cells in.
+
+Every SRAM write takes exactly the row that release 2.1's RTL gives it.
+At edge C ``write_row`` takes zero when the SRAMs write zero in the next
+clock (the clear after reset, or CLEAR_ROW), takes ``mv_key`` and
+``mv_value`` when the command taken is a WRITE, SWAP or PLACE of the mover
+channel, and keeps its value otherwise. The SRAMs get ``write_row`` with its
+value field zeroed when its key is zero, as before. A write thus gets zero
+for the clear and for CLEAR_ROW, the key and value for a slot write, and a
+zero value with a zero key, and ``wd_in`` changes only at an edge that
+starts a write. The chip enables, write enables and addresses, and the
+SRAMs' clocks, keep release 2.1's logic and timing exactly. An SRAM enabled
+more often would hold its read data, which would lower the sign-off figure
+while spending more power.
+
+Two assertions in the partition's RTL hold this in every simulation: the
+write data equal release 2.1's row in every clock in which an SRAM writes,
+and they do not change in a clock in which none does. ``make
+write-data-proof`` proves by equivalence, in both directions, that the
+partition and release 2.1's partition give the same outputs, chip enables,
+write enables and addresses in every clock and the same write data in every
+clock with a write. Each side's write data are masked with their write
+enable for the proof. ``make write-data-fault`` shows the proof failing on
+a copy that misses the load for PLACE, and the testbench failing on a copy
+that loads ``write_row`` with every command.
+
+The top's five SRAMs take their write data from the AHB-Lite transfer
+register, which changes only with an AHB transfer, and zero during the
+clear. No lookup's key reaches them, so they are left as they are.
+
+The read data nets are not a lever. The SRAM model drives ``rd_out`` to X
+in every clock without ``ce_in``, as the kit's model does, and the
+two-state workload run turns that X into 0. Most of the read data's
+switching is that return to 0, which an SRAM whose output holds its last
+read would not spend, so the read data figure of every release rests on the
+model's idle output and is an estimate. A floorplan that shortens these
+nets would mostly lower the figure rather than the power, and it would
+stretch the victim multiplexer, which joins all four SRAMs' read data,
+across the macros. Each saving is therefore also reported with ``rd_out``
+held while ``ce_in`` is low, from one workload run on a scratch copy of the
+model.
+
+The x0.5 compare cells and the BUFx8 clock buffers spend the same margin
+on the same worst path, from ``rd_out`` through the key compare to the
+compare register, which had 20.5 ps above its floor in release 2.1, so
+they are judged together by ``make sram-paths``.
+
 Floorplan
 ---------
 

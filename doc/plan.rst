@@ -112,6 +112,12 @@ the partition and a copy whose ``lk_`` fields are gated with ``lk_valid`` at
 its pins, and ``make probe-fields-fault`` shows the proof failing on a copy
 that reads ``lk_update`` without ``lk_valid``.
 
+The four SRAMs share their write data, which come from the register
+``write_row``. It is loaded at edge C only for a command that writes the
+SRAMs at C+1, and at every edge at which ``rst`` is high, so the write data
+change only at an edge that starts a write (section The partition's SRAM
+nets (release 2.2)).
+
 .. list-table:: Partition ports
    :header-rows: 1
    :widths: 30 8 62
@@ -700,8 +706,9 @@ that the probe is not for. The levers follow from that, cheapest first.
    * - Clock tree
      - The partition's tree keeps to BUFx4 and BUFx8, with BUFx12f at the
        roots and behind each clock gate. Each of the top's SRAMs, whose
-       clock pins stand next to their buffers, gets a BUFx4. The partition's
-       SRAMs keep their BUFx12f, because a BUFx4 there slowed their reads.
+       clock pins stand next to their buffers, gets a BUFx4. In release 2.1
+       the partition's SRAMs keep their BUFx12f, because a BUFx4 there
+       slowed their reads.
    * - RTL
      - The second bus register holds the complement of its data. The kit's
        scan flip-flop has only an inverted output, so release 2.0's netlist
@@ -728,7 +735,8 @@ buffers rose by 0.89 mW, most of them on the first bus registers' outputs,
 which drive the hub's width now that no inverter does. The partition's goal
 stays open after three attempts (sizing, its clock tree, and the zeros on the
 probe fields, 0.04 mW in all), because its clock network, its registers'
-clock pins and the compare logic behind the SRAM reads hold the rest.
+clock pins and the compare logic behind the SRAM reads hold the rest. Release 2.2 takes
+it up with the levers of the next section.
 
 Three things bound the levers. The SRAMs are timed on the kit's typical
 view with a 10% derate, while the kit's cells are about 1.36 times slower at
@@ -797,28 +805,40 @@ by about 0.02 mW.
        x0.5 compare cells in.
 
 Every SRAM write takes exactly the row that release 2.1's RTL gives it.
-At edge C ``write_row`` takes zero when the SRAMs write zero in the next
-clock (the clear after reset, or CLEAR_ROW), takes ``mv_key`` and
+The clear after reset starts at the first edge at which ``rst`` is high:
+from then on the SRAMs write row 0 in every clock while ``rst`` is held,
+and then rows 1 to 255. At edge C ``write_row`` takes zero when the SRAMs
+write zero in the next clock (``rst`` high, the clear going on, or
+CLEAR_ROW), takes ``mv_key`` and
 ``mv_value`` when the command taken is a WRITE, SWAP or PLACE of the mover
 channel, and keeps its value otherwise. The SRAMs get ``write_row`` with its
 value field zeroed when its key is zero, as before. A write thus gets zero
 for the clear and for CLEAR_ROW, the key and value for a slot write, and a
 zero value with a zero key, and ``wd_in`` changes only at an edge that
-starts a write. The chip enables, write enables and addresses, and the
-SRAMs' clocks, keep release 2.1's logic and timing exactly. An SRAM enabled
-more often would hold its read data, which would lower the sign-off figure
-while spending more power.
+starts a write. The chip enables, write enables and addresses keep
+release 2.1's logic, so they are asserted in exactly the same clocks, and
+the SRAMs' clocks stay ungated. An SRAM enabled more often would hold its
+read data, which would lower the sign-off figure while spending more power.
+``make sram-enables`` compares every SRAM's chip enable, write enable and
+address, clock by clock, and the write data at every write, between the
+workload runs of release 2.1's RTL and this one. The BUFx8 clock buffers
+move the SRAMs' clock edges by picoseconds, which the SRAM path floors and
+sign-off's hold at FF bound.
 
 Two assertions in the partition's RTL hold this in every simulation: the
 write data equal release 2.1's row in every clock in which an SRAM writes,
-and they do not change in a clock in which none does. ``make
-write-data-proof`` proves by equivalence, in both directions, that the
-partition and release 2.1's partition give the same outputs, chip enables,
-write enables and addresses in every clock and the same write data in every
-clock with a write. Each side's write data are masked with their write
-enable for the proof. ``make write-data-fault`` shows the proof failing on
-a copy that misses the load for PLACE, and the testbench failing on a copy
-that loads ``write_row`` with every command.
+and they do not change in a clock in which none does. Both are off while
+``rst`` is high. ``make write-data-proof`` proves by sequential equivalence
+from any start state, in both directions, that the partition and release
+2.1's partition give the same outputs, chip enables, write enables and
+addresses in every clock and the same write data in every clock with a
+write, with no assumption on the inputs. Each side's write data are masked
+with their write enable for the proof, so the proof cannot see the data
+between writes, which the second assertion covers. An undecided proof
+fails. ``make write-data-fault`` shows the proof and the testbench failing
+on a copy that misses the load for PLACE and on a copy without the load at
+reset, and the testbench failing on a copy that loads ``write_row`` with
+every command.
 
 The top's five SRAMs take their write data from the AHB-Lite transfer
 register, which changes only with an AHB transfer, and zero during the
@@ -838,8 +858,11 @@ model.
 
 The x0.5 compare cells and the BUFx8 clock buffers spend the same margin
 on the same worst path, from ``rd_out`` through the key compare to the
-compare register, which had 20.5 ps above its floor in release 2.1, so
-they are judged together by ``make sram-paths``.
+compare register. Its floor in the flow's timer is 273.9 ps (release 2.0's
+278.9 ps less 5 ps), and release 2.1 had 294.4 ps, 20.5 ps above it. The
+two levers are measured alone and together by ``make sram-paths``, which
+also holds the paths into the SRAMs to 146.8 ps (release 2.0's 151.8 ps
+less 5 ps; release 2.1 had 175.4 ps).
 
 Floorplan
 ---------

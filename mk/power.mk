@@ -72,3 +72,71 @@ activity-fault: $(ACTIVITY_DIR)/workload.saif $(NETLIST_hle_bank)
 	  { echo "activity-fault: the check failed for another reason"; exit 1; }
 	@test ! -e $(ACTIVITY_DIR)/fault/activity.tcl || { echo "activity-fault: the check wrote an activity file"; exit 1; }
 	@echo "activity-fault: the check failed on the wrong scope, as it should"
+
+# Lever estimates of release 2.2 on release 2.1's partition
+# LEVERS_BASE is a build folder of release 2.1 after its sign-off run, read
+# but never written. The scratch copies of the partition's RTL and of the
+# SRAM model are made from the patches in scripts/power_levers and stay in
+# LEVERS_DIR.
+LEVERS_BASE ?= build
+LEVERS_DIR = build/levers
+LEVERS_BASE_SIGNOFF = $(LEVERS_BASE)/signoff/hle_bank
+
+# copy the partition's RTL with the write data held in write_row
+$(LEVERS_DIR)/write/hle_bank.sv: rtl/hle_bank.sv scripts/power_levers/write_row.patch
+	@mkdir -p $(@D)
+	patch --quiet -o - rtl/hle_bank.sv scripts/power_levers/write_row.patch > $@
+
+# copy the SRAM model with rd_out held while ce_in is low
+$(LEVERS_DIR)/held/fakeram_256x128.v: tb/models/fakeram_256x128.v scripts/power_levers/held_read_data.patch
+	@mkdir -p $(@D)
+	patch --quiet -o - tb/models/fakeram_256x128.v scripts/power_levers/held_read_data.patch > $@
+
+# workload runs of the scratch copies, made by the activity recipe with its
+# folder and sources set on the call
+LEVERS_SOURCES_write = $(patsubst rtl/hle_bank.sv,$(LEVERS_DIR)/write/hle_bank.sv,$(ACTIVITY_SOURCES))
+LEVERS_SOURCES_held = $(patsubst tb/models/fakeram_256x128.v,$(LEVERS_DIR)/held/fakeram_256x128.v,$(LEVERS_SOURCES_write))
+.PHONY: lever-activity
+lever-activity: $(LEVERS_DIR)/write/hle_bank.sv $(LEVERS_DIR)/held/fakeram_256x128.v
+	@for run in write held; do \
+	  case $$run in \
+	    write) sources="$(LEVERS_SOURCES_write)";; \
+	    held) sources="$(LEVERS_SOURCES_held)";; \
+	  esac; \
+	  echo "lever-activity: workload run $$run, in $(LEVERS_DIR)/$$run/activity"; \
+	  $(MAKE) --no-print-directory ACTIVITY_DIR=$(LEVERS_DIR)/$$run/activity ACTIVITY_SOURCES="$$sources" \
+	    $(LEVERS_DIR)/$$run/activity/workload.saif || exit 1; \
+	done
+
+# estimate every lever on a copy of release 2.1's final partition
+# TT gives the power at the sign-off run's activity and with rd_out held,
+# SS and FF the timing after each swap.
+LEVERS_RUN = $(LEVERS_BASE_SIGNOFF)
+LEVERS_SPARE_GATE = ICGx1_ASAP7_75t_L
+LEVERS_CORNERS ?= TT SS FF
+$(LEVERS_DIR)/base/final.odb: $(LEVERS_BASE)/hle_bank/final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+$(LEVERS_DIR)/rates.tcl: scripts/lever_rates.py lever-activity
+	python3 scripts/lever_rates.py --out $@ \
+	  --run base $(LEVERS_BASE)/activity/workload.saif $(LEVERS_BASE)/activity/workload.log \
+	  --run write $(LEVERS_DIR)/write/activity/workload.saif $(LEVERS_DIR)/write/activity/workload.log \
+	  --run held $(LEVERS_DIR)/held/activity/workload.saif $(LEVERS_DIR)/held/activity/workload.log \
+	  | tee $(LEVERS_DIR)/rates.log
+
+.PHONY: power-levers
+power-levers: $(LEVERS_DIR)/base/final.odb $(LEVERS_DIR)/rates.tcl $(SRAM_LIBS)
+	@for corner in $(LEVERS_CORNERS); do \
+	  case $$corner in \
+	    TT) sram_lib=build/lib/fakeram_256x128.lib;; \
+	    *) sram_lib=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib;; \
+	  esac; \
+	  echo "power-levers: $$corner, log in $(LEVERS_DIR)/levers_$$corner.log"; \
+	  CORNER=$$corner ODB=$(LEVERS_DIR)/base/final.odb SPEF=$(LEVERS_RUN)/parasitics/$$corner.spef \
+	    SDC_ROOT=. PORT_SDC=$(LEVERS_RUN)/power/ports.sdc \
+	    ACTIVITY=$(LEVERS_RUN)/activity/activity.tcl RATES=$(LEVERS_DIR)/rates.tcl SRAM_LIB=$$sram_lib \
+	    SPARE_GATE=$(LEVERS_SPARE_GATE) OUT_DIR=$(LEVERS_DIR) \
+	    $(PNR) scripts/power_levers.tcl > $(LEVERS_DIR)/levers_$$corner.log 2>&1 || \
+	    { grep -E '^(levers|Error)' $(LEVERS_DIR)/levers_$$corner.log | tail -5; echo "power-levers: FAIL at $$corner"; exit 1; }; \
+	  grep '^levers: ' $(LEVERS_DIR)/levers_$$corner.log; \
+	done

@@ -1,0 +1,58 @@
+# Lever timing at SS or FF
+
+# read the run's constraints for this corner
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source [file join [file dirname [info script]] sram_paths.tcl]
+
+proc report_timing_of {label} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  lassign [worst_sram_path from $::srams] from_slack from_start from_end
+  lassign [worst_sram_path to $::srams] to_slack to_start to_end
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  result $label setup_ps [format %.1f $setup] hold_ps [format %.1f $hold] \
+    from_sram_ps [format %.1f $from_slack] to_sram_ps [format %.1f $to_slack] \
+    slew_violations $slews cap_violations $caps
+  result $label from_sram_path $from_start $from_end to_sram_path $to_start $to_end
+
+  # hold at the swapped cells
+  set worst_hold {}
+  foreach cell $::compare_cells {
+    set pin [get_pins -of_objects $cell -filter "direction == output"]
+    set slack [get_property $pin slack_min]
+    if {$worst_hold eq "" || $slack < $worst_hold} { set worst_hold $slack }
+  }
+  result $label compare_hold_ps [format %.1f $worst_hold]
+}
+
+# paths of the write data and of write_row's data pins
+proc report_write_paths {} {
+  set write_pins [get_pins -of_objects $::srams -filter "name =~ wd_in*"]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to $write_pins] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -to $write_pins] 0] slack]
+  set mover [get_ports {mv_key[*] mv_value[*]}]
+  set mover_setup [get_property [lindex [find_timing_paths -path_delay max -from $mover] 0] slack]
+  set mover_hold [get_property [lindex [find_timing_paths -path_delay min -from $mover] 0] slack]
+  result write_paths wd_in_setup_ps [format %.1f $setup] wd_in_hold_ps [format %.1f $hold] \
+    mover_setup_ps [format %.1f $mover_setup] mover_hold_ps [format %.1f $mover_hold]
+  set spare_clock [get_pins -of_objects $::spare_flops -filter "name == CLK"]
+  set worst {}
+  foreach pin $spare_clock {
+    set slew [get_property $pin slew_max]
+    if {$worst eq "" || $slew > $worst} { set worst $slew }
+  }
+  result spare_clock_pins [llength $spare_clock] worst_slew_ps [format %.1f $worst]
+}
+
+report_timing_of base
+report_write_paths
+foreach {label which} {compare compare buffers buffers both both} {
+  set swapped {}
+  if {$which in {compare both}} { lappend swapped {*}[swap_compare] }
+  if {$which in {buffers both}} { lappend swapped {*}[swap_clock_buffers] }
+  report_timing_of $label
+  unswap $swapped
+}
+report_timing_of restored

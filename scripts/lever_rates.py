@@ -116,7 +116,6 @@ def main():
     gclk = nets.get(f"{bank}.write_gclk")
     if load is None or gclk is None:
         fail("write_load or write_gclk is not in the write run")
-    window_ps = None
     lines.append(f"set rates(write_load) {{{load[1] / clocks:.6g}}}")
     lines.append(f"set rates(write_gclk) {{{gclk[1] / clocks:.6g}}}")
     row = bus(nets, f"{bank}.write_row", 128, clocks)
@@ -134,8 +133,20 @@ def main():
             rates = bus(nets, f"{bank}.{sram}.u_ram.rd_out", 128, clocks)
             lines.append(f"set rates(rdata,{name},{index}) {{{' '.join(f'{rate:.6g}' for rate in rates)}}}")
             every += rates
-        enables = [nets[f"{bank}.{sram}.u_ram.ce_in"][0] for sram in srams]
         say(f"{name}: read data toggle {mean(every):.5f} times a clock on average")
+    # write data of the top's SRAMs against a lookup's key
+    nets, clocks = runs['base']
+    top_srams = sorted(set(key.rsplit('.', 1)[0] for key in nets
+                           if key.endswith('.u_ram.wd_in[0]') and '.u_bank' not in key))
+    if len(top_srams) != 5:
+        fail(f"{len(top_srams)} SRAMs at the top, not 5")
+    outer_key = bus(nets, 'hle_tb.dut.u_request.req_outer_key', 32, clocks)
+    for sram in top_srams:
+        rates = bus(nets, f"{sram}.wd_in", 64, clocks)
+        writes = nets[f"{sram}.we_in"][1]
+        say(f"base: {sram} write data toggle {mean(rates):.6f} times a clock on average, "
+            f"{max(rates):.6f} at most, we_in toggles {writes} times")
+    say(f"base: the lookup's outer key toggles {mean(outer_key):.5f} times a clock on average")
     lines.append("")
 
     with open(args.out, 'w') as handle:

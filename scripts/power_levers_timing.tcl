@@ -1,8 +1,12 @@
 # Lever timing at SS or FF
 
-# read the run's constraints for this corner
+# read the level's constraints from the repository, as the sign-off does
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+set run_dir [pwd]
+cd $::env(SDC_ROOT)
+read_sdc constraints/hle_bank.func.sdc
+cd $run_dir
+set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] sram_paths.tcl]
 
 proc report_timing_of {label} {

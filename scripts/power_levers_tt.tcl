@@ -3,8 +3,18 @@
 set frequency [expr {1.0 / 0.833e-9}]
 set supply 0.7
 set sram_power_mw [expr {4 * 1.9}]
-set port_sdc $::env(PORT_SDC)
-source $port_sdc
+
+# read the ports' loads and drivers, which the run wrote in pF
+set_cmd_units -capacitance pF
+source $::env(PORT_SDC)
+set_cmd_units -capacitance fF
+
+# set an activity from transitions a second
+# The command takes a density in the timer's time unit (ps), while the
+# activity property gives it a second.
+proc activity_set {kind objects density duty} {
+  set_power_activity $kind $objects -density [expr {$density * 1e-12}] -duty $duty
+}
 
 # read the sign-off run's activity of every pin and port
 set annotation [dict create]
@@ -30,7 +40,7 @@ foreach pin [get_pins -hierarchical *] {
   set name [activity_name $pin]
   if {[dict exists $annotation $name]} {
     lassign [dict get $annotation $name] density duty
-    set_power_activity -pins $pin -density $density -duty $duty
+    activity_set -pins $pin $density $duty
     incr annotated
   }
 }
@@ -38,7 +48,7 @@ foreach port [get_ports *] {
   set name [activity_name $port]
   if {[dict exists $annotation $name]} {
     lassign [dict get $annotation $name] density duty
-    set_power_activity -input_ports $port -density $density -duty $duty
+    activity_set -input_ports $port $density $duty
     incr annotated
   }
 }
@@ -72,25 +82,18 @@ proc saved_activity {pins} {
 proc restore_activity {saved} {
   foreach entry $saved {
     lassign $entry pin density duty
-    set_power_activity -pins $pin -density $density -duty $duty
+    activity_set -pins $pin $density $duty
   }
 }
 proc set_rate {pins rate} {
   foreach pin $pins {
     set duty [lindex [get_property $pin activity] 1]
-    set_power_activity -pins $pin -density [expr {$rate * $::frequency}] -duty $duty
+    activity_set -pins $pin [expr {$rate * $::frequency}] $duty
   }
 }
 proc pin_cap {pin} {
   set cell [get_cells -of_objects $pin]
   get_property [lindex [get_lib_pins */[get_property $cell ref_name]/[get_property $pin lib_pin_name]] 0] capacitance
-}
-proc wire_cap {net} {
-  set report [report_net -digits 5 $net]
-  if {![regexp {Wire capacitance: ([0-9.e-]+)} $report -> cap]} {
-    error "no wire capacitance for [get_full_name $net]"
-  }
-  return $cap
 }
 proc switching_mw {cap_ff density} {
   expr {0.5 * $cap_ff * 1e-15 * $::supply * $::supply * $density * 1e3}
@@ -200,7 +203,7 @@ proc write_data_lever {wdata_rates row_rates} {
       if {[get_property $pin direction] eq "input"} {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] && ![dict exists $::cone [get_full_name [get_cells -of_objects $driver]]]} {
-          set relief [expr {$relief + [switching_mw [expr {[pin_cap $pin] * 1e3}] [lindex [get_property $pin activity] 0]]}]
+          set relief [expr {$relief + [switching_mw [pin_cap $pin] [lindex [get_property $pin activity] 0]]}]
         }
       }
       set_rate [list $pin] $rate
@@ -224,7 +227,7 @@ proc write_data_lever {wdata_rates row_rates} {
     set mover_rate [lindex $::rates(mover_row) $row_bit]
     set_rate [list $data_pin] $mover_rate
     set_rate [list $out_pin] [lindex $row_rates $row_bit]
-    set extra_d [expr {$extra_d + [switching_mw [expr {([pin_cap $data_pin] * 1e3) + $::data_wire_ff}] [expr {$mover_rate * $::frequency}]]}]
+    set extra_d [expr {$extra_d + [switching_mw [expr {[pin_cap $data_pin] + $::data_wire_ff}] [expr {$mover_rate * $::frequency}]]}]
   }
   set flops_new [lindex [power_of $::register_flops] 3]
   foreach pin [get_pins -of_objects $::gate] {
@@ -247,13 +250,10 @@ proc write_data_lever {wdata_rates row_rates} {
   return [list $cone_now $cone_new $relief $flops_new $gate_new $tree_new $extra_d $register $saving]
 }
 
-# mean wire of the cmd register's data nets, for write_row's data pins
-set wire_sum 0
-foreach flop $register_flops {
-  set wire_sum [expr {$wire_sum + [wire_cap [get_nets -of_objects [get_pins -of_objects $flop -filter "name == D"]]]}]
-}
-set data_wire_ff [expr {$wire_sum / [llength $register_flops]}]
-result data_wire_mean_ff [format %.3f $data_wire_ff]
+# wire added to each mv_key and mv_value net by a write_row data pin, in fF
+# The flops stand beside the cmd register, whose data nets come from the
+# same input buffers, so about 5 um of wire is taken.
+set data_wire_ff 1.0
 
 # spare flops behind one clock gate a cluster
 # The gate's cost is one gate cell on a net of its own with the leaf's
@@ -289,7 +289,7 @@ proc spare_lever {} {
   set flops_now [lindex [power_of $::spare_flops] 3]
   set clock_pins [get_pins -of_objects $::spare_flops -filter "name == CLK"]
   set saved [saved_activity $clock_pins]
-  set_power_activity -pins $clock_pins -density 0 -duty 0
+  activity_set -pins $clock_pins 0 0
   set flops_new [lindex [power_of $::spare_flops] 3]
   restore_activity $saved
   set gate_power 0
@@ -297,10 +297,10 @@ proc spare_lever {} {
   foreach entry $::gates {
     lassign $entry inst clock_pin
     lassign [get_property $clock_pin activity] density duty
-    set_power_activity -pins [get_pins -of_objects $inst -filter "name == CLK"] -density $density -duty $duty
-    set_power_activity -pins [get_pins -of_objects $inst -filter "name != CLK"] -density 0 -duty 0
+    activity_set -pins [get_pins -of_objects $inst -filter "name == CLK"] $density $duty
+    activity_set -pins [get_pins -of_objects $inst -filter "name != CLK"] 0 0
     set gate_power [expr {$gate_power + [lindex [power_of [list $inst]] 3]}]
-    set leaf [expr {$leaf + [switching_mw [expr {($::gate_clock_cap - 2 * $::flop_clock_cap) * 1e3}] $density]}]
+    set leaf [expr {$leaf + [switching_mw [expr {$::gate_clock_cap - 2 * $::flop_clock_cap}] $density]}]
   }
   set saving [expr {$flops_now - $flops_new - $gate_power - $leaf}]
   return [list $flops_now $flops_new $gate_power $leaf $saving]
@@ -368,7 +368,7 @@ proc report_levers {label} {
 }
 
 # sign-off activity, with the gates' own power left out of the partition
-set_power_activity -pins [get_pins -of_objects [lmap entry $gates { lindex $entry 0 }]] -density 0 -duty 0
+activity_set -pins [get_pins -of_objects [lmap entry $gates { lindex $entry 0 }]] 0 0
 set every_cell [lmap cell $every_cell { if {[string match lever_gate_* [get_full_name $cell]]} continue; set cell }]
 report_levers signoff
 
@@ -404,7 +404,7 @@ foreach pin $read_pins {
   regexp {^u_table(\d)_slot(\d)\.u_ram/rd_out\[(\d+)\]$} [get_full_name $pin] -> table slot bit
   set index [expr {2 * $table + $slot}]
   set duty [lindex [get_property $pin activity] 1]
-  set_power_activity -pins $pin -density [expr {[lindex $rates(rdata,held,$index) $bit] * $frequency}] -duty $duty
+  activity_set -pins $pin [expr {[lindex $rates(rdata,held,$index) $bit] * $frequency}] $duty
 }
 set propagated_held [partition_power]
 result propagated signoff_mw [format %.4f $propagated_signoff] held_mw [format %.4f $propagated_held] \

@@ -798,8 +798,18 @@ by about 0.02 mW.
        stopped, and while ``scan_en`` is 1 they shift with their chains.
    * - Compare cells
      - The partition may use the kit's XOR2xp5 and XNOR2xp5, which take
-       less energy a transition than the x1 and x2 cells. The bar on x0.5
-       cells is lifted for these two cells in the partition alone.
+       less energy a transition than the x1 and x2 cells, in the SRAM key
+       compare and in the stash's compare alike. The bar on x0.5 cells is
+       lifted for these two cells in the partition alone.
+   * - Idle registers
+     - Five groups of the partition's registers are clocked in every clock
+       though they change in few: the clear's row counter
+       (``clear_address``), the stash's valid bits and its registered
+       match, and the SRAM stage's ``read_compare`` and ``read_tables``.
+       Each is moved behind a clock gate whose enable is exactly the
+       condition under which the register can change, or behind the SRAM
+       stage's existing gate, so no port and no SRAM pin sees a
+       difference.
    * - SRAM clock buffers
      - BUFx8 instead of BUFx12f, if the SRAM path floors hold with the
        x0.5 compare cells in.
@@ -855,6 +865,16 @@ stretch the victim multiplexer, which joins all four SRAMs' read data,
 across the macros. Each saving is therefore also reported with ``rd_out``
 held while ``ce_in`` is low, from one workload run on a scratch copy of the
 model.
+
+The idle registers take their clocks as follows. ``clear_address`` loads
+while ``rst`` is high or the clear goes on. A stash entry's valid bit loads
+when ``rst`` is high or the command is a stash write, an invalidate or a
+map clear. The stash's match register loads on a probe, and in the clock
+after one while it still holds a match, so that it returns to zero as
+before. ``read_compare`` and ``read_tables`` load with the rest of the SRAM
+stage, because the compare stage reads them only in the clock after a
+result. The proof of the write data against release 2.1's partition covers
+these changes too, since it compares every output and SRAM input.
 
 The x0.5 compare cells and the BUFx8 clock buffers spend the same margin
 on the same worst path, from ``rd_out`` through the key compare to the

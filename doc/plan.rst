@@ -838,14 +838,18 @@ sign-off's hold at FF bound.
 Two assertions in the partition's RTL hold this in every simulation: the
 write data equal release 2.1's row in every clock in which an SRAM writes,
 and they do not change in a clock in which none does. Both are off while
-``rst`` is high. ``make write-data-proof`` proves by sequential equivalence
-from any start state, in both directions, that the partition and release
+``rst`` is high. ``make write-data-proof`` proves by sequential equivalence,
+in both directions, that the partition and release
 2.1's partition give the same outputs, chip enables, write enables and
 addresses in every clock and the same write data in every clock with a
 write, with no assumption on the inputs. Each side's write data are masked
 with their write enable for the proof, so the proof cannot see the data
 between writes, which the second assertion covers. An undecided proof
-fails. ``make write-data-fault`` shows the proof and the testbench failing
+fails. ``write_row`` has no counterpart in release 2.1, and a start state
+whose command register holds a SWAP with a ``write_row`` unlike its row
+would write one row and compare another, which release 2.1 cannot do, so
+both sides start from the state after a clock with ``rst`` high.
+``make write-data-fault`` shows the proof and the testbench failing
 on a copy that misses the load for PLACE and on a copy without the load at
 reset, and the testbench failing on a copy that loads ``write_row`` with
 every command.
@@ -869,12 +873,15 @@ model.
 The idle registers take their clocks as follows. ``clear_address`` loads
 while ``rst`` is high or the clear goes on. A stash entry's valid bit loads
 when ``rst`` is high or the command is a stash write, an invalidate or a
-map clear. The stash's match register loads on a probe, and in the clock
-after one while it still holds a match, so that it returns to zero as
-before. ``read_compare`` and ``read_tables`` load with the rest of the SRAM
-stage, because the compare stage reads them only in the clock after a
-result. The proof of the write data against release 2.1's partition covers
-these changes too, since it compares every output and SRAM input.
+map clear. The stash's match register loads while ``rst`` is high, on a
+probe, and in every clock in which it holds a match, so that it returns to
+zero in the same clock as before, and a four-state run clears it at reset.
+``read_compare`` and ``read_tables`` load with the rest of the SRAM stage,
+when ``result`` is high. Their only readers are the compare stage's
+registers, which load only in the clock after a result, when these two have
+just been loaded, so they may hold an old value in any other clock. The
+proof of the write data against release 2.1's partition covers these
+changes too, since it compares every output and SRAM input.
 
 The x0.5 compare cells and the BUFx8 clock buffers spend the same margin
 on the same worst path, from ``rd_out`` through the key compare to the

@@ -82,10 +82,24 @@ LEVERS_BASE ?= build
 LEVERS_DIR = build/levers
 LEVERS_BASE_SIGNOFF = $(LEVERS_BASE)/signoff/hle_bank
 
-# copy the partition's RTL with the write data held in write_row
-$(LEVERS_DIR)/write/hle_bank.sv: rtl/hle_bank.sv scripts/power_levers/write_row.patch
+# take release 2.1's partition RTL, which the patches are made against
+LEVERS_RELEASE = 7b0304c
+$(LEVERS_DIR)/release/%.sv:
 	@mkdir -p $(@D)
-	patch --quiet -o - rtl/hle_bank.sv scripts/power_levers/write_row.patch > $@
+	git show $(LEVERS_RELEASE):rtl/$*.sv > $@
+
+# copy the partition's RTL with the write data held in write_row
+$(LEVERS_DIR)/write/hle_bank.sv: $(LEVERS_DIR)/release/hle_bank.sv scripts/power_levers/write_row.patch
+	@mkdir -p $(@D)
+	patch --quiet -o - $< scripts/power_levers/write_row.patch > $@
+
+# copy it again with the idle registers behind clock gates
+$(LEVERS_DIR)/idle/hle_bank.sv: $(LEVERS_DIR)/write/hle_bank.sv scripts/power_levers/idle_registers.patch
+	@mkdir -p $(@D)
+	patch --quiet -o - $< scripts/power_levers/idle_registers.patch > $@
+$(LEVERS_DIR)/idle/hle_bank_stash.sv: $(LEVERS_DIR)/release/hle_bank_stash.sv scripts/power_levers/idle_stash.patch
+	@mkdir -p $(@D)
+	patch --quiet -o - $< scripts/power_levers/idle_stash.patch > $@
 
 # copy the SRAM model with rd_out held while ce_in is low
 $(LEVERS_DIR)/held/fakeram_256x128.v: tb/models/fakeram_256x128.v scripts/power_levers/held_read_data.patch
@@ -96,12 +110,16 @@ $(LEVERS_DIR)/held/fakeram_256x128.v: tb/models/fakeram_256x128.v scripts/power_
 # folder and sources set on the call
 LEVERS_SOURCES_write = $(patsubst rtl/hle_bank.sv,$(LEVERS_DIR)/write/hle_bank.sv,$(ACTIVITY_SOURCES))
 LEVERS_SOURCES_held = $(patsubst tb/models/fakeram_256x128.v,$(LEVERS_DIR)/held/fakeram_256x128.v,$(LEVERS_SOURCES_write))
+LEVERS_SOURCES_idle = $(patsubst rtl/hle_bank.sv,$(LEVERS_DIR)/idle/hle_bank.sv,\
+  $(patsubst rtl/hle_bank_stash.sv,$(LEVERS_DIR)/idle/hle_bank_stash.sv,$(ACTIVITY_SOURCES)))
 .PHONY: lever-activity
-lever-activity: $(LEVERS_DIR)/write/hle_bank.sv $(LEVERS_DIR)/held/fakeram_256x128.v
-	@for run in write held; do \
+lever-activity: $(LEVERS_DIR)/write/hle_bank.sv $(LEVERS_DIR)/held/fakeram_256x128.v \
+  $(LEVERS_DIR)/idle/hle_bank.sv $(LEVERS_DIR)/idle/hle_bank_stash.sv
+	@for run in write held idle; do \
 	  case $$run in \
 	    write) sources="$(LEVERS_SOURCES_write)";; \
 	    held) sources="$(LEVERS_SOURCES_held)";; \
+	    idle) sources="$(LEVERS_SOURCES_idle)";; \
 	  esac; \
 	  echo "lever-activity: workload run $$run, in $(LEVERS_DIR)/$$run/activity"; \
 	  $(MAKE) --no-print-directory ACTIVITY_DIR=$(LEVERS_DIR)/$$run/activity ACTIVITY_SOURCES="$$sources" \
@@ -113,6 +131,7 @@ lever-activity: $(LEVERS_DIR)/write/hle_bank.sv $(LEVERS_DIR)/held/fakeram_256x1
 # SS and FF the timing after each swap.
 LEVERS_RUN = $(LEVERS_BASE_SIGNOFF)
 LEVERS_SPARE_GATE = ICGx1_ASAP7_75t_L
+LEVERS_IDLE_GATE = ICGx2_ASAP7_75t_L
 LEVERS_CORNERS ?= TT SS FF
 $(LEVERS_DIR)/base/final.odb: $(LEVERS_BASE)/hle_bank/final.odb
 	@mkdir -p $(@D)
@@ -122,10 +141,11 @@ $(LEVERS_DIR)/rates.tcl: scripts/lever_rates.py lever-activity
 	  --run base $(LEVERS_BASE)/activity/workload.saif $(LEVERS_BASE)/activity/workload.log \
 	  --run write $(LEVERS_DIR)/write/activity/workload.saif $(LEVERS_DIR)/write/activity/workload.log \
 	  --run held $(LEVERS_DIR)/held/activity/workload.saif $(LEVERS_DIR)/held/activity/workload.log \
+	  --run idle $(LEVERS_DIR)/idle/activity/workload.saif $(LEVERS_DIR)/idle/activity/workload.log \
 	  | tee $(LEVERS_DIR)/rates.log
 
 .PHONY: power-levers
-power-levers: $(LEVERS_DIR)/base/final.odb $(LEVERS_DIR)/rates.tcl $(SRAM_LIBS)
+power-levers: $(LEVERS_DIR)/base/final.odb $(LEVERS_DIR)/rates.tcl build/lib/fakeram_256x128.lib
 	@for corner in $(LEVERS_CORNERS); do \
 	  case $$corner in \
 	    TT) sram_lib=build/lib/fakeram_256x128.lib;; \
@@ -135,7 +155,7 @@ power-levers: $(LEVERS_DIR)/base/final.odb $(LEVERS_DIR)/rates.tcl $(SRAM_LIBS)
 	  CORNER=$$corner ODB=$(LEVERS_DIR)/base/final.odb SPEF=$(LEVERS_RUN)/parasitics/$$corner.spef \
 	    SDC_ROOT=. PORT_SDC=$(LEVERS_RUN)/power/ports.sdc \
 	    ACTIVITY=$(LEVERS_RUN)/activity/activity.tcl RATES=$(LEVERS_DIR)/rates.tcl SRAM_LIB=$$sram_lib \
-	    SPARE_GATE=$(LEVERS_SPARE_GATE) OUT_DIR=$(LEVERS_DIR) \
+	    SPARE_GATE=$(LEVERS_SPARE_GATE) IDLE_GATE=$(LEVERS_IDLE_GATE) OUT_DIR=$(LEVERS_DIR) \
 	    $(PNR) scripts/power_levers.tcl > $(LEVERS_DIR)/levers_$$corner.log 2>&1 || \
 	    { grep -E '^(levers|Error)' $(LEVERS_DIR)/levers_$$corner.log | tail -5; echo "power-levers: FAIL at $$corner"; exit 1; }; \
 	  grep '^levers: ' $(LEVERS_DIR)/levers_$$corner.log; \

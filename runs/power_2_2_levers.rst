@@ -48,16 +48,19 @@ search of ``make sram-paths``. Before any swap the run gave:
 The power matches to the last digit. The timer of the flow reads 0.9 ps less
 setup slack at SS than the sign-off's timer, as ``make sram-paths`` does.
 
-``make lever-activity`` runs the workload of ``make activity`` twice in the
-build folder: once on a copy of the partition's RTL with ``write_row``
-(made from ``scripts/power_levers/write_row.patch``), and once more with a
-copy of the SRAM model whose ``rd_out`` holds its value while ``ce_in`` is
-low (``scripts/power_levers/held_read_data.patch``). The locked testbench
-and ``rtl/`` are not touched, and both runs end with their window closed
-(8,192 clocks from 1,854.7 ns) and no failed assertion. The copy carries an
-assertion that the write data equal release 2.1's row in every clock with a
-write. ``scripts/lever_rates.py`` reads the toggle rates from both runs and
-from release 2.1's own ``make activity`` run.
+``make lever-activity`` runs the workload of ``make activity`` three times
+in the build folder, on copies of release 2.1's partition RTL taken from
+commit ``7b0304c``. The ``write`` run has ``write_row`` (made from
+``scripts/power_levers/write_row.patch``). The ``held`` run adds a copy of
+the SRAM model whose ``rd_out`` holds its value while ``ce_in`` is low
+(``scripts/power_levers/held_read_data.patch``). The ``idle`` run adds the
+idle registers' clock gates of the plan to the ``write`` copy
+(``scripts/power_levers/idle_registers.patch`` and ``idle_stash.patch``).
+The locked testbench and ``rtl/`` are not touched, and all three runs end
+with their window closed (8,192 clocks from 1,854.7 ns) and no error. The
+copies carry an assertion that the write data equal release 2.1's row in
+every clock with a write. ``scripts/lever_rates.py`` reads the toggle rates
+from the three runs and from release 2.1's own ``make activity`` run.
 
 Savings
 -------
@@ -67,7 +70,11 @@ activity, which decides. The second holds ``rd_out`` while ``ce_in`` is low.
 There the read data's combinational fanout (1,014 cells) is propagated by
 the timer from the held run's ``rd_out`` rates, and the same propagation
 from the sign-off's rates gives 9.2406 mW against the annotated 9.2560 mW.
-Timing is the worst slack after the swap, at SS and FF.
+Timing is the worst slack after the swap, at SS and FF. The 1,431 XOR2 and
+XNOR2 cells are every such x1 and x2 cell of the partition but the 12
+spares, which stay as they are for ECOs. 278 of them are the SRAM key
+compare and 1,153 the stash's compare of its stored keys and maps, which
+draw 0.0553 mW at both activities.
 
 .. list-table::
    :header-rows: 1
@@ -90,11 +97,23 @@ Timing is the worst slack after the swap, at SS and FF.
      - 0.0221
      - 0.0221
      - no functional path changes
-   * - XOR2xp5 and XNOR2xp5 in the compare
+   * - Idle registers gated, see below
+     - 41 SDFHx1, 3 ICGx2 added
+     - 0.0643
+     - 0.0585
+     - 0.0585
+     - not swapped, see below
+   * - XOR2xp5 and XNOR2xp5 in the SRAM key compare
      - 278
      - 0.0465
      - 0.0226
      - 0.0096
+     - +148.4, +4.6
+   * - XOR2xp5 and XNOR2xp5 in both compares (every XOR2 and XNOR2)
+     - 1,431
+     - 0.1019
+     - 0.0472
+     - 0.0342
      - +148.4, +4.6
    * - BUFx8 SRAM clock buffers
      - 4
@@ -102,17 +121,23 @@ Timing is the worst slack after the swap, at SS and FF.
      - 0.0136
      - 0.0136
      - +150.7, +5.3
-   * - Compare cells and BUFx8 together
+   * - Key compare cells and BUFx8 together
      - 282
      - 0.1560
      - 0.0362
      - 0.0232
      - +150.7, +5.3
-   * - All four levers
+   * - Both compares' cells and BUFx8 together
+     - 1,435
+     - 0.2114
+     - 0.0608
+     - 0.0478
+     - +150.7, +5.3
+   * - All five levers, x0.5 cells in both compares
      -
      -
-     - 0.0916
-     - 0.0786
+     - 0.1747
+     - 0.1617
      -
 
 SRAM paths at SS after the swaps, in ps, as ``make sram-paths`` reports
@@ -146,6 +171,16 @@ them:
      - 191.8
      - 0 and 0
      - +18.1
+   * - XOR2xp5 and XNOR2xp5 in both compares
+     - 304.8
+     - 175.4
+     - 0 and 0
+     - +16.3
+   * - Both compares and BUFx8
+     - 291.7
+     - 191.8
+     - 0 and 0
+     - +18.1
 
 The worst path from an SRAM stays ``rd_out`` through the key compare to
 ``compare_match[3]``. The x0.5 cells load the ``rd_out`` nets less than the
@@ -154,6 +189,34 @@ of BUFx8 takes 13.1 ps from it and gives 16.4 ps to the write paths. Both
 floors hold with both swaps, with 17.8 ps and 45.0 ps to spare. The
 smallest hold slack at the swapped compare cells falls from 123.8 to
 117.2 ps at SS and from 58.8 to 54.3 ps at FF.
+
+The stash's compare is off the SRAM paths, so the x0.5 cells there leave
+every figure above as it was. Slew and capacitance stay clean at SS and FF
+with all 1,431 cells swapped. On the stash's paths (the worst path through
+any of its 1,153 compare cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Swap
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+   * - None
+     - +195.1
+     - +93.3
+     - +48.3
+   * - XOR2xp5 and XNOR2xp5 in both compares
+     - +201.3
+     - +86.6
+     - +42.6
+   * - Both compares and BUFx8
+     - +202.2
+     - +86.4
+     - +42.2
+
+The x0.5 cells load the stored keys' nets less, so setup gains 6.2 ps, and
+hold at FF keeps 42.6 ps against the partition's worst of +4.6 ps elsewhere.
 
 Write data held
 ---------------
@@ -196,6 +259,97 @@ their clock pins at the leaves' slew, and each takes 1.2 fF more of its
 leaf net than the two flip-flop clock pins it replaces (0.0087 mW for all
 twelve). The spares sit on 10 leaf nets with a worst clock slew of 25.6 ps
 at SS. No functional path starts or ends at a spare, so no slack was read.
+
+Idle registers
+--------------
+
+Four groups of registers take the free clock though they seldom change.
+Each group was costed with its clock pins at the rate of its gate's gated
+clock in the ``idle`` run, where the gate's enable is exactly the condition
+of the plan. The three new gates are ICGx2, the cell of ``hle_icg``, each
+one instance on nets of its own with its clock pin at every clock and the
+leaf's slew, as the spares' gates were. ``read_compare`` and
+``read_tables`` join the SRAM stage's existing gate, so they add none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Gated clock (toggles a clock)
+     - Now
+     - Gated
+     - Gate
+     - Nets
+     - Saving
+   * - ``clear_address``
+     - 8
+     - 0
+     - 0.0121
+     - 0.0001
+     - 0.0005
+     - -0.0010
+     - 0.0126
+   * - ``u_stash`` ``entry_valid``
+     - 15
+     - 0
+     - 0.0223
+     - 0.0000
+     - 0.0005
+     - -0.0030
+     - 0.0248
+   * - ``u_stash`` ``match_q``
+     - 15
+     - 0.469
+     - 0.0226
+     - 0.0053
+     - 0.0011
+     - -0.0013
+     - 0.0175
+   * - ``read_compare``, ``read_tables``
+     - 3
+     - 0.469
+     - 0.0073
+     - 0.0041
+     -
+     - -0.0004
+     - 0.0036
+   * - Total
+     - 41
+     -
+     - 0.0643
+     - 0.0095
+     - 0.0021
+     - -0.0057
+     - 0.0585
+
+Power is in mW and the same at both activities. The column of nets is the
+leaf nets' change of load (the flip-flops' clock pins off, the gate's clock
+pin on) plus the gated net, which carries the clock pins and their share of
+the leaf's wire (0.23 to 0.69 fF a pin, from the leaf drivers' switching
+power) at the gated rate.
+
+The rates were read as follows:
+
+* ``clear_address`` loads while ``rst`` is high or the clear goes on. In the
+  window of both release 2.1's run and the ``idle`` run ``rst`` and
+  ``clear_active`` never toggle, so the gated clock stops.
+* ``entry_valid`` loads on ``rst`` or a stash write, invalidate or map
+  clear. The stash is full (15 entries) before the window, and ``write``,
+  ``invalidate`` and ``clear_map`` of ``u_stash`` never toggle in it, so the
+  gated clock stops here too.
+* ``match_q`` loads on a probe or while it is not zero. No probe matches a
+  stash entry, because the keys differ by one bit, so ``match_q`` never
+  toggles, and the gate opens with each probe: 3,844 toggles of the gated
+  clock in 8,192 clocks, 1,922 loads.
+* ``read_compare`` and ``read_tables`` load with ``result``, the enable of
+  ``read_gclk``, which toggles 3,844 times in both runs.
+
+The enable logic of the new gates (an OR of four commands, the OR of
+``match_q`` with the probe, and ``rst`` with ``clear_active``) was not
+costed beyond the gates' enable pins. Two of the three enables never change
+in the window. The gates were not placed, so the timing of the gated nets
+and of the enables was not read.
 
 Read data and the model's idle output
 -------------------------------------
@@ -252,48 +406,76 @@ do not follow a lookup's key, so there is nothing to take there.
 Chosen set
 ----------
 
-No set of the four levers reaches the goal at the sign-off's activity. All
-four together save 0.0916 mW and bring the partition to about 9.164 mW,
-0.014 mW over the goal of 9.15 mW and 0.064 mW over the aim of 9.10 mW.
-Every lever is therefore needed, and at least one more of about 0.07 mW is
-needed for the aim. The largest candidates in the release 2.0 estimates
-(runs/, release 2.0 power at the workload, section Levers) are the
-partition's clock buffers one size down (0.053 mW then, setup +121.2 ps at
-SS and hold +4.0 ps at FF) and x0.5 cells for every XOR2x2 and XNOR2x2
-rather than those of the compare alone (0.047 mW then against 0.023 mW),
-and neither was estimated on release 2.1. The read data floorplan is left
-as it is, because most of what it would take is the model's idle output.
+The goal of 9.15 mW needs 0.106 mW and the aim of about 9.10 mW about
+0.156 mW. Every set that reaches the aim needs the write data, the idle
+registers and the x0.5 cells, which leaves the choice between the spares
+and BUFx8. With the x0.5 cells in both compares and the spares, the set
+saves 0.1611 mW and brings the partition to about 9.095 mW. With BUFx8 in
+place of the spares it reaches 9.103 mW, and with the x0.5 cells in the key
+compare alone and every other lever 9.106 mW. The set chosen is write
+data, spares, idle registers and x0.5 cells in both compares. It leaves the
+SRAMs' clock buffers and every SRAM path as in release 2.1, with 30.9 ps
+above the from-SRAM floor, and keeps BUFx8 in reserve for a further
+0.0136 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Set
-     - Saving (mW)
+     - Saving, sign-off activity (mW)
      - Partition (mW)
      - Against the goal (9.15 mW)
-   * - Compare cells and BUFx8
-     - 0.0362
-     - 9.220
-     - over by 0.070
-   * - With the spares
-     - 0.0583
+     - Saving, ``rd_out`` held (mW)
+     - Partition, ``rd_out`` held (mW)
+   * - Idle registers
+     - 0.0585
      - 9.198
      - over by 0.048
+     - 0.0585
+     - 8.873
+   * - With x0.5 cells in both compares
+     - 0.1057
+     - 9.150
+     - over by 0.0003
+     - 0.0927
+     - 8.839
    * - With the write data held
-     - 0.0916
-     - 9.164
-     - over by 0.014
+     - 0.1390
+     - 9.117
+     - under by 0.033
+     - 0.1260
+     - 8.806
+   * - With the spares (chosen)
+     - 0.1611
+     - 9.095
+     - under by 0.055
+     - 0.1481
+     - 8.784
+   * - With BUFx8 as well (all five)
+     - 0.1747
+     - 9.081
+     - under by 0.069
+     - 0.1617
+     - 8.770
+
+The partition figures subtract each saving from 9.2560 mW and from
+8.9319 mW. The savings add because the levers share no cell, except that
+the x0.5 compare cells and BUFx8 meet on the SRAM read path, which is why
+those two are taken from their joint swap.
 
 What was run and what was not
 -----------------------------
 
-Run: both scratch workload runs, the rates, the power of every lever at TT
-at both activities, and setup, hold, the SRAM paths and the slew and
-capacitance checks at SS and FF after each swap of compare cells and clock
-buffers. Not run: no lever was built, placed, routed or extracted, and no
-sign-off check ran on any of them. The register and the spare clock gates
-were costed from existing cells and the Liberty files, not placed, so their
-timing, their wires and the tree that a rebuild would give are unchecked.
+Run: the three scratch workload runs, the rates, the power of every lever
+at TT at both activities, and setup, hold, the SRAM paths, the stash's
+paths and the slew and capacitance checks at SS and FF after each swap of
+compare cells and clock buffers. The ``write`` and ``held`` runs were
+taken from the first estimate's build folder, whose inputs hash the same,
+and the ``idle`` run is new. Not run: no lever was built, placed, routed
+or extracted, and no sign-off check ran on any of them. The register and
+all new clock gates were costed from existing cells and the Liberty files,
+not placed, so their timing, their wires and the tree that a rebuild would
+give are unchecked.
 Shift mode was not timed. The ``rd_out`` held figures rest on the timer's
 propagation through the read data's fanout, which reads 0.015 mW less than
 the annotated activity. The activity leaves out glitches, and the SRAMs

@@ -95,7 +95,7 @@ def main():
         nets = read_saif(saif)
         say(f"{name}: {len(nets)} nets, {clocks} clocks, from {saif}")
         runs[name] = (nets, clocks)
-    for needed in ('base', 'write', 'held'):
+    for needed in ('base', 'write', 'held', 'idle'):
         if needed not in runs:
             fail(f"no run named {needed}")
 
@@ -134,6 +134,38 @@ def main():
             lines.append(f"set rates(rdata,{name},{index}) {{{' '.join(f'{rate:.6g}' for rate in rates)}}}")
             every += rates
         say(f"{name}: read data toggle {mean(every):.5f} times a clock on average")
+    # gated clocks of the idle registers in the idle run
+    # Each gate's enable is exactly the condition under which its register
+    # can change, so its gated clock gives the register's clock rate.
+    nets, clocks = runs['idle']
+    gates = {
+        'clear': 'u_clear_icg',
+        'valid': 'u_stash.u_valid_icg',
+        'match': 'u_stash.u_match_icg',
+        'read': 'u_read_icg',
+    }
+    for group, gate in gates.items():
+        clock = nets.get(f"{bank}.{gate}.clk")
+        enable = nets.get(f"{bank}.{gate}.en")
+        gated = nets.get(f"{bank}.{gate}.gclk")
+        if clock is None or enable is None or gated is None:
+            fail(f"{gate} is not in the idle run")
+        lines.append(f"set rates(idle_gclk,{group}) {{{gated[1] / clocks:.6g}}}")
+        lines.append(f"set rates(idle_enable,{group}) {{{enable[1] / clocks:.6g}}}")
+        say(f"idle: {gate} clock {clock[1] / clocks:.4f}, enable {enable[1] / clocks:.5f}, "
+            f"gated clock {gated[1] / clocks:.5f} toggles a clock")
+
+    # the same conditions in release 2.1's run
+    nets, clocks = runs['base']
+    toggles = {name: nets[f"{bank}.{name}"][1] for name in
+               ('rst', 'clear_active', 'result', 'read_gclk', 'u_stash.probe', 'u_stash.write',
+                'u_stash.invalidate', 'u_stash.clear_map') if f"{bank}.{name}" in nets}
+    if len(toggles) != 8:
+        fail("a condition of the idle registers is not in the base run")
+    match_q = sum(nets[f"{bank}.u_stash.match_q[{bit}]"][1] for bit in range(15))
+    say("base: toggles in the window, " + ', '.join(f"{name} {count}" for name, count in toggles.items())
+        + f", match_q {match_q}")
+
     # write data of the top's SRAMs against a lookup's key
     nets, clocks = runs['base']
     top_srams = sorted(set(key.rsplit('.', 1)[0] for key in nets

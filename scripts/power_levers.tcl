@@ -59,6 +59,23 @@ foreach cell $read_fanout {
     lappend compare_cells $cell
   }
 }
+# every XOR2 and XNOR2 of the logic, spares left out, and those of them that
+# compare the stash's stored keys and maps
+set every_xor_cells {}
+set stash_xor_cells {}
+foreach cell [get_cells *] {
+  if {![regexp {^X(N)?OR2x(1|2)_} [get_property $cell ref_name]]} continue
+  if {[string match spare_* [get_full_name $cell]]} continue
+  lappend every_xor_cells $cell
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $driver] && [string match u_stash.g_entry* [get_full_name [get_cells -of_objects $driver]]]} {
+      lappend stash_xor_cells $cell
+      break
+    }
+  }
+}
+result cells every_xor [llength $every_xor_cells] stash_xor [llength $stash_xor_cells]
 set clock_buffers [get_cells sram_clock_buffer_*]
 set spare_flops [get_cells spare_*_dff_*]
 result cells compare [llength $compare_cells] sram_clock_buffers [llength $clock_buffers] spare_flops [llength $spare_flops]
@@ -82,6 +99,9 @@ proc unswap {swapped} {
 }
 proc swap_compare {} {
   swap $::compare_cells {^(X(N)?OR2)x(1|2)_} {\1xp5_}
+}
+proc swap_every_xor {} {
+  swap $::every_xor_cells {^(X(N)?OR2)x(1|2)_} {\1xp5_}
 }
 proc swap_clock_buffers {} {
   swap $::clock_buffers {^BUFx12f_} {BUFx8_}

@@ -9,7 +9,16 @@ cd $run_dir
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] sram_paths.tcl]
 
-proc report_timing_of {label} {
+proc worst_at {cells property} {
+  set worst {}
+  foreach cell $cells {
+    set slack [get_property [get_pins -of_objects $cell -filter "direction == output"] $property]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc report_timing_of {label {swapped_cells {}}} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   lassign [worst_sram_path from $::srams] from_slack from_start from_end
@@ -21,14 +30,12 @@ proc report_timing_of {label} {
     slew_violations $slews cap_violations $caps
   result $label from_sram_path $from_start $from_end to_sram_path $to_start $to_end
 
-  # hold at the swapped cells
-  set worst_hold {}
-  foreach cell $::compare_cells {
-    set pin [get_pins -of_objects $cell -filter "direction == output"]
-    set slack [get_property $pin slack_min]
-    if {$worst_hold eq "" || $slack < $worst_hold} { set worst_hold $slack }
-  }
-  result $label compare_hold_ps [format %.1f $worst_hold]
+  # hold at the swapped cells, and setup and hold through the stash's compare
+  if {$swapped_cells eq ""} { set swapped_cells $::compare_cells }
+  result $label compare_hold_ps [format %.1f [worst_at $::compare_cells slack_min]] \
+    swapped_hold_ps [format %.1f [worst_at $swapped_cells slack_min]]
+  result $label stash_setup_ps [format %.1f [worst_at $::stash_xor_cells slack_max]] \
+    stash_hold_ps [format %.1f [worst_at $::stash_xor_cells slack_min]]
 }
 
 # paths of the write data and of write_row's data pins
@@ -52,11 +59,16 @@ proc report_write_paths {} {
 
 report_timing_of base
 report_write_paths
-foreach {label which} {compare compare buffers buffers both both} {
+foreach {label which} {compare compare buffers buffers both both every every every_buffers every_buffers} {
   set swapped {}
   if {$which in {compare both}} { lappend swapped {*}[swap_compare] }
-  if {$which in {buffers both}} { lappend swapped {*}[swap_clock_buffers] }
-  report_timing_of $label
+  if {$which in {every every_buffers}} { lappend swapped {*}[swap_every_xor] }
+  if {$which in {buffers both every_buffers}} { lappend swapped {*}[swap_clock_buffers] }
+  if {$which in {every every_buffers}} {
+    report_timing_of $label $::every_xor_cells
+  } else {
+    report_timing_of $label
+  }
   unswap $swapped
 }
 report_timing_of restored

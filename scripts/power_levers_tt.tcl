@@ -309,12 +309,96 @@ proc gates_power {} {
   lindex [power_of [lmap entry $::gates { lindex $entry 0 }]] 3
 }
 
+# idle registers behind clock gates
+# Each new gate is one cell on nets of its own, its clock pin at the leaf's
+# activity and slew. The registers' clock pins leave their leaf nets, which
+# take the gate's clock pin instead, and the gated net carries the pins and
+# their share of the leaf's wire at the gated rate. read_compare and
+# read_tables join the SRAM stage's existing gate, so they add no gate.
+set idle_gate_cell $::env(IDLE_GATE)
+set idle_groups [dict create \
+  clear [get_cells {clear_address[*]*}] \
+  valid [get_cells {u_stash.entry_valid[*]*}] \
+  match [get_cells {u_stash.match_q[*]*}] \
+  read [concat [get_cells {read_compare$*}] [get_cells {read_tables[*]*}]]]
+dict for {group flops} $idle_groups {
+  result idle_group $group flops [llength $flops] [lsort -unique [lmap cell $flops { get_property $cell ref_name }]]
+}
+set idle_gate_clock_cap [get_property [lindex [get_lib_pins */$idle_gate_cell/CLK] 0] capacitance]
+set idle_gate_enable_cap [get_property [lindex [get_lib_pins */$idle_gate_cell/ENA] 0] capacitance]
+
+# wire of a leaf net for each of its sinks, from its driver's switching power
+proc wire_per_sink {net} {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set density [lindex [get_property $driver activity] 0]
+  set switching [lindex [power_of [get_cells -of_objects $driver]] 1]
+  set total_ff [expr {$switching * 1e-3 / (0.5 * $::supply * $::supply * $density) * 1e15}]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set pins_ff 0
+  foreach load $loads { set pins_ff [expr {$pins_ff + [pin_cap $load]}] }
+  return [expr {($total_ff - $pins_ff) / [llength $loads]}]
+}
+
+set idle_gates {}
+dict for {group flops} $idle_groups {
+  if {$group eq "read"} continue
+  set clock_pin [get_pins -of_objects [lindex $flops 0] -filter "name == CLK"]
+  set inst lever_idle_gate_$group
+  make_instance $inst $idle_gate_cell
+  foreach pin_name {CLK ENA SE GCLK} {
+    make_net ${inst}_$pin_name
+    connect_pin ${inst}_$pin_name $inst/$pin_name
+  }
+  set_assigned_transition [get_property $clock_pin slew_max] [get_pins $inst/CLK]
+  dict set idle_gates $group [get_cells $inst]
+}
+
+proc idle_lever {group} {
+  set flops [dict get $::idle_groups $group]
+  set rate $::rates(idle_gclk,$group)
+  set clock_pins [get_pins -of_objects $flops -filter "name == CLK"]
+  set flops_now [lindex [power_of $flops] 3]
+  set saved [saved_activity $clock_pins]
+  set_rate $clock_pins $rate
+  set flops_new [lindex [power_of $flops] 3]
+  restore_activity $saved
+
+  set leaf 0
+  set gated 0
+  set wire 0
+  foreach pin $clock_pins {
+    set density [lindex [get_property $pin activity] 0]
+    set share [wire_per_sink [get_nets -of_objects $pin]]
+    set wire [expr {$wire + $share}]
+    set leaf [expr {$leaf - [switching_mw [pin_cap $pin] $density]}]
+    set gated [expr {$gated + [switching_mw [expr {[pin_cap $pin] + $share}] [expr {$rate * $::frequency}]]}]
+  }
+  set gate_power 0
+  set enable 0
+  if {[dict exists $::idle_gates $group]} {
+    set inst [dict get $::idle_gates $group]
+    set name [get_full_name $inst]
+    lassign [get_property [lindex $clock_pins 0] activity] density duty
+    activity_set -pins [get_pins $name/CLK] $density $duty
+    activity_set -pins [get_pins $name/SE] 0 0
+    set_rate [get_pins $name/ENA] $::rates(idle_enable,$group)
+    set_rate [get_pins $name/GCLK] $rate
+    set gate_power [lindex [power_of [list $inst]] 3]
+    activity_set -pins [get_pins -of_objects $inst] 0 0
+    set leaf [expr {$leaf + [switching_mw $::idle_gate_clock_cap $density]}]
+    set enable [switching_mw $::idle_gate_enable_cap [expr {$::rates(idle_enable,$group) * $::frequency}]]
+  }
+  set saving [expr {$flops_now - $flops_new - $gate_power - $leaf - $gated - $enable}]
+  return [list $flops_now $flops_new $gate_power $leaf $gated $enable [expr {$wire / [llength $clock_pins]}] $saving]
+}
+
 # compare cells and SRAM clock buffers
 proc swap_lever {which} {
   set before [partition_power]
   set swapped {}
   if {$which in {compare both}} { lappend swapped {*}[swap_compare] }
-  if {$which in {buffers both}} { lappend swapped {*}[swap_clock_buffers] }
+  if {$which in {every every_buffers}} { lappend swapped {*}[swap_every_xor] }
+  if {$which in {buffers both every_buffers}} { lappend swapped {*}[swap_clock_buffers] }
   set after [partition_power]
   unswap $swapped
   return [expr {$before - $after}]
@@ -352,13 +436,26 @@ proc report_levers {label} {
 
   set compare_now [lindex [power_of $::compare_cells] 3]
   set buffers_now [lindex [power_of $::clock_buffers] 3]
-  result $label compare_now_mw [format %.4f $compare_now] buffers_now_mw [format %.4f $buffers_now]
-  foreach which {compare buffers both} {
+  set every_now [lindex [power_of $::every_xor_cells] 3]
+  set stash_now [lindex [power_of $::stash_xor_cells] 3]
+  result $label compare_now_mw [format %.4f $compare_now] buffers_now_mw [format %.4f $buffers_now] \
+    every_xor_now_mw [format %.4f $every_now] stash_xor_now_mw [format %.4f $stash_now]
+  foreach which {compare buffers both every every_buffers} {
     result $label swap_$which saving_mw [format %.4f [swap_lever $which]]
   }
 
   lassign [spare_lever] flops_now flops_new gate_power leaf saving
   result $label spares now_mw [format %.4f $flops_now] gated_mw [format %.4f $flops_new] gates_mw [format %.4f $gate_power] leaf_mw [format %.4f $leaf] saving_mw [format %.4f $saving]
+
+  set idle_total 0
+  foreach group {clear valid match read} {
+    lassign [idle_lever $group] flops_now flops_new gate_power leaf gated enable wire saving
+    set idle_total [expr {$idle_total + $saving}]
+    result $label idle_$group now_mw [format %.4f $flops_now] gated_mw [format %.4f $flops_new] gate_mw [format %.4f $gate_power] \
+      leaf_mw [format %.4f $leaf] gated_net_mw [format %.4f $gated] enable_mw [format %.4f $enable] \
+      wire_ff_per_pin [format %.2f $wire] saving_mw [format %.4f $saving]
+  }
+  result $label idle saving_mw [format %.4f $idle_total]
 
   set run [expr {$label eq "signoff" ? "write" : "held"}]
   lassign [write_data_lever $::rates(wdata,$run) $::rates(write_row)] cone_now cone_new relief flops gate tree extra_d register saving
@@ -369,7 +466,8 @@ proc report_levers {label} {
 
 # sign-off activity, with the gates' own power left out of the partition
 activity_set -pins [get_pins -of_objects [lmap entry $gates { lindex $entry 0 }]] 0 0
-set every_cell [lmap cell $every_cell { if {[string match lever_gate_* [get_full_name $cell]]} continue; set cell }]
+activity_set -pins [get_pins -of_objects [dict values $idle_gates]] 0 0
+set every_cell [lmap cell $every_cell { if {[string match lever_* [get_full_name $cell]]} continue; set cell }]
 report_levers signoff
 
 # write data nets at the sign-off's activity against the base run

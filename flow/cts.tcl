@@ -20,8 +20,32 @@ foreach inst [$block getInsts] {
 }
 puts "flow: took [llength $sram_pins] SRAM clock pins off the clock net"
 
-# build the tree from LVT buffers
+# hang the spare flops on the clock in place of their clock gates while the
+# tree is built
+# Given the gates as sinks, the tree builder put them on small leaves of
+# their own, and the partition's tree drew 0.035 mW more.
 hold_spare_flops 0
+set gated_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    set clock_pin [$inst findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    set flop_pins {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend flop_pins $iterm
+      }
+    }
+    foreach iterm $flop_pins {
+      $iterm disconnect
+      $iterm connect $clock_net
+    }
+    $clock_pin disconnect
+    dict set gated_flops $inst $flop_pins
+  }
+}
+
+# build the tree from LVT buffers
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer
 detailed_placement
 
@@ -112,6 +136,21 @@ foreach pin $sram_pins buffer $buffers {
 
 # stitch the chains again along the clock tree
 source [file join $flow_dir scan_restitch.tcl]
+
+# put each gate on the leaf of its first flop, and its flops behind it again
+# The chains were stitched with the flops on the leaves, because in this mode
+# a closed gate leaves them no clock arrival to order them by.
+dict for {gate flop_pins} $gated_flops {
+  set gated [[$gate findITerm GCLK] getNet]
+  [$gate findITerm CLK] connect [[lindex $flop_pins 0] getNet]
+  foreach iterm $flop_pins {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+}
+if {[dict size $gated_flops] > 0} {
+  puts "flow: hung [dict size $gated_flops] spare clock gates on the leaves of their flops"
+}
 hold_spare_flops 1
 
 report_stage tree_built

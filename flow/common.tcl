@@ -241,6 +241,15 @@ proc report_stage {name {parasitics placement}} {
   report_design_area
 }
 
+# bar the cells of the level's dont-use list, but for those that its
+# settings allow
+proc bar_cells {} {
+  set_dont_use $::dont_use_cells
+  if {[info exists ::allowed_cells]} {
+    unset_dont_use $::allowed_cells
+  }
+}
+
 # set or clear dont-touch on the scan_en net and the buffers of its tree
 proc hold_scan_enable_tree {hold} {
   set frontier [list [[[ord::get_db_block] findBTerm scan_en] getNet]]

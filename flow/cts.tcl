@@ -4,7 +4,7 @@ set timing_corners {slow fast}
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir power_report.tcl]
 read_design
-set_dont_use $dont_use_cells
+bar_cells
 set block [ord::get_db_block]
 
 # take the SRAMs off the clock net

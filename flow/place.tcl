@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir power_report.tcl]
 read_design
-set_dont_use $dont_use_cells
+bar_cells
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]

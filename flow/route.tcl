@@ -4,7 +4,7 @@ set timing_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] common.tcl]
 read_design
-set_dont_use $dont_use_cells
+bar_cells
 set reports $::env(REPORTS_DIR)
 
 # keep the band along the pin edge free of the partition's own wires

@@ -51,6 +51,12 @@ set sync_first_stage {}
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+# The key compare switches every clock, and XOR2xp5 and XNOR2xp5 take about
+# 40% less internal energy a transition than the x1 cells, with two thirds of
+# their input capacitance. The bar on x0.5 cells is lifted for these two
+# alone, because the repairs still hold every net to the slew and capacitance
+# limits and make sram-paths holds the compare path to its floor.
+set allowed_cells {XOR2xp5_ASAP7_75t_L XNOR2xp5_ASAP7_75t_L}
 # Hold repair alone may use the delay cells, which the pattern above bars.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set buffer_ports 1
@@ -99,7 +105,8 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pin clk
 # Each SRAM keeps a BUFx12f on its clock pin. A BUFx4 there raised the
 # clock's slew at the pin to 101 ps, and the worst path from an SRAM lost
-# 17.5 ps.
+# 17.5 ps. A BUFx8 gave 72.5 ps of slew, and with the x0.5 compare cells in
+# that path lost 17.7 ps, 1.0 ps under its floor.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_spacing 5.4
 set sram_clock_lead 20

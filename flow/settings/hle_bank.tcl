@@ -53,9 +53,12 @@ set sync_first_stage {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 # The key compare switches every clock, and XOR2xp5 and XNOR2xp5 take about
 # 40% less internal energy a transition than the x1 cells, with two thirds of
-# their input capacitance. The bar on x0.5 cells is lifted for these two
-# alone, because the repairs still hold every net to the slew and capacitance
-# limits and make sram-paths holds the compare path to its floor.
+# their input capacitance. The repairs may size to these two alone of the
+# x0.5 cells, because they still hold every net to the slew and capacitance
+# limits and hold the cells on SRAM paths, and make sram-paths holds those
+# paths to their floors. Synthesis keeps the bar: given the two cells, it
+# built a deeper compare behind the SRAMs, whose worst path fell to 233.8 ps
+# against a floor of 273.9 ps.
 set allowed_cells {XOR2xp5_ASAP7_75t_L XNOR2xp5_ASAP7_75t_L}
 # Hold repair alone may use the delay cells, which the pattern above bars.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

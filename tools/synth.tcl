@@ -1,7 +1,7 @@
 # Synthesis of one level
 
-# take the words top= files= sdc= out= threads= blackbox= macro_libs= allowed=
-array set arg {threads 4 blackbox {} macro_libs {} allowed {} slvt_max 0.25}
+# take the words top= files= sdc= out= threads= blackbox= macro_libs=
+array set arg {threads 4 blackbox {} macro_libs {} slvt_max 0.25}
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
     error "synth.tcl: cannot read the word '$word'"
@@ -46,12 +46,6 @@ foreach lib $arg(macro_libs) {
 # Scan flops and clock gates are never inferred, but the clock gates that the
 # RTL instantiates stay.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG*}
-
-# free the cells that the level's settings allow despite the bar
-if {[llength $arg(allowed)] > 0} {
-  puts "synth.tcl: allowing $arg(allowed)"
-  unset_dont_use $arg(allowed)
-}
 
 # keep the registers of the RTL, stored as written
 # Constant and equal registers stay, so the checks that pair registers with the

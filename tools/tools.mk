@@ -54,8 +54,7 @@ build/%/synth/synth.log: build/%/synth/files.f
 	  out=build/$*/synth \
 	  threads=$(SYNTH_THREADS) \
 	  blackbox="$(SYNTH_BLACKBOX_$*)" \
-	  macro_libs="$(SYNTH_MACRO_LIBS_$*)" \
-	  allowed="$(SYNTH_ALLOWED_$*)" 2>&1 | tee $@.part
+	  macro_libs="$(SYNTH_MACRO_LIBS_$*)" 2>&1 | tee $@.part
 	mv $@.part $@
 	touch build/$*/synth/$(call synth_top,$*).v
 

@@ -51,6 +51,15 @@ set sync_first_stage {}
 
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+# The key compare switches every clock, and XOR2xp5 and XNOR2xp5 take about
+# 40% less internal energy a transition than the x1 cells, with two thirds of
+# their input capacitance. The repairs may size to these two alone of the
+# x0.5 cells, because they still hold every net to the slew and capacitance
+# limits and hold the cells on SRAM paths, and make sram-paths holds those
+# paths to their floors. Synthesis keeps the bar: given the two cells, it
+# built a deeper compare behind the SRAMs, whose worst path fell to 233.8 ps
+# against a floor of 273.9 ps.
+set allowed_cells {XOR2xp5_ASAP7_75t_L XNOR2xp5_ASAP7_75t_L}
 # Hold repair alone may use the delay cells, which the pattern above bars.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set buffer_ports 1
@@ -76,6 +85,11 @@ set spare_cells {
   buf   BUFx4_ASAP7_75t_L   1 lo
 }
 set spare_clock clk
+# The two flops of a cluster are clocked through a clock gate of the
+# cluster's own, its enable on the low tie and its test enable on scan_en.
+# ICGx1 is the kit's smallest gate, with the clock pin of the larger ones,
+# and it drives only the two clock pins beside it.
+set spare_clock_gate ICGx1_ASAP7_75t_L
 # The clusters stand on a grid of 3 by 4 over the rows east of the SRAMs,
 # from the SRAMs' halo to half a micron short of the core's east edge (x and
 # y in um).
@@ -94,7 +108,8 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pin clk
 # Each SRAM keeps a BUFx12f on its clock pin. A BUFx4 there raised the
 # clock's slew at the pin to 101 ps, and the worst path from an SRAM lost
-# 17.5 ps.
+# 17.5 ps. A BUFx8 gave 72.5 ps of slew, and with the x0.5 compare cells in
+# that path lost 17.7 ps, 1.0 ps under its floor.
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_spacing 5.4
 set sram_clock_lead 20

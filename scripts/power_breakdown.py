@@ -17,7 +17,7 @@ HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 UNITS = {
     "mullite_hle": ["bus", "request and fanout", "outer hash", "inner hashes", "descriptor", "mover",
                     "result and response", "counters", "AHB", "clear", "other"],
-    "hle_bank": ["compare", "stash", "select", "other"],
+    "hle_bank": ["compare", "write data", "stash", "select", "other"],
 }
 
 # unit of a named instance, by the start of its name
@@ -40,6 +40,8 @@ UNIT_NAMES = {
     "hle_bank": [
         (r"(cmd|read|compare)_", "compare"),
         (r"u_(cmd|read|compare|compare_victim)_icg\.", "compare"),
+        (r"write_", "write data"),
+        (r"u_write_icg\.", "write data"),
         (r"u_stash\.", "stash"),
         (r"u_select\.", "select"),
         (r"(swap|clear)_", "other"),

@@ -106,6 +106,13 @@ scan-sim xcheck:
 CAPTURE_PATTERNS ?= 4
 CAPTURE_SEED ?= 1
 
+# patterns of each level
+# The partition runs eight, because with four a stuck scan enable on the
+# flop that make capture-fault chose in a trial layout of release 2.2 showed
+# in no pattern.
+CAPTURE_PATTERNS_hle_bank ?= 8
+CAPTURE_PATTERNS_mullite_hle ?= $(CAPTURE_PATTERNS)
+
 # time-out of each run in seconds
 # Every run of either level took under 4 s on 2 threads. 60 s leaves a wide
 # margin for a busy machine, and still stops within a minute a run that has
@@ -121,7 +128,7 @@ define write_capture_bench
 @echo "capture: test data of $(1) in $(3)"
 python3 scripts/capture_bench.py $(2) --top $(1) $(CAPTURE_BLOCKS_$(1)) --cells $(CELL_MODELS) $(PROJECT_MODELS) \
   --chains $(CHECK_DIR)/$(1)/chains.txt --order $(CHECK_DIR)/$(1)/chain_order.txt \
-  --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --out $(3)
+  --patterns $(CAPTURE_PATTERNS_$(1)) --seed $(CAPTURE_SEED) --out $(3)
 endef
 
 # one run of one level, with its wall time and every restart that the

@@ -83,3 +83,11 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-26,mullite_hle,signoff_partial,32.7,0.0,8.5,,,,release_2_1_trials
 2026-12-26,hle_bank,signoff,149.3,0.0,4.5,0,0,,release_2_1
 2026-12-26,mullite_hle,signoff,32.7,0.0,8.5,0,0,,release_2_1
+2026-12-26,hle_bank,signoff_partial,145.0,0.0,10.9,,,7524,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,131.1,0.0,10.8,,,7523,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,135.4,0.0,10.9,,,7525,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,189.3,0.0,9.3,,,7459,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,136.4,0.0,10.1,,,7458,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,132.0,0.0,10.4,,,7549,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,150.1,0.0,6.1,,,7571,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,173.3,0.0,10.2,,,7547,release_2_2_trials

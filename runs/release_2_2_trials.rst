@@ -255,7 +255,10 @@ buffers), more than any of these levers gave, so the levers' own figures
 carry about that much uncertainty. The sign-off command's ``constrained``
 check fails on the scan inputs after the gated spare flops. The top was not
 rebuilt on these partitions, and ``make sram-paths`` ran on the partition
-alone. No check of the sign-off command ran beyond ``power``, ``slack`` and
+alone. With the flow of commit ``a5c64d6``, the top's place and clock tree
+stages, run on release 2.1's netlist, views and databases, gave DEF files
+equal to release 2.1's, and the floorplan check passed release 2.1's final
+top. No check of the sign-off command ran beyond ``power``, ``slack`` and
 ``electrical`` but the timing checks named above.
 
 The project's own checks ran on trial 6's layout and passed, and each was

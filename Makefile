@@ -41,18 +41,12 @@ SYNTH_BLACKBOX_mullite_hle = hle_bank
 SYNTH_MACRO_LIBS_hle_bank = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 SYNTH_MACRO_LIBS_mullite_hle = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# cells that the partition's synthesis may use despite the bar on x0.5 cells,
-# the same as the allowed_cells of its layout settings and for the reason
-# given there
-SYNTH_ALLOWED_hle_bank = XOR2xp5_ASAP7_75t_L XNOR2xp5_ASAP7_75t_L
-
 # synthesis inputs
 # Each stamp holds the hash of its level's inputs and is rewritten only when
 # that hash changes, so make follows their content rather than their dates.
-# Words given as a third argument are hashed with the files.
-hash_inputs = $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) 2>&1 || true; $(if $(3),echo "$(3)";) } > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); })
+hash_inputs = $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) 2>&1 || true; } > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); })
 SYNTH_COMMON = tools/synth.tcl tools/tools.mk designs/$(1).json constraints/$(1).func.sdc constraints/$(1).common.sdc constraints/speed_grade.sdc
-$(call hash_inputs,build/hle_bank/synth/inputs.sha256,$(BANK_RTL) $(call SYNTH_COMMON,hle_bank) $(SYNTH_MACRO_LIBS_hle_bank),allowed $(SYNTH_ALLOWED_hle_bank))
+$(call hash_inputs,build/hle_bank/synth/inputs.sha256,$(BANK_RTL) $(call SYNTH_COMMON,hle_bank) $(SYNTH_MACRO_LIBS_hle_bank))
 $(call hash_inputs,build/mullite_hle/synth/inputs.sha256,$(TOP_RTL) $(call SYNTH_COMMON,mullite_hle) $(SYNTH_MACRO_LIBS_mullite_hle))
 
 .PRECIOUS: build/%/synth/files.f build/%/synth/synth.log

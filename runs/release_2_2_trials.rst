@@ -96,7 +96,7 @@ The floors of ``make sram-paths`` are 273.9 ps from and 146.8 ps to the
 SRAMs. The placed design fills 54.2% of the core in release 2.1 and trials 1
 to 1c, 53.8% in trials 2 and 3, and 54.2%, 54.6% and 54.3% in trials 4 to 6.
 Every trial passed the ``electrical`` and ``slack`` checks. Trial 6 is the
-flow of commit ``a5c64d6``, whose layout it reproduces (final DEF SHA-256
+flow of commit ``9be4825``, whose layout it reproduces (final DEF SHA-256
 ``5830203b...``).
 
 .. list-table:: Power by group and role (mW)
@@ -255,7 +255,7 @@ buffers), more than any of these levers gave, so the levers' own figures
 carry about that much uncertainty. The sign-off command's ``constrained``
 check fails on the scan inputs after the gated spare flops. The top was not
 rebuilt on these partitions, and ``make sram-paths`` ran on the partition
-alone. With the flow of commit ``a5c64d6``, the top's place and clock tree
+alone. With the flow of commit ``9be4825``, the top's place and clock tree
 stages, run on release 2.1's netlist, views and databases, gave DEF files
 equal to release 2.1's, and the floorplan check passed release 2.1's final
 top. No check of the sign-off command ran beyond ``power``, ``slack`` and

@@ -354,3 +354,114 @@ Sign-off's mutated netlist was not traced. Its run under seed 2 at 833 ps
 gives the same first four errors as the scratch copy, from 2114.571 ns, but
 not the copy's fifth, at 5993.852 ns in phase 3, which was not looked
 into.
+
+Partition mutant 0 after the stash clock gates
+----------------------------------------------
+
+Release 2.2 puts the stash's valid bits behind their own clock gate. The
+draw still picks their reset as mutant 0 (``rtl/hle_bank_stash.sv`` line 71,
+``entry_valid[i] <= 1'b0``), but where release 2.1's mutant set all fifteen
+valid bits, the inverted constant in the new mutated netlist drives one
+register only. Its set term is ``cmd_entry == 4'h9``, the entry of mutant
+109 (``g_entry[9].load``). A ``clk`` reset therefore sets entry 9's valid
+bit in every partition and clears the other fourteen. Every listed run
+passes on it::
+
+  0,all,survived,,"rtl/hle_bank_stash.sv:71: bit 0 of a constant inverted in 'entry_valid[i] <= 1'b0;', in the logic of u_stash.entry_valid"
+
+The mutant was applied by hand to a scratch copy of the RTL
+(``entry_valid[i] <= (i == 9)``), built as ``tb/run.sh`` builds the bench
+with ``--x-initial unique`` added, and with a passive trace bound into the
+stash. The trace prints every write of entry 9, every probe that matches it,
+and the highest entry written in each partition before each ``clk`` reset.
+Every run used sign-off's start state and 833 ps. The eleven listed runs
+pass on the copy, as they do in sign-off's check.
+
+A revived entry shows only when a probe after the reset carries the map and
+key that the entry held before it. The mover fills each stash from entry 0
+up, so entry 9 is written only while entries 0 to 8 are valid. The tests
+fall into two groups, and neither meets that condition:
+
+* ``reset_clk``, ``reset_both`` and ``reset_release`` reuse a key across a
+  reset (key 0 of maps 1, 2 and 3), but their traffic maps are half full.
+  No stash got past entry 5 in the traced runs, and none of the seeds
+  tried wrote entry 9. Entry 9 therefore
+  comes back with the start state (map 255 and an all-ones key under
+  sign-off's start), which no test map uses.
+* ``marks`` writes entry 9 in partitions 1 and 2 with keys of map 1, and
+  its ``rst_n`` pulse revives both. After the reset it creates map 1 again
+  with a new hash seed and sends only new keys, all to partition 3, so no
+  probe reaches the revived entries. This does not depend on the seed.
+  ``workload``, ``updates`` and ``random`` write entry 9 under some seeds,
+  but reset ``clk`` only at power-up, before any write.
+
+Seed 2 of ``reset_both`` no longer catches the mutant although its random
+stream is unchanged. As in release 2.1, key 0 of map 1 goes to partition 2
+in phases 0 to 2 and is stored in entry 0 (at 442 ns in phase 0). Entry 0
+is now cleared by the reset, so the UPSERT at 2114 ns in phase 1 is
+answered INSERTED, where release 2.1's mutant answered REPLACED. No entry
+above 3 is written in this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 28 36
+
+   * - Run
+     - Seeds
+     - Highest entry written before a ``clk`` reset
+     - Result on the copy
+   * - ``reset_both``
+     - 1 to 60
+     - 4
+     - all pass, entry 9 never written
+   * - ``reset_clk``
+     - 1 to 60
+     - 5
+     - all pass, entry 9 never written
+   * - ``reset_release``
+     - 1 to 150
+     - 5 (seeds 1 to 40 traced)
+     - all pass, entry 9 never written
+   * - ``marks``
+     - 1 to 12
+     - 14
+     - all pass, entry 9 revived in partitions 1 and 2, never probed
+   * - ``random``
+     - 1 to 12
+     - no reset after power-up
+     - all pass, entry 9 written under seeds 2, 6 and 8
+   * - the other eleven named runs
+     - 1
+     - none, or no reset after power-up
+     - all pass, entry 9 written in ``workload`` and ``updates``
+
+Sign-off's own mutated bench (``+signoff_mutant=0``) gave the same result
+for ``reset_both`` seeds 1 to 3, ``reset_clk`` seeds 2 and 3,
+``reset_release``, ``marks`` seeds 1 and 2 and ``updates``. With mutant 12
+on, the same bench failed ``reset_both`` seed 2, as the draw's table says.
+
+No run of the existing tests under another seed catches the mutant, so the
+partition's bench list was left as it was and the bench time did not
+change. ``signoff run signoff/hle_bank.toml --only lock,design,bench,mutants``
+on that list (``build/so_mut``) passed the bench and the mutant bars, with
+mutant 0 a survivor again::
+
+  PASS  mutants      2 of 2 items passed, 338 s
+  all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 2 set aside)
+  control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+  note: survivor 0 (all): rtl/hle_bank_stash.sv:71: bit 0 of a constant inverted in 'entry_valid[i] <= 1'b0;', in the logic of u_stash.entry_valid
+
+The other survivors are 20, 24 and 96. Catching mutant 0 needs a
+testbench case that, after a ``clk`` reset, probes a key that stood in a
+stash entry above 8 before the reset, in a map that still sends the key to
+that partition. ``marks`` comes closest, and that is a change to the
+testbench, which is not part of this work.
+
+Not run
+~~~~~~~
+
+* The other named runs were run under seed 1 only. Under it they write no
+  stash entry before any ``clk`` reset, or reset ``clk`` only at power-up.
+* A ``+period_ns`` of its own in a listed run was not tried, because the
+  testbench would read it ahead of sign-off's and run the test off the
+  design's clock.

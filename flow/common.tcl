@@ -269,23 +269,12 @@ proc hold_scan_enable_tree {hold} {
   }
 }
 
-# set or clear dont-touch on the spare flops, and on the clock gates of the
-# spare clusters with their gated nets
-# The tree builder reconnects every clock pin, so a held flop or gate stops it.
+# set or clear dont-touch on the spare flops
+# The tree builder reconnects every clock pin, so a held flop stops it.
 proc hold_spare_flops {hold} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_* [$inst getName]]} {
-      continue
-    }
-    set master [$inst getMaster]
-    if {[$master findMTerm SI] ne "NULL"} {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm SI] ne "NULL"} {
       $inst setDoNotTouch $hold
-    } elseif {[$master findMTerm GCLK] ne "NULL"} {
-      $inst setDoNotTouch $hold
-      set net [[$inst findITerm GCLK] getNet]
-      if {$net ne "NULL"} {
-        $net setDoNotTouch $hold
-      }
     }
   }
 }

@@ -4,7 +4,7 @@ set timing_corners {slow fast}
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir power_report.tcl]
 read_design
-bar_cells
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # take the SRAMs off the clock net
@@ -20,32 +20,8 @@ foreach inst [$block getInsts] {
 }
 puts "flow: took [llength $sram_pins] SRAM clock pins off the clock net"
 
-# hang the spare flops on the clock in place of their clock gates while the
-# tree is built
-# Given the gates as sinks, the tree builder put them on small leaves of
-# their own, and the partition's tree drew 0.035 mW more.
-hold_spare_flops 0
-set gated_flops [dict create]
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-    set clock_pin [$inst findITerm CLK]
-    set clock_net [$clock_pin getNet]
-    set flop_pins {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend flop_pins $iterm
-      }
-    }
-    foreach iterm $flop_pins {
-      $iterm disconnect
-      $iterm connect $clock_net
-    }
-    $clock_pin disconnect
-    dict set gated_flops $inst $flop_pins
-  }
-}
-
 # build the tree from LVT buffers
+hold_spare_flops 0
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer
 detailed_placement
 
@@ -136,21 +112,6 @@ foreach pin $sram_pins buffer $buffers {
 
 # stitch the chains again along the clock tree
 source [file join $flow_dir scan_restitch.tcl]
-
-# put each gate on the leaf of its first flop, and its flops behind it again
-# The chains were stitched with the flops on the leaves, because in this mode
-# a closed gate leaves them no clock arrival to order them by.
-dict for {gate flop_pins} $gated_flops {
-  set gated [[$gate findITerm GCLK] getNet]
-  [$gate findITerm CLK] connect [[lindex $flop_pins 0] getNet]
-  foreach iterm $flop_pins {
-    $iterm disconnect
-    $iterm connect $gated
-  }
-}
-if {[dict size $gated_flops] > 0} {
-  puts "flow: hung [dict size $gated_flops] spare clock gates on the leaves of their flops"
-}
 hold_spare_flops 1
 
 report_stage tree_built

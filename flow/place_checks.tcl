@@ -26,57 +26,6 @@ proc first_lines {lines} {
   return [join $shown "; "]
 }
 
-# clock pins and scan inputs that the closed clock gates of spare clusters
-# leave unclocked and unconstrained
-# A spare cluster's gate with its enable on the cluster's low tie and its
-# test enable at 0 in the mode stops the clock of the cluster's flops, as
-# intended. The timer then finds their clock pins unclocked and their scan
-# inputs, and those that they drive, unconstrained. Sign-off takes such a
-# stopped clock as it is. A scan output that they drive is not set aside, so
-# a chain that ends on one still fails.
-proc stopped_spare_pins {} {
-  set pins [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![regexp {^spare_(c[0-9]+)_gate$} $name -> cluster] || [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
-      continue
-    }
-    set enable [[$inst findITerm ENA] getNet]
-    if {$enable eq "NULL" || [$enable getName] ne "spare_${cluster}_lo" ||
-        [sta::pin_sim_logic_value [get_pins $name/SE]] ne "0"} {
-      continue
-    }
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set flop [$iterm getInst]
-      set flop_name [get_full_name [sta::db_inst_to_sta $flop]]
-      dict set pins "$flop_name/CLK" 1
-      dict set pins "$flop_name/SI" 1
-      set frontier [list [[$flop findITerm QN] getNet]]
-      while {[llength $frontier] > 0} {
-        set next {}
-        foreach net $frontier {
-          foreach load [$net getITerms] {
-            if {![$load isInputSignal]} {
-              continue
-            }
-            set load_inst [$load getInst]
-            if {[regexp {^(BUF|HB|INV)} [[$load_inst getMaster] getName]]} {
-              lappend next [[$load_inst findITerm Y] getNet]
-            } elseif {[[$load getMTerm] getName] eq "SI"} {
-              dict set pins "[get_full_name [sta::db_inst_to_sta $load_inst]]/SI" 1
-            }
-          }
-        }
-        set frontier $next
-      }
-    }
-  }
-  return $pins
-}
-
 # read each mode's constraints and keep the messages of the reader
 # A name that matches nothing is only a warning of the timer (STA-0361 to
 # STA-0366, and STA-0472 or STA-0473 for a command left with an empty list),
@@ -109,37 +58,14 @@ foreach sdc $modes {
   # mode sets the same clock and delays. The case analysis of func on scan_en
   # stays in force in the modes after it.
   tee -quiet -variable setup_output {check_setup -verbose}
-  set stopped [stopped_spare_pins]
-  set groups {}
-  foreach line [split $setup_output \n] {
-    set line [string trim $line]
-    if {$line eq ""} {
-      continue
-    }
-    if {[string match Warning:* $line] || [llength $groups] == 0} {
-      lappend groups [list $line]
-    } else {
-      lset groups end [concat [lindex $groups end] [list $line]]
-    }
-  }
   set gaps {}
-  set aside 0
-  foreach group $groups {
-    set kept {}
-    foreach line [lrange $group 1 end] {
-      if {[dict exists $stopped $line]} {
-        incr aside
-      } else {
-        lappend kept $line
-      }
-    }
-    if {[llength $kept] > 0 || [llength $group] == 1} {
-      lappend gaps [lindex $group 0] {*}$kept
+  foreach line [split $setup_output \n] {
+    if {[string trim $line] ne ""} {
+      lappend gaps [string trim $line]
     }
   }
   result "constraints_cover [file tail $sdc]" [expr {[llength $gaps] == 0}] \
-    "[llength $gaps] lines from check_setup [first_lines $gaps];\
-    $aside pins of spare flops behind their closed clock gates set aside"
+    "[llength $gaps] lines from check_setup [first_lines $gaps]"
 }
 
 # macros placed, fixed, on the grid and inside the core

@@ -96,27 +96,6 @@ proc is_first_stage {flop} {
   return 0
 }
 
-# move the last flop that no clock gate holds to the end of a segment
-# A spare flop behind its cluster's clock gate takes no clock while scan_en
-# is 0, so a chain that ended on one would leave its scan output untimed in
-# the func mode.
-proc end_on_ungated {segment} {
-  if {![info exists ::spare_clock_gate]} {
-    return $segment
-  }
-  set last [expr {[llength $segment] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match spare_*_dff_* [[lindex $segment $index] getName]]} {
-      break
-    }
-  }
-  if {$index < 0 || $index == $last} {
-    return $segment
-  }
-  set flop [lindex $segment $index]
-  return [concat [lreplace $segment $index $index] [list $flop]]
-}
-
 # cut an order of flops into segments of equal length, never inside a pair
 proc cut_segments {ordered count} {
   set segments {}

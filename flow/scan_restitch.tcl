@@ -220,7 +220,7 @@ dict for {clock chains} $chains_of_clock {
   # connect each chain's flops in the new order
   foreach chain $chains {
     lassign [dict get $ends $chain] start sink net
-    set segment [end_on_ungated [dict get $assigned $chain]]
+    set segment [dict get $assigned $chain]
     if {[is_first_stage [lindex $segment end]]} {
       error "flow: chain $chain would end on the first stage [[lindex $segment end] getName]"
     }

@@ -80,7 +80,6 @@ dict for {clock chains} $chains_of_clock {
     if {[chain_length $start $reversed $sink] < [chain_length $start $segment $sink]} {
       set segment $reversed
     }
-    set segment [end_on_ungated $segment]
     if {[is_first_stage [lindex $segment end]]} {
       error "flow: chain $chain would end on the first stage [[lindex $segment end] getName]"
     }

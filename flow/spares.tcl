@@ -102,13 +102,11 @@ foreach inst [$block getInsts] {
 
 # build each cluster
 # Every input but a flop's clock, scan enable and scan input is tied. The
-# tie nets and the cells are held against the repairs of later stages, and
-# the flops once the chains are stitched. The flops, and a cluster's clock
-# gate with its gated net, are freed while the tree is built, because the
-# tree builder reconnects their clock pins.
+# tie nets and the cells are held against the repairs of later stages; the
+# flops are held once the chains are stitched, because the tree builder
+# must still reconnect their clock pins.
 set report [open $::env(REPORTS_DIR)/spares.rpt w]
 set created 0
-set gates 0
 set index 0
 foreach centre $centres {
   lassign $centre x y
@@ -121,23 +119,6 @@ foreach centre $centres {
     [$tie findITerm $pin] connect $net
     dict set ties $level $net
     lappend cells $tie
-  }
-
-  # gate the clock of the cluster's flops
-  # The enable stays on the low tie, so the flops take no clock in function,
-  # and scan_en opens the gate to shift them.
-  set cluster_clocks $clock_nets
-  if {[info exists spare_clock_gate]} {
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_gate] spare_${cluster}_gate]
-    set gated [odb::dbNet_create $block spare_${cluster}_gclk]
-    $gated setSigType CLOCK
-    [$gate findITerm CLK] connect [dict get $clock_nets $spare_clock]
-    [$gate findITerm ENA] connect [dict get $ties lo]
-    [$gate findITerm SE] connect $scan_enable
-    [$gate findITerm GCLK] connect $gated
-    dict set cluster_clocks $spare_clock $gated
-    lappend cells $gate
-    incr gates
   }
 
   set entries {}
@@ -157,7 +138,7 @@ foreach centre $centres {
           continue
         }
         switch [[$iterm getMTerm] getName] {
-          CLK {$iterm connect [dict get $cluster_clocks $clock]}
+          CLK {$iterm connect [dict get $clock_nets $clock]}
           SE {$iterm connect $scan_enable}
           SI {}
           default {$iterm connect [dict get $ties $tie]}
@@ -173,9 +154,6 @@ foreach centre $centres {
   }
   dict for {level net} $ties {
     $net setDoNotTouch 1
-  }
-  if {[info exists spare_clock_gate]} {
-    $gated setDoNotTouch 1
   }
 
   # pack the cluster in two rows about its centre
@@ -204,9 +182,4 @@ foreach centre $centres {
 }
 close $report
 global_connect
-if {$gates > 0} {
-  set created [expr {$created - $gates}]
-  puts "flow: placed $created spare cells and $gates clock gates in [llength $centres] clusters"
-} else {
-  puts "flow: placed $created spare cells in [llength $centres] clusters"
-}
+puts "flow: placed $created spare cells in [llength $centres] clusters"

@@ -264,41 +264,24 @@ top-final-check: build/mullite_hle/final.odb
 	  $(PNR) scripts/check_floorplan.tcl
 
 # show the spare checks failing on a copy of the final partition with one
-# spare moved, one resized and one removed, and on a second copy with one
-# cluster's clock gate opened by its enable on the high tie, a spare flop
-# clocked from ahead of its gate and a gate's test enable tied low
-# The target passes only when the check fails on exactly those faults.
+# spare moved, one resized and one removed
+# The target passes only when the check fails on exactly those spares.
 SPARE_FAULT_DIR = build/spare_fault
-
-# make one faulty copy and run the check on it, which must fail
-# $(1): fault mode of scripts/spare_fault.tcl
-define spare_fault_check
-mkdir -p $(SPARE_FAULT_DIR)/$(1)
-DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) FAULT=$(1) FAULT_OUT=$(SPARE_FAULT_DIR)/$(1)/final.odb \
-  $(PNR) scripts/spare_fault.tcl > $(SPARE_FAULT_DIR)/$(1)/fault.log 2>&1 || { tail -20 $(SPARE_FAULT_DIR)/$(1)/fault.log; exit 1; }
-if FINAL_LAYOUT=1 SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$(SPARE_FAULT_DIR)/$(1)/final.odb \
-  SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=$(SPARE_FAULT_DIR)/$(1) $(PNR) scripts/check_floorplan.tcl > $(SPARE_FAULT_DIR)/$(1)/check.log 2>&1; then \
-  echo "spare-fault: the check passed the layout with faults of the $(1)"; exit 1; fi
-grep 'check: FAIL' $(SPARE_FAULT_DIR)/$(1)/check.log
-endef
-
 .PHONY: spare-fault
 spare-fault: build/hle_bank/final.odb
-	@$(call spare_fault_check,places)
+	@mkdir -p $(SPARE_FAULT_DIR)
+	DESIGN=hle_bank STAGE_IN=$< SDC_FILE=$(SDC_hle_bank) FAULT_OUT=$(SPARE_FAULT_DIR)/final.odb \
+	  $(PNR) scripts/spare_fault.tcl > $(SPARE_FAULT_DIR)/fault.log 2>&1 || { tail -20 $(SPARE_FAULT_DIR)/fault.log; exit 1; }
+	@if FINAL_LAYOUT=1 SPARE_PLACES=$(SPARE_PLACES_hle_bank) DESIGN=hle_bank STAGE_IN=$(SPARE_FAULT_DIR)/final.odb \
+	  SDC_FILE=$(SDC_hle_bank) REPORTS_DIR=$(SPARE_FAULT_DIR) $(PNR) scripts/check_floorplan.tcl > $(SPARE_FAULT_DIR)/check.log 2>&1; then \
+	  echo "spare-fault: the check passed the faulty layout"; exit 1; fi
+	@grep 'check: FAIL' $(SPARE_FAULT_DIR)/check.log
 	@grep -q 'FAIL spare_places: .*1 missing spare_c05_nand2_1, 1 resized {spare_c07_buf_0 BUFx2_ASAP7_75t_L}, 1 moved {spare_c03_inv_0' \
-	  $(SPARE_FAULT_DIR)/places/check.log || { echo "spare-fault: the check missed a fault of the places"; exit 1; }
-	@$(call spare_fault_check,gates)
-	@test $$(grep -c 'check: FAIL' $(SPARE_FAULT_DIR)/gates/check.log) -eq 2 \
-	  && grep -q 'FAIL spare_clocks: 24 flops, 1 clocked other than by their cluster.s gate {spare_c04_dff_0/CLK' $(SPARE_FAULT_DIR)/gates/check.log \
-	  && grep 'FAIL spare_gates: ' $(SPARE_FAULT_DIR)/gates/check.log | grep -q 'spare_c02_gate/ENA on spare_c02_hi' \
-	  && grep 'FAIL spare_gates: ' $(SPARE_FAULT_DIR)/gates/check.log | grep -q 'spare_c04_gate/GCLK reaches {spare_c04_dff_1/CLK}' \
-	  && grep 'FAIL spare_gates: ' $(SPARE_FAULT_DIR)/gates/check.log | grep -q 'spare_c06_gate/SE from spare_c06_tielo' \
-	  || { echo "spare-fault: the check missed a fault of the gates or failed on another"; exit 1; }
-	@echo "spare-fault: the check failed on the moved, resized and removed spares, and on the opened, bypassed and untested gates, as it should"
+	  $(SPARE_FAULT_DIR)/check.log || { echo "spare-fault: the check missed a fault"; exit 1; }
+	@echo "spare-fault: the check failed on the moved, resized and removed spares, as it should"
 
 # pictures of each level's final layout with the spare clusters marked, and
 # a circle of 20 um round each
-# Clock gates of spare flops, where a level has them, are drawn in blue.
 SPARE_PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(BLOCK_LEFS_mullite_hle)

@@ -4,7 +4,7 @@ CHECK_DIR = build/netlist_checks
 FINAL_DEF_hle_bank ?= build/hle_bank/final.def
 FINAL_DEF_mullite_hle ?= build/mullite_hle/final.def
 
-.PHONY: scan-sim xcheck scan-capture capture-fault capture-gate-fault
+.PHONY: scan-sim xcheck scan-capture capture-fault
 
 # cell models under the kit's LVT and SLVT names
 # The kit models its RVT cells alone, which have the same functions. Modules
@@ -230,34 +230,3 @@ capture-fault: $(SIM_FILES_$(CAPTURE_FAULT_LEVEL)) $(CHECK_DIR)/$(CAPTURE_FAULT_
 	@echo "capture-fault: PASS, $$(sed -n 's/^capture-fault: SE of \(\S*\) .*/\1/p' $(FAULT_DIR)/fault.log) with SE tied to 1" \
 	  "passes the shift test and fails the capture test on" \
 	  "$$(sed -n 's/^capture: FAIL, \(([bc])\) \([0-9]* of [0-9]*\).*/\1 with \2/p' $(FAULT_DIR)/capture/capture.log | paste -sd ' ')"
-
-# show that the capture test finds an open spare clock gate
-# A copy of the partition's netlist gets the enable of one spare cluster's
-# clock gate moved from the cluster's low tie to its high tie, as a
-# metal-only change that uses the cluster's flops would. The shift test must
-# still pass on it, and the capture test must fail on (d) after its first
-# run has passed, because the flops behind that gate then capture their tied
-# D instead of holding what was loaded.
-GATE_FAULT_DIR = $(CHECK_DIR)/capture_fault/gate
-GATE_FAULT_FILES = $(patsubst $(CHECK_DIR)/hle_bank/final.v,$(GATE_FAULT_DIR)/final.v,$(SIM_FILES_hle_bank))
-capture-gate-fault: $(SIM_FILES_hle_bank) $(CHECK_DIR)/hle_bank/chains.txt $(CHECK_DIR)/hle_bank/chain_order.txt \
-  scripts/open_spare_gate.py scripts/capture_bench.py
-	rm -rf $(GATE_FAULT_DIR)
-	mkdir -p $(GATE_FAULT_DIR)/capture
-	python3 scripts/open_spare_gate.py $(CHECK_DIR)/hle_bank/final.v --top hle_bank --cells $(CELL_MODELS) $(PROJECT_MODELS) \
-	  --out $(GATE_FAULT_DIR)/final.v | tee $(GATE_FAULT_DIR)/fault.log
-	$(call write_capture_bench,hle_bank,$(GATE_FAULT_DIR)/final.v,$(GATE_FAULT_DIR)/capture)
-	@echo "capture-gate-fault: shift test on the copy, log in $(GATE_FAULT_DIR)/scan.log"
-	timeout $(CAPTURE_TIMEOUT) $(SIM_NETLIST) --top scan_tb $(GATE_FAULT_FILES) tb/scan_tb.sv \
-	  +chains=$(CHECK_DIR)/hle_bank/chains.txt 2>&1 | tee $(GATE_FAULT_DIR)/scan.log | grep --line-buffered -E "^scan:|FATAL|[Ee]rror"
-	grep -q "^scan: PASS" $(GATE_FAULT_DIR)/scan.log
-	@echo "capture-gate-fault: capture test on the copy, which must fail"
-	if { $(call run_capture,hle_bank,$(GATE_FAULT_FILES),$(GATE_FAULT_DIR)/capture); }; then \
-	  echo "capture-gate-fault: FAIL, the capture test passed on the copy"; exit 1; fi
-	@grep -q "^capture: load PASS" $(GATE_FAULT_DIR)/capture/load.log || \
-	  { echo "capture-gate-fault: FAIL, the first run did not pass, so the fault was not seen by the capture"; exit 1; }
-	@grep -qE "^capture: FAIL, \(d\)" $(GATE_FAULT_DIR)/capture/capture.log || \
-	  { echo "capture-gate-fault: FAIL, the second run did not fail on (d)"; exit 1; }
-	@echo "capture-gate-fault: PASS, $$(sed -n 's/^capture-fault: ENA of \(\S*\) .*/\1/p' $(GATE_FAULT_DIR)/fault.log) opened" \
-	  "passes the shift test and fails the capture test on" \
-	  "$$(sed -n 's/^capture: FAIL, \(([bcd])\) \([0-9]* of [0-9]*\).*/\1 with \2/p' $(GATE_FAULT_DIR)/capture/capture.log | paste -sd ' ')"

@@ -12,8 +12,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import parse_netlist, read_chains, strip_comments  # noqa: E402
 
 CLOCK_GATE = re.compile(r"^ICG")
-SPARE_GATE = re.compile(r"spare_(c\d+)_gate")
-SPARE_FLOP = re.compile(r"spare_(c\d+)_dff_\d+")
 INPUT_BITS = 2048
 
 
@@ -57,33 +55,6 @@ def walk(module, modules, kinds, prefix, found):
             if kind == "unsupported":
                 raise SystemExit(f"capture: {path} is {detail} ({master}), whose state the test cannot set")
             found.setdefault(kind, []).append((path, master, detail))
-
-
-def held_flops(modules, top):
-    """Paths of the spare flops whose cluster has a clock gate.
-
-    The gate's enable stands on the cluster's low tie, so while scan_en is 0
-    the gate passes no clock and the flops keep what was shifted in. The set
-    is taken from the names, not from the enables' nets, so that a gate
-    opened in the netlist fails the test.
-    """
-    held = set()
-
-    def visit(module, prefix):
-        gated = set()
-        for master, name, _ in module.instances:
-            found = SPARE_GATE.fullmatch(name)
-            if found and CLOCK_GATE.match(master):
-                gated.add(found.group(1))
-        for master, name, _ in module.instances:
-            if master in modules:
-                visit(modules[master], prefix + name + "/")
-            found = SPARE_FLOP.fullmatch(name)
-            if found and found.group(1) in gated:
-                held.add(prefix + name)
-
-    visit(modules[top], "")
-    return held
 
 
 def reference(path):
@@ -147,12 +118,8 @@ def main():
         first.append(index)
         index += lengths[chain]
     longest = max(lengths)
-    held = held_flops(modules, arguments.top)
-    if not held <= set(listed):
-        raise SystemExit(f"capture: spare flops behind a clock gate are on no chain, such as {sorted(held - set(listed))[:3]}")
     print(f"capture: {arguments.top} has {len(order)} scan flops on {count} chains, {len(other_flops)} other flops, "
-          f"{len(srams)} SRAMs and {len(gates)} clock gates; {len(held)} spare flops stand behind their cluster's "
-          f"clock gate, whose enable is on the cluster's low tie")
+          f"{len(srams)} SRAMs and {len(gates)} clock gates")
 
     # draw the patterns
     # Each pattern gives the scan_in bit of every chain position, and the
@@ -175,7 +142,6 @@ def main():
     sram_bits = max([detail[0] for _, _, detail in srams], default=1)
     sram_rows = max([detail[1] for _, _, detail in srams], default=1)
     inverted = sum(inversion << number for number, (_, _, inversion, _) in enumerate(order))
-    held_bits = sum(1 << number for number, (_, _, _, path) in enumerate(order) if path in held)
 
     # write the sizes, order and patterns
     with open(os.path.join(arguments.out, "capture_data.svh"), "w") as out:
@@ -187,7 +153,6 @@ def main():
         out.write(f"localparam int SRAM_BITS = {sram_bits};\n")
         out.write(f"localparam int SRAM_ROWS = {sram_rows};\n")
         out.write(f"localparam int GATES = {len(gates)};\n")
-        out.write(f"localparam int HELD = {len(held)};\n")
         out.write(f"localparam int LONGEST = {longest};\n")
         out.write(f"localparam int PATTERNS = {arguments.patterns};\n")
         out.write(f"localparam int INPUT_BITS = {INPUT_BITS};\n")
@@ -196,7 +161,6 @@ def main():
         out.write(f"int chain_inverted [CHAINS] = '{{{', '.join(str(chains[chain][1]) for chain in range(count))}}};\n")
         out.write(f"int chain_first [CHAINS] = '{{{', '.join(str(index) for index in first)}}};\n")
         out.write(f"bit [SCAN_FLOPS-1:0] flop_inverted = {len(order)}'h{inverted:x};\n")
-        out.write(f"bit [SCAN_FLOPS-1:0] flop_held = {len(order)}'h{held_bits:x};\n")
         out.write(f"string pattern_name [PATTERNS] = '{{{', '.join(chr(34) + name + chr(34) for name in names)}}};\n")
         out.write("bit [LONGEST-1:0] pattern_bits [PATTERNS][CHAINS] = '{\n")
         out.write(",\n".join("  '{" + ", ".join(f"{longest}'h{value:x}" for value in pattern) + "}" for pattern in bits))

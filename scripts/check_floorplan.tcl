@@ -657,9 +657,7 @@ result scan_enable [expr {$enabled == [dict size $on_chain] + $missing && $inver
 
 # spare clusters
 # Spares are named spare_cNN_KIND_N, and their tie cells spare_cNN_tielo and
-# spare_cNN_tiehi on the nets spare_cNN_lo and spare_cNN_hi. Where the
-# settings give spare_clock_gate, each cluster also holds the clock gate
-# spare_cNN_gate of its flops, which is no spare.
+# spare_cNN_tiehi on the nets spare_cNN_lo and spare_cNN_hi.
 set spare_kind_cell [dict create tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L]
 set spare_kind_tie [dict create]
 foreach {kind master count tie} $spare_cells {
@@ -670,15 +668,10 @@ dict set spare_kind_cell hdff [dict get $spare_kind_cell dff]
 dict set spare_kind_tie hdff [dict get $spare_kind_tie dff]
 set spares [dict create]
 set spare_clusters [dict create]
-set spare_gates [dict create]
 set unnamed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} {
-    continue
-  }
-  if {[regexp {^spare_(c[0-9]+)_gate$} $name -> cluster]} {
-    dict set spare_gates $cluster $inst
     continue
   }
   if {[regexp {^spare_(c[0-9]+)_tie(lo|hi)$} $name -> cluster level]} {
@@ -799,11 +792,6 @@ if {[catch {open $reference} places]} {
       lappend unlisted $name
     }
   }
-  dict for {cluster inst} $spare_gates {
-    if {![dict exists $listed [$inst getName]]} {
-      lappend unlisted [$inst getName]
-    }
-  }
   foreach name $unnamed {
     if {![dict exists $listed $name]} {
       lappend unlisted $name
@@ -811,7 +799,7 @@ if {[catch {open $reference} places]} {
   }
   set faults [expr {[llength $missing] + [llength $resized] + [llength $moved] + [llength $unlisted] + [llength $unread] + [llength $unfixed]}]
   result spare_places [expr {$faults == 0 && [dict size $listed] > 0}] \
-    "[dict size $listed] spares and gates in $reference: [llength $missing] missing [lrange $missing 0 2],\
+    "[dict size $listed] spares in $reference: [llength $missing] missing [lrange $missing 0 2],\
     [llength $resized] resized [lrange $resized 0 2], [llength $moved] moved [lrange $moved 0 2],\
     [llength $unfixed] not fixed [lrange $unfixed 0 2], [llength $unlisted] not listed [lrange $unlisted 0 2],\
     [llength $unread] lines unread [lrange $unread 0 2]"
@@ -902,12 +890,6 @@ dict for {name entry} $spares {
       } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         lappend open_faults "$name/$pin drives [$net getName]"
       }
-    } elseif {$is_flop && $pin eq "CLK" && $kind ne "hdff" && [info exists spare_clock_gate]} {
-      set gate [expr {[dict exists $spare_gates $cluster] ? [dict get $spare_gates $cluster] : ""}]
-      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-      if {$gate eq "" || $driver eq "NULL" || [$driver getInst] ne $gate || [[$driver getMTerm] getName] ne "GCLK"} {
-        lappend clock_faults "$name/CLK on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on the gate of $cluster"
-      }
     } elseif {$is_flop && $pin eq "CLK"} {
       set wanted [expr {$kind eq "hdff" ? $spare_flop_clock : $spare_clock}]
       lassign [source_port $net] port detail
@@ -931,87 +913,9 @@ result spare_ties [expr {[llength $tie_faults] == 0}] \
 result spare_outputs [expr {[llength $open_faults] == 0}] \
   "[llength $open_faults] outputs driving a load, flops' QN to the next scan input aside [lrange $open_faults 0 3]"
 result spare_clocks [expr {[llength $clock_faults] == 0 && $flops > 0}] \
-  "$flops flops, [llength $clock_faults] clocked other than [expr {[info exists spare_clock_gate] ? "by their cluster's gate" : "from their clock port through buffers"}] [lrange $clock_faults 0 3]"
+  "$flops flops, [llength $clock_faults] clocked other than from their clock port through buffers [lrange $clock_faults 0 3]"
 result spare_scan_enable [expr {[llength $enable_faults] == 0}] \
   "[llength $enable_faults] SE pins off the scan_en tree [lrange $enable_faults 0 3] (the scan_enable check counts them too)"
-
-# check each cluster's clock gate
-# Its clock comes from the clock port, its enable from the cluster's low
-# tie and its test enable from scan_en, and its gated clock reaches the
-# cluster's own flops alone. A metal-only change opens it by moving the
-# enable to the high tie.
-if {[info exists spare_clock_gate]} {
-  set gate_faults {}
-  dict for {cluster insts} $spare_clusters {
-    if {![dict exists $spare_gates $cluster]} {
-      lappend gate_faults "$cluster has no gate"
-    }
-  }
-  dict for {cluster gate} $spare_gates {
-    set name [$gate getName]
-    if {![dict exists $spare_clusters $cluster]} {
-      lappend gate_faults "$name stands for no cluster"
-      continue
-    }
-    if {[[$gate getMaster] getName] ne $spare_clock_gate} {
-      lappend gate_faults "$name is a [[$gate getMaster] getName]"
-      continue
-    }
-    set box ""
-    foreach inst [dict get $spare_clusters $cluster] {
-      lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
-      if {$box eq ""} {
-        set box [list $x0 $y0 $x1 $y1]
-      } else {
-        lassign $box bx0 by0 bx1 by1
-        set box [list [expr {min($bx0, $x0)}] [expr {min($by0, $y0)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y1)}]]
-      }
-    }
-    lassign $box bx0 by0 bx1 by1
-    lassign [box_microns [$gate getBBox]] x0 y0 x1 y1
-    if {$x0 < $bx0 || $y0 < $by0 || $x1 > $bx1 || $y1 > $by1} {
-      lappend gate_faults "$name outside its cluster"
-    }
-    lassign [source_port [[$gate findITerm CLK] getNet]] port detail
-    if {$port ne $spare_clock || $detail % 2} {
-      lappend gate_faults "$name/CLK from [expr {$port eq "" ? $detail : "$port with $detail inverters"}]"
-    }
-    set net [[$gate findITerm ENA] getNet]
-    if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_lo"} {
-      lappend gate_faults "$name/ENA on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
-    }
-    lassign [source_port [[$gate findITerm SE] getNet]] port detail
-    if {$port ne "scan_en" || $detail % 2} {
-      lappend gate_faults "$name/SE from [expr {$port eq "" ? $detail : "$port with $detail inverters"}]"
-    }
-    set wanted {}
-    foreach inst [dict get $spare_clusters $cluster] {
-      if {[[$inst getMaster] findMTerm SI] ne "NULL" && [lindex [dict get $spares [$inst getName]] 2] ne "hdff"} {
-        lappend wanted "[$inst getName]/CLK"
-      }
-    }
-    set loads {}
-    set net [[$gate findITerm GCLK] getNet]
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-      }
-      if {[llength [$net getBTerms]] > 0} {
-        lappend loads "a port"
-      }
-    }
-    if {[lsort $loads] ne [lsort $wanted]} {
-      lappend gate_faults "$name/GCLK reaches {$loads}"
-    }
-  }
-  result spare_gates [expr {[llength $gate_faults] == 0 && [dict size $spare_gates] == $grid_points}] \
-    "[dict size $spare_gates] gates ($spare_clock_gate) for $grid_points clusters, [llength $gate_faults] with a wrong cell,\
-    clock, enable, test enable or load [lrange $gate_faults 0 3]"
-} elseif {[dict size $spare_gates] > 0} {
-  result spare_gates 0 "[dict size $spare_gates] clock gates in clusters, and the settings give none"
-}
 
 # every spare flop on a chain of its own clock
 # The chain checks above cover every scan flop, spares included, and this
@@ -1043,12 +947,11 @@ if {[info exists channel_boxes]} {
   }
 }
 set misplaced {}
-set cluster_cells [dict values [dict map {name entry} $spares {lindex $entry 0}]]
-foreach inst [concat $cluster_cells [dict values $spare_gates]] {
-  set box [box_microns [$inst getBBox]]
+dict for {name entry} $spares {
+  set box [box_microns [[lindex $entry 0] getBBox]]
   foreach area $forbidden {
     if {[overlaps $box [lindex $area 1]]} {
-      lappend misplaced "[$inst getName] in [lindex $area 0]"
+      lappend misplaced "$name in [lindex $area 0]"
     }
   }
 }

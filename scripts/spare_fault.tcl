@@ -52,10 +52,9 @@ if {$fault eq "places"} {
   set iterm [[$block findInst spare_c02_inv_1] findITerm A]
   rewire $iterm $net
 
-  # clock a spare flop behind a clock gate of the logic and take another off
-  # scan_en
+  # clock a spare flop behind a clock gate and take another off scan_en
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       set gated [[$inst findITerm GCLK] getNet]
       break
     }
@@ -82,19 +81,8 @@ if {$fault eq "places"} {
       odb::dbInst_destroy $inst
     }
   }
-} elseif {$fault eq "gates"} {
-
-  # open one cluster's gate as a metal-only change would
-  rewire [[$block findInst spare_c02_gate] findITerm ENA] [$block findNet spare_c02_hi]
-
-  # clock a spare flop from ahead of its gate
-  set gate [$block findInst spare_c04_gate]
-  rewire [[$block findInst spare_c04_dff_0] findITerm CLK] [[$gate findITerm CLK] getNet]
-
-  # tie a gate's test enable low, which would stop its flops shifting
-  rewire [[$block findInst spare_c06_gate] findITerm SE] [$block findNet spare_c06_lo]
 } else {
-  error "fault: no fault mode $fault, only places, wiring and gates"
+  error "fault: no fault mode $fault, only places and wiring"
 }
 
 write_db $::env(FAULT_OUT)

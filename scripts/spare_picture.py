@@ -69,7 +69,7 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, tall = tall, width
         if name.startswith("spare_"):
-            clusters.setdefault(name.split("_")[1], []).append((x, y, width, tall, name.endswith("_gate")))
+            clusters.setdefault(name.split("_")[1], []).append((x, y, width, tall))
         elif master.startswith(("FILLER", "TAPCELL")):
             continue
         elif tall > 1.0:
@@ -85,24 +85,22 @@ def main():
 
     font = ImageFont.load_default()
     for cluster, cells in sorted(clusters.items()):
-        x0 = min(x for x, _, _, _, _ in cells)
-        y0 = min(y for _, y, _, _, _ in cells)
-        x1 = max(x + width for x, _, width, _, _ in cells)
-        y1 = max(y + tall for _, y, _, tall, _ in cells)
+        x0 = min(x for x, _, _, _ in cells)
+        y0 = min(y for _, y, _, _ in cells)
+        x1 = max(x + width for x, _, width, _ in cells)
+        y1 = max(y + tall for _, y, _, tall in cells)
         centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
         ring = box(centre_x - arguments.radius, centre_y - arguments.radius, 2 * arguments.radius, 2 * arguments.radius)
         draw.ellipse(ring, outline=(230, 120, 0))
-        for x, y, width, tall, gate in cells:
-            draw.rectangle(box(x, y, width, tall), fill=(0, 70, 220) if gate else (220, 0, 0))
+        for x, y, width, tall in cells:
+            draw.rectangle(box(x, y, width, tall), fill=(220, 0, 0))
         left, _, _, bottom = box(x1, y0, 0, 0)
         draw.text((left + 3, bottom - 12), cluster, fill=(180, 0, 0), font=font)
     draw.rectangle(box(die[0], die[1], die[2] - die[0], die[3] - die[1]), outline="black")
-    gates = sum(gate for cells in clusters.values() for _, _, _, _, gate in cells)
-    title = arguments.title + ("; the spare flops' clock gates in blue" if gates else "")
-    draw.text((margin, 10), title, fill="black", font=font)
+    draw.text((margin, 10), arguments.title, fill="black", font=font)
     image.quantize(64).save(arguments.out, optimize=True)
-    count = sum(len(cells) for cells in clusters.values()) - gates
-    print(f"spare-picture: {count} spare cells and {gates} clock gates in {len(clusters)} clusters, wrote {arguments.out}")
+    count = sum(len(cells) for cells in clusters.values())
+    print(f"spare-picture: {count} spare cells in {len(clusters)} clusters, wrote {arguments.out}")
     return 0
 
 

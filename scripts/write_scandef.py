@@ -95,8 +95,6 @@ class Cell:
         self.clocked_on = None
         self.gate_clock = None
         self.gate_output = None
-        self.gate_enable = None
-        self.gate_test = None
         self.kind = None
 
     def pin_direction(self, pin):
@@ -211,10 +209,6 @@ def read_liberty(paths, wanted):
                         cell.gate_clock = pin
                     elif key == "clock_gate_out_pin" and value == "true":
                         cell.gate_output = pin
-                    elif key == "clock_gate_enable_pin" and value == "true":
-                        cell.gate_enable = pin
-                    elif key == "clock_gate_test_pin" and value == "true":
-                        cell.gate_test = pin
                 elif group == "bus" and key == "direction":
                     cell.bus_direction[names[0]] = value
                 elif group == "ff" and key == "next_state":

@@ -11,7 +11,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import write_scandef as scandef  # noqa: E402
 
-SPARE_NAME = re.compile(r"spare_(c\d+)_(?:tie(lo|hi)|(gate)|([a-z0-9]+)_\d+)$")
+SPARE_NAME = re.compile(r"spare_(c\d+)_(?:tie(lo|hi)|([a-z0-9]+)_\d+)$")
 PLACEMENTS = ("PLACED", "FIXED", "COVER")
 
 
@@ -84,48 +84,14 @@ def tie_level(cell):
     return outputs[0], int(cell.function[outputs[0]])
 
 
-def gate_line(tracer, name, cell, cluster, place):
-    """Clock gate of a cluster's flops, which must stand closed on the cluster's low tie."""
-    layout, cells = tracer.layout, tracer.cells
-    if cell.kind != "clock gate" or not cell.gate_enable or not cell.gate_test:
-        fail(f"{name} is a {cell.name}, which is no clock gate with an enable and a test enable")
-    clock = layout.pin_net.get((name, cell.gate_clock)) or fail(f"the clock pin of {name} is open")
-    enable = layout.pin_net.get((name, cell.gate_enable)) or fail(f"the enable of {name} is open")
-    test = layout.pin_net.get((name, cell.gate_test)) or fail(f"the test enable of {name} is open")
-    gated = layout.pin_net.get((name, cell.gate_output)) or fail(f"the gated clock of {name} is open")
-    ties = [component for component, _ in layout.net_pins[enable]
-            if component and re.fullmatch(rf"spare_{cluster}_tielo", component)]
-    if not ties:
-        fail(f"the enable of {name} is on {enable}, not on the low tie of {cluster}")
-    flops = []
-    for component, pin in layout.net_pins[gated]:
-        if component == name:
-            continue
-        found = SPARE_NAME.match(component or "")
-        master = cells.get(layout.master.get(component))
-        if not found or found.group(1) != cluster or master is None or master.kind != "flop" or pin != master.clock_pin:
-            fail(f"the gated clock of {name} reaches {component or 'PIN'}/{pin}")
-        flops.append(component)
-    if not flops:
-        fail(f"the gated clock of {name} reaches no flop")
-    clock_port, falling = tracer.clock(clock)
-    test_port, inverted = tracer.clock(test)
-    if falling or inverted or test_port != "scan_en":
-        fail(f"{name} takes {'the inverse of ' if falling else ''}{clock_port} and a test enable from "
-             f"{'the inverse of ' if inverted else ''}{test_port}")
-    return f"gate {name} {cell.name} {cluster} {place} {clock_port} {enable} {test_port} {','.join(sorted(flops))}"
-
-
 def header(layout, reference):
     return [
         f"# Spare cells of {layout.design}, written by scripts/write_spare_map.py from {layout.path}",
         "#",
-        "# A line \"cell\" gives each spare cell, a line \"gate\" the clock gate of a cluster's",
-        "# flip-flops, and a line \"tie\" each tie net of a cluster. Columns are separated by",
-        "# spaces, and a column that does not apply holds \"-\".",
+        "# A line \"cell\" gives each spare cell, and a line \"tie\" each tie net of a cluster.",
+        "# Columns are separated by spaces, and a column that does not apply holds \"-\".",
         "#",
         "#   cell instance master kind cluster x y orientation clock chain position",
-        "#   gate instance master cluster x y orientation clock enable test_enable flops",
         "#   tie net tie_cell level loads",
         "#",
         "# x and y are the cell's origin in um, and the orientation is DEF's (N, S, FN, FS).",
@@ -136,15 +102,7 @@ def header(layout, reference):
         "# commas. Every input of a spare is on a tie net of its own cluster, except a",
         "# flip-flop's CLK, SE and SI, and every output is open except a flip-flop's QN,",
         "# which drives the next scan input of its chain.",
-        "#",
-        "# Where a cluster has a gate, its flip-flops take their clock through it. The gate's",
-        "# enable is on the cluster's low tie and its test enable on scan_en, so the flops",
-        "# shift with the chains and hold their value in functional operation. A metal-only",
-        "# change opens the gate by moving its enable from the low tie to the high tie of",
-        "# the cluster, and the flops are then clocked every cycle. The gate is no spare.",
-        "# The clock and test enable columns give the ports behind the gate's pins, the",
-        "# enable column its net, and the flops are separated by commas.",
-        f"# Every spare and gate that {reference} lists is present.",
+        f"# Every spare that {reference} lists is present.",
         "",
     ]
 
@@ -166,7 +124,7 @@ def main():
         print(f"spares: reading {path}")
         block_layouts.append(scandef.Layout(path))
     reference = read_reference(arguments.placed)
-    print(f"spares: {len(layout.places)} spares and gates in the layout, {len(reference)} in {arguments.placed}")
+    print(f"spares: {len(layout.places)} spares in the layout, {len(reference)} in {arguments.placed}")
 
     # every listed spare is still there
     missing = [name for name in reference if name not in layout.places]
@@ -175,7 +133,6 @@ def main():
 
     # trace the chains for the flops' positions
     cells, blocks, chains = scandef.trace_levels(layout, block_layouts, arguments.liberty)
-    tracer = scandef.Tracer(layout, cells, blocks)
     position = {}
     for chain in chains:
         count = 0
@@ -194,20 +151,17 @@ def main():
             fail(f"cannot read the spare's name {name}")
         names[name] = (found.group(1), index)
     cell_lines = []
-    gate_lines = []
     tie_lines = []
     clusters = set()
     flops = 0
     for name in sorted(names, key=names.get):
-        cluster, level, gate, kind = SPARE_NAME.match(name).groups()
+        cluster, level, kind = SPARE_NAME.match(name).groups()
         clusters.add(cluster)
         master = layout.master[name]
         cell = cells.get(master) or fail(f"no Liberty gives the pins of {master} ({name})")
         x, y, orient = layout.places[name]
         place = f"{x / layout.units:.3f} {y / layout.units:.3f} {orient}"
-        if gate:
-            gate_lines.append(gate_line(tracer, name, cell, cluster, place))
-        elif level:
+        if level:
             tie = tie_level(cell) or fail(f"{name} is a {master}, which is no tie cell")
             pin, value = tie
             net = layout.pin_net.get((name, pin)) or fail(f"the output {pin} of {name} is open")
@@ -227,10 +181,9 @@ def main():
             cell_lines.append(f"cell {name} {master} {kind} {cluster} {place} - - -")
 
     with open(arguments.out, "w") as out:
-        sections = cell_lines + [""] + (gate_lines + [""] if gate_lines else []) + tie_lines
-        out.write("\n".join(header(layout, arguments.placed) + sections) + "\n")
+        out.write("\n".join(header(layout, arguments.placed) + cell_lines + [""] + tie_lines) + "\n")
     print(f"spares: wrote {arguments.out}, {len(cell_lines)} spares in {len(clusters)} clusters, "
-          f"{flops} flops on chains, {len(gate_lines)} clock gates, {len(tie_lines)} tie nets")
+          f"{flops} flops on chains, {len(tie_lines)} tie nets")
 
 
 if __name__ == "__main__":

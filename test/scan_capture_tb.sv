@@ -243,8 +243,6 @@ module scan_capture_tb;
   int capture_checked = 0;
   int capture_wrong = 0;
   int capture_unknown = 0;
-  int held_checked = 0;
-  int held_wrong = 0;
   int samples_checked = 0;
   int samples_wrong = 0;
   int output_unknown = 0;
@@ -405,28 +403,14 @@ module scan_capture_tb;
 
   // compare the second run's captured state with the unloaded bits
   // A flop whose capture differs from what a shift would have left in it
-  // shows a stuck SE pin, so those are counted too. A flop behind a clock
-  // gate whose enable is on a low tie takes no capture edge while scan_en is
-  // 0, so it must still hold what was loaded into it, and it shows no stuck
-  // SE pin.
+  // shows a stuck SE pin, so those are counted too.
   task automatic check_capture(int pattern);
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int position = 0; position < chain_length[chain]; position++) begin
         automatic int index = chain_first[chain] + position;
         automatic logic shifted = (position == 0) ? flop_inverted[index] :
                                   load_state[index - 1] ^ flop_inverted[index - 1] ^ flop_inverted[index];
-        if (flop_held[index]) begin
-          if ($isunknown(load_state[index]) || flop_state[index] !== load_state[index]) begin
-            if (held_wrong < 10) begin
-              $display("capture: FAIL %s, behind a closed clock gate, holds %b after the capture of pattern %0d, loaded as %b",
-                       flop_path(index), flop_state[index], pattern, load_state[index]);
-            end
-            held_wrong++;
-          end
-          held_checked++;
-        end else if (!$isunknown(shifted) && flop_state[index] !== shifted) begin
-          revealed[index] = 1'b1;
-        end
+        if (!$isunknown(shifted) && flop_state[index] !== shifted) revealed[index] = 1'b1;
       end
     end
     for (int index = 0; index < SCAN_FLOPS; index++) begin
@@ -560,23 +544,17 @@ module scan_capture_tb;
       $display("capture: FAIL, (c) %0d of %0d output samples differ", samples_wrong, samples_checked);
       failed = 1'b1;
     end
-    if (held_wrong != 0 || held_checked != PATTERNS * HELD) begin
-      $display("capture: FAIL, (d) %0d of %0d states of flops behind a closed clock gate differ from what was loaded", held_wrong,
-               held_checked);
-      failed = 1'b1;
-    end
     if (failed) begin
       $fatal(1, "capture: FAIL");
     end
     for (int index = 0; index < SCAN_FLOPS; index++) begin
       if (revealed[index]) revealing++;
     end
-    $display("capture: PASS, %0d patterns: (a) %0d of %0d scan flops loaded as shifted in, (b) %0d of %0d unloaded bits equal to the second run (%0d unknown in both), (c) %0d of %0d samples of %0d outputs equal (%0d unknown bits), (d) %0d of %0d states of flops behind a closed clock gate held as loaded",
+    $display("capture: PASS, %0d patterns: (a) %0d of %0d scan flops loaded as shifted in, (b) %0d of %0d unloaded bits equal to the second run (%0d unknown in both), (c) %0d of %0d samples of %0d outputs equal (%0d unknown bits)",
              PATTERNS, load_checked - load_wrong - load_unknown, load_checked, capture_checked - capture_wrong, capture_checked,
-             capture_unknown, samples_checked - samples_wrong, samples_checked, OUTPUT_BITS, output_unknown,
-             held_checked - held_wrong, held_checked);
-    $display("capture: %0d of %0d scan flops with a capture edge captured other than a shift in at least one pattern, so a stuck SE pin shows there",
-             revealing, SCAN_FLOPS - HELD);
+             capture_unknown, samples_checked - samples_wrong, samples_checked, OUTPUT_BITS, output_unknown);
+    $display("capture: %0d of %0d scan flops captured other than a shift in at least one pattern, so a stuck SE pin shows there",
+             revealing, SCAN_FLOPS);
   endtask
 `endif
 
@@ -596,8 +574,8 @@ module scan_capture_tb;
       $fatal(1, "capture: %0d functional inputs, the patterns give %0d", FUNCTIONAL_BITS, INPUT_BITS);
     end
     second_run = (run == "capture");
-    $display("capture: %s run, %0d patterns (seed %0d), %0d scan flops on %0d chains of up to %0d (%0d behind a closed clock gate), %0d other flops, %0d SRAMs, %0d clock gates",
-             run, PATTERNS, SEED, SCAN_FLOPS, CHAINS, LONGEST, HELD, FLOPS - SCAN_FLOPS, SRAMS, GATES);
+    $display("capture: %s run, %0d patterns (seed %0d), %0d scan flops on %0d chains of up to %0d, %0d other flops, %0d SRAMs, %0d clock gates",
+             run, PATTERNS, SEED, SCAN_FLOPS, CHAINS, LONGEST, FLOPS - SCAN_FLOPS, SRAMS, GATES);
 `ifdef CAPTURE_SECOND_RUN
     second_run_patterns();
 `else

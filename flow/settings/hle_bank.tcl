@@ -85,11 +85,6 @@ set spare_cells {
   buf   BUFx4_ASAP7_75t_L   1 lo
 }
 set spare_clock clk
-# The two flops of a cluster are clocked through a clock gate of the
-# cluster's own, its enable on the low tie and its test enable on scan_en.
-# ICGx1 is the kit's smallest gate, with the clock pin of the larger ones,
-# and it drives only the two clock pins beside it.
-set spare_clock_gate ICGx1_ASAP7_75t_L
 # The clusters stand on a grid of 3 by 4 over the rows east of the SRAMs,
 # from the SRAMs' halo to half a micron short of the core's east edge (x and
 # y in um).

@@ -415,11 +415,6 @@ the same capture pulses with the same inputs. A fault anywhere between the
      - The primary outputs of both runs are equal at every 1 ns sample from
        the fall of ``scan_en`` to its rise. The scan outputs are compared
        through (b).
-   * - (d)
-     - Every spare flip-flop whose cluster has a clock gate holds, after the
-       second run's capture pulses, the state that the first run loaded
-       into it, because its gate's enable is on the low tie and ``scan_en``
-       is 0.
 
 The partition runs eight patterns and the top four: all zeros and all ones
 at ``scan_in``, and random patterns drawn from seed 1 for the rest. The
@@ -465,12 +460,6 @@ fault fails (b) with 2 of 11,908 bits, and the top's is
 ``u_passthru.pt_out_data[86]$_DFF_P_``, which fails (b) with 3 of 76,364
 bits and (c) with 36 of 84 samples, since that flip-flop drives an output.
 Both copies pass the scan shift simulation.
-
-``make capture-gate-fault`` shows (d) at work. It copies the partition's
-netlist with the enable of the first spare cluster's clock gate moved to the
-cluster's high tie, and passes only when the scan shift simulation passes on
-the copy and the capture test fails on (d). The two flops behind that gate
-then capture their tied D instead of holding what was loaded.
 
 The forces that set the second run's state are compiled into the second run
 only, because a force on a net inside the flip-flop model slows the whole
@@ -684,8 +673,7 @@ AO22 with one of the inverters makes one.
    * - ``dff``
      - ``SDFHx1_ASAP7_75t_L``
      - 2
-     - D low, CLK on the cluster's clock gate in the partition and on
-       ``clk`` at the top, SE on ``scan_en``, SI on a scan chain
+     - D low, CLK on ``clk``, SE on ``scan_en``, SI on a scan chain
    * - ``nand2``
      - ``NAND2x1_ASAP7_75t_L``
      - 2
@@ -726,11 +714,6 @@ AO22 with one of the inverters makes one.
      - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
      - 1 each
      - none. They drive the cluster's nets ``spare_cNN_lo`` and ``spare_cNN_hi``.
-   * - ``gate`` (partition only, no spare)
-     - ``ICGx1_ASAP7_75t_L``
-     - 1
-     - CLK on ``clk``, ENA on ``spare_cNN_lo``, SE on ``scan_en``. GCLK
-       clocks the cluster's two flops.
 
 At the top, the two clusters nearest the AHB-Lite slave's flops contain two
 more flops each, of kind ``hdff``, clocked by ``hclk``. A cluster is named
@@ -740,16 +723,12 @@ of its own, 78 of them flops. Releases 2.0 and 2.1 use none of them, so all 1,36
 spares of the block are free.
 
 Every input of a spare is on a tie net of its own cluster, except a flop's
-CLK, SE and SI. At the top a flop's CLK is a leaf of its clock's tree with no
-clock gate ahead of it, so a flop that you use is clocked whenever its clock
-runs. In the partition the cluster's clock gate stands ahead of both flops.
-Its enable is on the low tie, so the flops take no clock in functional
-operation, and ``scan_en`` opens it, so they shift. Every output is open,
-except a flop's QN, which drives the next scan input of its chain. The spare
-flops are therefore already on the scan chains of the ScanDEF files and take
-part in the scan shift. In a capture the partition's spare flops keep the
-bits shifted into them. Every spare and gate is FIXED in the DEF and marked
-dont-touch in the database.
+CLK, SE and SI. A flop's CLK is a leaf of its clock's tree with no clock gate
+ahead of it, so a flop that you use is clocked whenever its clock runs. Every
+output is open, except a flop's QN, which drives the next scan input of its
+chain. The spare flops are therefore already on the scan chains of the
+ScanDEF files and take part in the scan shift. Every spare is FIXED in the
+DEF and marked dont-touch in the database.
 
 Spare map
 ~~~~~~~~~
@@ -771,10 +750,6 @@ holds ``-``.
      - instance, cell, kind, cluster, x and y of the origin in um,
        orientation (DEF's N, S, FN or FS), then for a flop its clock port,
        chain (as named in the ScanDEF file) and position in that chain
-   * - ``gate``
-     - instance, cell, cluster, x and y of the origin in um, orientation,
-       the clock port, the enable's net, the test enable's port, and the
-       flops that it clocks separated by commas (partition only)
    * - ``tie``
      - net, tie cell, level (0 or 1), and the net's loads as
        ``instance/pin`` separated by commas
@@ -784,13 +759,11 @@ flop being 1, and a partition's chain inside a chain of the top counts as its
 number of flops. For example::
 
    cell spare_c00_dff_0 SDFHx1_ASAP7_75t_L dff c00 92.718 10.800 N clk chain0 557
-   gate spare_c00_gate ICGx1_ASAP7_75t_L c00 92.502 10.800 N clk spare_c00_lo scan_en spare_c00_dff_0,spare_c00_dff_1
    tie spare_c00_lo spare_c00_tielo 0 spare_c00_dff_0/D,spare_c00_dff_1/D,...
 
-``make handoff`` writes both maps and fails if a spare or gate that the place
-stage listed is missing from the final layout, if a spare flop is on no
-chain, if a gate's enable is off its cluster's low tie or its clock reaches
-other cells, or if a line of the DEF or of the list cannot be read.
+``make handoff`` writes both maps and fails if a spare that the place stage
+listed is missing from the final layout, if a spare flop is on no chain, or
+if a line of the DEF or of the list cannot be read.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -799,18 +772,11 @@ A metal-only change connects spares into the logic and leaves every cell,
 filler and tap where it is, so the base layers of the block stay as they are.
 To use a spare, take its inputs off the tie net, connect them and its output
 to the logic, and route the new connections. A flop's CLK, SE and SI stay as
-they are. To use a spare flop of the partition, also move the ENA pin of its
-cluster's gate from ``spare_cNN_lo`` to ``spare_cNN_hi``, which opens the
-gate, so that both flops of the cluster are clocked in every cycle. The
-gate's CLK, SE and GCLK stay as they are. The released timing leaves those
-flops unclocked, so the change must time their paths itself. Choose spares
-from the map, nearest to the logic that you change.
+they are. Choose spares from the map, nearest to the logic that you change.
 
 As released, the floorplan check requires every spare's inputs on its
-cluster's ties and its outputs open, but for a flop's QN on its chain, every
-gate's enable on its cluster's low tie, and the spare map has no record of
-use. The scan capture test likewise expects the partition's spare flops to
-hold in a capture. A change that uses spares must
+cluster's ties and its outputs open, but for a flop's QN on its chain, and
+the spare map has no record of use. A change that uses spares must
 therefore give the check its list of used spares and their pins, and the map
 a record of each, as release 1.3's change did.
 

@@ -537,9 +537,7 @@ internal energy each.
 Clock gates are integrated clock-gating cells behind the ``hle_icg``
 wrapper. They gate the stash entries, the wide pipeline registers that are
 loaded only with a valid request, and the AHB hold registers. The pass-through
-registers are never gated. From release 2.2 the layout adds one more gate to
-each of the partition's spare clusters, whose enable is tied low (section
-Spare cells).
+registers are never gated.
 
 Power
 -----
@@ -794,10 +792,13 @@ by about 0.02 mW.
        (``write_row``, behind a clock gate of its own) now drives them and
        changes only at an edge that starts a write.
    * - Spare flip-flops
-     - Each spare cluster's two flip-flops take their clock through a
+     - Each spare cluster's two flip-flops would take their clock through a
        clock gate of the cluster's own, whose enable is tied low and whose
-       test enable is ``scan_en``. In the ``func`` mode their clock is
-       stopped, and while ``scan_en`` is 1 they shift with their chains.
+       test enable is ``scan_en``. This lever was tried and dropped:
+       sign-off's timer takes a gate whose enable is tied low as closed in
+       every mode, so the scan hops out of the gated flops are timed in no
+       mode, and the gates saved at most 0.010 mW (runs/, release 2.2
+       trials). The spare flip-flops keep release 2.1's ungated clock.
    * - Compare cells
      - The partition's repairs may use the kit's XOR2xp5 and XNOR2xp5,
        which take less energy a transition than the x1 and x2 cells, in the
@@ -1045,8 +1046,7 @@ cluster holds 16 LVT cells of the kit:
      - ``SDFHx1_ASAP7_75t_L``
      - 2
      - D low
-     - An added or retimed register, scanned like the others. In the
-       partition it is clocked through the cluster's clock gate
+     - An added or retimed register, scanned like the others
    * - ``nand2``
      - ``NAND2x1_ASAP7_75t_L``
      - 2
@@ -1103,58 +1103,13 @@ that a change cuts one wire from a tie. Each tie then drives 12 to 14 pins,
 within the fanout limit of 24. Outputs stay open, but for the flip-flops'
 QN, which carry the scan chains.
 
-The spare flip-flops sit on the scan chains with their SE on ``scan_en``.
-At the top they are clocked by the ungated clock of their domain, taken
-from the clock port ahead of the tree, so the tree builder treats them as
-ordinary sinks. There the two clusters nearest the AHB-Lite slave's
+The spare flip-flops are clocked by the ungated clock of their domain,
+taken from the clock port ahead of the tree, so the tree builder treats
+them as ordinary sinks, and they sit on the scan chains with their SE on
+``scan_en``. At the top the two clusters nearest the AHB-Lite slave's
 flip-flops hold two more flip-flops each (kind ``hdff``), clocked by
 ``hclk`` and on its chain 16. The chains stay 4 in the partition and 17 at
 the top, balanced and ordered by the rule of the scan section.
-
-From release 2.2 each of the partition's clusters also holds a clock gate,
-``spare_cNN_gate``, which clocks the cluster's two flip-flops. It is no
-spare, so a cluster still holds 16 spares and the partition 192. The gate
-is an ``ICGx1_ASAP7_75t_L``, the kit's smallest. Its clock pin has the
-capacitance of the larger gates', and its output drives only the two clock
-pins beside it.
-
-.. list-table:: Pins of a spare cluster's clock gate
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - Pin
-     - Net
-     - Effect
-   * - ``CLK``
-     - ``clk``, a leaf of the tree
-     -
-   * - ``ENA``
-     - ``spare_cNN_lo``
-     - The gate is closed in the ``func`` mode
-   * - ``SE``
-     - ``scan_en``
-     - The gate passes the clock while ``scan_en`` is 1, so the
-       flip-flops shift with their chains
-   * - ``GCLK``
-     - ``spare_cNN_gclk``
-     - Clock pins of ``spare_cNN_dff_0`` and ``spare_cNN_dff_1``
-
-The closed gates save the clock power of 24 flip-flops, 1.5 uW each in
-release 2.1's clean sign-off run, for 0.47 uW a gate. A metal-only change
-that uses a spare flip-flop opens its cluster's gate by moving ``ENA`` from
-``spare_cNN_lo`` to ``spare_cNN_hi``, and both flip-flops of the cluster are
-then clocked in every cycle. In a capture (``scan_en`` at 0) the gated
-flip-flops keep what was shifted into them.
-
-With its enable at 0 a gate stops its flip-flops' clock in the ``func``
-mode, so the timer leaves them and the scan hops out of them unclocked
-there, as intended. The sign-off's timer also takes a gate whose enable is
-held at 0 as closed whatever its test enable, so it times those hops in no
-mode, and its ``constrained`` check fails on the scan inputs that they reach
-(runs/, release 2.2 trials). The flow's own timer passes the clock in the
-``shift`` mode and repairs their hold there, and the scan shift simulation
-shifts through them. No chain ends on a gated flip-flop, so every scan
-output stays timed.
 
 The clusters stand at the centres of a grid of equal cells over the rows
 where the level's logic stands:
@@ -1192,26 +1147,16 @@ band, in an SRAM's halo or in a partition's keep-out.
 
 The spares are added after global placement and ahead of the scan stitching,
 legalized with the other cells and then held FIRM, so no later legalization
-moves them. The spare gates, the tie cells and the tie nets are dont-touch from the
+moves them. The gates, the tie cells and the tie nets are dont-touch from the
 start, so no repair sizes, buffers or removes them. A dont-touch flip-flop
 stops the tree builder, which reconnects every clock pin, so the spare
 flip-flops are dont-touch except while the tree is built and the chains are
-stitched again. The partition's clock gates and their gated nets are freed
-with them. While the tree is built and the chains are stitched again, the
-gated flip-flops hang on the clock in place of their gate, so the tree
-builder treats them as ordinary sinks, and each gate is then hung on the
-leaf of its first flip-flop with the flip-flops behind it again. Given the
-gates as sinks, the tree builder put them on small leaves of their own and
-the tree drew 0.035 mW more (trial 1 of runs/, release 2.2 trials). The
-flow's dont-use list also bars every scan flip-flop size from the repairs.
-The floorplan check counts the spares by kind on the placed and on the final
-layout, compares each spare and clock gate with the place that the place
-stage listed, and measures the largest distance from a logic cell to the
-nearest cluster's centre. It also requires every spare's inputs on its
-cluster's ties and its outputs open, but for the flip-flops' QN on the
-chains, and in the partition each cluster's gate wired as the table above
-gives, inside its cluster, with the cluster's flip-flops clocked by it
-alone.
+stitched again. The flow's dont-use list also bars every scan flip-flop size
+from the repairs. The floorplan check counts the spares by kind on the placed
+and on the final layout, compares each with the place that the place stage
+listed, and measures the largest distance from a logic cell to the nearest
+cluster's centre. It also requires every spare's inputs on its cluster's ties
+and its outputs open, but for the flip-flops' QN on the chains.
 
 RTL freeze
 ~~~~~~~~~~

@@ -194,7 +194,7 @@ only.
 | `make flat-fault`, `make sram-paths-fault`, `make probe-fields-fault`, `make activity-fault` | Show the flat timing bar, the SRAM path floors, the probe-field proof and the activity's match check failing on a bad input |
 | `make sram-paths`, `make bus-layers` | The worst paths from and to the SRAMs of each level, and the bus's crossing wires by layer |
 | `make scan-capture` | The scan capture test of both levels' final netlists (see the integration notes) |
-| `make capture-fault`, `make capture-gate-fault`, `make spare-fault`, `make pin-fault` | Show the capture test (on a stuck scan enable and on an opened spare clock gate), the spare checks and the pin check failing on a faulty copy of a final netlist or layout |
+| `make capture-fault`, `make spare-fault`, `make pin-fault` | Show the capture test, the spare checks and the pin check failing on a faulty copy of a final netlist or layout |
 | `make spare-pictures` | The pictures of each level with its spare clusters marked |
 | `make ir-maps` | The drop maps of both rails at both levels from the last whole runs |
 | `make handoff` | The views for chip integration, with the ScanDEF chain descriptions checked against the chain tracer and the spare maps (see the integration notes) |

@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and
 again when the mover's algorithm, the key-0 rule, the map clear and the AHB row
-protocol changed. The stash mark ECO and the 1.2 GHz grade had reviews of
-their own. Each row gives the failing case that was shown, its
-severity, the fix, and the test or run that covers it. Bench runs are named by
+protocol changed. The stash mark ECO, the 1.2 GHz grade and the power work of
+releases 2.1 and 2.2 had reviews of their own. Each row gives the failing
+case that was shown, its severity, the fix, and the test or run that covers
+it. Bench runs are named by
 their plusargs (``+test=NAME``). The cases ``stale``, ``read_hold``,
 ``reset_release``, ``reset_update``, ``crossing_clk`` and ``crossing_both``
 also run inside ``updates``, ``reset_hclk``, ``reset_clk`` and
@@ -699,3 +700,154 @@ complement of its data (P11 to P13).
        says inverter or buffer, and counts the saving without the driven
        nets.
      - The plan's section Power recovery at 1.2 GHz.
+
+Review of release 2.2, the partition's SRAM nets
+------------------------------------------------
+
+The plan's section The partition's SRAM nets (release 2.2) was reviewed
+against the requirements and release 2.1's routed partition with its
+activity before the levers were estimated (Q1 to Q3). The changed plan was
+then read against the requirements alone by a reviewer who had no part in
+it (Q4 to Q9), and again by another once the idle registers and the stash's
+compare cells were added to the levers (Q10 to Q13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - All 512 read data nets drive the victim multiplexer, whose select
+       sits on table 0 slot 1 about 86% of the time. With the SRAMs in
+       facing pairs, 128 multiplexer nets would cross 56 um between two
+       logic columns at about 14 fF each, so the floorplan's 0.16 mW falls
+       to about 0.07 mW, and a west-facing SRAM in R0 puts bit k at the
+       mirrored height.
+     - high
+     - The read data floorplan is not a lever of this release. A later one
+       counts every net between the columns, places west-facing SRAMs in
+       MX and holds the victim select on lookups.
+     - The lever estimates record of release 2.2 (runs/), which gives the
+       victim multiplexer's nets and the reason the floorplan was left.
+   * - Q2
+     - The SRAM model drives ``rd_out`` to X in every clock without
+       ``ce_in``, and the two-state workload run makes it 0. In
+       ``u_table0_slot0`` 1,972 enabled clocks give 159,290 read data
+       transitions, so 78 to 81% of the 0.293 mW is the return to 0, and a
+       change to when an SRAM sees ``ce_in`` could move the figure by up to
+       0.23 mW with no power saved.
+     - medium
+     - The plan marks the read data figure as an estimate resting on the
+       model's idle output. The levers are those that save power in the
+       hardware, the chip enables keep release 2.1's clocks, and every
+       saving is also given with ``rd_out`` held while ``ce_in`` is low.
+     - The lever estimates record (read data 0.293 mW, 0.063 mW with
+       ``rd_out`` held, from a workload run on a scratch copy of the model);
+       ``make sram-enables`` on the release's RTL.
+   * - Q3
+     - Release 2.1's trial 9 used BUFx4 SRAM clock buffers and failed the
+       SRAM path floors at 261.4 and 137.3 ps with 101 ps of clock slew, so
+       release 2.0's 0.024 mW for them is not there to count.
+     - low
+     - At most BUFx8 is counted (about 0.012 mW), measured together with the
+       x0.5 compare cells, which spend the same margin on the same path.
+     - ``make sram-paths`` on the estimate's swaps (291.7 and 191.8 ps with
+       both) and on the release's partition.
+   * - Q4
+     - A WRITE of key K is followed by a reset. If ``write_row`` loaded zero
+       only from the clear's own state, the clear's first write of row 0
+       would take K; if it loaded zero at every reset edge without a write
+       behind it, the write data would change without a write.
+     - high
+     - The clear writes row 0 in every clock while ``rst`` is held, so
+       ``write_row`` loads zero at every edge with ``rst`` high, and each
+       such edge starts a write. The plan says when the clear starts.
+     - ``make write-data-proof`` from reset; ``make write-data-fault`` with
+       a copy without the load at reset; the ``reset_both`` and
+       ``reset_clk`` runs with both assertions.
+   * - Q5
+     - The plan gave no figure for any lever, and the write data's saving
+       ranged from 0.09 to 0.19 mW with the supply and the command
+       register's loading left open.
+     - medium
+     - Each lever is estimated on release 2.1's final partition at TT
+       (0.7 V) before it is built, with the workload's rates.
+     - The lever estimates record: 0.1611 mW for the chosen set.
+   * - Q6
+     - "The SRAMs' clocks keep release 2.1's timing exactly" cannot hold
+       with smaller SRAM clock buffers and a rebuilt tree, and the SRAM
+       path floors bound only the worst slack.
+     - medium
+     - The plan claims the same clocks of the chip enables and ungated SRAM
+       clocks, and gives the floors in ps with their reference release;
+       hold at the SRAM pins is sign-off's at FF.
+     - ``make sram-enables``; ``make sram-paths``; sign-off's hold at FF.
+   * - Q7
+     - A clock gate in each spare cluster breaks the spare rules: its pins
+       are neither tied nor open, the count of 16 cells a cluster changes,
+       a dont-touch gate would stop the tree builder, and a metal-only
+       change that takes a spare flip-flop must open the gate as well.
+     - medium
+     - The lever was built with the gate in each cluster, the spare checks,
+       the spare map and a step for the metal-only change, and then
+       dropped: sign-off's timer takes a gate whose enable is tied low as
+       closed in every mode and left the 9 scan inputs behind the gated
+       flops unconstrained, and the gates saved at most 0.010 mW. The
+       spares keep release 2.1's ungated clock, cells and checks.
+     - Trials 1 to 1c, A and B of release 2.2 (runs/, release 2.2 trials)
+       with sign-off's constrained check; the floorplan and spare checks
+       of the release run.
+   * - Q8
+     - A bounded proof shallower than the 256 clocks of the clear would pass
+       the PLACE fault copy, the masked write data hide the data between
+       writes, and the first assertion was never shown failing.
+     - medium
+     - The proof is the equivalence checker's unbounded sequential proof,
+       an undecided proof fails, and the assertions cover the data between
+       writes. The fault copies fail the proof and the testbench.
+     - ``make write-data-proof`` and ``make write-data-fault``.
+   * - Q9
+     - The sections Partition interface, Power recovery at 1.2 GHz, Spare
+       cells and RTL freeze still described release 2.1.
+     - low
+     - Each names the release 2.2 change.
+     - The plan.
+   * - Q10
+     - ``write_row`` has no counterpart in release 2.1. From a start state
+       whose command register holds a SWAP and whose ``write_row`` differs
+       from its row, release 2.2 writes one row and compares another, so a
+       proof from any start state cannot end equal.
+     - high
+     - Both sides of the proof start from the state after a clock with
+       ``rst`` high.
+     - ``make write-data-proof``.
+   * - Q11
+     - The stash's match register, gated by a probe or a held match, has no
+       ``rst`` in its enable, so in a four-state run it stays X after reset,
+       where release 2.1 cleared it.
+     - medium
+     - The enable is ``rst``, a probe or a held match.
+     - The four-state reset check of the final netlists; the write-data
+       proof.
+   * - Q12
+     - ``read_compare`` and ``read_tables`` keep their value after a probe
+       with no command behind it, where release 2.1 returned them to zero,
+       so the enable is not the condition under which they change.
+     - medium
+     - The plan says that they may hold an old value, because their only
+       readers are the compare stage's registers, which load only in the
+       clock after a result, when these two have just been loaded. The
+       proof compares every output.
+     - ``make write-data-proof``.
+   * - Q13
+     - The section Spare cells still said that the spare flip-flops take the
+       ungated clock and that a cluster has 16 cells, and gave no step for
+       opening the gate in a metal-only change.
+     - low
+     - As for Q7: the section keeps release 2.1's text, and the lever
+       table says why the gates were dropped.
+     - As for Q7.

@@ -838,21 +838,32 @@ sign-off's hold at FF bound.
 Two assertions in the partition's RTL hold this in every simulation: the
 write data equal release 2.1's row in every clock in which an SRAM writes,
 and they do not change in a clock in which none does. Both are off while
-``rst`` is high. ``make write-data-proof`` proves by sequential equivalence,
-in both directions, that the partition and release
-2.1's partition give the same outputs, chip enables, write enables and
-addresses in every clock and the same write data in every clock with a
-write, with no assumption on the inputs. Each side's write data are masked
-with their write enable for the proof, so the proof cannot see the data
-between writes, which the second assertion covers. An undecided proof
-fails. ``write_row`` has no counterpart in release 2.1, and a start state
-whose command register holds a SWAP with a ``write_row`` unlike its row
-would write one row and compare another, which release 2.1 cannot do, so
-both sides start from the state after a clock with ``rst`` high.
-``make write-data-fault`` shows the proof and the testbench failing
-on a copy that misses the load for PLACE and on a copy without the load at
-reset, and the testbench failing on a copy that loads ``write_row`` with
-every command.
+``rst`` is high.
+
+``make write-data-proof`` proves these two rules formally on the partition
+alone, without a bound, in every clock after a first clock with ``rst``
+high. Every later input is free, further resets included, ``scan_en`` is 0
+and the SRAMs may hold any contents. Release 2.1's row is formed from the
+partition's own command register and clear state, as release 2.1's RTL
+forms it. The target then proves by sequential equivalence, in both
+directions and with no assumption on the inputs, that the partition and
+release 2.1's partition give the same outputs, chip enables, write enables
+and addresses in every clock. Each side's write data are tied to zero for
+that proof, because ``write_row`` has no counterpart in release 2.1 and the
+equivalence checker cannot decide its value: that needs the fact that
+``write_row`` holds the command register's row whenever the register holds a
+write, which the formal proof covers. Together the two proofs show that
+every SRAM write takes release 2.1's row in the same clock as in release
+2.1. A proof that fails, runs out of time or ends undecided fails the
+target.
+
+``make write-data-fault`` shows the formal proof failing on a copy that
+misses the load for PLACE, on a copy without the zero load at reset, and on
+a copy that loads ``write_row`` with every command as well, which breaks
+only the rule that the data hold between writes. The testbench fails the
+first and the last of these at the RTL's own assertions, and the
+equivalence proof fails, both ways, on a copy that enables table 0 slot 0
+in one clock more.
 
 The top's five SRAMs take their write data from the AHB-Lite transfer
 register, which changes only with an AHB transfer, and zero during the
@@ -880,8 +891,8 @@ zero in the same clock as before, and a four-state run clears it at reset.
 when ``result`` is high. Their only readers are the compare stage's
 registers, which load only in the clock after a result, when these two have
 just been loaded, so they may hold an old value in any other clock. The
-proof of the write data against release 2.1's partition covers these
-changes too, since it compares every output and SRAM input.
+equivalence proof against release 2.1's partition covers these changes
+too, since it compares every output and every SRAM enable and address.
 
 The x0.5 compare cells and the BUFx8 clock buffers spend the same margin
 on the same worst path, from ``rd_out`` through the key compare to the

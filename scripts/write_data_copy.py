@@ -18,19 +18,13 @@ def once(text, pattern, what):
     return matches[0]
 
 
-def mask(text):
-    # read what drives the macro's enables and write data
-    enable = once(text, r"\.ce_in\s*\(\s*(\w+)\s*\)", "the macro's ce_in").group(1)
-    write = once(text, r"\.we_in\s*\(\s*(\w+)\s*\)", "the macro's we_in").group(1)
+def tie(text):
     data = once(text, r"\.wd_in\s*\(\s*(\w+)\s*\)", "the macro's wd_in")
-    width = once(text, rf"\[(\d+):0\]\s*{data.group(1)}\b", f"the width of {data.group(1)}")
-    bits = int(width.group(1)) + 1
 
-    # The macro writes only where ce_in and we_in are both high, so the data
-    # are masked with both, which is exactly the write.
-    masked = f".wd_in   ({data.group(1)} & {{{bits}{{{enable} & {write}}}}})"
-    print(f"write-data: wd_in masked with {enable} & {write}, {bits} bits")
-    return text[:data.start()] + masked + text[data.end():]
+    # Tie the write data off, so that the equivalence proof compares the
+    # SRAMs' enables and addresses alone. The formal proof covers the data.
+    print(f"write-data: wd_in tied to zero in place of {data.group(1)}")
+    return text[:data.start()] + ".wd_in   ('0)" + text[data.end():]
 
 
 def place(text):
@@ -41,14 +35,29 @@ def place(text):
 
 
 def every(text):
-    # open the clock gate of write_row with every command
+    # open the clock gate of write_row with every command as well
     block = once(text, r"always_ff\s*@\(\s*posedge\s+(\w+)\s*\)\s*begin\s*\n\s*write_row\s*<=",
                  "the clocked load of write_row")
     gate = once(text, rf"\.en\s*\(\s*(\w+)\s*\),\s*\n\s*\.scan_en\s*\(\s*\w+\s*\),\s*\n\s*\.gclk\s*\(\s*{block.group(1)}\s*\)",
                 f"the clock gate of {block.group(1)}")
-    print(f"write-data: fault, write_row loaded with every command ({gate.group(1)} replaced by lk_valid | mv_valid)")
+    print(f"write-data: fault, write_row loaded with every command ({gate.group(1)} | lk_valid | mv_valid)")
     start, end = gate.span(1)
-    return text[:start] + "lk_valid | mv_valid" + text[end:]
+    return text[:start] + f"{gate.group(1)} | lk_valid | mv_valid" + text[end:]
+
+
+def no_reset(text):
+    # take the reset term out of the clear's next state where write_row uses
+    # it, and leave the clear itself as it is
+    clear = once(text, r"assign\s+clear_next\s*=\s*rst\s*\|\s*(.*);", "the assignment clear_next = rst | ...")
+    for name in ("write_load", "write_zero"):
+        line = once(text, rf"^\s*assign\s+{name}\s*=.*$", f"the assignment of {name}")
+        uses = re.findall(r"\bclear_next\b", line.group(0))
+        if len(uses) != 1:
+            fail(f"the assignment of {name} reads clear_next {len(uses)} times, not once")
+        changed = re.sub(r"\bclear_next\b", f"({clear.group(1)})", line.group(0))
+        text = text[:line.start()] + changed + text[line.end():]
+    print(f"write-data: fault, write_row misses its zero load at reset (clear_next taken as {clear.group(1)})")
+    return text
 
 
 def extra_enable(text):
@@ -77,9 +86,10 @@ def extra_enable(text):
 
 
 ACTIONS = {
-    "mask": mask,
+    "tie": tie,
     "place": place,
     "every": every,
+    "no-reset": no_reset,
     "extra-enable": extra_enable,
 }
 

@@ -891,8 +891,11 @@ zero in the same clock as before, and a four-state run clears it at reset.
 when ``result`` is high. Their only readers are the compare stage's
 registers, which load only in the clock after a result, when these two have
 just been loaded, so they may hold an old value in any other clock. The
-equivalence proof against release 2.1's partition covers these changes
-too, since it compares every output and every SRAM enable and address.
+equivalence proof against release 2.1's partition compares every output
+and every SRAM enable and address, so it covers these changes too. It ends
+undecided both ways on ``read_compare`` and ``read_tables``, whose values
+between results match nothing in release 2.1, so ``make write-data-proof``
+fails until that proof is decided.
 
 The x0.5 compare cells and the BUFx8 clock buffers spend the same margin
 on the same worst path, from ``rd_out`` through the key compare to the

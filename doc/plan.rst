@@ -807,14 +807,12 @@ by about 0.02 mW.
        Synthesis keeps it, because with them it built a deeper compare
        behind the SRAMs, under the SRAM path floor.
    * - Idle registers
-     - Five groups of the partition's registers are clocked in every clock
-       though they change in few: the clear's row counter
+     - Three groups of the partition's registers are clocked in every
+       clock though they change in few: the clear's row counter
        (``clear_address``), the stash's valid bits and its registered
-       match, and the SRAM stage's ``read_compare`` and ``read_tables``.
-       Each is moved behind a clock gate whose enable is exactly the
-       condition under which the register can change, or behind the SRAM
-       stage's existing gate, so no port and no SRAM pin sees a
-       difference.
+       match. Each is moved behind a clock gate whose enable is exactly the
+       condition under which the register can change, so no port and no
+       SRAM pin sees a difference.
    * - SRAM clock buffers
      - BUFx8 instead of BUFx12f, if the SRAM path floors hold with the
        x0.5 compare cells in. They did not (runs/, release 2.2 trials), so
@@ -893,15 +891,14 @@ when ``rst`` is high or the command is a stash write, an invalidate or a
 map clear. The stash's match register loads while ``rst`` is high, on a
 probe, and in every clock in which it holds a match, so that it returns to
 zero in the same clock as before, and a four-state run clears it at reset.
-``read_compare`` and ``read_tables`` load with the rest of the SRAM stage,
-when ``result`` is high. Their only readers are the compare stage's
-registers, which load only in the clock after a result, when these two have
-just been loaded, so they may hold an old value in any other clock. The
-equivalence proof against release 2.1's partition compares every output
-and every SRAM enable and address, so it covers these changes too. It ends
-undecided both ways on ``read_compare`` and ``read_tables``, whose values
-between results match nothing in release 2.1, so ``make write-data-proof``
-fails until that proof is decided.
+The equivalence proof against release 2.1's partition compares every output
+and every SRAM enable and address, so it covers these changes too.
+``read_compare`` and ``read_tables`` of the SRAM stage were moved behind the
+stage's gate as well at first. Their only readers load in the clock after a
+result, so they could hold an old value in any other clock, but the
+equivalence checker found no relation between those values and release
+2.1's and ended undecided both ways, so they stay on the free clock (about
+0.004 mW).
 
 The x0.5 compare cells and the BUFx8 clock buffers spend the same margin
 on the same worst path, from ``rd_out`` through the key compare to the
@@ -1233,6 +1230,15 @@ registers. Release 2.1's RTL freeze is at commit ``c0174da``, declared once
 trial 11 of release 2.1 (runs/, release 2.1 trials) met setup at both levels
 after the clock tree's repair in the flow's timer and at sign-off. The
 partition's RTL is release 2.0's.
+
+Release 2.2 changes the partition's RTL in three commits and leaves the
+top's as it is. Commit ``4626528`` holds the SRAMs' write data in
+``write_row``, with the two assertions on them. Commit ``9015517`` moves the
+idle registers behind clock gates, and commit ``6867a28`` adds ``rst`` to the
+stash match register's enable (section The partition's SRAM nets (release
+2.2)). Release 2.2's RTL freeze is at commit ``6867a28``, declared once
+trial B of release 2.2 (runs/, release 2.2 trials) met setup, hold and the
+SRAM path floors in the partition at sign-off with 9.076 mW.
 
 The outline derived above from the measured areas at 54% starting
 utilization was fixed at the first freeze, and releases 2.0 and 2.1 keep it:

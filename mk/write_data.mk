@@ -4,6 +4,7 @@ WRITE_DIR = build/write_data
 WRITE_FAULT_DIR = build/write_data_fault
 WRITE_COPY = python3 scripts/write_data_copy.py
 WRITE_RELEASE = tests/cases/hle_bank_release_2_1.sv
+WRITE_RELEASE_STASH = tests/cases/hle_bank_stash_release_2_1.sv
 
 .PHONY: write-data-proof write-data-fault sram-enables sram-enables-fault
 
@@ -29,10 +30,11 @@ $(WRITE_WRAPPER): rtl/hle_sram_256x128.sv scripts/write_data_copy.py
 # list the partition sources with the tied wrapper and $(1) as hle_bank.sv
 tied_bank_sources = printf '%s\n' $(patsubst rtl/hle_bank.sv,$(1),$(WRITE_BANK_RTL:rtl/hle_sram_256x128.sv=$(WRITE_WRAPPER))) > $@
 
-# release 2.1's partition and the partition as it is
-$(WRITE_DIR)/release/synth/files.f: $(WRITE_RELEASE) $(WRITE_WRAPPER) $(WRITE_SYNTH_INPUTS)
+# release 2.1's partition, with its own stash, and the partition as it is
+$(WRITE_DIR)/release/synth/files.f: $(WRITE_RELEASE) $(WRITE_RELEASE_STASH) $(WRITE_WRAPPER) $(WRITE_SYNTH_INPUTS)
 	@mkdir -p $(@D)
 	$(call tied_bank_sources,$(WRITE_RELEASE))
+	sed -i 's|^rtl/hle_bank_stash.sv$$|$(WRITE_RELEASE_STASH)|' $@
 
 $(WRITE_DIR)/current/synth/files.f: $(WRITE_WRAPPER) $(WRITE_SYNTH_INPUTS)
 	@mkdir -p $(@D)
@@ -257,9 +259,10 @@ ENABLES_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 # list the run's sources with $(1) as hle_bank.sv
 enables_sources = printf '%s\n' $(patsubst rtl/hle_bank.sv,$(1),$(ENABLES_SOURCES)) > $@
 
-$(ENABLES_DIR)/release/files.f: $(WRITE_RELEASE) $(ENABLES_SOURCES)
+$(ENABLES_DIR)/release/files.f: $(WRITE_RELEASE) $(WRITE_RELEASE_STASH) $(ENABLES_SOURCES)
 	@mkdir -p $(@D)
 	$(call enables_sources,$(WRITE_RELEASE))
+	sed -i 's|^rtl/hle_bank_stash.sv$$|$(WRITE_RELEASE_STASH)|' $@
 
 $(ENABLES_DIR)/current/files.f: $(ENABLES_SOURCES)
 	@mkdir -p $(@D)

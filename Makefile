@@ -45,7 +45,7 @@ SYNTH_MACRO_LIBS_mullite_hle = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 # Each stamp holds the hash of its level's inputs and is rewritten only when
 # that hash changes, so make follows their content rather than their dates.
 hash_inputs = $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) 2>&1 || true; } > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); })
-SYNTH_COMMON = tools/synth.tcl tools/tools.mk designs/$(1).json constraints/$(1).func.sdc constraints/$(1).common.sdc constraints/speed_grade.sdc
+SYNTH_COMMON = tools/synth.tcl tools/tools.mk designs/$(1).json $(wildcard constraints/$(1).synth.sdc) constraints/$(1).func.sdc constraints/$(1).common.sdc constraints/speed_grade.sdc
 $(call hash_inputs,build/hle_bank/synth/inputs.sha256,$(BANK_RTL) $(call SYNTH_COMMON,hle_bank) $(SYNTH_MACRO_LIBS_hle_bank))
 $(call hash_inputs,build/mullite_hle/synth/inputs.sha256,$(TOP_RTL) $(call SYNTH_COMMON,mullite_hle) $(SYNTH_MACRO_LIBS_mullite_hle))
 

@@ -12,7 +12,7 @@ PROBE_COPY = python3 scripts/probe_fields_copy.py
 PROBE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hle_bank.json"))["files"]))')
 PROBE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 PROBE_SYNTH_INPUTS = $(PROBE_RTL) designs/hle_bank.json tools/synth.tcl tools/tools.mk \
-  constraints/hle_bank.func.sdc constraints/hle_bank.common.sdc constraints/speed_grade.sdc $(PROBE_MACRO_LIBS)
+  constraints/hle_bank.synth.sdc constraints/hle_bank.func.sdc constraints/hle_bank.common.sdc constraints/speed_grade.sdc $(PROBE_MACRO_LIBS)
 
 # synthesize every copy as the partition
 PROBE_COPIES = $(PROBE_DIR)/reference $(PROBE_DIR)/gated $(PROBE_FAULT_DIR)/reference $(PROBE_FAULT_DIR)/gated

@@ -14,7 +14,7 @@ WRITE_RELEASE_STASH = tests/cases/hle_bank_stash_release_2_1.sv
 WRITE_BANK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/hle_bank.json"))["files"]))')
 WRITE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 WRITE_SYNTH_INPUTS = $(WRITE_BANK_RTL) designs/hle_bank.json tools/synth.tcl tools/tools.mk \
-  constraints/hle_bank.func.sdc constraints/hle_bank.common.sdc constraints/speed_grade.sdc $(WRITE_MACRO_LIBS)
+  constraints/hle_bank.synth.sdc constraints/hle_bank.func.sdc constraints/hle_bank.common.sdc constraints/speed_grade.sdc $(WRITE_MACRO_LIBS)
 
 # synthesize every copy as the partition
 WRITE_COPIES = $(WRITE_DIR)/release $(WRITE_DIR)/current $(WRITE_FAULT_DIR)/extra_enable

@@ -50,7 +50,7 @@ build/%/synth/synth.log: build/%/synth/files.f
 	@echo "synthesis of $*"
 	$(SYNTH) $(SYNTH_SCRIPT) top=$(call synth_top,$*) \
 	  files=build/$*/synth/files.f \
-	  sdc=constraints/$(call synth_top,$*).func.sdc \
+	  sdc=$(firstword $(wildcard constraints/$(call synth_top,$*).synth.sdc) constraints/$(call synth_top,$*).func.sdc) \
 	  out=build/$*/synth \
 	  threads=$(SYNTH_THREADS) \
 	  blackbox="$(SYNTH_BLACKBOX_$*)" \

@@ -463,6 +463,25 @@ The partition figures subtract each saving from 9.2560 mW and from
 the x0.5 compare cells and BUFx8 meet on the SRAM read path, which is why
 those two are taken from their joint swap.
 
+What was built
+--------------
+
+The layout trials of release 2.2 (runs/, release 2.2 trials) built the
+chosen set with these differences. The spare clock gates were dropped,
+because sign-off's timer takes a gate with its enable tied low as closed in
+every mode and left the scan inputs behind the gated flops unconstrained;
+beside the other levers they cost 0.012 mW (trials A and B). The x0.5 cells
+are open to the layout's repairs alone, because synthesis given them built a
+deeper compare behind the SRAMs. ``read_compare`` and ``read_tables`` stay
+on the free clock, because the equivalence checker could not relate their
+held values to release 2.1's. BUFx8 failed the floor from the SRAMs by
+1.0 ps with the x0.5 cells in (trial 2). The built partition draws
+9.088 mW at sign-off's activity (trial E), 0.168 mW under release 2.1,
+against the 0.139 mW estimated above for the write data, the idle
+registers and the x0.5 cells. The rebuilt tree and synthesis account for
+the difference (the clock network alone moved from 0.400 to 0.463 mW
+between trials).
+
 What was run and what was not
 -----------------------------
 

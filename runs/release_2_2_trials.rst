@@ -5,7 +5,10 @@ These runs built the partition alone with the layout levers of the plan's
 section The partition's SRAM nets (release 2.2): the spare flip-flops clocked
 through a gate per cluster, XOR2xp5 and XNOR2xp5 in the compare, and BUFx8
 SRAM clock buffers. Trials 1 to 3 ran on release 2.1's RTL and trials 4 to 6
-on the RTL with the held write data (``write_row``). Each trial ran the
+on the RTL with the held write data (``write_row``). Trials A to E added the
+idle registers behind clock gates, dropped the spare gates, and held the
+paths from the SRAMs in synthesis, and top trials A, D and E rebuilt the top
+on those partitions. Each trial ran the
 partition's flow from the floorplan to the final layout with the workload's
 activity, then the sign-off command's ``power``, ``slack`` and ``electrical``
 checks (``--only power,slack,electrical``, each trial in its own output
@@ -91,6 +94,44 @@ on this machine, unless it names another run.
      - +10.2
      - 303.3 / 213.7
      - 5,237, 780, 285
+   * - A
+     - Trial 6 with the idle registers behind clock gates (commit
+       ``6867a28``)
+     - 9.088
+     - +185.5
+     - +10.6
+     - not run
+     - 5,215, 947, 312
+   * - B
+     - Trial A without the spare clock gates
+     - 9.076
+     - +149.5
+     - +9.6
+     - 286.5 / 197.8
+     - 5,245, 756, 303
+   * - D
+     - Trial B with ``read_compare`` and ``read_tables`` on the free clock
+       again (commit ``4f2226d``)
+     - 9.127
+     - +125.5
+     - +10.4
+     - 224.5 (fails) / 155.5
+     - 5,282, 987, 265
+   * - S1
+     - Trial D with the paths from the SRAMs held to 480 ps in synthesis
+     - 9.148
+     - +149.7
+     - +10.9
+     - 366.0 / 203.1
+     - 5,087, 841, 296
+   * - S2, E
+     - The same with 530 ps, the release's flow (both runs wrote one final
+       DEF)
+     - 9.088
+     - +159.6
+     - +7.5
+     - 307.8 / 159.5
+     - 5,215, 898, 251
 
 The floors of ``make sram-paths`` are 273.9 ps from and 146.8 ps to the
 SRAMs. The placed design fills 54.2% of the core in release 2.1 and trials 1
@@ -245,6 +286,115 @@ partition from 9.253 to 9.190 mW (trial 1c to trial 5). The compare unit
 fell from 0.568 to 0.493 mW, and the ``write_row`` register and its logic
 draw 0.041 mW. In trial 4, 257 of the 1,094 hold cells stand on
 ``write_row``'s D pins, which the ports reach with a minimum delay of 0.
+
+Every lever together
+--------------------
+
+Trial A added the idle registers of commit ``6867a28`` (``clear_address``,
+the stash's valid bits and match register, ``read_compare`` and
+``read_tables`` behind clock gates) to trial 6 and drew 9.088 mW. Trial B
+then left out the spare clock gates: 9.076 mW, so beside the other levers
+the gates cost 0.012 mW, mostly in the clock network (0.454 against
+0.418 mW), and sign-off's ``constrained`` check passed with them gone. The
+spare gates were dropped there, and the flow, the spare checks, the spare
+map and the capture test went back to release 2.1's; a rebuild of trial B's
+inputs with that flow wrote trial B's final DEF again (SHA-256
+``d210b810...``).
+
+The equivalence proof of ``make write-data-proof`` ended undecided on
+``read_compare`` and ``read_tables`` behind the SRAM stage's gate, so
+commit ``4f2226d`` put them back on the free clock (about 0.004 mW). Trial D
+built that RTL, and synthesis gave another compare behind the SRAMs, whose
+worst path fell under its floor::
+
+  u_table0_slot0.u_ram/rd_out[24] -> compare_match[0]/D     224.5 ps (floor 273.9 ps)
+
+Synthesis and the SRAM path floor
+---------------------------------
+
+Synthesis times the SRAMs on their typical view and trades the time that
+it sees behind them for area, so the depth of the key compare followed
+small changes of the RTL (trials 4 and D). The partition's synthesis now
+reads constraints of its own, the functional ones and a limit on every
+path from an SRAM. At 480 ps (trial S1) synthesis reached it with SLVT cells
+on 2.2% of the cells, and the paths kept 366.0 ps at 9.148 mW. At 530 ps
+(trial S2) the paths keep 307.8 ps at 9.088 mW, with 0.9% SLVT cells in
+synthesis. Trial E built the same inputs in the release's working folder
+and wrote the same final DEF (SHA-256 ``9ba40ca6...``).
+
+.. list-table:: Power by group (mW), sign-off's groups
+   :header-rows: 1
+
+   * - Trial
+     - Clock network
+     - Registers
+     - Combinational
+     - Total
+   * - A
+     - 0.454
+     - 0.323
+     - 0.424
+     - 9.088
+   * - B
+     - 0.418
+     - 0.359
+     - 0.415
+     - 9.076
+   * - D
+     - 0.435
+     - 0.365
+     - 0.441
+     - 9.127
+   * - S1
+     - 0.463
+     - 0.366
+     - 0.435
+     - 9.148
+   * - S2, E
+     - 0.400
+     - 0.365
+     - 0.443
+     - 9.088
+
+The top
+-------
+
+Top trials A and D rebuilt the top with release 2.1's flow on the
+partitions of trials B and D and ran sign-off's ``power``, ``slack``,
+``electrical`` and ``constrained`` checks (the top then counts each
+partition with the 9.296 mW of the last whole partition run in that folder,
+so the block below is corrected to the trial's partition). Top trial D then
+ran the flat timing, which failed its bar in ``func`` at SS::
+
+  flat: func SS setup WNS 16.3 ps, TNS 0.0 ps, hold WNS 29.2 ps
+  u_passthru.second_data_n[62] -> rebuffer11447 (BUFx2) -> channel_edge_1046 -> output1332 -> pt_out_data[62]
+
+The same path has 44.5 ps in the top's own timing. The flat timing takes
+the port budgets from the register nearest the mean clock arrival of both
+levels, a ``first_data`` flop at 272.2 ps, where the top's own timing takes a
+``second_side_n`` flop at 317.9 ps, so the bus's output paths read up to
+about 28 ps worse flat, and a repair buffer behind the second register took
+the rest. The top's timing ECO stage now holds the ``pt_out`` paths 20 ps
+tighter while it repairs and recovers.
+
+.. list-table:: Top trials
+   :header-rows: 1
+
+   * - Trial
+     - Top setup SS (ps)
+     - Top hold FF (ps)
+     - Block (mW)
+     - Flat setup SS (ps)
+   * - A
+     - +27.1
+     - +11.6
+     - 65.394
+     - not run
+   * - D
+     - +36.9
+     - +12.1
+     - 65.058
+     - +16.3 (fails)
 
 What trials 1 to 6 leave open
 -----------------------------

@@ -806,10 +806,15 @@ compare cells were added to the levers (Q10 to Q13).
        the PLACE fault copy, the masked write data hide the data between
        writes, and the first assertion was never shown failing.
      - medium
-     - The proof is the equivalence checker's unbounded sequential proof,
-       an undecided proof fails, and the assertions cover the data between
-       writes. The fault copies fail the proof and the testbench.
-     - ``make write-data-proof`` and ``make write-data-fault``.
+     - The write data are proved without a bound (PDR) on the partition
+       alone, in every clock after a clock with ``rst`` high, both the row
+       of each write and the hold between writes. Outputs, enables and
+       addresses are proved against release 2.1 by sequential equivalence
+       both ways. An undecided proof fails.
+     - ``make write-data-proof``; ``make write-data-fault`` (the PLACE copy
+       fails at 258 clocks, the copy without the reset load at 2, the
+       every-command copy at the hold rule at 258, and the testbench's
+       assertions fail the first and the last).
    * - Q9
      - The sections Partition interface, Power recovery at 1.2 GHz, Spare
        cells and RTL freeze still described release 2.1.
@@ -822,8 +827,12 @@ compare cells were added to the levers (Q10 to Q13).
        from its row, release 2.2 writes one row and compares another, so a
        proof from any start state cannot end equal.
      - high
-     - Both sides of the proof start from the state after a clock with
-       ``rst`` high.
+     - The write data are proved on the partition alone from a clock with
+       ``rst`` high, which needs the fact that ``write_row`` holds the
+       command register's row whenever that register holds a write. The
+       equivalence proof ties both sides' write data to zero. It was still
+       undecided on ``read_compare`` and ``read_tables`` behind the SRAM
+       stage's gate, which went back on the free clock.
      - ``make write-data-proof``.
    * - Q11
      - The stash's match register, gated by a probe or a held match, has no
@@ -838,11 +847,9 @@ compare cells were added to the levers (Q10 to Q13).
        with no command behind it, where release 2.1 returned them to zero,
        so the enable is not the condition under which they change.
      - medium
-     - The plan says that they may hold an old value, because their only
-       readers are the compare stage's registers, which load only in the
-       clock after a result, when these two have just been loaded. The
-       proof compares every output.
-     - ``make write-data-proof``.
+     - The two registers stay on the free clock, because the equivalence
+       checker could not relate their held values to release 2.1's.
+     - ``make write-data-proof``; the RTL of release 2.2.
    * - Q13
      - The section Spare cells still said that the spare flip-flops take the
        ungated clock and that a cluster has 16 cells, and gave no step for

@@ -747,8 +747,12 @@ sram-paths``). The top times the partitions through their abstracts and
 read 11.3 ps more slack than the flat timing in release 2.0, so the top's
 repairs and recovery keep 30 ps in the flow's timer, which read 7.4 ps less
 slack than the top's sign-off in release 2.0, and the flat timing script
-fails below +20 ps (``make
-flat-fault`` shows it). In the ASAP7 stack M4 and M6 run east-west and M5
+fails below +20 ps (``make flat-fault`` shows it). The flat timing takes
+the port budgets from the register nearest the mean clock arrival of both
+levels, which lies earlier than the top's own, so the bus's ``pt_out`` paths
+read up to about 28 ps worse flat, and from release 2.2 the top's timing
+ECO stage holds them 20 ps tighter while it repairs and recovers. In the
+ASAP7 stack M4 and M6 run east-west and M5
 and M7 north-south, M7 to M9 carry the top's grid, and the channel has no
 rows between its ends, so the bus stays on M4 and M6 and both its registers
 stay in the hub. The registers and buffers at the hub's edges are dealt over
@@ -899,6 +903,15 @@ result, so they could hold an old value in any other clock, but the
 equivalence checker found no relation between those values and release
 2.1's and ended undecided both ways, so they stay on the free clock (about
 0.004 mW).
+
+Synthesis times the SRAMs on their typical view, so it sees more time
+behind them than the layout may spend, and it trades that time for area.
+In the trials the key compare behind the SRAMs then came out deeper or
+shallower with small changes of the RTL, and twice under its floor. The
+partition's synthesis therefore reads constraints of its own, which hold
+every path from an SRAM to 530 ps from the clock. This leaves the floor
+after layout (307.8 ps against 273.9 ps in trial E) and tightens nothing
+that sign-off times.
 
 The x0.5 compare cells and the BUFx8 clock buffers spend the same margin
 on the same worst path, from ``rd_out`` through the key compare to the
@@ -1231,14 +1244,16 @@ trial 11 of release 2.1 (runs/, release 2.1 trials) met setup at both levels
 after the clock tree's repair in the flow's timer and at sign-off. The
 partition's RTL is release 2.0's.
 
-Release 2.2 changes the partition's RTL in three commits and leaves the
+Release 2.2 changes the partition's RTL in four commits and leaves the
 top's as it is. Commit ``4626528`` holds the SRAMs' write data in
 ``write_row``, with the two assertions on them. Commit ``9015517`` moves the
-idle registers behind clock gates, and commit ``6867a28`` adds ``rst`` to the
-stash match register's enable (section The partition's SRAM nets (release
-2.2)). Release 2.2's RTL freeze is at commit ``6867a28``, declared once
-trial B of release 2.2 (runs/, release 2.2 trials) met setup, hold and the
-SRAM path floors in the partition at sign-off with 9.076 mW.
+idle registers behind clock gates, commit ``6867a28`` adds ``rst`` to the
+stash match register's enable, and commit ``4f2226d`` puts ``read_compare``
+and ``read_tables`` back on the free clock (section The partition's SRAM
+nets (release 2.2)). Release 2.2's RTL freeze is at commit ``4f2226d``,
+declared once trial E of release 2.2 (runs/, release 2.2 trials) met setup,
+hold and the SRAM path floors in the partition at sign-off with 9.088 mW,
+and the write-data proof passed on it.
 
 The outline derived above from the measured areas at 54% starting
 utilization was fixed at the first freeze, and releases 2.0 and 2.1 keep it:

@@ -29,17 +29,8 @@ set before [llength [$block getInsts]]
 global_route -start_incremental
 set crossing [channel_crossing]
 set_dont_touch $crossing
-
-# hold the bus's output paths tighter while they are repaired and recovered
-# The flat timing takes the port budgets from the register nearest the mean
-# clock arrival of both levels, which the partitions' flops bring earlier
-# than the top's own, so its pt_out paths read up to about 28 ps under the
-# top's timing. The budget of the constraints comes back afterwards.
-set bus_reference [at_mean_arrival clk]
-set_output_delay {*}$bus_reference -max [expr {$bus_output_delay + $flat_output_margin}] [get_ports {pt_out_*}]
 repair_timing -setup -setup_margin $setup_margin
 recover_power $recovery_margin 0
-set_output_delay {*}$bus_reference -max $bus_output_delay [get_ports {pt_out_*}]
 unset_dont_touch $crossing
 
 # repair slew on the extracted wires

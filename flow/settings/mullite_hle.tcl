@@ -165,12 +165,6 @@ set setup_margin 30
 # 7.4 ps under the top's sign-off, the flat timing 11.3 ps under it again,
 # and the release keeps 20 ps flat.
 set recovery_margin 30
-# The timing ECO stage holds the bus's pt_out paths 20 ps tighter than the
-# constraints' 470 ps of output delay, because the flat timing reads them up
-# to about 28 ps under the top's own timing (16.3 ps flat against 44.5 ps in
-# trial D of release 2.2), and its bar is 20 ps.
-set bus_output_delay 470
-set flat_output_margin 20
 set hold_margin 10
 set scan_hold_margin 3
 # The route stage repairs the scan hops to 10 ps, because extraction at the

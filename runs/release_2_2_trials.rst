@@ -372,29 +372,113 @@ ran the flat timing, which failed its bar in ``func`` at SS::
 The same path has 44.5 ps in the top's own timing. The flat timing takes
 the port budgets from the register nearest the mean clock arrival of both
 levels, a ``first_data`` flop at 272.2 ps, where the top's own timing takes a
-``second_side_n`` flop at 317.9 ps, so the bus's output paths read up to
-about 28 ps worse flat, and a repair buffer behind the second register took
-the rest. The top's timing ECO stage now holds the ``pt_out`` paths 20 ps
-tighter while it repairs and recovers.
+``second_side_n`` flop at 317.9 ps, and a repair buffer behind the second
+register took the rest.
+
+Top trials E to H looked for the cause on the partition of trial E. Top
+trial E held the ``pt_out`` paths 20 ps tighter in the top's timing ECO
+stage. The repair found no cell to change on 13 of them (register,
+crossing buffer and port buffer, all held), and the flat timing fell to
+6.2 ps on such a path, whose second register took its clock at 364.5 ps
+against a reference at 285.7 ps; that change was taken back. Top trial F
+is the released top flow on that partition. It gave the same flat path,
+and the top's worst path from an SRAM fell under its floor::
+
+  u_outer.g_sram[0] clock 307.8 ps, rd_out[27] ... u_outer.s3_map[4] clock 315.3 ps    134.7 ps (floor 148.0)
+  release 2.1: SRAM clock 262.3 ps, capture clock 297.1 ps                           167.5 ps
+
+The mean clock arrival of each group of registers in the flat timing at SS
+shows the cause:
+
+.. list-table:: Mean clock arrival in the flat timing at SS (ps)
+   :header-rows: 1
+
+   * - Registers
+     - Release 2.1
+     - Top trial F
+   * - Top's own (6,054)
+     - 327.0
+     - 346.3
+   * - First bus registers (576)
+     - 341.3
+     - 354.3
+   * - Second bus registers (576)
+     - 330.8
+     - 357.0
+   * - Partitions' (11,924 in release 2.1, 12,436 in top trial F)
+     - 328.3
+     - 322.9
+
+The top's tree starts each partition's clock pin early by the latest
+clock arrival that the partition's view gives, 183.1 ps in trial E against
+176.5 ps in release 2.1, because the partition's own tree spread from 17 to
+28 ps of skew (161.0 to 189.2 ps). The top's flops, whose mean the tree
+builder put at 326.0 ps against 307.0 ps in release 2.1, then take their
+clock about 23 ps after the partitions' flops, the bus's second registers
+launch late against the flat timing's reference, and the top's SRAMs, hung
+20 ps ahead of that later mean, stand closer to the registers behind their
+reads.
+
+Top trial G clocked the top's SRAMs 40 ps ahead of the mean instead of 20,
+which rebuilt the top's tree and made both figures worse (flat -6.2 ps,
+hold -7.7 ps; from the SRAMs 101.1 ps). Trial H held the partition's tree to
+17 ps of skew (``-max_skew``), which brought its view to 178.7 ps and the
+flat timing to +21.4 ps, with the SRAMs 40 ps ahead: the top's path from an
+SRAM then had 165.5 ps, but the path into one had 66.0 ps against its floor
+of 86.6 ps, and the partition drew 9.164 mW, over its goal. The release
+keeps trial E's partition and the released top flow (top trial F), and
+signoff/pending lists both misses.
 
 .. list-table:: Top trials
    :header-rows: 1
 
    * - Trial
+     - Change
      - Top setup SS (ps)
-     - Top hold FF (ps)
      - Block (mW)
      - Flat setup SS (ps)
+     - Top's SRAM paths from / to (ps)
    * - A
+     - Released top flow, partition of trial B
      - +27.1
-     - +11.6
      - 65.394
      - not run
+     - not run
    * - D
+     - Released top flow, partition of trial D
      - +36.9
-     - +12.1
      - 65.058
      - +16.3 (fails)
+     - 155.4 / 113.7
+   * - E
+     - ``pt_out`` 20 ps tighter in the timing ECO, partition of trial E
+     - +36.0
+     - 65.580
+     - +6.2 (fails)
+     - 134.7 (fails) / 97.3
+   * - F
+     - Released top flow, partition of trial E (the release)
+     - +48.4
+     - 65.600
+     - +6.2 (fails)
+     - 134.7 (fails) / 97.5
+   * - G
+     - SRAMs clocked 40 ps ahead, partition of trial E
+     - +37.4
+     - 65.565
+     - -6.2 (fails), hold -7.7
+     - 101.1 (fails) / 92.0
+   * - H
+     - SRAMs 40 ps ahead, partition tree held to 17 ps of skew (9.164 mW)
+     - +31.2
+     - not run
+     - +21.4
+     - 165.5 / 66.0 (fails)
+
+The top's figures are sign-off's ``slack`` and ``power`` checks; the block's
+power is corrected to each trial's partition, because a partial run counts
+each partition with the 9.296 mW of the last whole partition run in its
+folder. The top's floors are 148.0 ps from and 86.6 ps to its SRAMs.
 
 What trials 1 to 6 leave open
 -----------------------------
@@ -422,3 +506,8 @@ the spare map (a gate's enable on the high tie), the scan capture test with
 picture (a layout without spares). The partition's capture test runs eight
 patterns from these trials on, because in trial 4's layout the flop that
 ``make capture-fault`` chose showed its stuck scan enable in none of four.
+
+The checks of the spare gates (in the floorplan check, ``make spare-fault``,
+the placement checks, the spare map and ``make capture-gate-fault``) left
+the project with the gates after trial B. The partition's eight capture
+patterns stay.

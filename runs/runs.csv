@@ -91,3 +91,14 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-26,hle_bank,signoff_partial,132.0,0.0,10.4,,,7549,release_2_2_trials
 2026-12-26,hle_bank,signoff_partial,150.1,0.0,6.1,,,7571,release_2_2_trials
 2026-12-26,hle_bank,signoff_partial,173.3,0.0,10.2,,,7547,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,185.5,0.0,10.6,,,,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,149.5,0.0,9.6,,,,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,125.5,0.0,10.4,,,,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,149.7,0.0,10.9,,,,release_2_2_trials
+2026-12-26,hle_bank,signoff_partial,159.6,0.0,7.5,,,,release_2_2_trials
+2026-12-26,mullite_hle,signoff_partial,27.1,0.0,11.6,,,,release_2_2_trials
+2026-12-26,mullite_hle,signoff_partial,36.9,0.0,12.1,,,,release_2_2_trials
+2026-12-26,mullite_hle,signoff_partial,36.0,0.0,10.3,,,,release_2_2_trials
+2026-12-26,mullite_hle,signoff_partial,48.4,0.0,10.5,,,,release_2_2_trials
+2026-12-26,mullite_hle,signoff_partial,37.4,0.0,12.5,,,,release_2_2_trials
+2026-12-26,mullite_hle,signoff_partial,31.2,0.0,12.1,,,,release_2_2_trials

@@ -15,12 +15,12 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(DEF_FILE)
 
-# draw cells, macros, pins and the M6 supply straps
-# The lower layers hide the cells under their rails, and the top grid hides
-# everything, so only M6 of the metals is shown.
+# draw cells, macros and pins
+# The supply straps, the wires, the vias and the fill cells are hidden,
+# because they cover the cells and macros. The pins stay.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M7 M8 M9} {
-  lappend options -display_option [list Layers/$layer false]
+foreach control {Nets/Power Nets/Ground {Shape Types/Routing/Segments} {Shape Types/Routing/Vias} {Instances/Physical/Fill cell}} {
+  lappend options -display_option [list $control false]
 }
 save_image -width 1600 {*}$options $::env(IMAGE_FILE)
 puts "image: wrote $::env(IMAGE_FILE)"

@@ -12,10 +12,13 @@ sizes and budgets are derived in the plan.
 Release 2.0 is the block's 1.2 GHz speed grade, with ``clk`` at 833 ps. It
 is a drop-in for release 1.3 in the cluster, with the same outline, pins,
 supplies and bumps, and a lookup is still answered 12 clocks after it is
-accepted. Release 2.1 draws less power at that grade (65.8 mW against
-69.3 mW at the power-virus workload) and is a drop-in for release 2.0. It is
-not signed off, because the partition's own power goal is open (see the
-README's state).
+accepted. Releases 2.1 and 2.2 draw less power at that grade (65.8 and
+65.6 mW against 69.3 mW at the power-virus workload) and are drop-ins for
+release 2.0. Release 2.2 is signed off at both levels. Its flat timing
+across the hierarchy reads +6.2 ps at SS on the bus's ``pt_out`` paths,
+under the project's bar of +20 ps, and the top's worst path from an SRAM
+has 134.7 ps against the project's floor of 148.0 ps (see the README's
+state).
 
 Placement and pins
 ------------------
@@ -235,11 +238,11 @@ within the 5,000 ps that follow a clock edge, and never before the edge, so
 that it has settled at every register by the next edge 10 ns later. Inside
 the block the slowest ``scan_en`` path reaches its last load, the scan
 enable of a result flip-flop in a partition, 1,335 ps after the block's pin
-at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,447 ps
+at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,512 ps
 of setup slack in shift mode at SS, and every path of the shift mode meets
-hold at FF with at least 7.5 ps across the hierarchy. These figures come
-from the flat timing of release 2.1's clean sign-off run (commit
-``7b0304c``), and the path to the last load from release 2.0's.
+hold at FF with at least 3.4 ps across the hierarchy. These figures come
+from the flat timing of release 2.2's clean sign-off run (commit
+``fc9a2de``), and the path to the last load from release 2.0's.
 
 Around a capture pulse, let ``scan_en`` fall within the window after the last
 shift edge, so that the capture edge finds it at 0 at every register, and let
@@ -272,14 +275,19 @@ the partitions' pins and the top's cells) and 0.5% inside each partition. The
 sign-off of both levels feeds each rail at the bump points as ideal sources,
 so the whole 3% is used from the bumps down. Your package, bumps and anything
 above M9 must therefore hold each bump at the nominal 0.7 V out of the chip's
-own budget. In release 2.1's clean sign-off run the top dropped 0.83% on VDD
-and 0.77% on VSS and the partition 0.18% and 0.19%, so the hierarchy takes
-1.01% on the worst rail, or 1.26% at 1.25 times the power.
+own budget. In release 2.2's clean sign-off run the top dropped 0.82% on VDD
+and 0.74% on VSS and the partition 0.18% and 0.19%, so the hierarchy takes
+1.00% on the worst rail, or 1.25% at 1.25 times the power.
 
 For sizing your supply, take the power of the block at the power-virus
-workload from the latest sign-off run. Its 65.8 mW (release 2.1's clean run)
-gives 82.3 mW at 1.25 times, or 118 mA per rail at 0.7 V, which is about 7.3
-mA per bump on average.
+workload from the latest sign-off run. Its 65.6 mW (release 2.2's clean run)
+gives 82.0 mW at 1.25 times, or 117 mA per rail at 0.7 V, which is about 7.3
+mA per bump on average. Of a partition's 9.09 mW, 0.28 mW is the switching of
+its SRAMs' read data nets, a figure that rests on the SRAM model's idle
+output (X in every clock without ``ce_in``, 0 in the two-state workload
+run) and is an estimate: with ``rd_out`` held between reads it was about
+0.06 mW on release 2.1's layout. The SRAMs themselves count the
+specification's 1.9 and 1.1 mW at 1.06 GHz.
 
 Test
 ----
@@ -299,17 +307,17 @@ clocks.
      - Path
    * - 0 to 15
      - ``clk``
-     - 1,180 to 1,182
+     - 1,212 to 1,214
      - 436 or 437 of the top's own flops, then
        chain *c* of partition *p* for chain 4 *p* + *c*
-       (744 or 745 flops)
+       (776 or 777 flops)
    * - 16
      - ``hclk``
      - 218
      - The AHB-Lite slave's flops and four spare flops.
 
 The chains hold the spare flip-flops too (see Spare cells). The lengths are
-those of release 2.1's clean sign-off run. Some
+those of release 2.2's clean sign-off run. Some
 chains invert between ``scan_in`` and ``scan_out``, and the order, the lengths
 and the inversion change with each stitching. Take them from the scan chain
 descriptions below, which ``make handoff`` writes from the final layouts. The
@@ -561,8 +569,8 @@ Hand-off views
 ``build/handoff/`` from the final layouts of both levels. Like the flow's own
 targets, it first brings those layouts up to date where their inputs have
 changed. The top's views are written from the top's own final layout
-(``build/mullite_hle``). Release 2.1's views come from its clean build of
-commit ``7b0304c``, where ``make handoff`` took 33 s and the chain
+(``build/mullite_hle``). Release 2.2's views come from its clean build of
+commit ``fc9a2de``, where ``make handoff`` took @HANDOFF_S@ s and the chain
 descriptions matched the chain tracer on all 21 chains. Releases 1.3 and 1.3.1 wrote them from the stash
 mark change's layout instead, as ``make handoff`` on commit ``61692b8``
 still does.
@@ -719,7 +727,7 @@ At the top, the two clusters nearest the AHB-Lite slave's flops contain two
 more flops each, of kind ``hdff``, clocked by ``hclk``. A cluster is named
 ``cNN`` and its cells ``spare_cNN_KIND_N``, for example ``spare_c04_nand2_1``.
 The partition holds 192 spare cells, 24 of them flops, and the top holds 596
-of its own, 78 of them flops. Releases 2.0 and 2.1 use none of them, so all 1,364
+of its own, 78 of them flops. Releases 2.0 to 2.2 use none of them, so all 1,364
 spares of the block are free.
 
 Every input of a spare is on a tie net of its own cluster, except a flop's
@@ -788,9 +796,10 @@ on M1. The cells, the fill, the taps and V0 are never changed. A change to
 top places one layout four times.
 
 The start database of a change is the release's final database, which
-``make signoff`` rebuilds on the release's commit. For release 2.1 these are
+``make signoff`` rebuilds on the release's commit. For release 2.2 these are
 ``build/hle_bank/final.odb`` and ``build/mullite_hle/final.odb``, rebuilt by
-``make signoff`` on release 2.1's commit (release 2.0's on its own). The change has a sign-off
+``make signoff`` on commit ``21911b0``, which holds release 2.2's record
+(release 2.1's on ``c8b24cd``). The change has a sign-off
 configuration of its own with the same limits and a ``[frozen]`` table that
 compares its final layout with that start::
 

@@ -921,6 +921,15 @@ two levers are measured alone and together by ``make sram-paths``, which
 also holds the paths into the SRAMs to 146.8 ps (release 2.0's 151.8 ps
 less 5 ps; release 2.1 had 175.4 ps).
 
+Release 2.2's clean sign-off run (commit ``fc9a2de``) gave 9.088 mW for a
+partition and 65.601 mW for the block. The held write data toggle 0.0092
+times a clock at the SRAMs' pins against 0.0399 in release 2.1. The
+partition's own tree came out with 29 ps of skew against 15 ps, and the
+top, which starts each partition early by the latest clock arrival of its
+view, now clocks its own flops about 23 ps after the partitions'. That left
+the flat timing at +6.2 ps and the top's worst path from an SRAM at
+134.7 ps, under the project's bar and floor (runs/, release 2.2 trials).
+
 Floorplan
 ---------
 

@@ -1,12 +1,14 @@
 Releases
 ========
 
-Mullite-HLE has had seven releases. Each rests on a clean ``make signoff`` of
+Mullite-HLE has had eight releases. Each rests on a clean ``make signoff`` of
 one commit and on the sign-off command's release bars, which were applied to
 that build with ``signoff run --release``. Releases 1.0 to 1.3.1 run
 ``clk`` at 943 ps (1.06 GHz), release 2.0 is the block's 1.2 GHz speed
-grade, at 833 ps, and release 2.1 lowers its power at that grade. Release
-2.1 is not signed off: its partition's power goal is open.
+grade, at 833 ps, and releases 2.1 and 2.2 lower its power at that grade.
+Release 2.1 is not signed off, because its partition's power goal was open.
+Release 2.2 is signed off at both levels, with two of the project's own
+checks on the top open.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +18,12 @@ grade, at 833 ps, and release 2.1 lowers its power at that grade. Release
      - Commit
      - Change
      - Record
+   * - 2.2
+     - ``fc9a2de``
+     - The partition's power from 9.256 to 9.088 mW, under its goal, by
+       holding the SRAMs' write data, gating idle registers and x0.5
+       compare cells; both levels signed off
+     - `runs/release_2_2.rst <../runs/release_2_2.rst>`__
    * - 2.1
      - ``7b0304c``
      - Power at the workload from 69.3 to 65.8 mW at 833 ps; the
@@ -49,9 +57,158 @@ grade, at 833 ps, and release 2.1 lowers its power at that grade. Release
      - The first sign-off
      - `runs/clean_signoff.rst <../runs/clean_signoff.rst>`__
 
-To rebuild release 1.0, 1.1, 1.2, 1.3.1, 2.0 or 2.1, run ``make signoff`` on
-its commit. The state of the current release, its targets and its known limits
-are in the README.
+To rebuild a release, run ``make signoff`` on the commit that holds its
+release run's record in runs/signoff.csv: ``21911b0`` for release 2.2,
+``c8b24cd`` for release 2.1, and the release commit itself for the earlier
+ones. On release 2.1's own commit the record check fails, because the
+record landed a commit later. The state of the current release, its
+targets and its known limits are in the README.
+
+Release 2.2
+-----------
+
+Release 2.2 brings the partition under its power goal at 833 ps with
+release 2.1's function, interface, outline, floorplan, pins, supplies and
+bumps. Each lever was first estimated on release 2.1's final partition
+(`runs/power_2_2_levers.rst <../runs/power_2_2_levers.rst>`__), at sign-off's
+activity and with the SRAM model's ``rd_out`` held while ``ce_in`` is low,
+and then built in the layout trials
+(`runs/release_2_2_trials.rst <../runs/release_2_2_trials.rst>`__, and the
+plan's section The partition's SRAM nets (release 2.2)):
+
+* The four SRAMs' shared write data come from a register of the row to
+  write, ``write_row``, which loads only at an edge that starts a write. Two
+  assertions hold the data to release 2.1's row at every write and still
+  between writes, ``make write-data-proof`` proves both on the partition and
+  its outputs, enables and addresses against release 2.1, and ``make
+  sram-enables`` compares every SRAM's pins with release 2.1's in the
+  workload run.
+* The clear's row counter and the stash's valid bits and match register are
+  clocked only when they can change.
+* The partition's repairs may use XOR2xp5 and XNOR2xp5, and its synthesis
+  holds the paths from the SRAMs to 530 ps, because it otherwise traded the
+  SRAMs' typical read for a deeper compare under the SRAM path floor.
+
+Clock gates on the spare flip-flops and BUFx8 SRAM clock buffers were tried
+and dropped. The read data nets were left, because most of their switching
+is the model's idle output. The top's five SRAMs take only AHB-Lite data.
+
+The clean run of commit ``fc9a2de`` gave, in 2,028 s,
+
+::
+
+    SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with every project check passing but two on the top, which its partitions'
+changed views set: the flat timing (+6.2 ps against its bar of +20 ps) and
+the top's worst path from an SRAM (134.7 ps against 148.0 ps). The top's
+tree starts each partition early by the latest clock arrival of its view,
+which the partition's wider tree skew raised, so the top's flops now take
+their clock about 23 ps after the partitions'. signoff/pending lists both
+after three attempts, and the partition's mutant 0, which survives the new
+draw (`runs/bench_1.rst <../runs/bench_1.rst>`__).
+
+@BARS@
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (``7b0304c``)
+     - Release 2.2 (``fc9a2de``)
+   * - Power at the workload, block
+     - 65.821 mW
+     - 65.601 mW
+   * - Partition: total; clock, registers, combinational, SRAMs
+     - 9.256; 0.446, 0.399, 0.518, 7.893 mW
+     - 9.088; 0.400, 0.365, 0.443, 7.880 mW
+   * - SRAMs' read data, at sign-off's activity and with ``rd_out`` held
+     - 0.293 and 0.063 mW (estimate)
+     - 0.280 mW; held not run
+   * - Write data at the SRAM pins: toggles a clock; cells that drive them
+     - 0.0399; 190 cells, 0.058 mW
+     - 0.0092; ``write_row`` and its logic, 671 cells, 0.039 mW
+   * - Top's own cells: total; clock, registers, combinational
+     - 23.215; 3.323, 8.129, 11.763 mW
+     - 23.664; 3.527, 8.095, 12.042 mW
+   * - Leakage, partition, top's own
+     - 0.017, 0.045 mW
+     - 0.016, 0.047 mW
+   * - Setup at SS, partition, top, flat
+     - +149.3, +32.7, +25.1 ps
+     - +159.6, +48.4, +6.2 ps
+   * - Highest ``clk`` frequency at SS, partition, top
+     - 1.463, 1.250 GHz
+     - 1.485, 1.275 GHz
+   * - Hold at FF, partition, top, flat
+     - +4.5, +8.5, +7.5 ps
+     - +7.5, +10.5, +3.4 ps
+   * - SRAM paths from and to, partition, top
+     - 294.4 and 175.4, 167.5 and 126.7 ps
+     - 307.8 and 159.5, 134.7 and 97.5 ps
+   * - Partition's cells: logic, registers, repair, hold, clock, spare
+     - 5,069, 2,953, 584, 513, 307, 192
+     - 5,215, 3,081, 545, 898, 251, 192
+   * - Top's cells: logic, repair, hold, clock, spare
+     - 13,744, 4,694, 3,280, 473, 596
+     - 13,804, 4,687, 3,336, 546, 596
+   * - Placed cells, partition, top
+     - 10,391, 32,602
+     - 10,955, 32,782
+   * - Cell area, partition, top
+     - 1,867.2, 5,079.3 um2
+     - 1,892.1, 5,111.9 um2
+   * - Starting utilization, partition, top
+     - 54.2%, 54.4%
+     - 54.3%, 54.3%
+   * - Drop, partition VDD and VSS, top VDD and VSS
+     - 0.18%, 0.19%, 0.83%, 0.77%
+     - 0.18%, 0.19%, 0.82%, 0.74%
+   * - Drop on the worst rail at 1.25 times the power
+     - 1.26%
+     - 1.25%
+   * - Clock skew and insertion delay, partition, top
+     - 15.3 and 195.9 ps, 32.0 and 310.2 ps
+     - 29.4 and 192.9 ps, 35.4 and 329.2 ps
+   * - Coverage, lines and branches, partition, top
+     - 97% and 100%, 99% and 99%
+     - 97% and 100%, 99% and 99%
+   * - Mutants caught, all and control, partition, top
+     - 93% and 90%, 97% and 95%
+     - 90% and 95%, 100% and 95%
+   * - Latency, ``accept_pct``, hot flow
+     - 12, 106.3, 99.98%
+     - 12, 106.3, 99.98%
+
+The groups are sign-off's, the cells by role and the write data's cells
+from ``scripts/power_breakdown.py`` on the release run, and the toggle rates
+from sign-off's activity of each release's run. The read data with
+``rd_out`` held was estimated on release 2.1's layout alone
+(``power_2_2_levers.rst``), and every read data figure rests on the SRAM
+model's idle output. The partition's mutant 0 survives the draw of
+release 2.2 (``bench_1.rst``), and ``signoff/pending`` lists it.
+
+The drop maps below were drawn from release 2.2's build with ``make ir-maps``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Drop map
+     - VDD
+     - VSS
+   * - Top
+     - .. image:: images/mullite_hle_ir_VDD.png
+          :alt: top VDD
+     - .. image:: images/mullite_hle_ir_VSS.png
+          :alt: top VSS
+   * - Partition
+     - .. image:: images/hle_bank_ir_VDD.png
+          :alt: partition VDD
+     - .. image:: images/hle_bank_ir_VSS.png
+          :alt: partition VSS
 
 Release 2.1
 -----------
@@ -169,25 +326,7 @@ the chain tracer on all 21 chains.
      - 12, 106.3
      - 12, 106.3
 
-The drop maps below were drawn from release 2.1's build with ``make ir-maps``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Drop map
-     - VDD
-     - VSS
-   * - Top
-     - .. image:: images/mullite_hle_ir_VDD.png
-          :alt: top VDD
-     - .. image:: images/mullite_hle_ir_VSS.png
-          :alt: top VSS
-   * - Partition
-     - .. image:: images/hle_bank_ir_VDD.png
-          :alt: partition VDD
-     - .. image:: images/hle_bank_ir_VSS.png
-          :alt: partition VSS
+The drop maps of release 2.1 were drawn over by release 2.2's.
 
 Release 2.0
 -----------
@@ -305,8 +444,8 @@ and the repairs chose, and the other changes. The hold cells follow release
 partition and 25 at the top. Release 1.3.1's top figures are those of its
 ECO's layout (``mullite_hle_stash_mark``).
 
-The drop maps in the section Release 2.1 are release 2.1's, drawn over
-release 2.0's.
+The drop maps in the section Release 2.2 are release 2.2's, drawn over
+release 2.0's and 2.1's.
 
 Releases 1.3 and 1.3.1
 ----------------------

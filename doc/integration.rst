@@ -570,7 +570,7 @@ Hand-off views
 targets, it first brings those layouts up to date where their inputs have
 changed. The top's views are written from the top's own final layout
 (``build/mullite_hle``). Release 2.2's views come from its clean build of
-commit ``fc9a2de``, where ``make handoff`` took @HANDOFF_S@ s and the chain
+commit ``fc9a2de``, where ``make handoff`` took 35 s and the chain
 descriptions matched the chain tracer on all 21 chains. Releases 1.3 and 1.3.1 wrote them from the stash
 mark change's layout instead, as ``make handoff`` on commit ``61692b8``
 still does.

@@ -109,7 +109,15 @@ their clock about 23 ps after the partitions'. signoff/pending lists both
 after three attempts, and the partition's mutant 0, which survives the new
 draw (`runs/bench_1.rst <../runs/bench_1.rst>`__).
 
-@BARS@
+On that build, ``signoff run --release`` gave, in 662 s and 1,245 s,
+
+::
+
+    SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and ``make handoff`` wrote every hand-off view from that build in 35 s,
+with the chain descriptions matching the chain tracer on all 21 chains.
 
 .. list-table::
    :header-rows: 1

@@ -68,12 +68,25 @@ Every other own check passed:
 Release bars
 ------------
 
-@BARS@
+On that build, ``signoff run --release`` gave, in 662 s and 1,245 s::
+
+  SIGNOFF PASS hle_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mullite_hle: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the record checks passing (20 and 21 figures within 2% of
+runs/signoff.csv as the clean run left it). The pending row of the
+partition's mutant 0 is a project key, which the release bars do not
+judge.
 
 Hand-off
 --------
 
-@HANDOFF@
+``make handoff`` then wrote every hand-off view from that build in 35 s.
+The chain descriptions matched the chain tracer on all 4 chains of the
+partition and all 17 of the top, and the spare maps list 192 and 596
+spares, every one free. The final DEFs' SHA-256 are ``9ba40ca6d8ef3691...``
+(partition) and ``8f33704e4c82b290...`` (top), equal to trial E's and top
+trial F's.
 
 CI
 --

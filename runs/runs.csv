@@ -102,3 +102,5 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-26,mullite_hle,signoff_partial,48.4,0.0,10.5,,,,release_2_2_trials
 2026-12-26,mullite_hle,signoff_partial,37.4,0.0,12.5,,,,release_2_2_trials
 2026-12-26,mullite_hle,signoff_partial,31.2,0.0,12.1,,,,release_2_2_trials
+2026-12-26,hle_bank,signoff,159.6,0.0,7.5,0,0,1892,release_2_2
+2026-12-26,mullite_hle,signoff,48.4,0.0,10.5,0,0,5112,release_2_2

@@ -31,11 +31,11 @@ partition's surviving mutant 0. `signoff run --release` passed at both
 levels on that build, and `make handoff` wrote every view from it
 ([runs/release_2_2.rst](runs/release_2_2.rst)). Only the `signoff`
 command's SIGNOFF PASS counts as signed off. A plain `make signoff`
+compares its figures with [runs/signoff.csv](runs/signoff.csv), so it
 reproduces release 2.2 from commit `21911b0` on, which holds the release
-run's record in [runs/signoff.csv](runs/signoff.csv); on `fc9a2de` itself
-its record check fails, since the record landed a commit later. Later
-commits change documents, records and pictures only. Earlier releases are
-in [doc/releases.rst](doc/releases.rst).
+run's record; `fc9a2de` still holds release 2.1's. Later commits change
+documents, records and pictures only. Earlier releases are in
+[doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 

@@ -21,9 +21,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # lookup and mover channels
-# The top launches lk_ from a register and mv_valid through one gate after a
-# register, and registers lkr_ and mvr_ directly, so 300 ps on each side of
-# the boundary is ample for its own part.
+# The top launches lk_valid from a register, and the other lk_ fields and
+# mv_valid through one gate after a register. It takes lkr_ through a
+# four-way multiplexer by partition, and mvr_ through an AND-OR of the four
+# partitions under mvr_valid, whose OR also enables its result register's
+# clock gate, so its own part is a wire and a few gates, for which 300 ps on
+# each side of the boundary is ample.
 set clk_outside [at_mean_arrival clk]
 set_input_delay {*}$clk_outside -max 300 [get_ports {lk_* mv_* rst}]
 set_input_delay {*}$clk_outside -min 0 [get_ports {lk_* mv_* rst}]

@@ -1350,11 +1350,12 @@ for the logic behind it.
 The partition's inputs and outputs are budgeted at 300 ps each. The top drives
 ``lk_valid`` from a register, the other ``lk_`` fields through one AND gate
 with it after a register (from release 2.1), and ``mv_valid`` through one
-gate after a register, and
-registers the data of ``lkr_`` and ``mvr_`` directly, so those paths need
-about 100 to 150 ps on its side. ``mvr_valid`` is the exception: it enables
-the 104-bit victim key and the other result registers through a tree of
-fanout buffers. In the trial at 833 ps that path took 657 ps on the top's
+gate after a register. It selects ``lkr_`` by partition through a four-way
+multiplexer, and ORs the ``mvr_`` fields of the four partitions, each under
+its ``mvr_valid``, before its registers, so those paths need about 100 to
+150 ps on its side. ``mvr_valid`` is the exception: it also enables the
+104-bit victim key and the other result registers through a tree of fanout
+buffers. In the trial at 833 ps that path took 657 ps on the top's
 side after placement (13 cells, 11% of it wire), missed by 30.4 ps there and
 by 65.0 ps once the clock tree was built, and was met by the repair after
 the clock tree.

@@ -15,8 +15,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 
 # set the power-virus activity
-# The bus takes random data, so every input toggles on half the clocks, and
-# the engine's logic is given the same share.
+# Every net and input toggles on the share of clocks that virus_activity
+# gives, and the clocks twice a period.
 set_power_activity -global -activity $virus_activity
 set_power_activity -input -activity $virus_activity
 set_power_activity -input_ports [get_ports {clk hclk}] -activity 2.0

@@ -163,7 +163,10 @@ order.
        the clear is done, and STATUS bit 0 reads 0. The pass-through registers
        keep shifting. AHB transfers that need the ``clk`` domain end with
        ERROR meanwhile, and ``ahb_hreadyout`` is never held low waiting for
-       it.
+       it. ``req_ready`` and ``resp_valid`` fall as soon as ``rst_n`` falls,
+       asynchronously to ``clk``, so lower ``rst_n`` alone only where the
+       logic that samples them allows that, for example with the filter
+       cores' own reset or just after a rising edge of ``clk``.
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - Must be asserted and released on rising edges of ``hclk``, as
@@ -511,8 +514,8 @@ Bring-up
 ~~~~~~~~
 
 #. Release ``rst_n`` and ``hresetn``.
-#. Poll STATUS until bit 0 reads 1. Table and counter accesses end with ERROR
-   until then.
+#. Poll STATUS until bit 0 reads 1. Word-0 reads and word-1 writes of the
+   tables, counter reads and MAP_CLEAR end with ERROR until then.
 
 Creating a map
 ~~~~~~~~~~~~~~
@@ -545,9 +548,9 @@ Retiring and reusing a map
 
 Updates accepted before the clear's bubble are done before the clear, so the
 first step is enough to keep the cleared rows empty. While the clear runs,
-later updates wait behind it, and ``req_ready`` falls once ``MOVER_QUEUE``
-updates are waiting. Lookups of the retired map during the clear return its
-old entries or MISS.
+later updates wait behind it, and ``req_ready`` falls once four updates are
+waiting. Lookups of the retired map during the clear return its old
+entries or MISS.
 
 Watching the stashes
 ~~~~~~~~~~~~~~~~~~~~

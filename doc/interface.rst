@@ -37,11 +37,13 @@ asynchronous.
        after it rises.
    * - ``hclk``
      - in
-     - AHB-Lite clock, 2.5 ns, asynchronous to ``clk``.
+     - AHB-Lite clock, 2.5 ns, asynchronous to ``clk``. It may stop while no
+       AHB transfer is in flight.
    * - ``hresetn``
      - in
      - AHB-Lite reset, active low, asserted and released on rising edges of
-       ``hclk``. It is used without a synchronizer.
+       ``hclk``. It is used without a synchronizer. ``ahb_hreadyout`` is 1
+       from the first rising edge of ``hclk`` at which ``hresetn`` is low.
    * - ``scan_en``
      - in
      - Scan shift enable. Must be 0 in functional operation.
@@ -62,7 +64,7 @@ asynchronous.
    * - ``req_ready``
      - out
      - The engine takes the request in this cycle if ``req_valid`` is 1.
-       Registered.
+       Registered, and forced to 0 as soon as ``rst_n`` falls.
    * - ``req_opcode[3:0]``
      - in
      - Operation (see Opcodes).
@@ -81,7 +83,8 @@ asynchronous.
    * - ``resp_valid``
      - out
      - A response is presented for one cycle. There is no ready, and the
-       filter core must take every response.
+       filter core must take every response. Registered, and forced to 0 as
+       soon as ``rst_n`` falls.
    * - ``resp_tag[11:0]``
      - out
      - The request's tag.
@@ -174,7 +177,7 @@ Status codes
    * - 2
      - NOMAP
      - No valid outer entry holds the outer key, or its descriptor is not
-       enabled (any opcode).
+       enabled (opcodes 1 to 3).
    * - 3
      - INSERTED
      - UPSERT stored a new key.
@@ -342,6 +345,12 @@ No entry is ever absent from both the tables and the stash, so a lookup never
 misses a live entry. The writes of an insert are one for each step, plus one
 when the walk ends in an empty slot.
 
+Because the walks that end in the stash share a partition's 15 entries, an
+insert of a random key can end with FULL from about 66% of a map's table
+slots at 256 and 128 rows, 76% at 64 rows, 82% at 32 rows and 90% at 16
+rows. One insert every 16 clocks is sustained up to 75% of the slots of a
+map of up to 64 rows.
+
 Ordering
 --------
 
@@ -376,8 +385,8 @@ Ordering
        old entry or MISS.
 
 An update accepted while the mover is idle is answered within 72 clocks. With
-three updates ahead of it the bound is 232 clocks, and a map clear ahead adds
-its own length. The plan derives both.
+up to three updates ahead of it the bound is 232 clocks, with more 282
+clocks, and a map clear ahead adds its own length. The plan derives them.
 
 Reset
 -----
@@ -391,8 +400,10 @@ first rising edge of ``clk`` in reset. Every
 request in flight is dropped without a response, the stash, the counters and
 the mover are cleared, and the pass-through registers keep shifting. AHB
 transfers that need the ``clk`` domain end with ERROR in this time, and
-``ahb_hreadyout`` is never held low waiting for it. ``resp_valid`` is 0
-during the reset and the clear.
+``ahb_hreadyout`` is never held low waiting for it. A word-0 write and a
+word-1 read of the held row are answered at the port, so they end with OKAY
+in this time too. ``resp_valid`` is 0 during the reset and the clear.
+``rst_n`` leaves both held words as they are.
 
 If you number the rising edges of ``clk`` from the first one after ``rst_n``
 rises, the reset ends at edge 2, the clear takes the 256 cycles that follow,
@@ -450,7 +461,8 @@ another size ends with ERROR.
        Clears the rows ``base`` to ``base + 2^size - 1`` of both tables in
        every partition, and every stash entry with that descriptor index.
        Ends with ERROR while STATUS[1] is 1, or when size is above 8 or
-       ``base + 2^size`` is above 256.
+       ``base + 2^size`` is above 256. [31:20] are ignored. A read ends with
+       OKAY and returns 0.
    * - 0x0100 to 0x0124
      - R
      - Counters, 32 bits, wrapping: lookups, hits, key misses, map misses,
@@ -467,16 +479,19 @@ another size ends with ERROR.
    * - 0x4000 to 0x5FFF
      - R/W
      - Outer table. Address = 0x4000 + SRAM x 0x800 + row x 8 + word x 4.
-       Word 0: outer key. Word 1: [8] valid, [7:0] descriptor index.
+       Word 0: outer key. Word 1: [8] valid, [7:0] descriptor index. Other
+       bits are ignored and read as 0.
    * - 0x6000 to 0x67FF
      - R/W
      - Descriptors. Address = 0x6000 + index x 8 + word x 4. Word 0: seed.
-       Word 1: [12] enable, [11:8] size, [7:0] base.
+       Word 1: [12] enable, [11:8] size, [7:0] base. Other bits are ignored
+       and read as 0.
 
 A table row is written in two transfers. Word 0 is held at the port together
 with its address, and the write of word 1 commits the whole row in one SRAM
 write. The word-1 write ends with ERROR, and changes nothing, unless the held
-word 0 is of the same row of the same table. The held word is used once.
+word 0 is of the same row of the same table. The held word is used once. A
+word-1 write that ends with ERROR leaves the held word 0 in place.
 Lookups between the two transfers of a write see the old row.
 
 A row is read with word 0 first, which reads the whole row and holds word 1.
@@ -508,9 +523,11 @@ ends with ERROR from the reset until STATUS[0] reads 1 after the clear.
 
 The MAP_CLEAR write is acknowledged once the clear is registered. The clear
 then takes one write of each row of the map's range in each partition, and one
-stash sweep in each, and STATUS[1] is 1 until it is done. Updates wait behind
-it, so ``req_ready`` stays 0 while ``MOVER_QUEUE`` updates wait. Software
-must clear a map before it reuses its descriptor or its rows.
+stash sweep in each, and STATUS[1] is 1 until it is done. The clear ends at
+most 12 x 2^size + 270 clocks after its acknowledge (3,342 for 256 rows),
+and STATUS[1] reads 0 within three ``hclk`` cycles after that. Updates wait
+behind it, so ``req_ready`` stays 0 while four updates wait. Software must
+clear a map before it reuses its descriptor or its rows.
 
 Change history
 --------------

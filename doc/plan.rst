@@ -29,7 +29,11 @@ Constants
      - Longest cuckoo walk of an insert, in steps.
    * - ``MOVER_QUEUE``
      - 4
-     - Updates accepted and not yet answered.
+     - Updates accepted and not yet started by the mover.
+   * - ``RESPONSE_QUEUE``
+     - 6
+     - Updates accepted and not yet answered, and the depth of the mover's
+       response queue.
    * - ``SCAN_CHAINS``
      - 17
      - Top-level scan chains (16 on ``clk``, one on ``hclk``).
@@ -242,7 +246,13 @@ have met the lookup at the command register.
 The mover
 ---------
 
-The mover takes the entries of its queue in order. The top tells it, for each
+The mover takes the entries of its queue in order. When it starts an update,
+it takes the update out of the queue and keeps what it still needs until the
+response (partition, map, tag, value, the descriptor's seed, base and size,
+the slot choice bits and the two rows) in its running registers, so the
+update that runs holds no queue entry. An update starts when the mover loads
+its first command after a current probe, or answers it at once (NOTFOUND,
+FULL). A PROBE sent again for a stale entry is not a start. The top tells it, for each
 cycle, which partition the ``lk_`` channel addresses, and the mover sends its
 command to a partition only in a cycle in which that partition takes no
 lookup. When it sees no free cycle for its partition among the requests in
@@ -277,10 +287,11 @@ Cost of updates
 ~~~~~~~~~~~~~~~
 
 Every mover command that uses the SRAMs takes one cycle of its partition's
-lookup channel. Where lookups are spread over the partitions, the mover finds
-free cycles without a bubble, and updates cost no lookup slot at all. In a
-partition that takes a lookup on every clock, each such command costs one
-bubble, that is one clock. The commands of an update are:
+lookup channel. Where lookups are spread over the partitions, the mover's
+commands cost no lookup slot, but a response takes a bubble under the
+response rule (section Responses) when no later update's slot is free for it.
+In a partition that takes a lookup on every clock, each such command costs
+one bubble, that is one clock. The commands of an update are:
 
 .. list-table::
    :header-rows: 1
@@ -308,9 +319,9 @@ bubble, that is one clock. The commands of an update are:
 Each command that reads (SWAP) is also a write, so in a saturated partition an
 update costs exactly one clock for each SRAM write, as long as its probe is
 current. The update's probe itself rides in the request's own slot. A probe
-goes stale only when the mover wrote to the same partition after it, which in
-steady traffic means that the previous update was still running when the next
-one was probed. The extra PROBE then costs one clock in a saturated partition.
+goes stale only when the mover, after it, wrote one of its buckets, its key
+or the stash entry that it hit (section The mover). The extra PROBE then
+costs one clock in a saturated partition.
 
 The walk's latency is set by the round trip from the mover to a partition and
 back (five clocks) and by the mover's hash of the victim key (three). Each walk
@@ -318,39 +329,44 @@ step takes 8 clocks. In a saturated partition the mover asks for the bubble
 of an update's first command as soon as the update is queued at edge 6, when
 nothing is ahead of it, so that the bubble lands at edge 15, just as a walk's
 first SWAP is ready. It asks for the next update's bubble once the last
-command of the running one is known. One insert every 16 clocks is sustained
-up to 75% of a map's slots filled, which is the occupancy that this
-specification states. The mover's unit bench, with one partition saturated and
-a new key inserted every 16 clocks into a map of 64 rows, measured these
-figures:
+command of the running one is known.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
+The queue must absorb runs of long walks. A walk of three steps keeps the
+mover busy for about 41 clocks, and with its probe and response an insert is
+answered up to about 60 clocks after its acceptance. Four updates that each
+held an entry until their response covered only 64 clocks of arrivals at one
+insert every 16 clocks, so two or three long walks in a row filled the queue
+and dropped ``req_ready`` for whole cycles from about 55% occupancy on. The
+running update therefore holds no queue entry, and a finished update waits
+for its response slot in the response queue of six entries, so the four
+entries of the mover's queue hold only updates that wait to start. A fifth
+full entry would have cost about 300 um2, which the hub does not have
+(section Hub area budget).
 
-   * - Occupancy
-     - 50%
-     - 60%
-     - 70%
-     - 75%
-   * - Mover busy clocks per insert
-     - 5.3
-     - 7.0
-     - 9.6
-     - 12.4
+One insert every 16 clocks is sustained up to 75% of a map's slots filled,
+which is the occupancy that this specification states, for maps of up to 64
+rows. In larger maps an insert can end with FULL below that occupancy,
+because the walks that end in the stash share a partition's 15 entries. The
+reference model's self-test fills 50 maps of each size with random keys, and
+the first FULL came at 66.4% to 75.5% of the slots at 256 rows, 73.3% to
+83.1% at 128 rows, 76.1% to 91.7% at 64 rows, 82.0% to 101.0% at 32 rows and
+90.2% to 116.4% at 16 rows (the stash adds 60 keys to the tables' slots).
 
-With every insert needing one move, the mover was busy 12.7 clocks per insert,
-no insert was held back, and 1.021 lookup clocks were lost for each SRAM
-write. With a DELETE between the inserts (one update every 8 clocks, beyond
-the stated rate) it needed 18 to 20 clocks for each pair, so the queue grew.
+The hot-flow run of the testbench measures the rate. It fills a map of 64
+rows with 96 random keys of one partition, then offers a new random key of
+that partition every 16 clocks, 96 of them, until 75% of its 256 slots, and
+a lookup of the partition in every other clock. It fails below 99.9% of one
+request a clock less one a write, and on any run of four or more cycles of
+``req_ready`` at 0, which no set of bubbles makes. Its figures are in the
+record of the release that ran it.
 
 Responses
 ~~~~~~~~~
 
 A LOOKUP, and every request that probes no partition, is answered exactly at
 edge 12. An update's own edge-12 slot carries no response, so it is free for a
-queued mover response. The response queue holds ``MOVER_QUEUE`` entries, and a
-queued response takes the first free edge-12 slot. When a response is queued
+queued mover response. The response queue holds ``RESPONSE_QUEUE`` entries,
+and a queued response takes the first free edge-12 slot. When a response is queued
 and every stage from 0 to 11 holds a request that will be answered, the top
 drops ``req_ready`` for one cycle, so that a free slot reaches the response
 register at most 12 clocks later.
@@ -363,15 +379,31 @@ second probe: up to 8 for the first bubble, three walk steps of 8 clocks each
 leaves), 8 for the bubble of the final PLACE and 1 to push the response. A
 second probe adds 9. The response then waits at most 13 clocks for a free
 slot. With the mover idle at acceptance the bound is 11 + 41 + 13 = 65 clocks,
-stated as 72 in the interface. With ``MOVER_QUEUE - 1`` updates ahead, each
-probed twice, it is 11 + 4 x 50 + 13 = 224 clocks, stated as 232. A MAP_CLEAR
-ahead adds its own length, at most four times 257 commands. The mover's unit
-bench measured 46 and 163 clocks to the response push in these two cases.
+stated as 72 in the interface. With three updates ahead, each probed twice,
+it is 11 + 4 x 50 + 13 = 224 clocks, stated as 232. Because the running
+update holds no queue entry, an update can be accepted behind four (one
+running and three waiting), and then the bound is 11 + 5 x 50 + 13 = 274
+clocks, stated as 282. Updates ahead that have finished and wait for their
+response slot add nothing. A MAP_CLEAR ahead adds its own length.
+
+A map clear starts once the updates queued ahead of it are done, at most five
+of 50 clocks. It then sends one CLEAR_ROW for each row of its range and one
+CLEAR_MAP, each to all four partitions, one partition a cycle. In a partition
+that takes a lookup on every clock, a command waits for a bubble, which the
+mover asks for once the other three partitions have taken it, so each of the
+2^size + 1 commands takes at most 3 + 1 + 8 = 12 clocks. With the cycles that
+start and end it, the clear ends at most 5 x 50 + 12 x (2^size + 1) + 3
+clocks after its acknowledge, stated as 12 x 2^size + 270 (3,342 clocks for
+a range of 256 rows). Where no partition is saturated, each command takes
+four clocks.
 
 ``req_ready`` is registered. It is 0 during the reset and the table clear,
 for one cycle when the mover asks for a bubble, for one cycle under the
-response rule above, for one cycle for each AHB table access, and while the
-count of accepted updates not yet answered equals ``MOVER_QUEUE``.
+response rule above, for one cycle for each AHB table access, while the count
+of accepted updates that the mover has not started equals ``MOVER_QUEUE``,
+and while the count of accepted updates not yet answered equals
+``RESPONSE_QUEUE``. Every accepted UPSERT and DELETE counts in both, NOMAP
+included, so an update that gets NOMAP counts until its answer at edge 12.
 
 Adding a pipeline stage
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1549,9 +1581,10 @@ allow for them.
 * A walk that ends in the stash early has one bubble asked for that no command
   uses, and so does an update queued in a saturated partition whose probe
   then shows nothing to write (NOTFOUND, FULL).
-* The mover is serial. One insert every 16 clocks is sustained up to 75% of a
-  map's slots filled. Above that, walks lengthen, the queue fills, and
-  ``req_ready`` falls for whole cycles.
+* The mover is serial. One insert every 16 clocks is sustained up to 75% of
+  the slots of a map of up to 64 rows. Above that, walks lengthen, the queue
+  fills, and ``req_ready`` falls for whole cycles. In maps of 128 and 256
+  rows an insert can end with FULL from about 66% of the slots.
 * A map clear holds every later update until it is done.
 * The rule that ends a walk when both slots of a bucket were written by the
   same insert cannot fire while ``PATH_MAX`` is 3, because the walk alternates

@@ -48,7 +48,7 @@ package hle_model;
   localparam int LOOKUP_LATENCY = 12;
   localparam int UPDATE_BOUND = 72;
   localparam int UPDATE_BOUND_QUEUED = 232;
-  localparam int SUSTAINED_PERCENT = 70;
+  localparam int SUSTAINED_PERCENT = 75;
   localparam logic [31:0] ID_VALUE = 32'h4D48_4C45;
 
   // S-box, entry i in bits 4i+3 to 4i

@@ -347,9 +347,10 @@ when the walk ends in an empty slot.
 
 Because the walks that end in the stash share a partition's 15 entries, an
 insert of a random key can end with FULL from about 66% of a map's table
-slots at 256 and 128 rows, 76% at 64 rows, 82% at 32 rows and 90% at 16
-rows. One insert every 16 clocks is sustained up to 75% of the slots of a
-map of up to 64 rows.
+slots at 256 rows, 73% at 128 rows, 76% at 64 rows, 82% at 32 rows and 90%
+at 16 rows, and sooner where another map of the partition has filled its
+stash. One insert every 16 clocks is sustained up to 75% of the slots of a
+map of up to 64 rows whose partitions' stashes are free for it.
 
 Ordering
 --------

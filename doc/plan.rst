@@ -327,9 +327,10 @@ The walk's latency is set by the round trip from the mover to a partition and
 back (five clocks) and by the mover's hash of the victim key (three). Each walk
 step takes 8 clocks. In a saturated partition the mover asks for the bubble
 of an update's first command as soon as the update is queued at edge 6, when
-nothing is ahead of it, so that the bubble lands at edge 15, just as a walk's
-first SWAP is ready. It asks for the next update's bubble once the last
-command of the running one is known.
+nothing is ahead of it (no running update, no map clear and an empty queue),
+so that the bubble lands at edge 15, just as a walk's first SWAP is ready.
+Otherwise it asks for the bubble of the update that it starts next, which is
+the head of the queue, once the last command of the running one is known.
 
 The queue must absorb runs of long walks. A walk of three steps keeps the
 mover busy for about 41 clocks, and with its probe and response an insert is
@@ -345,8 +346,11 @@ full entry would have cost about 300 um2, which the hub does not have
 
 One insert every 16 clocks is sustained up to 75% of a map's slots filled,
 which is the occupancy that this specification states, for maps of up to 64
-rows. In larger maps an insert can end with FULL below that occupancy,
-because the walks that end in the stash share a partition's 15 entries. The
+rows whose partitions' stashes are free for them. In larger maps an insert
+can end with FULL below that occupancy, because the walks that end in the
+stash share a partition's 15 entries, and so do the maps of one partition:
+a map whose inserts filled a stash leaves no reserve entry for the walks of
+another. The
 reference model's self-test fills 50 maps of each size with random keys, and
 the first FULL came at 66.4% to 75.5% of the slots at 256 rows, 73.3% to
 83.1% at 128 rows, 76.1% to 91.7% at 64 rows, 82.0% to 101.0% at 32 rows and
@@ -355,10 +359,12 @@ the first FULL came at 66.4% to 75.5% of the slots at 256 rows, 73.3% to
 The hot-flow run of the testbench measures the rate. It fills a map of 64
 rows with 96 random keys of one partition, then offers a new random key of
 that partition every 16 clocks, 96 of them, until 75% of its 256 slots, and
-a lookup of the partition in every other clock. It fails below 99.9% of one
-request a clock less one a write, and on any run of four or more cycles of
-``req_ready`` at 0, which no set of bubbles makes. Its figures are in the
-record of the release that ran it.
+a lookup of the partition in each of the clocks between. It fails below
+99.9% of one request a clock less one a write, and on any run of four or
+more cycles of ``req_ready`` at 0, which no set of bubbles makes. The costs
+that the writes field does not count (a stash command, an unused bubble of a
+walk that ends in the stash, a probe sent again) must therefore stay rare in
+this run. Its figures are in the record of the release that ran it.
 
 Responses
 ~~~~~~~~~
@@ -383,11 +389,13 @@ stated as 72 in the interface. With three updates ahead, each probed twice,
 it is 11 + 4 x 50 + 13 = 224 clocks, stated as 232. Because the running
 update holds no queue entry, an update can be accepted behind four (one
 running and three waiting), and then the bound is 11 + 5 x 50 + 13 = 274
-clocks, stated as 282. Updates ahead that have finished and wait for their
-response slot add nothing. A MAP_CLEAR ahead adds its own length.
+clocks, stated as 282. An update ahead that has finished waits only for a
+response slot, at most 13 clocks, and those slots pass while this update is
+probed and served, so it adds less than an update that the mover still has
+to serve. A MAP_CLEAR ahead adds its own length.
 
-A map clear starts once the updates queued ahead of it are done, at most five
-of 50 clocks. It then sends one CLEAR_ROW for each row of its range and one
+A map clear starts once the updates ahead of it are done, the running one
+included, at most five of 50 clocks. It then sends one CLEAR_ROW for each row of its range and one
 CLEAR_MAP, each to all four partitions, one partition a cycle. In a partition
 that takes a lookup on every clock, a command waits for a bubble, which the
 mover asks for once the other three partitions have taken it, so each of the
@@ -1583,8 +1591,9 @@ allow for them.
   then shows nothing to write (NOTFOUND, FULL).
 * The mover is serial. One insert every 16 clocks is sustained up to 75% of
   the slots of a map of up to 64 rows. Above that, walks lengthen, the queue
-  fills, and ``req_ready`` falls for whole cycles. In maps of 128 and 256
-  rows an insert can end with FULL from about 66% of the slots.
+  fills, and ``req_ready`` falls for whole cycles. An insert can end with
+  FULL from about 66% of the slots in a map of 256 rows and 73% in one of 128
+  rows, and sooner where another map of the partition filled its stash.
 * A map clear holds every later update until it is done.
 * The rule that ends a walk when both slots of a bucket were written by the
   same insert cannot fire while ``PATH_MAX`` is 3, because the walk alternates

@@ -63,7 +63,8 @@
       "+test=ahb",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=2",
+      "+test=shift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -73,7 +73,8 @@
       "+test=ahb",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=marks"
+      "+test=marks",
+      "+test=shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,7 +74,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=marks",
-      "+test=reset_stash"
+      "+test=reset_stash",
+      "+test=shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,7 +64,6 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=reset_both +seed=2",
-      "+test=reset_stash",
       "+test=shift"
     ]
   },

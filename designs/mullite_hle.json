@@ -74,7 +74,6 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=marks",
-      "+test=reset_stash",
       "+test=shift"
     ]
   },

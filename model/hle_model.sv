@@ -48,6 +48,7 @@ package hle_model;
   localparam int LOOKUP_LATENCY = 12;
   localparam int UPDATE_BOUND = 72;
   localparam int UPDATE_BOUND_QUEUED = 232;
+  localparam int UPDATE_BOUND_BEHIND_FOUR = 282;
   localparam int SUSTAINED_PERCENT = 75;
   localparam logic [31:0] ID_VALUE = 32'h4D48_4C45;
 

@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and
 again when the mover's algorithm, the key-0 rule, the map clear and the AHB row
-protocol changed. The stash mark ECO, the 1.2 GHz grade and the power work of
-releases 2.1 and 2.2 had reviews of their own. Each row gives the failing
+protocol changed. The stash mark ECO, the 1.2 GHz grade, the power work of
+releases 2.1 and 2.2 and the update queue of release 2.3 had reviews of their
+own. Each row gives the failing
 case that was shown, its severity, the fix, and the test or run that covers
 it. Bench runs are named by
 their plusargs (``+test=NAME``). The cases ``stale``, ``read_hold``,
@@ -858,3 +859,86 @@ compare cells were added to the levers (Q10 to Q13).
      - As for Q7: the section keeps release 2.1's text, and the lever
        table says why the gates were dropped.
      - As for Q7.
+
+Review of release 2.3, the update queue
+---------------------------------------
+
+The plan's changed sections on the mover, the cost of updates and the
+responses (the running update out of the queue, the response queue of six,
+the two counts, the bound behind four updates, the map clear's length and the
+rate statement) were read against the requirements alone by a reviewer who
+had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - Three walks of three steps in a row, at one insert every 16 clocks,
+       start at edges 15, 47, 79 and 111, so the fourth waiting update is
+       accepted at 96 and ``req_ready`` stays 0 from 97 to 111. Taking the
+       running update out of the queue buys about 21 clocks of start delay,
+       and nothing in the plan shows that such runs are absent up to 75%.
+     - high
+     - The rate is measured, not derived: the hot-flow run drives random
+       keys to 75% and fails on a run of four or more cycles of
+       ``req_ready`` at 0 and below 99.9%, and twelve seeds were run.
+     - ``hotflow`` in the clean run, and seeds 1 to 12 at 833 ps in the
+       release record.
+   * - U2
+     - The running registers and two more response entries are not in the
+       hub's area budget, which had about 60 um2 left in release 2.0.
+     - high
+     - The change was synthesized and placed before it was taken: the
+       running update keeps only its partition, map, tag and choice bits in
+       new registers (the rest already stands in the command register, the
+       victim hash and the working response), and the top placed 55.1% of
+       the hub against the bound of 55.5%.
+     - The floorplan check of the placed top in the clean run.
+   * - U3
+     - The hot flow's bar of 99.9% allows about 1.3 lost clocks, while a
+       stash command, the unused bubble of a walk that ends in the stash
+       and a probe sent again each cost a clock that the writes field does
+       not count, and "a lookup in every other clock" reads as alternate
+       clocks.
+     - medium
+     - The lookups fill every clock between the inserts. The plan names
+       the uncounted costs and requires them to stay rare in this run,
+       which the run's bar then measures.
+     - ``hotflow``.
+   * - U4
+     - A map that fills a partition's stash leaves no reserve entry for the
+       walks of another map there, so a 64-row map's inserts can end with
+       FULL at 50%. The lowest FULL at 128 rows was 73.3%, not 66%.
+     - medium
+     - The rate statement holds for a map whose partitions' stashes are
+       free for it, and the known limits give 66% and 73% for 256 and 128
+       rows.
+     - The model's self-test (``tb/run.sh model``), which reports the first
+       FULL for each map size.
+   * - U5
+     - With the running update out of the queue, "when nothing is ahead of
+       it" would ask the edge-6 bubble during a walk, and a map clear that
+       waits only for queued updates would run under the running walk.
+     - medium
+     - "Ahead" includes the running update, for the edge-6 bubble and for
+       the map clear's start. The bubbles land where they did: with the
+       response queue as deep as the mover's queue, every bench run and
+       twelve hot-flow seeds gave release 2.2's trace of ``req_ready``,
+       the bubbles, the mover's commands and the responses cycle for cycle.
+     - ``updates``, ``stale``, ``random``, ``ahb`` (map clears under
+       traffic) and ``hotflow``.
+   * - U6
+     - Three NOTFOUND responses queued just ahead of an update delay its
+       response slot, so "finished updates ahead add nothing" is wrong.
+     - low
+     - A finished update ahead adds at most its response slot, which passes
+       while the later update is served. The bounds hold (about 51 clocks
+       in that case against 72).
+     - The bench's bound checks of 72, 232 and 282 clocks in every run.
+

@@ -501,11 +501,10 @@ the pins and the freeze. Five faults came back.
        one move every 16 clocks would accept 99.70% of the stated rate,
        below the bar of 99.9%.
      - medium
-     - None. The bar is measured, not derived: the locked bench's hot-flow
-       run drives a saturated partition with updates and counts accepted
-       requests against clocks less SRAM writes.
-     - ``hotflow`` in the clean run at 833 ps
-       (99.981% in the clean run).
+     - None. The bar is measured, not derived: the bench's hot-flow run
+       drives a saturated partition with new keys to 75% and counts
+       accepted requests against clocks less SRAM writes.
+     - ``hotflow`` in the clean run at 833 ps (100.0% in release 2.3's).
    * - T4
      - The freeze was said to follow placed timing at 833 ps, yet the
        placed top had -51.5 ps, 6.2% of the period, above the aim of 5%.

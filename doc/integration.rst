@@ -12,13 +12,14 @@ sizes and budgets are derived in the plan.
 Release 2.0 is the block's 1.2 GHz speed grade, with ``clk`` at 833 ps. It
 is a drop-in for release 1.3 in the cluster, with the same outline, pins,
 supplies and bumps, and a lookup is still answered 12 clocks after it is
-accepted. Releases 2.1 and 2.2 draw less power at that grade (65.8 and
-65.6 mW against 69.3 mW at the power-virus workload) and are drop-ins for
-release 2.0. Release 2.2 is signed off at both levels. Its flat timing
-across the hierarchy reads +6.2 ps at SS on the bus's ``pt_out`` paths,
-under the project's bar of +20 ps, and the top's worst path from an SRAM
-has 134.7 ps against the project's floor of 148.0 ps (see the README's
-state).
+accepted. Releases 2.1 to 2.3 draw less power at that grade (65.8, 65.6
+and 65.5 mW against 69.3 mW at the power-virus workload) and are drop-ins
+for release 2.0. Release 2.3 also takes one insert every 16 clocks to 75% of
+a map's slots in a partition that takes every lookup. It is signed off at
+both levels. Its flat timing across the hierarchy reads +19.5 ps at SS on
+the bus's ``pt_out`` paths, under the project's bar of +20 ps, and the top's
+worst path from an SRAM has 137.1 ps against the project's floor of
+148.0 ps (see the README's state).
 
 Placement and pins
 ------------------
@@ -241,11 +242,11 @@ within the 5,000 ps that follow a clock edge, and never before the edge, so
 that it has settled at every register by the next edge 10 ns later. Inside
 the block the slowest ``scan_en`` path reaches its last load, the scan
 enable of a result flip-flop in a partition, 1,335 ps after the block's pin
-at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,512 ps
+at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,298 ps
 of setup slack in shift mode at SS, and every path of the shift mode meets
-hold at FF with at least 3.4 ps across the hierarchy. These figures come
-from the flat timing of release 2.2's clean sign-off run (commit
-``fc9a2de``), and the path to the last load from release 2.0's.
+hold at FF with at least 5.2 ps across the hierarchy. These figures come
+from the flat timing of release 2.3's clean sign-off run (commit
+``bb0d0b5``), and the path to the last load from release 2.0's.
 
 Around a capture pulse, let ``scan_en`` fall within the window after the last
 shift edge, so that the capture edge finds it at 0 at every register, and let
@@ -278,14 +279,15 @@ the partitions' pins and the top's cells) and 0.5% inside each partition. The
 sign-off of both levels feeds each rail at the bump points as ideal sources,
 so the whole 3% is used from the bumps down. Your package, bumps and anything
 above M9 must therefore hold each bump at the nominal 0.7 V out of the chip's
-own budget. In release 2.2's clean sign-off run the top dropped 0.82% on VDD
+own budget. In release 2.3's clean sign-off run the top dropped 0.88% on VDD
 and 0.74% on VSS and the partition 0.18% and 0.19%, so the hierarchy takes
-1.00% on the worst rail, or 1.25% at 1.25 times the power.
+1.06% on the worst rail, or 1.32% at 1.25 times the power.
 
 For sizing your supply, take the power of the block at the power-virus
-workload from the latest sign-off run. Its 65.6 mW (release 2.2's clean run)
-gives 82.0 mW at 1.25 times, or 117 mA per rail at 0.7 V, which is about 7.3
-mA per bump on average. Of a partition's 9.09 mW, 0.28 mW is the switching of
+workload from the latest sign-off run. Its 65.5 mW (release 2.3's clean run)
+gives 81.8 mW at 1.25 times, or 117 mA per rail at 0.7 V, which is about 7.3
+mA per bump on average. Of a partition's 9.08 mW, about 0.28 mW (release
+2.2's breakdown of the same partition layout) is the switching of
 its SRAMs' read data nets, a figure that rests on the SRAM model's idle
 output (X in every clock without ``ce_in``, 0 in the two-state workload
 run) and is an estimate: with ``rd_out`` held between reads it was about
@@ -310,8 +312,8 @@ clocks.
      - Path
    * - 0 to 15
      - ``clk``
-     - 1,212 to 1,214
-     - 436 or 437 of the top's own flops, then
+     - 1,223 to 1,225
+     - 447 or 448 of the top's own flops, then
        chain *c* of partition *p* for chain 4 *p* + *c*
        (776 or 777 flops)
    * - 16
@@ -320,7 +322,7 @@ clocks.
      - The AHB-Lite slave's flops and four spare flops.
 
 The chains hold the spare flip-flops too (see Spare cells). The lengths are
-those of release 2.2's clean sign-off run. Some
+those of release 2.3's clean sign-off run. Some
 chains invert between ``scan_in`` and ``scan_out``, and the order, the lengths
 and the inversion change with each stitching. Take them from the scan chain
 descriptions below, which ``make handoff`` writes from the final layouts. The

@@ -551,3 +551,10 @@ Change history
    * - 2.0
      - ``clk`` at 833 ps (1.2 GHz). No change of ports, registers or
        latency.
+   * - 2.1, 2.2
+     - None.
+   * - 2.3
+     - ``req_ready`` falls only when four accepted updates have not
+       started or six are not answered, where it fell at four unanswered.
+       An update can be accepted behind four others (bound 282 clocks).
+       No change of ports, registers or latency.

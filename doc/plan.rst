@@ -290,6 +290,9 @@ Every mover command that uses the SRAMs takes one cycle of its partition's
 lookup channel. Where lookups are spread over the partitions, the mover's
 commands cost no lookup slot, but a response takes a bubble under the
 response rule (section Responses) when no later update's slot is free for it.
+The workload run, with an UPSERT and a DELETE every 16 clocks, counts 296
+cycles of ``req_ready`` at 0 in its window of 8,192 clocks for 840 updates
+(833 ps, seed 1), and does not tell the kinds of bubble apart.
 In a partition that takes a lookup on every clock, each such command costs
 one bubble, that is one clock. The commands of an update are:
 
@@ -364,7 +367,13 @@ a lookup of the partition in each of the clocks between. It fails below
 more cycles of ``req_ready`` at 0, which no set of bubbles makes. The costs
 that the writes field does not count (a stash command, an unused bubble of a
 walk that ends in the stash, a probe sent again) must therefore stay rare in
-this run. Its figures are in the record of the release that ran it.
+this run. Run at 833 ps with seeds 1 to 12 on release 2.3's RTL, it
+accepted 99.930% to 100.000%, and ``req_ready`` never stayed 0 for more
+than two cycles. Release 2.2's RTL, which held an update's entry until its
+response, accepted 98.346% to 99.861% in ten of the twelve. With seed 1, 82
+of the 96 inserts took an empty slot, 9 walked to a slot, 5 ended in the
+stash, and those from 65.6% to 75% were answered after 27.7 clocks on
+average and 51 at most.
 
 Responses
 ~~~~~~~~~
@@ -1097,7 +1106,9 @@ when nothing else serves. Fixes are taken in this order:
    cluster within 20 um.
 
 Release 2.0 needed nothing beyond the flow's own repair after the clock tree,
-which sizes, buffers and chooses SLVT where it helps.
+which sizes, buffers and chooses SLVT where it helps. Release 2.3's update
+queue (running registers, two more response entries and the second count)
+placed 55.1%, where a fifth full queue entry would have placed 56.3%.
 
 Spare cells
 ~~~~~~~~~~~

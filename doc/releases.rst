@@ -1,14 +1,15 @@
 Releases
 ========
 
-Mullite-HLE has had eight releases. Each rests on a clean ``make signoff`` of
+Mullite-HLE has had nine releases. Each rests on a clean ``make signoff`` of
 one commit and on the sign-off command's release bars, which were applied to
 that build with ``signoff run --release``. Releases 1.0 to 1.3.1 run
 ``clk`` at 943 ps (1.06 GHz), release 2.0 is the block's 1.2 GHz speed
 grade, at 833 ps, and releases 2.1 and 2.2 lower its power at that grade.
 Release 2.1 is not signed off, because its partition's power goal was open.
-Release 2.2 is signed off at both levels, with two of the project's own
-checks on the top open.
+Releases 2.2 and 2.3 are signed off at both levels, with two of the
+project's own checks on the top open, and release 2.3 mends the insert rate
+and the assertions in a scan shift.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +19,12 @@ checks on the top open.
      - Commit
      - Change
      - Record
+   * - 2.3
+     - ``bb0d0b5``
+     - The mover takes an update out of its queue when it starts it, so
+       one insert every 16 clocks holds to 75% with random keys; every
+       assertion held off in a scan shift
+     - `runs/release_2_3.rst <../runs/release_2_3.rst>`__
    * - 2.2
      - ``fc9a2de``
      - The partition's power from 9.256 to 9.088 mW, under its goal, by
@@ -63,6 +70,88 @@ release run's record in runs/signoff.csv: ``21911b0`` for release 2.2,
 ones. On release 2.1's own commit the record check fails, because the
 record landed a commit later. The state of the current release, its
 targets and its known limits are in the README.
+
+Release 2.3
+-----------
+
+Release 2.3 mends two faults of release 2.2's RTL with its interface,
+outline, floorplan, pins, supplies and bumps
+(`runs/release_2_3.rst <../runs/release_2_3.rst>`__):
+
+* The testbench's hot-flow run drives the stated workload again: a map of
+  64 rows, random new keys every 16 clocks from 37.5% to 75% of a
+  partition's slots and a lookup in every clock between, judged alone
+  against 99.9%. Release 2.2 accepted 98.346% to 99.861% in ten of twelve
+  seeds, because an update held its queue entry until its response. The
+  mover now takes an update out of its queue when it starts it, a response
+  queue of six holds the finished ones, and ``req_ready`` falls on either
+  count. Twelve seeds accept 99.930% to 100.000%.
+* An assertion of the partition failed in a legal scan shift, and the top's
+  failed on a shifting partition netlist. Every assertion is held off while
+  ``scan_en`` is 1, and a new run shifts at 10 ns with them on.
+* The workload holds its updated map at 75%, a case of ``reset_clk``
+  catches the stash reset mutant that release 2.2 left, and the documents
+  settle fourteen points where the interface, the plan or the integration
+  notes were silent or wrong (the map clear's length, the occupancy of the
+  first FULL, the held words, ``req_ready`` in a reset among them).
+
+The clean run of commit ``bb0d0b5`` gave
+
+::
+
+    SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with every project check passing but the same two on the top as in release
+2.2: the flat timing (+19.5 ps against its bar of +20 ps) and the top's
+worst path from an SRAM (137.1 ps against 148.0 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.2 (``fc9a2de``)
+     - Release 2.3 (``bb0d0b5``)
+   * - Hot flow to 75% of a 64-row map, twelve seeds at 833 ps
+     - 98.346% to 100.000%, ten under 99.9% (restored run)
+     - 99.930% to 100.000%
+   * - Power at the workload, block and partition
+     - 65.601 and 9.088 mW
+     - 65.471 and 9.075 mW (updated map at 75%)
+   * - Setup at SS, partition, top, flat
+     - +159.6, +48.4, +6.2 ps
+     - +159.6, +41.5, +19.5 ps
+   * - Hold at FF, partition, top, flat
+     - +7.5, +10.5, +3.4 ps
+     - +7.5, +11.9, +5.2 ps
+   * - Top's synthesis: cells, registers
+     - 21,122, 7,123
+     - 21,644, 7,302
+   * - Top's starting utilization of the hub, cell area
+     - 54.3%, 5,111.9 um2
+     - 55.1%, 5,225.8 um2
+   * - Placed instances, top own and whole block
+     - 32,782 and 76,602
+     - 33,683 and 77,503
+   * - Worst paths from and to the top's SRAMs
+     - 134.7 and 97.5 ps
+     - 137.1 and 111.1 ps
+   * - Top's drop, VDD and VSS; at 1.25 times
+     - 0.82% and 0.74%; 1.25%
+     - 0.88% and 0.74%; 1.32%
+   * - Workload's accepted share, lookup latency
+     - 106.3%, 12 clocks
+     - 104.7%, 12 clocks
+   * - Mutants caught, all and control, partition, top
+     - 90% and 95%, 100% and 95%
+     - 93% and 95%, 100% and 95%
+
+The partition's layout is release 2.2's (its final DEF has the same
+SHA-256), because its netlist did not change. The workload figures moved
+with the updated map's occupancy, and release 2.2's hot-flow figures come
+from the restored run on its RTL, not from its own release run, which
+measured the old hot flow (99.98%).
 
 Release 2.2
 -----------

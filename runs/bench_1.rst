@@ -465,3 +465,24 @@ Not run
 * A ``+period_ns`` of its own in a listed run was not tried, because the
   testbench would read it ahead of sign-off's and run the test off the
   design's clock.
+
+Partition mutant 0 with the stash-after-reset case
+--------------------------------------------------
+
+Release 2.3 adds the case that the section above names. ``reset_clk`` ends
+by resetting the ``clk`` domain, filling every stash entry of every partition
+through a map of one row (four keys to its bucket's slots and fifteen to the
+stash), resetting it again, setting the same map up with the same outer key,
+descriptor and seed, and looking up each of the 76 keys, which must miss.
+On the scratch copy with ``entry_valid[i] <= (i == 9)``, the case run alone
+as ``tb/run.sh reset_stash`` answered HIT for entry 9's key in each
+partition (``response tag 059 [HIT value 4a89b7 map 9 where 2900] does not
+match ... expected [MISS ...]``), and ``reset_clk`` failed the same way. On
+the RTL both pass. The case is part of ``reset_clk`` rather than a run of
+its own, because the sign-off bench takes at most 12 runs. In release 2.3's
+clean sign-off run the draw caught the mutant::
+
+  0,all,caught,test=reset_clk,"rtl/hle_bank_stash.sv:71: bit 0 of a constant inverted in 'entry_valid[i] <= 1'b0;', in the logic of u_stash.entry_valid"
+
+and the partition's bars read 93.3% (28 of 30) and 95% (19 of 20), with
+survivors 19, 23 and 96.

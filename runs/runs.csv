@@ -104,3 +104,8 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-26,mullite_hle,signoff_partial,31.2,0.0,12.1,,,,release_2_2_trials
 2026-12-26,hle_bank,signoff,159.6,0.0,7.5,0,0,1892,release_2_2
 2026-12-26,mullite_hle,signoff,48.4,0.0,10.5,0,0,5112,release_2_2
+2026-12-27,mullite_hle,place,-146.4,-12063.0,,,,,release_2_3
+2026-12-27,mullite_hle,cts,21.4,0.0,6.9,,,,release_2_3
+2026-12-27,mullite_hle,signoff_trial,41.5,0.0,11.9,0,0,5226,release_2_3
+2026-12-27,hle_bank,signoff,159.6,0.0,7.5,0,0,1892,release_2_3
+2026-12-27,mullite_hle,signoff,41.5,0.0,11.9,0,0,5226,release_2_3

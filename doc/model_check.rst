@@ -87,6 +87,9 @@ The mover queue holds two updates. When the mover sends a write (WRITE,
 SWAP, PLACE or the stash commands), it marks every queued update whose
 probe has already been on the ``lk_`` channel as stale, and a stale update
 is probed again with PROBE before it is carried out. There is no bypass.
+From release 2.3 the RTL takes an update out of its queue when it starts it,
+while the model keeps the running update at the head. The marks are the
+same, because the mark of the update that runs is never read.
 
 The ``lk_`` channel carries a lookup in any cycle, at random, except where
 an update's own probe takes it. A waiting mover command gets a free cycle

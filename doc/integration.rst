@@ -574,8 +574,8 @@ Hand-off views
 ``build/handoff/`` from the final layouts of both levels. Like the flow's own
 targets, it first brings those layouts up to date where their inputs have
 changed. The top's views are written from the top's own final layout
-(``build/mullite_hle``). Release 2.2's views come from its clean build of
-commit ``fc9a2de``, where ``make handoff`` took 35 s and the chain
+(``build/mullite_hle``). Release 2.3's views come from its clean build of
+commit ``bb0d0b5``, where ``make handoff`` took 60 s and the chain
 descriptions matched the chain tracer on all 21 chains. Releases 1.3 and 1.3.1 wrote them from the stash
 mark change's layout instead, as ``make handoff`` on commit ``61692b8``
 still does.
@@ -801,10 +801,10 @@ on M1. The cells, the fill, the taps and V0 are never changed. A change to
 top places one layout four times.
 
 The start database of a change is the release's final database, which
-``make signoff`` rebuilds on the release's commit. For release 2.2 these are
+``make signoff`` rebuilds on the release's commit. For release 2.3 these are
 ``build/hle_bank/final.odb`` and ``build/mullite_hle/final.odb``, rebuilt by
-``make signoff`` on commit ``21911b0``, which holds release 2.2's record
-(release 2.1's on ``c8b24cd``). The change has a sign-off
+``make signoff`` on commit ``d0e5ca4``, which holds release 2.3's record
+(release 2.2's on ``21911b0``). The change has a sign-off
 configuration of its own with the same limits and a ``[frozen]`` table that
 compares its final layout with that start::
 

@@ -29,11 +29,13 @@ Constants
      - Longest cuckoo walk of an insert, in steps.
    * - ``MOVER_QUEUE``
      - 4
-     - Updates accepted and not yet started by the mover.
+     - Updates accepted and not yet started by the mover. Every accepted
+       UPSERT and DELETE counts, NOMAP included, until it is started or
+       answered.
    * - ``RESPONSE_QUEUE``
      - 6
-     - Updates accepted and not yet answered, and the depth of the mover's
-       response queue.
+     - Updates accepted and not yet answered, NOMAP included, and the depth
+       of the mover's response queue.
    * - ``SCAN_CHAINS``
      - 17
      - Top-level scan chains (16 on ``clk``, one on ``hclk``).

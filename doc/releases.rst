@@ -104,7 +104,11 @@ The clean run of commit ``bb0d0b5`` gave
 
 with every project check passing but the same two on the top as in release
 2.2: the flat timing (+19.5 ps against its bar of +20 ps) and the top's
-worst path from an SRAM (137.1 ps against 148.0 ps).
+worst path from an SRAM (137.1 ps against 148.0 ps). On that build,
+``signoff run --release`` gave SIGNOFF PASS at both levels (29 and 30
+passed, in 1,572 s and 2,289 s), and ``make handoff`` wrote every hand-off
+view in 60 s, with the chain descriptions matching the chain tracer on all
+21 chains.
 
 .. list-table::
    :header-rows: 1

@@ -13,60 +13,69 @@ updates, and an AHB-Lite port writes the tables and reads the counters. The
 
 ## State
 
-**Release 2.2 is signed off at both levels; two of the project's own
-checks on the top are open.** It brings the partition under its power goal
-at release 2.0's 1.2 GHz grade (`clk` at 833 ps), with release 2.1's
-function, interface, outline, floorplan, pins, supplies and bumps. A clean
-`make signoff SIGNOFF_FLAGS=--record` on commit `fc9a2de`, from a fresh
+**Release 2.3 is signed off at both levels; two of the project's own
+checks on the top are open.** It mends the insert rate in a partition that
+takes every lookup and the assertions that failed in a scan shift, with
+release 2.2's interface, outline, floorplan, pins, supplies and bumps, at
+the 1.2 GHz grade (`clk` at 833 ps). The mover now takes an update out of
+its queue when it starts it, so one insert every 16 clocks is sustained to
+75% of the slots of a 64-row map with random keys, and every assertion is
+held off while `scan_en` is 1. A clean
+`make signoff SIGNOFF_FLAGS=--record` on commit `bb0d0b5`, from a fresh
 clone with an empty build folder and an empty home folder, gave
 
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 and the project's own checks passed but two on the top: the flat timing
-reads +6.2 ps against its bar of +20 ps, and the top's worst path from an
-SRAM has 134.7 ps against its floor of 148.0 ps.
-[signoff/pending](signoff/pending) lists both after three attempts, and the
-partition's surviving mutant 0. `signoff run --release` passed at both
-levels on that build, and `make handoff` wrote every view from it
-([runs/release_2_2.rst](runs/release_2_2.rst)). Only the `signoff`
+reads +19.5 ps against its bar of +20 ps, and the top's worst path from
+an SRAM has 137.1 ps against its floor of 148.0 ps.
+[signoff/pending](signoff/pending) lists both. `signoff run --release`
+passed at both levels on that build, and `make handoff` wrote every view
+from it ([runs/release_2_3.rst](runs/release_2_3.rst)). Only the `signoff`
 command's SIGNOFF PASS counts as signed off. A plain `make signoff`
 compares its figures with [runs/signoff.csv](runs/signoff.csv), so it
-reproduces release 2.2 from commit `21911b0` on, which holds the release
-run's record; `fc9a2de` still holds release 2.1's. Later commits change
+reproduces release 2.3 from commit `d0e5ca4` on, which holds the release
+run's record; `bb0d0b5` still holds release 2.2's. Later commits change
 documents, records and pictures only. Earlier releases are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-Figures come from the clean sign-off run of commit `fc9a2de`. Slack through
+Figures come from the clean sign-off run of commit `bb0d0b5`. Slack through
 an SRAM, power and drop rest on the SRAMs' typical-only view and the
 specification's power, so they are estimates.
 
 | Target | Limit or goal | Partition `hle_bank` | Top `mullite_hle` |
 |---|---|---|---|
 | `clk` period at SS 0.63 V 100 C, 5% OCV | 833 ps | 833 ps | 833 ps |
-| Power at the power-virus load | goal 9.15 mW partition, 66.0 mW block | 9.088 mW (7.880 mW of SRAMs), leakage 0.016 mW | 65.601 mW with the partitions, own leakage 0.047 mW |
-| Setup slack at SS, func | >= 0, goal +20 ps | +159.6 ps | +48.4 ps (flat: +6.2 ps, open) |
-| Worst path from and to the SRAMs, flow's timer | floors 273.9 and 146.8 ps (partition), 148.0 and 86.6 ps (top) | 307.8 and 159.5 ps | 134.7 (open) and 97.5 ps |
-| Hold slack, every corner and mode | >= 0 | +7.5 ps (FF) | +10.5 ps (FF; flat: +3.4 ps) |
-| Shift mode at 100 MHz | closed | +3.24 ns setup, +7.5 ps hold | +3.51 ns setup, +10.5 ps hold |
-| Static IR drop, each rail | 0.5% partition, 1.9% top | 0.18% VDD, 0.19% VSS | 0.82% VDD, 0.74% VSS |
-| Total drop at 1.25 x power-virus power | <= 3% | | 1.25% ((0.82% + 0.18%) x 1.25 on VDD) |
-| SLVT share of cells | <= 25% | 0% | 0.49% (162 of 32,791) |
-| Placed instances (no fill or tap) | about 105,000 whole block | 10,955, 192 of them spare | 32,782 own (596 spare), 76,602 with the four partitions |
-| Free spare cells, reach | <= 20 um | 192, 16.6 um | 596, 12.5 um |
-| Starting utilization | 54.0 +/- 1.5% | 54.3% | 54.3% of the hub |
+| Power at the power-virus load | goal 9.15 mW partition, 66.0 mW block | 9.075 mW | 65.471 mW with the partitions |
+| Setup slack at SS, func | >= 0, goal +20 ps | +159.6 ps | +41.5 ps (flat: +19.5 ps, open) |
+| Worst path from and to the SRAMs, flow's timer | floors 273.9 and 146.8 ps (partition), 148.0 and 86.6 ps (top) | 307.8 and 159.5 ps | 137.1 (open) and 111.1 ps |
+| Hold slack, every corner and mode | >= 0 | +7.5 ps (FF) | +11.9 ps (FF; flat: +5.2 ps) |
+| Shift mode at 100 MHz | closed | +3.24 ns setup, +7.5 ps hold | +3.29 ns setup, +11.9 ps hold |
+| Static IR drop, each rail | 0.5% partition, 1.9% top | 0.18% VDD, 0.19% VSS | 0.88% VDD, 0.74% VSS |
+| Total drop at 1.25 x power-virus power | <= 3% | | 1.32% ((0.88% + 0.18%) x 1.25 on VDD) |
+| SLVT share of cells | <= 25% | 0% | 0.05% (17 of 33,692) |
+| Placed instances (no fill or tap) | about 105,000 whole block | 10,955, 192 of them spare | 33,683 own (596 spare), 77,503 with the four partitions |
+| Free spare cells, reach | <= 20 um | 192, 16.6 um | 596, 12.6 um |
+| Starting utilization | 54.0 +/- 1.5% | 54.3% | 55.1% of the hub |
 | Die | about 2:1, fixed | 156.816 x 88.02 um | 398.196 x 192.24 um, pins as release 1.3 |
-| Lookup latency, accepted requests | <= 16 clocks, >= 99.9% | | 12 clocks, 106.3% (hot flow 99.98%) |
+| Lookup latency, accepted requests | <= 16 clocks, >= 99.9% | | 12 clocks, 104.7% |
+| One insert every 16 clocks to 75% of a 64-row map, one partition saturated | >= 99.9% of a request a clock less one a write | | 100.0% (hot flow; 99.930% to 100.000% over seeds 1 to 12) |
 | RTL lines and branches covered | >= 90% | 97% and 100% | 99% and 99% |
-| Mutants caught, all and control | >= 85% and 70% | 90% and 95% | 100% and 95% |
+| Mutants caught, all and control | >= 85% and 70% | 93% and 95% | 100% and 95% |
 
 ## Known limits
 
-- The flat timing (+6.2 ps against +20 ps) and the top's path from an SRAM
-  (134.7 ps against 148.0 ps) are open: the top's tree now clocks its own
-  flops about 23 ps after the partitions' ([runs/release_2_2_trials.rst](runs/release_2_2_trials.rst)).
+- The flat timing (+19.5 ps against +20 ps) and the top's path from an
+  SRAM (137.1 ps against 148.0 ps) are open: the top's tree clocks its own
+  flops about 23 ps after the partitions' since release 2.2
+  ([runs/release_2_2_trials.rst](runs/release_2_2_trials.rst)).
+- The insert rate of one every 16 clocks to 75% holds for maps of up to 64
+  rows whose partitions' stashes are free for them. In a map of 256 or 128
+  rows an insert can end with FULL from about 66% or 73% of its slots
+  (plan, section Cost of updates).
 - The SRAMs are empty cells in the GDS, with a typical-only timing view (10%
   derate) and the specification's power at 1.06 GHz (about 4.9 mW more
   for the block if scaled to 1.2 GHz).
@@ -74,16 +83,16 @@ specification's power, so they are estimates.
   output (X without `ce_in`, 0 in the two-state workload run), so it is an
   estimate: 0.293 mW a partition, 0.063 mW with `rd_out` held
   ([runs/power_2_2_levers.rst](runs/power_2_2_levers.rst)).
-- The partition's mutant 0 (a reset that sets stash entry 9's valid bit)
-  survives, because no run of the locked testbench probes entry 9 after a
-  reset; three more in the partition and one at the top reach no port
-  ([runs/bench_1.rst](runs/bench_1.rst)).
-- The top's worst drop stands at a `pt_out` crossing buffer at the hub's
-  east edge (5.76 mV, 0.82%), within the top's 1.9%.
+- Three mutants of the partition and one of the top survive; they reach
+  no port ([runs/bench_1.rst](runs/bench_1.rst)). The testbench's walk
+  search of the updates run still runs out at seed 12 at 943 ps, which
+  sign-off does not run ([runs/release_2_3.rst](runs/release_2_3.rst)).
+- The top's worst drop stands at a bus buffer at the hub's east edge
+  (6.14 mV, 0.88%), within the top's 1.9%.
 - DRC ran on sampled windows (36 of 144, 160 of 800); LVS traced metal and
   vias only (the kit has no LVS deck); the kit has no antenna rules.
-- The top's equivalence is not a full proof: 44 of 24,188 compare points rest
-  on random cycles.
+- The top's equivalence with its RTL is not a full proof: 45 of 24,728
+  compare points rest on random cycles.
 - The scan capture test runs without delays, and about a fifth of the
   flip-flops capture what a shift would have in every pattern.
 - A level's three SPEF files are one extraction, and ScanDEF gives each
@@ -97,8 +106,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-On a fresh clone of `fc9a2de` with an empty home folder (6 cores, beside the
-clean sign-off run) CI passed 8 of 8 steps in 13.6 minutes.
+On a fresh clone of `bb0d0b5` with an empty home folder, on 6 cores beside
+the clean sign-off run, CI passed 8 of 8 steps in 36.5 minutes; the two
+sign-off check steps took 16.6 and 16.3 minutes there.
 
 | Target | What it does |
 |---|---|
@@ -116,7 +126,8 @@ clean sign-off run) CI passed 8 of 8 steps in 13.6 minutes.
 The build needs the `signoff` command, which is the project's sign-off, the
 team's tools listed in [tools/README.rst](tools/README.rst), and Verilator,
 Yosys with SymbiYosys, OpenROAD and KLayout. `.ci/run` installs `make`,
-`perl` and `python3` where missing; `make model` needs the package `rumur`.
+`perl` and `python3` where missing; `make model` needs the package `rumur`,
+and the pictures and drop maps the Python packages Pillow and Matplotlib.
 
 ## Documents
 

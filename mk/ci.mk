@@ -7,7 +7,7 @@ CI_STEP_LIMIT ?= 1200
 CI_DIR = build/ci
 
 .PHONY: ci mutants bank-place-checks bank-equiv
-.PHONY: ci-checks-hle_bank ci-checks-mullite_hle ci-place ci-place-checks ci-equiv
+.PHONY: ci-checks ci-checks-hle_bank ci-checks-mullite_hle ci-place ci-place-checks ci-equiv
 .PHONY: ci-early-hle_bank ci-early-mullite_hle ci-floorplan
 .PHONY: mutants-hle_bank mutants-mullite_hle
 
@@ -15,6 +15,22 @@ CI_DIR = build/ci
 # is read before the Makefile sets SRAM_LIBS.
 ci-checks-hle_bank ci-checks-mullite_hle: ci-checks-%: sram-libs
 	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_CORES) --out build/signoff/ci_$*
+
+# Run both levels' checks at once, because each is bound by the single-threaded
+# compiles of its own simulations rather than by the cores.
+ci-checks: sram-libs
+	@pids=""; \
+	for level in hle_bank mullite_hle; do \
+	  echo "ci: checks of $$level, log in $(CI_DIR)/checks-$$level.log"; \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(CI_CORES) --out build/signoff/ci_$$level \
+	    > $(CI_DIR)/checks-$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for level in hle_bank mullite_hle; do \
+	  grep -E '^(SIGNOFF|FAIL|ERROR)|^ +(fail|error) ' $(CI_DIR)/checks-$$level.log || { echo "ci: no verdict for $$level"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # check the placed partition and write its netlist
 BANK_MODES = constraints/hle_bank.func.sdc constraints/hle_bank.shift.sdc
@@ -49,7 +65,7 @@ ci-floorplan: bank-check top-check pin-fault
 # Each step is a make call of its own, so one failure stops no other step. A
 # step written as NAME:NEEDED is counted as failed without a run when the step
 # that it needs failed, rather than build the placement again.
-CI_STEPS = checks-hle_bank checks-mullite_hle place place-checks:place equiv:place-checks \
+CI_STEPS = checks place place-checks:place equiv:place-checks \
   early-hle_bank:place early-mullite_hle floorplan:place
 ci:
 	@mkdir -p $(CI_DIR)

@@ -280,8 +280,12 @@ CI
 A fresh clone of commit ``bb0d0b5`` with an empty home folder, on 6 cores
 beside the clean run, passed 8 of 8 steps in 36.5 minutes (2,189 s). The
 two sign-off check steps took 996 s and 977 s, most of it in compiling
-the bench's three simulations. This machine ran the clean run in 4,223 s,
-where release 2.2's took 2,028 s on the machine of that time.
+the bench's three simulations, and alone on 15 cores the partition's took
+804 s with the load under three. This machine ran the clean run in 4,223 s,
+where release 2.2's took 2,028 s on the machine of that time. Commit
+``a4f6b79`` therefore runs both levels' checks as one step, at once, and a
+fresh clone of it passed 7 of 7 steps in 1,091 s (18.2 minutes) alone on
+the machine, 879 s of them in that step. It changes CI's make file alone.
 
 Figures
 -------

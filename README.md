@@ -106,9 +106,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-On a fresh clone of `bb0d0b5` with an empty home folder, on 6 cores beside
-the clean sign-off run, CI passed 8 of 8 steps in 36.5 minutes; the two
-sign-off check steps took 16.6 and 16.3 minutes there.
+On a fresh clone of `a4f6b79` with an empty home folder, alone on this
+machine's 15 cores, CI passed 7 of 7 steps in 18.2 minutes, 14.7 of them in
+the step that runs both levels' sign-off checks at once. The release commit
+`bb0d0b5` ran them one after the other and passed 8 of 8 in 36.5 minutes on
+6 cores beside the clean run.
 
 | Target | What it does |
 |---|---|

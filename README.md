@@ -37,7 +37,7 @@ command's SIGNOFF PASS counts as signed off. A plain `make signoff`
 compares its figures with [runs/signoff.csv](runs/signoff.csv), so it
 reproduces release 2.3 from commit `d0e5ca4` on, which holds the release
 run's record; `bb0d0b5` still holds release 2.2's. Later commits change
-documents, records and pictures only. Earlier releases are in
+documents, records and pictures, and CI's make file (`a4f6b79`), only. Earlier releases are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results

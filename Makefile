@@ -9,7 +9,7 @@ export PLATFORM_DIR
 
 LEVELS = hle_bank mullite_hle
 
-.PHONY: all rtl-lint bench synth synth-bank synth-top sram-libs signoff-early signoff-ci
+.PHONY: all rtl-lint bench hotfill synth synth-bank synth-top sram-libs signoff-early signoff-ci
 all: synth
 
 include tools/tools.mk
@@ -35,6 +35,11 @@ rtl-lint:
 bench:
 	test -x tb/run.sh || { echo "tb/run.sh is missing"; exit 1; }
 	tb/run.sh
+
+# random fills of one partition at one insert every 16 clocks, outside CI
+hotfill:
+	test -x tb/run.sh || { echo "tb/run.sh is missing"; exit 1; }
+	tb/run.sh hotfill
 
 # the partition is hardened, so the top sees it as a macro
 SYNTH_BLACKBOX_mullite_hle = hle_bank

@@ -81,7 +81,8 @@ five cycles after the ``lk_`` cycle. A mover command is sent only in a
 cycle in which the ``lk_`` channel is free, is registered by the partition
 at the end of that cycle, and writes or reads at the next edge. A PROBE or
 SWAP result reaches the mover four cycles after the command. The mover
-hashes each victim in two cycles before it sends the next SWAP.
+hashes each victim in one cycle before it sends the next SWAP, as the RTL's
+two-stage hash does from release 2.4 (two cycles in the model before it).
 
 The mover queue holds two updates. When the mover sends a write (WRITE,
 SWAP, PLACE or the stash commands), it marks every queued update whose

@@ -17,7 +17,7 @@ const
   PATH_MAX: 3;
   QUEUE: 2;
   FILLER_MAX: 2;
-  HASH_CYCLES: 2;
+  HASH_CYCLES: 1;
 
   -- a mover command sent in cycle c has its result at the top in cycle c+4
   RESULT_CYCLES: 4;

@@ -329,53 +329,74 @@ or the stash entry that it hit (section The mover). The extra PROBE then
 costs one clock in a saturated partition.
 
 The walk's latency is set by the round trip from the mover to a partition and
-back (five clocks) and by the mover's hash of the victim key (three). Each walk
-step takes 8 clocks. In a saturated partition the mover asks for the bubble
-of an update's first command as soon as the update is queued at edge 6, when
-nothing is ahead of it (no running update, no map clear and an empty queue),
-so that the bubble lands at edge 15, just as a walk's first SWAP is ready.
-Otherwise it asks for the bubble of the update that it starts next, which is
-the head of the queue, once the last command of the running one is known.
+back (five clocks) and by the mover's hash of the victim key (two), so a walk's
+next SWAP is ready 7 clocks after the last one fired. In a saturated
+partition every command waits for a bubble, which lands 8 clocks after it is
+asked for. Inside a walk the mover asks for the next step's bubble in the
+cycle before the SWAP fires, which it knows to be free because the SWAP
+fires in its own bubble, so each step takes 7 clocks (8 where that cycle was
+not known to be free). The last SWAP of a walk asks for one bubble as it
+fires, which the final PLACE takes, or, when the walk ends in the stash, the
+first command of the update queued behind it. A PROBE sent again asks for
+the bubble of the update's first command in the same way. The mover asks
+for the bubble of an update's first command as soon as the update is queued
+at edge 6, when nothing is ahead of it (no running update, no map clear and
+an empty queue), so that the bubble lands at edge 15. Otherwise it asks for
+the bubble of the update that it starts next, which is the head of the
+queue, once the last command of the running one is known, that is when the
+PLACE or a direct command is loaded or when the walk ends in the stash.
 
-The queue must absorb runs of long walks. A walk of three steps keeps the
-mover busy for about 41 clocks, and with its probe and response an insert is
-answered up to about 60 clocks after its acceptance. Four updates that each
-held an entry until their response covered only 64 clocks of arrivals at one
-insert every 16 clocks, so two or three long walks in a row filled the queue
-and dropped ``req_ready`` for whole cycles from about 55% occupancy on. The
-running update therefore holds no queue entry, and a finished update waits
-for its response slot in the response queue of six entries, so the four
-entries of the mover's queue hold only updates that wait to start. A fifth
-full entry would have cost about 300 um2, which the hub does not have
-(section Hub area budget).
+The queue must absorb runs of long walks. A walk of three steps that ends in
+a slot holds the mover for about 27 clocks from its first SWAP to the next
+update's first command (7 + 7 + 8 to the PLACE, and 5 until the next
+update's bubble lands), and one that ends in the stash for about 22.
+Arrivals at one insert every 16 clocks are slower than such walks, so a run
+of them grows the queue by more than half an update for each walk. Four
+waiting updates cover 64 clocks of that growth. The running update holds no queue entry, and a
+finished update waits for its response slot in the response queue of six
+entries, so the four entries of the mover's queue hold only updates that
+wait to start. A fifth full entry would cost about 300 um2, which the hub
+does not have: with it the top placed 57.2% of the hub against the
+floorplan check's 55.5% (section Hub area budget), where four entries place
+55.3%.
 
-One insert every 16 clocks is sustained up to 75% of a map's slots filled,
-which is the occupancy that this specification states, for maps of up to 64
-rows whose partitions' stashes are free for them. In larger maps an insert
-can end with FULL below that occupancy, because the walks that end in the
-stash share a partition's 15 entries, and so do the maps of one partition:
-a map whose inserts filled a stash leaves no reserve entry for the walks of
-another. The
-reference model's self-test fills 50 maps of each size with random keys, and
-the first FULL came at 66.4% to 75.5% of the slots at 256 rows, 73.3% to
-83.1% at 128 rows, 76.1% to 91.7% at 64 rows, 82.0% to 101.0% at 32 rows and
-90.2% to 116.4% at 16 rows (the stash adds 60 keys to the tables' slots).
+One insert every 16 clocks is sustained with random keys up to 75% of a
+map's slots in maps of up to 64 rows, and in larger maps up to about the
+occupancy at which FULL can begin, as long as the partition's stash is free
+for the map. An insert can end with FULL below 75% in the larger maps,
+because the walks that end in the stash share a partition's 15 entries, and
+so do the maps of one partition: a map whose inserts filled a stash leaves
+no reserve entry for the walks of another. The reference model's self-test
+fills 50 maps of each size with random keys, and the first FULL came at
+66.4% to 75.5% of the slots at 256 rows, 73.3% to 83.1% at 128 rows, 76.1%
+to 91.7% at 64 rows, 82.0% to 101.0% at 32 rows and 90.2% to 116.4% at
+16 rows (the stash adds 60 keys to the tables' slots). A run of long walks
+longer than the queue covers still drops ``req_ready`` for whole cycles,
+and random fills of a 64-row map meet one about once in 200 (section Known
+limits).
 
-The hot-flow run of the testbench measures the rate. It fills a map of 64
-rows with 96 random keys of one partition, then offers a new random key of
-that partition every 16 clocks, 96 of them, until 75% of its 256 slots, and
-a lookup of the partition in each of the clocks between. It fails below
-99.9% of one request a clock less one a write, and on any run of four or
-more cycles of ``req_ready`` at 0, which no set of bubbles makes. The costs
-that the writes field does not count (a stash command, an unused bubble of a
-walk that ends in the stash, a probe sent again) must therefore stay rare in
-this run. Run at 833 ps with seeds 1 to 12 on release 2.3's RTL, it
-accepted 99.930% to 100.000%, and ``req_ready`` never stayed 0 for more
-than two cycles. Release 2.2's RTL, which held an update's entry until its
-response, accepted 98.346% to 99.861% in ten of the twelve. With seed 1, 82
-of the 96 inserts took an empty slot, 9 walked to a slot, 5 ended in the
-stash, and those from 65.6% to 75% were answered after 27.7 clocks on
-average and 51 at most.
+Three runs of the testbench measure the rate, each with a request on every
+clock to one partition and a new random key of it on every 16th clock, an
+insert that finds ``req_ready`` at 0 being offered until it is taken. Each
+fails below 99.9% of one request a clock less one an SRAM write, counted in
+the writes field of ``resp_where``, and on any run of four or more cycles of
+``req_ready`` at 0, which no set of bubbles makes.
+
+* The hot-flow run fills a map of 64 rows with 96 random keys, then offers
+  96 more, from 37.5% to 75% of its 256 slots, with a lookup in each of the
+  clocks between. It allows no cost beside the writes.
+* The walk run, at the end of the hot-flow run, deletes keys of the same map
+  down to about 65% and then offers eight inserts whose walks the testbench
+  chose with the reference model: 3 steps ending in the stash, 3, 3 ending
+  in the stash, 3, 2, 1, 2 and 2. It allows one clock for each update that
+  makes no SRAM write, each stash command, each NOTFOUND or FULL and each
+  walk that ends in the stash.
+* The fill run (``make hotfill``) fills maps from empty after a reset, with
+  the walk run's allowances, 100 maps each of 64 rows to 75%, 128 rows to
+  69% and 256 rows to 63%.
+
+The figures of release 2.4's RTL and release 2.3's are in runs/, in the
+record of release 2.4.
 
 Responses
 ~~~~~~~~~
@@ -390,30 +411,32 @@ register at most 12 clocks later.
 
 The longest time from an update's acceptance to its response follows from
 the mover's service time. An update's probe result reaches the mover at edge
-11. In a saturated partition its service takes at most 41 clocks without a
-second probe: up to 8 for the first bubble, three walk steps of 8 clocks each
-(a round trip of 5 and a hash of 3, with the next bubble asked for as the SWAP
-leaves), 8 for the bubble of the final PLACE and 1 to push the response. A
-second probe adds 9. The response then waits at most 13 clocks for a free
-slot. With the mover idle at acceptance the bound is 11 + 41 + 13 = 65 clocks,
-stated as 72 in the interface. With three updates ahead, each probed twice,
-it is 11 + 4 x 50 + 13 = 224 clocks, stated as 232. Because the running
-update holds no queue entry, an update can be accepted behind four (one
-running and three waiting), and then the bound is 11 + 5 x 50 + 13 = 274
-clocks, stated as 282. An update ahead that has finished waits only for a
+11. In a saturated partition its service takes at most 33 clocks without a
+second probe: up to 8 for the first bubble, two more SWAPs at most 8 clocks
+apart (a round trip of 5 and a hash of 2, with the next bubble asked for
+before or as the SWAP leaves), 8 for the bubble of the final PLACE, which the
+last SWAP asks for as it leaves, and 1 to push the response. A second probe
+adds 8, because the PROBE asks for the bubble of the first command as it
+leaves. The response then waits at most 13 clocks for a free slot. With the
+mover idle at acceptance the bound is 11 + 33 + 13 = 57 clocks, stated as
+72 in the interface. With three updates ahead, each probed twice, it is
+11 + 4 x 41 + 13 = 188 clocks, stated as 232. Because the running update
+holds no queue entry, an update can be accepted behind four (one running
+and three waiting), and then the bound is 11 + 5 x 41 + 13 = 229 clocks,
+stated as 282. An update ahead that has finished waits only for a
 response slot, at most 13 clocks, and those slots pass while this update is
 probed and served, so it adds less than an update that the mover still has
 to serve. A MAP_CLEAR ahead adds its own length.
 
 A map clear starts once the updates ahead of it are done, the running one
-included, at most five of 50 clocks. It then sends one CLEAR_ROW for each row of its range and one
+included, at most five of 41 clocks. It then sends one CLEAR_ROW for each row of its range and one
 CLEAR_MAP, each to all four partitions, one partition a cycle. In a partition
 that takes a lookup on every clock, a command waits for a bubble, which the
 mover asks for once the other three partitions have taken it, so each of the
 2^size + 1 commands takes at most 3 + 1 + 8 = 12 clocks. With the cycles that
-start and end it, the clear ends at most 5 x 50 + 12 x (2^size + 1) + 3
-clocks after its acknowledge, stated as 12 x 2^size + 270 (3,342 clocks for
-a range of 256 rows). Where no partition is saturated, each command takes
+start and end it, the clear ends at most 5 x 41 + 12 x (2^size + 1) + 3
+clocks after its acknowledge, 12 x 2^size + 220, stated as
+12 x 2^size + 270 (3,342 clocks for a range of 256 rows). Where no partition is saturated, each command takes
 four clocks.
 
 ``req_ready`` is registered. It is 0 during the reset and the table clear,
@@ -1094,7 +1117,8 @@ The floorplan check holds each level's starting utilization to
 54.0 +/- 1.5%, so the hub's cells, taps and SRAMs may take at most 55.5% of
 its 15,120 um2, which is 8,392 um2. Release 1.3's top placed 55.3%. With the
 marks in the RTL, release 2.0's top placed 55.1% at 833 ps (about
-8,330 um2), which leaves about 60 um2, and the partition placed 54.2%. A
+8,330 um2), which leaves about 60 um2, and the partition placed 54.2%.
+Release 2.4's top places 55.3%. A
 register on ``mv_key`` alone is 104 flip-flops, about 38 um2, and a lookup
 stage at the top takes over 150, so a timing fix at the top spends area only
 when nothing else serves. Fixes are taken in this order:
@@ -1599,14 +1623,20 @@ allow for them.
   delete, NOTFOUND or FULL) still takes one response slot, and in a saturated
   partition a stash command takes one bubble. Each costs one lookup clock that
   the writes field does not count.
-* A walk that ends in the stash early has one bubble asked for that no command
-  uses, and so does an update queued in a saturated partition whose probe
-  then shows nothing to write (NOTFOUND, FULL).
-* The mover is serial. One insert every 16 clocks is sustained up to 75% of
-  the slots of a map of up to 64 rows. Above that, walks lengthen, the queue
-  fills, and ``req_ready`` falls for whole cycles. An insert can end with
-  FULL from about 66% of the slots in a map of 256 rows and 73% in one of 128
-  rows, and sooner where another map of the partition filled its stash.
+* A walk that ends in the stash early, which needs ``PATH_MAX`` above 3, has
+  one bubble asked for that no command uses when no update waits behind it,
+  and so does an update queued in a saturated partition whose probe, or
+  second probe, then shows nothing to write (NOTFOUND, FULL).
+* The mover is serial. One insert every 16 clocks is sustained with random
+  keys up to 75% of the slots of a map of up to 64 rows and up to about the
+  first FULL in larger maps, but a run of long walks that outgrows the four
+  waiting entries still drops ``req_ready`` for whole cycles. Of 1,000 random
+  fills of a 64-row map to 75%, five fell to 99.581% to 99.930% with
+  ``req_ready`` at 0 for 5 to 15 cycles, and the walk run of eight long walks
+  at 65% passes with seed 1 but falls below 99.9% with 47 of seeds 1 to 100.
+  Above 75%, walks lengthen and such runs become common. An insert can end
+  with FULL from about 66% of the slots in a map of 256 rows and 73% in one of
+  128 rows, and sooner where another map of the partition filled its stash.
 * A map clear holds every later update until it is done.
 * The rule that ends a walk when both slots of a bucket were written by the
   same insert cannot fire while ``PATH_MAX`` is 3, because the walk alternates

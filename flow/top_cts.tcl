@@ -234,7 +234,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis $scan_en_value [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+
+# The flat timing takes the port budgets from the mean clock arrival of both
+# levels, which runs ahead of the top's own, so the pt_in paths are repaired
+# against an earlier minimum arrival.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$bus_in_hold_lead}] [get_ports {pt_in_*}]
 repair_hold
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {pt_in_*}]
 unset_dont_touch $crossing
 legalize_in_hub
 check_placement

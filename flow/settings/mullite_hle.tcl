@@ -172,6 +172,11 @@ set scan_hold_margin 3
 # A margin of 13 ps gave 5.3 ps against 5.7 ps, so the wider margin alone does
 # not hold them.
 set route_scan_hold_margin 10
+# The flat timing's reference for the ports sits about 18 ps ahead of the
+# top's own at SS: release 2.4's first layout read +16.4 ps of hold at the
+# top and -1.8 ps flat, on the pt_in paths into the bus's first registers.
+# A lead of 12 ps padded none of them, and 30 ps gave +0.6 ps flat.
+set bus_in_hold_lead 30
 
 # routing
 # Repairs keep slew 20% under the limits, because the estimates read about

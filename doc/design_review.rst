@@ -941,3 +941,95 @@ had no part in them.
        in that case against 72).
      - The bench's bound checks of 72, 232 and 282 clocks in every run.
 
+
+Review of release 2.4, the mover's walk timing
+----------------------------------------------
+
+The plan's changed sections on the mover, the cost of updates, the
+responses, the hub area budget and the known limits (the two-stage victim
+hash, the earlier bubbles of walk steps, of a walk's last SWAP and of a
+PROBE sent again, the service bound of 33 clocks and the rate statement)
+were read against the requirements alone by a reviewer who had no part in
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Five of 1,000 random 64-row fills to 75% and 47 of 100 seeds of the
+       walk run fail the rate, so a run of 100 fills fails on about 39% of
+       its seeds. The rate of the requirements is not met in every case.
+     - high
+     - None in this release: the fifth queue entry that removes the misses
+       in these runs puts the hub over its budget. The miss stands in
+       signoff/pending with its figures, and the plan's Known limits and the
+       interface state the rate with it.
+     - The fill run (``make hotfill``) and the walk run, outside and inside
+       sign-off.
+   * - W2
+     - After a three-step walk that ends in the stash, the last SWAP's
+       bubble lands before an update that arrives later is ready, and the
+       bubble is lost.
+     - medium
+     - The last SWAP asks for its bubble only when an update whose probe has
+       returned waits behind it and no map clear is pending, and that update
+       is ready when the bubble lands. The arming at the walk's end asks for
+       no second bubble when one is on its way. The plan says so.
+     - The walk run, whose two stash walks leave no unused bubble with
+       seed 1.
+   * - W3
+     - A bubble asked for 8 cycles ahead cannot see whether the landing
+       cycle would have been free, so every command seems to cost a bubble
+       even where lookups spread over the partitions.
+     - medium
+     - The plan states that a walk step's bubble is always asked for, since
+       every step writes an SRAM and pays its clock, and that a first
+       command's bubble is asked for only after four lookups in a row to
+       its partition.
+     - The workload run's rate (104.3% on release 2.4's clean run).
+   * - W4
+     - Under the plan's own timing the walk run's eight walks never fill the
+       queue, so its 47 failing seeds must have a cost that the plan does
+       not name.
+     - medium
+     - The known limit names the second probe of a queued update whose
+       bucket a walk ahead wrote, 8 clocks of the mover and one lookup clock
+       that the runs do not allow for, as seen in the traces of failing
+       fills.
+     - The fill and walk runs' figures in the record of release 2.4.
+   * - W5
+     - The section on adding a pipeline stage says the bubbles and the cycle
+       model are release 1.0's, though the hash and three asking points
+       changed.
+     - medium
+     - The section names release 2.4's change. The pipeline model takes the
+       one-cycle hash of its count and passes ``make model`` (4,900,024
+       states).
+     - ``make model``.
+   * - W6
+     - The rule that ends a walk when both slots of a bucket were written
+       could fire at the third step, since steps 1 and 3 write the same
+       table.
+     - low
+     - None: the rule is tested only before a further step, and no step
+       follows the third while ``PATH_MAX`` is 3, so it cannot fire there.
+     - The updates run's walks of three steps.
+   * - W7
+     - A response queued behind another can wait about 17 clocks for a free
+       slot, not 13.
+     - low
+     - None: the bounds keep more than 40 clocks of margin (57, 188 and 229
+       against 72, 232 and 282).
+     - The bench's bound checks in every run.
+   * - W8
+     - The fifth entry's cost is given as about 300 um2 and, in release 2.3,
+       as 181 um2.
+     - low
+     - The plan gives the measured 287 um2 of release 2.4's placement.
+     - The record of release 2.4.

@@ -336,15 +336,22 @@ asked for. Inside a walk the mover asks for the next step's bubble in the
 cycle before the SWAP fires, which it knows to be free because the SWAP
 fires in its own bubble, so each step takes 7 clocks (8 where that cycle was
 not known to be free). The last SWAP of a walk asks for one bubble as it
-fires, which the final PLACE takes, or, when the walk ends in the stash, the
-first command of the update queued behind it. A PROBE sent again asks for
-the bubble of the update's first command in the same way. The mover asks
+fires when an update whose probe has returned waits behind it and no map
+clear is pending. The final PLACE takes that bubble, or, when the walk ends
+in the stash, the first command of that update, which is ready for it: a
+direct command two cycles after the last result and a walk's first SWAP
+three. A PROBE sent again asks for the bubble of the update's first command
+in the same way. The bubble of a walk step is asked for whatever the other
+partitions take, because every step writes an SRAM and so pays its own
+clock, while the bubble of an update's first command is asked for only
+after four lookups in a row to its partition. The mover asks
 for the bubble of an update's first command as soon as the update is queued
 at edge 6, when nothing is ahead of it (no running update, no map clear and
 an empty queue), so that the bubble lands at edge 15. Otherwise it asks for
 the bubble of the update that it starts next, which is the head of the
 queue, once the last command of the running one is known, that is when the
-PLACE or a direct command is loaded or when the walk ends in the stash.
+PLACE or a direct command is loaded or when the walk ends in the stash,
+unless a bubble that the update can take is already on its way.
 
 The queue must absorb runs of long walks. A walk of three steps that ends in
 a slot holds the mover for about 27 clocks from its first SWAP to the next
@@ -355,7 +362,7 @@ of them grows the queue by more than half an update for each walk. Four
 waiting updates cover 64 clocks of that growth. The running update holds no queue entry, and a
 finished update waits for its response slot in the response queue of six
 entries, so the four entries of the mover's queue hold only updates that
-wait to start. A fifth full entry would cost about 300 um2, which the hub
+wait to start. A fifth full entry costs 287 um2 at placement, which the hub
 does not have: with it the top placed 57.2% of the hub against the
 floorplan check's 55.5% (section Hub area budget), where four entries place
 55.3%.
@@ -466,8 +473,11 @@ into the pipeline model, checked with ``make model``, and only then into the
 RTL with the constants derived again. The hot-flow run and the mover's own bench
 judge the result. A stage that only the lookup path needs goes after edge 11,
 where no bubble depends on it, and adds one clock of latency. Release 2.0
-added no stage, so the latency of 12 clocks, the bubbles and the cycle model
-are those of release 1.0.
+added no stage, so the latency of 12 clocks is release 1.0's. Release 2.4
+took one stage out of the mover's hash (``HASH_LATENCY`` from 3 to 2) and
+moved three of the points at which the mover asks for a bubble. The
+pipeline model takes the shorter hash and passes ``make model``, and the
+hot-flow, walk and fill runs judge the bubbles.
 
 Clocks and resets
 -----------------
@@ -1630,10 +1640,13 @@ allow for them.
 * The mover is serial. One insert every 16 clocks is sustained with random
   keys up to 75% of the slots of a map of up to 64 rows and up to about the
   first FULL in larger maps, but a run of long walks that outgrows the four
-  waiting entries still drops ``req_ready`` for whole cycles. Of 1,000 random
-  fills of a 64-row map to 75%, five fell to 99.581% to 99.930% with
-  ``req_ready`` at 0 for 5 to 15 cycles, and the walk run of eight long walks
-  at 65% passes with seed 1 but falls below 99.9% with 47 of seeds 1 to 100.
+  waiting entries still drops ``req_ready`` for whole cycles. In the traces
+  of such runs the walks ahead have also written a bucket of a queued
+  update, which is then probed again, for 8 clocks of the mover and one
+  lookup clock that the runs do not allow for. Of 1,000 random fills of a
+  64-row map to 75%, five fell to 99.581% to 99.930% with ``req_ready`` at 0
+  for 5 to 15 cycles, and the walk run of eight long walks at 65% passes
+  with seed 1 but falls below 99.9% with 47 of seeds 1 to 100.
   Above 75%, walks lengthen and such runs become common. An insert can end
   with FULL from about 66% of the slots in a map of 256 rows and 73% in one of
   128 rows, and sooner where another map of the partition filled its stash.

@@ -981,8 +981,8 @@ them.
        returned waits behind it and no map clear is pending, and that update
        is ready when the bubble lands. The arming at the walk's end asks for
        no second bubble when one is on its way. The plan says so.
-     - The walk run, whose two stash walks leave no unused bubble with
-       seed 1.
+     - The walk run and the fill run, which allow one clock for each walk
+       that ends in the stash.
    * - W3
      - A bubble asked for 8 cycles ahead cannot see whether the landing
        cycle would have been free, so every command seems to cost a bubble

@@ -14,9 +14,11 @@ is a drop-in for release 1.3 in the cluster, with the same outline, pins,
 supplies and bumps, and a lookup is still answered 12 clocks after it is
 accepted. Releases 2.1 to 2.3 draw less power at that grade (65.8, 65.6
 and 65.5 mW against 69.3 mW at the power-virus workload) and are drop-ins
-for release 2.0. Release 2.3 also takes one insert every 16 clocks to 75% of
-a map's slots in a partition that takes every lookup. It is signed off at
-both levels. Its flat timing across the hierarchy reads +19.5 ps at SS on
+for release 2.0. Releases 2.3 and 2.4 also take one insert every 16 clocks
+in a partition that takes every lookup. Release 2.4 sustains that rate
+with random keys to 75% of the slots of a map of up to 64 rows, and to
+about the first FULL in larger maps, in all but about one fill in 200 of a
+64-row map (see the plan's Known limits). It is signed off at both levels. Its flat timing across the hierarchy reads +19.5 ps at SS on
 the bus's ``pt_out`` paths, under the project's bar of +20 ps, and the top's
 worst path from an SRAM has 137.1 ps against the project's floor of
 148.0 ps (see the README's state).

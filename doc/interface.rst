@@ -349,8 +349,12 @@ Because the walks that end in the stash share a partition's 15 entries, an
 insert of a random key can end with FULL from about 66% of a map's table
 slots at 256 rows, 73% at 128 rows, 76% at 64 rows, 82% at 32 rows and 90%
 at 16 rows, and sooner where another map of the partition has filled its
-stash. One insert every 16 clocks is sustained up to 75% of the slots of a
-map of up to 64 rows whose partitions' stashes are free for it.
+stash. One insert every 16 clocks, with a lookup on every other clock to
+the same partition, is sustained with random keys up to 75% of the slots of
+a map of up to 64 rows and up to about the first FULL in larger maps, where
+the partition's stash is free for the map. A run of long walks can still
+hold ``req_ready`` at 0 for whole cycles, in about one random fill of a
+64-row map to 75% in 200.
 
 Ordering
 --------

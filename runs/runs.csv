@@ -109,3 +109,9 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-27,mullite_hle,signoff_trial,41.5,0.0,11.9,0,0,5226,release_2_3
 2026-12-27,hle_bank,signoff,159.6,0.0,7.5,0,0,1892,release_2_3
 2026-12-27,mullite_hle,signoff,41.5,0.0,11.9,0,0,5226,release_2_3
+2026-12-27,mullite_hle,place,-124.5,-8888.4,,,,,release_2_4
+2026-12-27,mullite_hle,cts,14.0,0.0,6.1,,,,release_2_4
+2026-12-27,mullite_hle,signoff_trial,34.7,0.0,12.1,0,,,release_2_4
+2026-12-27,mullite_hle,signoff_trial,31.2,0.0,10.8,0,,,release_2_4
+2026-12-27,hle_bank,signoff,159.6,0.0,7.5,0,0,1892,release_2_4
+2026-12-27,mullite_hle,signoff,31.2,0.0,10.8,0,0,5290,release_2_4

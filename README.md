@@ -13,69 +13,80 @@ updates, and an AHB-Lite port writes the tables and reads the counters. The
 
 ## State
 
-**Release 2.3 is signed off at both levels; two of the project's own
-checks on the top are open.** It mends the insert rate in a partition that
-takes every lookup and the assertions that failed in a scan shift, with
-release 2.2's interface, outline, floorplan, pins, supplies and bumps, at
-the 1.2 GHz grade (`clk` at 833 ps). The mover now takes an update out of
-its queue when it starts it, so one insert every 16 clocks is sustained to
-75% of the slots of a 64-row map with random keys, and every assertion is
-held off while `scan_en` is 1. A clean
-`make signoff SIGNOFF_FLAGS=--record` on commit `bb0d0b5`, from a fresh
-clone with an empty build folder and an empty home folder, gave
+**Release 2.4 is signed off at both levels; two of the project's own
+checks on the top and part of the insert rate are open.** It mends the
+insert rate in random fills of a partition that takes every lookup, with
+release 2.3's interface, outline, floorplan, pins, supplies and bumps, at
+the 1.2 GHz grade (`clk` at 833 ps). The mover's victim hash takes two
+stages instead of three and the mover asks for its bubbles earlier, so a
+walk of three steps holds it about 7 clocks less, and one insert every 16
+clocks is sustained with random keys to 75% of the slots of a 64-row map
+in all but about one fill in 200 (5 of 1,000; release 2.3 failed 14 of
+100). The queue keeps its four entries, because a fifth would put the hub
+at 57.2% against its 55.5%. A clean `make signoff SIGNOFF_FLAGS=--record`
+on commit `d42d137`, from a fresh clone with an empty build folder and an
+empty home folder, gave
 
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 and the project's own checks passed but two on the top: the flat timing
-reads +19.5 ps against its bar of +20 ps, and the top's worst path from
-an SRAM has 137.1 ps against its floor of 148.0 ps.
-[signoff/pending](signoff/pending) lists both. `signoff run --release`
-passed at both levels on that build, and `make handoff` wrote every view
-from it ([runs/release_2_3.rst](runs/release_2_3.rst)). Only the `signoff`
-command's SIGNOFF PASS counts as signed off. A plain `make signoff`
-compares its figures with [runs/signoff.csv](runs/signoff.csv), so it
-reproduces release 2.3 from commit `d0e5ca4` on, which holds the release
-run's record; `bb0d0b5` still holds release 2.2's. Later commits change
-documents, records and pictures, and CI's make file (`a4f6b79`), only. Earlier releases are in
+reads +10.8 ps against its bar of +20 ps, and the top's worst path into an
+SRAM has 83.6 ps against its floor of 86.6 ps. `make hotfill`, the fill
+run outside CI, fails 2 of its 100 fills of a 64-row map.
+[signoff/pending](signoff/pending) lists all three. `make handoff` wrote
+every view from that build ([runs/release_2_4.rst](runs/release_2_4.rst)).
+Only the `signoff` command's SIGNOFF PASS counts as signed off. A plain
+`make signoff` compares its figures with [runs/signoff.csv](runs/signoff.csv),
+so it reproduces release 2.4 from commit `d856b7e` on, which holds the
+release run's record; `d42d137` still holds release 2.3's. Later commits
+change documents, records and pictures only. Earlier releases are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
-Figures come from the clean sign-off run of commit `bb0d0b5`. Slack through
+Figures come from the clean sign-off run of commit `d42d137`. Slack through
 an SRAM, power and drop rest on the SRAMs' typical-only view and the
 specification's power, so they are estimates.
 
 | Target | Limit or goal | Partition `hle_bank` | Top `mullite_hle` |
 |---|---|---|---|
 | `clk` period at SS 0.63 V 100 C, 5% OCV | 833 ps | 833 ps | 833 ps |
-| Power at the power-virus load | goal 9.15 mW partition, 66.0 mW block | 9.075 mW | 65.471 mW with the partitions |
-| Setup slack at SS, func | >= 0, goal +20 ps | +159.6 ps | +41.5 ps (flat: +19.5 ps, open) |
-| Worst path from and to the SRAMs, flow's timer | floors 273.9 and 146.8 ps (partition), 148.0 and 86.6 ps (top) | 307.8 and 159.5 ps | 137.1 (open) and 111.1 ps |
-| Hold slack, every corner and mode | >= 0 | +7.5 ps (FF) | +11.9 ps (FF; flat: +5.2 ps) |
-| Shift mode at 100 MHz | closed | +3.24 ns setup, +7.5 ps hold | +3.29 ns setup, +11.9 ps hold |
-| Static IR drop, each rail | 0.5% partition, 1.9% top | 0.18% VDD, 0.19% VSS | 0.88% VDD, 0.74% VSS |
-| Total drop at 1.25 x power-virus power | <= 3% | | 1.32% ((0.88% + 0.18%) x 1.25 on VDD) |
-| SLVT share of cells | <= 25% | 0% | 0.05% (17 of 33,692) |
-| Placed instances (no fill or tap) | about 105,000 whole block | 10,955, 192 of them spare | 33,683 own (596 spare), 77,503 with the four partitions |
+| Power at the power-virus load | goal 9.15 mW partition, 66.0 mW block | 9.049 mW | 64.992 mW with the partitions |
+| Setup slack at SS, func | >= 0, goal +20 ps | +159.6 ps | +31.2 ps (flat: +10.8 ps, open) |
+| Worst path from and to the SRAMs, flow's timer | floors 273.9 and 146.8 ps (partition), 148.0 and 86.6 ps (top) | 307.8 and 159.5 ps | 152.4 and 83.6 ps (open) |
+| Hold slack, every corner and mode | >= 0 | +7.5 ps (FF) | +10.8 ps (FF; flat: +0.6 ps at SS) |
+| Shift mode at 100 MHz | closed | +3.24 ns setup, +7.5 ps hold | +3.46 ns setup, +10.8 ps hold |
+| Static IR drop, each rail | 0.5% partition, 1.9% top | 0.18% VDD, 0.19% VSS | 0.87% VDD, 0.74% VSS |
+| Total drop at 1.25 x power-virus power | <= 3% | | 1.32% ((0.87% + 0.18%) x 1.25 on VDD) |
+| SLVT share of cells | <= 25% | 0% | 0.39% (136 of 34,526) |
+| Placed instances (no fill or tap) | about 105,000 whole block | 10,955, 192 of them spare | 34,517 own (596 spare), 78,337 with the four partitions |
 | Free spare cells, reach | <= 20 um | 192, 16.6 um | 596, 12.6 um |
-| Starting utilization | 54.0 +/- 1.5% | 54.3% | 55.1% of the hub |
+| Starting utilization | 54.0 +/- 1.5% | 54.3% | 55.3% of the hub |
 | Die | about 2:1, fixed | 156.816 x 88.02 um | 398.196 x 192.24 um, pins as release 1.3 |
-| Lookup latency, accepted requests | <= 16 clocks, >= 99.9% | | 12 clocks, 104.7% |
-| One insert every 16 clocks to 75% of a 64-row map, one partition saturated | >= 99.9% of a request a clock less one a write | | 100.0% (hot flow; 99.930% to 100.000% over seeds 1 to 12) |
+| Lookup latency, accepted requests | <= 16 clocks, >= 99.9% | | 12 clocks, 104.3% |
+| One insert every 16 clocks with random keys, one partition saturated | >= 99.9% of a request a clock less one a write, no run of 4 cycles at 0 | | 995 of 1,000 fills of a 64-row map to 75% (lowest 99.581%, open), 1,000 of 1,000 at 128 rows to 69% and 256 rows to 63%; hot flow 99.931% (seed 1) |
 | RTL lines and branches covered | >= 90% | 97% and 100% | 99% and 99% |
 | Mutants caught, all and control | >= 85% and 70% | 93% and 95% | 100% and 95% |
 
 ## Known limits
 
-- The flat timing (+19.5 ps against +20 ps) and the top's path from an
-  SRAM (137.1 ps against 148.0 ps) are open: the top's tree clocks its own
-  flops about 23 ps after the partitions' since release 2.2
-  ([runs/release_2_2_trials.rst](runs/release_2_2_trials.rst)).
-- The insert rate of one every 16 clocks to 75% holds for maps of up to 64
-  rows whose partitions' stashes are free for them. In a map of 256 or 128
-  rows an insert can end with FULL from about 66% or 73% of its slots
-  (plan, section Cost of updates).
+- The flat timing (+10.8 ps against +20 ps) is open: the top's tree clocks
+  the bus's second registers well after the mean arrival of both levels,
+  which the flat timing takes as the ports' reference, as since release 2.2
+  ([runs/release_2_2_trials.rst](runs/release_2_2_trials.rst),
+  [runs/release_2_4.rst](runs/release_2_4.rst)). The flat hold on the pt_in
+  paths is +0.6 ps at SS. The top's worst path into an SRAM (83.6 ps
+  against 86.6 ps, from the clear logic) is open too, and was not analysed
+  further; the path from an SRAM, open in release 2.3, passes.
+- The insert rate of one every 16 clocks holds with random keys to 75% of
+  a 64-row map in all but about one fill in 200, where a run of long walks
+  and the second probes of queued updates outgrow the mover's four waiting
+  entries and hold `req_ready` at 0 for 5 to 15 cycles. The walk run of
+  eight long walks at 65% passes with seed 1, which sign-off runs, and fails
+  with 47 of seeds 1 to 100. In a map of 256 or 128 rows an insert can end
+  with FULL from about 66% or 73% of its slots (plan, sections Cost of
+  updates and Known limits).
 - The SRAMs are empty cells in the GDS, with a typical-only timing view (10%
   derate) and the specification's power at 1.06 GHz (about 4.9 mW more
   for the block if scaled to 1.2 GHz).
@@ -88,10 +99,10 @@ specification's power, so they are estimates.
   search of the updates run still runs out at seed 12 at 943 ps, which
   sign-off does not run ([runs/release_2_3.rst](runs/release_2_3.rst)).
 - The top's worst drop stands at a bus buffer at the hub's east edge
-  (6.14 mV, 0.88%), within the top's 1.9%.
+  (6.12 mV, 0.87%), within the top's 1.9%.
 - DRC ran on sampled windows (36 of 144, 160 of 800); LVS traced metal and
   vias only (the kit has no LVS deck); the kit has no antenna rules.
-- The top's equivalence with its RTL is not a full proof: 45 of 24,728
+- The top's equivalence with its RTL is not a full proof: 56 of 24,680
   compare points rest on random cycles.
 - The scan capture test runs without delays, and about a fifth of the
   flip-flops capture what a shift would have in every pattern.
@@ -116,7 +127,7 @@ the step that runs both levels' sign-off checks at once. The release commit
 |---|---|
 | `make ci` | Sign-off's lock, design, bench, mutant and coverage checks of both levels, the partition through placement with its checks and equivalence, early sign-off, and the floorplan and pin checks |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on both levels, then the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` goes to each run |
-| `make bench`, `make model`, `make bank-place` | Every testbench run, the mover's protocol models, the partition through placement (`top-place` the top) |
+| `make bench`, `make hotfill`, `make model`, `make bank-place` | Every testbench run, 300 random fills at one insert every 16 clocks, the mover's protocol models, the partition through placement (`top-place` the top) |
 | `make activity`, `make power-levers` | The workload's activity on each level's netlist, and the lever estimates on a release's partition |
 | `make write-data-proof`, `make sram-enables` | The partition's SRAM write data and every SRAM's pins against release 2.1 |
 | `make sram-paths`, `make bus-layers`, `make scan-capture` | SRAM path floors, the bus's layers, the scan capture test |

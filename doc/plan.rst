@@ -292,9 +292,10 @@ Every mover command that uses the SRAMs takes one cycle of its partition's
 lookup channel. Where lookups are spread over the partitions, the mover's
 commands cost no lookup slot, but a response takes a bubble under the
 response rule (section Responses) when no later update's slot is free for it.
-The workload run, with an UPSERT and a DELETE every 16 clocks, counts 296
-cycles of ``req_ready`` at 0 in its window of 8,192 clocks for 840 updates
-(833 ps, seed 1), and does not tell the kinds of bubble apart.
+The workload run, with an UPSERT and a DELETE every 16 clocks, counts 319
+cycles of ``req_ready`` at 0 in its window of 8,192 clocks for 836 updates
+answered (833 ps, seed 1, release 2.4's RTL; 296 for 840 on release 2.3's),
+and does not tell the kinds of bubble apart.
 In a partition that takes a lookup on every clock, each such command costs
 one bubble, that is one clock. The commands of an update are:
 

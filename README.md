@@ -117,11 +117,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-On a fresh clone of `a4f6b79` with an empty home folder, alone on this
-machine's 15 cores, CI passed 7 of 7 steps in 18.2 minutes, 14.7 of them in
-the step that runs both levels' sign-off checks at once. The release commit
-`bb0d0b5` ran them one after the other and passed 8 of 8 in 36.5 minutes on
-6 cores beside the clean run.
+On a fresh clone of `d856b7e` with an empty home folder, alone on this
+machine's 15 cores, CI passed 7 of 7 steps in 10.9 minutes, 8.6 of them in
+the step that runs both levels' sign-off checks at once. The fill run
+(`make hotfill`, about a minute after the testbench's build) stays outside
+CI.
 
 | Target | What it does |
 |---|---|

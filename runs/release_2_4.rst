@@ -208,3 +208,8 @@ fifth queue entry removes both in these runs but puts the hub at 57.2%,
 past the floorplan check's 55.5%. The flat timing (+10.8 ps against +20 ps)
 and the top's path into an SRAM (83.6 ps against 86.6 ps) stay open as in
 release 2.3, with other figures. signoff/pending lists all three.
+
+A fill is not repeated by its seed alone: ``+seed=268 +fills=1`` gives
+other keys than fill 8 of the run ``+seed=261 +fills=10``, which failed,
+because the testbench's random stream also moves with the fills before it.
+A failing fill is repeated by the run of ten that held it.

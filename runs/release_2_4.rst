@@ -147,7 +147,10 @@ a fresh clone with an empty build folder and home folder, took 2,515 s::
   sram: FAIL, the worst path to an SRAM has 83.6 ps, under its floor of 86.6 ps
   signoff: FAILED: flat-timing sram-paths
 
-Every other project check passed. ``make handoff`` on that build wrote the
+Every other project check passed. On that build ``signoff run --release``
+gave SIGNOFF PASS hle_bank with 29 passed in 924 s and SIGNOFF PASS
+mullite_hle with 30 passed in 1,320 s, record checks included.
+``make handoff`` on that build wrote the
 views in 41 s, and the chain descriptions matched the chain tracer on all
 21 chains, with 192 and 596 spares free.
 

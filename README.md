@@ -34,8 +34,9 @@ and the project's own checks passed but two on the top: the flat timing
 reads +10.8 ps against its bar of +20 ps, and the top's worst path into an
 SRAM has 83.6 ps against its floor of 86.6 ps. `make hotfill`, the fill
 run outside CI, fails 2 of its 100 fills of a 64-row map.
-[signoff/pending](signoff/pending) lists all three. `make handoff` wrote
-every view from that build ([runs/release_2_4.rst](runs/release_2_4.rst)).
+[signoff/pending](signoff/pending) lists all three. `signoff run --release`
+passed at both levels on that build, and `make handoff` wrote every view
+from it ([runs/release_2_4.rst](runs/release_2_4.rst)).
 Only the `signoff` command's SIGNOFF PASS counts as signed off. A plain
 `make signoff` compares its figures with [runs/signoff.csv](runs/signoff.csv),
 so it reproduces release 2.4 from commit `d856b7e` on, which holds the

@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
 }
 set added 0
 set moved 0
+set bus_out_registers {}
 set dealt [dict create pt_in 0 pt_out 0]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -83,6 +84,7 @@ foreach bterm [$block getBTerms] {
       $cell setLocation $left $y
       $cell setPlacementStatus PLACED
       if {[[$cell getMaster] isSequential]} {
+        lappend bus_out_registers $cell
         incr moved
         break
       }
@@ -129,6 +131,18 @@ foreach inst [$block getInsts] {
 }
 puts "flow: took [llength $sram_pins] SRAM clock pins off the clock net"
 
+# take the pt_out registers off the clock net too
+# The tree builder would clock them at the flops' mean, which lies after the
+# partitions' flops, and the flat timing takes the output budget from the
+# mean of both levels. They get leaf buffers of their own after the tree.
+set bus_out_pins {}
+foreach register $bus_out_registers {
+  set pin [$register findITerm CLK]
+  $pin disconnect
+  lappend bus_out_pins $pin
+}
+puts "flow: took [llength $bus_out_pins] pt_out register clock pins off the clock net"
+
 # build the trees from LVT buffers
 # The partitions' clock pins stay on the tree, which starts them early by the
 # insertion delay of their views. The wide rule of the upper levels is kept
@@ -160,6 +174,36 @@ while {[llength $front] > 0} {
   set front $next
 }
 
+# give the pt_out registers leaf buffers of their own, in runs of each column
+set column_of [dict create]
+foreach pin $bus_out_pins {
+  lassign [[$pin getInst] getLocation] x y
+  dict lappend column_of [expr {($hub_x1 - $x) / $column_pitch}] [list $y $pin]
+}
+set bus_out_buffers {}
+set bus_out_sinks {}
+set index 0
+foreach column [lsort -integer [dict keys $column_of]] {
+  set members [lsort -integer -index 0 [dict get $column_of $column]]
+  for {set first 0} {$first < [llength $members]} {incr first $bus_out_leaf_sinks} {
+    set run [lrange $members $first [expr {$first + $bus_out_leaf_sinks - 1}]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bus_out_leaf_buffer] bus_out_clock_buffer_$index]
+    set net [odb::dbNet_create $block bus_out_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach member $run {
+      [lindex $member 1] connect $net
+    }
+    set middle [lindex $run [expr {[llength $run] / 2}] 1]
+    lassign [[$middle getInst] getLocation] x y
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    lappend bus_out_buffers $buffer
+    lappend bus_out_sinks $middle
+    incr index
+  }
+}
+
 # give each SRAM a clock buffer of its own beside its clock pin
 set buffers {}
 set index 0
@@ -178,36 +222,103 @@ foreach pin $sram_pins {
 global_connect
 legalize_in_hub
 
-# feed each SRAM buffer from the nearest tree net, moving up to the root
-# until the SRAM is clocked no later than the flops' mean less the lead
-proc sram_arrival {pin} {
+# list the tree nets that may feed them, with the arrival at each driver
+# The nets into the partitions' clock pins are left out, because the tree
+# starts them early by the partitions' insertion delay. Two SRAMs beside the
+# partitions were fed from them and clocked about 75 ps ahead of their aim.
+estimate_parasitics -placement
+set feeds [dict create]
+dict for {net parent} $parents {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set into_partition 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $hardened_blocks} {
+      set into_partition 1
+    }
+  }
+  if {!$into_partition} {
+    set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    dict set feeds $net [get_property $output arrival_max_rise]
+  }
+}
+
+proc clock_arrival {pin} {
   estimate_parasitics -placement
   get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise
 }
+
+# feed a clock buffer from the tree net within reach that clocks its sink
+# nearest the target, and no later than it where one clocks it within the
+# window before it
+# The arrival through each net is foretold from that through the nearest one,
+# and the nets foretold nearest the target are then measured. A climb from
+# the nearest net toward the root overshot by up to 50 ps, because the tree's
+# levels lie that far apart near the root.
+proc feed_from_tree {buffer sink target} {
+  set reach [expr {round($::clock_feed_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [$buffer getLocation] x y
+  set nearby {}
+  dict for {net arrival} $::feeds {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    lappend nearby [list $distance $net $arrival]
+  }
+  set nearby [lsort -integer -index 0 $nearby]
+  lassign [lindex $nearby 0] distance nearest nearest_arrival
+  set input [$buffer findITerm A]
+  $input connect $nearest
+  set offset [expr {[clock_arrival $sink] - $nearest_arrival}]
+  set foretold {}
+  foreach entry $nearby {
+    lassign $entry distance net arrival
+    if {$distance <= $reach} {
+      lappend foretold [list [expr {abs($arrival + $offset - $target)}] $net]
+    }
+  }
+  set measured {}
+  foreach entry [lrange [lsort -real -index 0 $foretold] 0 [expr {$::clock_feed_trials - 1}]] {
+    set net [lindex $entry 1]
+    $input disconnect
+    $input connect $net
+    lappend measured [list [clock_arrival $sink] $net]
+  }
+  set early {}
+  set gap ""
+  foreach entry $measured {
+    lassign $entry arrival net
+    if {$arrival <= $target && $arrival >= $target - $::clock_feed_window} {
+      lappend early $entry
+    }
+    if {$gap eq "" || abs($arrival - $target) < $gap} {
+      set gap [expr {abs($arrival - $target)}]
+      set best $net
+    }
+  }
+  if {[llength $early] > 0} {
+    set best [lindex [lsort -real -decreasing -index 0 $early] 0 1]
+  }
+  $input disconnect
+  $input connect $best
+  return $best
+}
+
+# clock the pt_out registers ahead of the flops' mean by the lead
+set target [expr {[mean_clock_arrival clk slow] - $bus_out_clock_lead}]
+foreach buffer $bus_out_buffers sink $bus_out_sinks {
+  set feed [feed_from_tree $buffer $sink $target]
+  puts "flow: [$buffer getName] clocked from [$feed getName] at\
+    [format %.1f [clock_arrival $sink]] ps, aiming at [format %.1f $target] ps"
+}
+
+# clock each SRAM ahead of the flops' mean by the lead
 set target [expr {[mean_clock_arrival clk slow] - $sram_clock_lead}]
 foreach pin $sram_pins buffer $buffers {
-  lassign [$buffer getLocation] x y
-  set feed ""
-  dict for {net parent} $parents {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$feed eq "" || $distance < $nearest} {
-      set feed $net
-      set nearest $distance
-    }
-  }
-  [$buffer findITerm A] connect $feed
-  while {[sram_arrival $pin] > $target && [dict get $parents $feed] ne ""} {
-    set feed [dict get $parents $feed]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-  }
+  set feed [feed_from_tree $buffer $pin $target]
   puts "flow: [[$pin getInst] getName] clocked from [$feed getName] at\
-    [format %.1f [sram_arrival $pin]] ps, aiming at [format %.1f $target] ps"
+    [format %.1f [clock_arrival $pin]] ps, aiming at [format %.1f $target] ps"
 }
 
 # report the partitions' clock pins against the flops

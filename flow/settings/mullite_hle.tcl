@@ -157,6 +157,25 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 20
+# The pt_out registers take their clock from leaf buffers of their own, fed
+# ahead of the flops' mean by the lead. The tree clocks the partitions' flops
+# ahead of the top's, so the flat timing's reference for the ports, the mean
+# of both levels, lies about 18 ps ahead of the top's own at SS. On the tree
+# with the other flops, these registers launched 40 to 60 ps after that
+# reference, and the bus outputs read +10.8 ps flat in release 2.4. The feed
+# compares the registers' late arrival with the mean, which puts them about
+# 15 ps ahead of it as sign-off counts, midway between early and late. A lead
+# of 10 ps left one of them 37.7 ps off the mean at SS, against the 41.65 ps
+# that sign-off allows a port register, so the lead is 0.
+set bus_out_leaf_buffer BUFx8_ASAP7_75t_L
+set bus_out_leaf_sinks 24
+set bus_out_clock_lead 0
+# A clock buffer of the SRAMs or the pt_out registers is fed from a tree net
+# within the reach, of which the trials are measured, and clocks its sinks
+# in the window before its target where it can.
+set clock_feed_reach 60.0
+set clock_feed_trials 6
+set clock_feed_window 15
 # The repairs keep 30 ps of setup slack in the flow's timer, because the
 # release keeps 20 ps at sign-off and the request port's paths read up to
 # 2.5 ps worse there than in the timing ECO stage.

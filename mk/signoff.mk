@@ -37,7 +37,7 @@ signoff: $(SIGNOFF_BUILT) sram-libs
 	  echo "signoff: whole run of $$level"; \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$$level || failed="$$failed $$level"; \
 	done; \
-	for check in bank-check top-check bank-final-check top-final-check flat-timing sram-paths slvt-share scan-sim scan-capture xcheck probe-fields-proof write-data-proof sram-enables; do \
+	for check in bank-check top-check bank-final-check top-final-check flat-timing sram-paths slvt-share scan-sim scan-capture xcheck probe-fields-proof write-data-proof sram-enables probe-track; do \
 	  echo "signoff: $$check"; \
 	  $(SUBMAKE) $$check || failed="$$failed $$check"; \
 	done; \

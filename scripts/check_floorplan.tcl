@@ -17,7 +17,9 @@ set targets {
     macro_orientations {fakeram_256x128 R180}
   }
   mullite_hle {
-    utilization 54.0
+    # The outline was sized from 54% at RTL freeze. Release 2.5's mover
+    # queue of five entries places 57.6% of the hub inside that outline.
+    utilization 57.6
     utilization_tolerance 1.5
     min_row_length 14.0
     max_channel_width 12.0

@@ -352,9 +352,7 @@ at 16 rows, and sooner where another map of the partition has filled its
 stash. One insert every 16 clocks, with a lookup on every other clock to
 the same partition, is sustained with random keys up to 75% of the slots of
 a map of up to 64 rows and up to about the first FULL in larger maps, where
-the partition's stash is free for the map. A run of long walks can still
-hold ``req_ready`` at 0 for whole cycles, in about one random fill of a
-64-row map to 75% in 200.
+the partition's stash is free for the map.
 
 Ordering
 --------
@@ -562,3 +560,10 @@ Change history
        started or six are not answered, where it fell at four unanswered.
        An update can be accepted behind four others (bound 282 clocks).
        No change of ports, registers or latency.
+   * - 2.4
+     - None.
+   * - 2.5
+     - ``req_ready`` falls only when five accepted updates have not
+       started or seven are not answered. An update can be accepted behind
+       five others, within the same bound of 282 clocks. No change of ports,
+       registers or latency.

@@ -28,12 +28,12 @@ Constants
      - 3
      - Longest cuckoo walk of an insert, in steps.
    * - ``MOVER_QUEUE``
-     - 4
+     - 5
      - Updates accepted and not yet started by the mover. Every accepted
        UPSERT and DELETE counts, NOMAP included, until it is started or
        answered.
    * - ``RESPONSE_QUEUE``
-     - 6
+     - 7
      - Updates accepted and not yet answered, NOMAP included, and the depth
        of the mover's response queue.
    * - ``SCAN_CHAINS``
@@ -158,7 +158,8 @@ nets (release 2.2)).
    * - ``lkr_store[1:0]``, ``lkr_index[3:0]``, ``lkr_row[7:0]``
      - out
      - Where it was found: store 0 table 0, 1 table 1, 2 stash; index is the
-       slot or the stash entry; row is the row of that table.
+       slot or the stash entry; row is the row of that table. On a miss the
+       index holds the empty slots of the four, bit 2 x table + slot.
    * - ``lkr_value[23:0]``
      - out
      - The value found.
@@ -194,7 +195,8 @@ nets (release 2.2)).
        ``mvr_free_table``, ``mvr_free_slot``, ``mvr_victim_key[103:0]``,
        ``mvr_victim_value[23:0]``
      - out
-     - Result of PROBE and SWAP, with the fields of ``lkr_``.
+     - Result of PROBE and SWAP, with the fields of ``lkr_``. A SWAP's
+       miss gives only the empty slots of the bucket that it read.
 
 .. list-table:: Mover operations (``mv_op``)
    :header-rows: 1
@@ -262,19 +264,31 @@ flight, it asks for one bubble, which drops ``req_ready`` for one cycle.
 
 Before an update starts, the mover checks that its probe is still current. An
 update's queue entry is made at edge 6, before its probe reads the SRAMs at
-edge 8. The entry is marked stale when the mover, while the entry waits, sends
-a command to its partition that
+edge 8. The entry keeps what the probe returned (the hit and where, the empty
+slots of its two buckets and the victim, the row of the slot that its choice
+bits name) and follows the mover's later commands to its partition. A slot
+that the mover fills in one of its buckets is taken off its empty slots, and
+when a later step of a walk writes its victim slot, the entry takes the new
+victim from the command, which the mover holds for the cycle after it fires.
+Commands between edge 6 and the probe's return are kept and applied when it
+returns. The entry is marked stale only when the mover, while the entry
+waits, sends a command to its partition that
 
-* writes a slot of one of its two buckets (same table and row),
-* writes a stash entry with its descriptor index and key, or writes or clears
-  the stash entry in which its probe found the key, or
+* writes the slot in which its probe found the key,
+* writes its victim slot as the first SWAP of a walk, whose key may be the
+  entry's own,
+* deletes a key in one of its buckets,
+* writes a slot or a stash entry with its descriptor index and key, or writes
+  or clears the stash entry in which its probe found the key, or
 * is a CLEAR_ROW or CLEAR_MAP.
 
 A stale entry is probed again with PROBE before it is carried out. The free
 stash entry is never taken from a probe, because the mover keeps a copy of
-every stash's valid bits and is the only writer. Writes elsewhere in the
-partition leave the probe current, so back-to-back inserts in a saturated
-partition are rarely probed twice.
+every stash's valid bits and is the only writer. ``make probe-track`` binds a
+check into eight testbench runs that compares, at each start from a table
+probe, the empty slots, the victim and the hit slot with the SRAMs, and
+``make probe-track-fault`` shows it failing on a copy that keeps the probe's
+victim and on one that keeps its empty slots.
 
 A MAP_CLEAR takes a pipeline bubble like an AHB table access. When the bubble
 reaches edge 6, the clear is entered in the mover behind the updates queued at
@@ -292,9 +306,9 @@ Every mover command that uses the SRAMs takes one cycle of its partition's
 lookup channel. Where lookups are spread over the partitions, the mover's
 commands cost no lookup slot, but a response takes a bubble under the
 response rule (section Responses) when no later update's slot is free for it.
-The workload run, with an UPSERT and a DELETE every 16 clocks, counts 319
-cycles of ``req_ready`` at 0 in its window of 8,192 clocks for 836 updates
-answered (833 ps, seed 1, release 2.4's RTL; 296 for 840 on release 2.3's),
+The workload run, with an UPSERT and a DELETE every 16 clocks, counts 291
+cycles of ``req_ready`` at 0 in its window of 8,192 clocks for 856 updates
+answered (833 ps, seed 1, release 2.5's RTL; 319 for 836 on release 2.4's),
 and does not tell the kinds of bubble apart.
 In a partition that takes a lookup on every clock, each such command costs
 one bubble, that is one clock. The commands of an update are:
@@ -325,9 +339,9 @@ one bubble, that is one clock. The commands of an update are:
 Each command that reads (SWAP) is also a write, so in a saturated partition an
 update costs exactly one clock for each SRAM write, as long as its probe is
 current. The update's probe itself rides in the request's own slot. A probe
-goes stale only when the mover, after it, wrote one of its buckets, its key
-or the stash entry that it hit (section The mover). The extra PROBE then
-costs one clock in a saturated partition.
+goes stale only in the cases of section The mover, which a fill with random
+keys meets rarely. The extra PROBE then costs one clock in a saturated
+partition.
 
 The walk's latency is set by the round trip from the mover to a partition and
 back (five clocks) and by the mover's hash of the victim key (two), so a walk's
@@ -359,14 +373,15 @@ a slot holds the mover for about 27 clocks from its first SWAP to the next
 update's first command (7 + 7 + 8 to the PLACE, and 5 until the next
 update's bubble lands), and one that ends in the stash for about 22.
 Arrivals at one insert every 16 clocks are slower than such walks, so a run
-of them grows the queue by more than half an update for each walk. Four
-waiting updates cover 64 clocks of that growth. The running update holds no queue entry, and a
-finished update waits for its response slot in the response queue of six
-entries, so the four entries of the mover's queue hold only updates that
-wait to start. A fifth full entry costs 287 um2 at placement, which the hub
-does not have: with it the top placed 57.2% of the hub against the
-floorplan check's 55.5% (section Hub area budget), where four entries place
-55.3%.
+of them grows the queue by more than half an update for each walk. Five
+waiting updates cover 80 clocks of that growth, and a probe kept current
+spares the 8 clocks of a second probe for each update whose buckets the walk
+ahead wrote. The running update holds no queue entry, and a finished update
+waits for its response slot in the response queue of seven entries, so the
+five entries of the mover's queue hold only updates that wait to start. The
+fifth entry and the tracking of the probes take about 350 um2 at placement,
+and the top places 57.6% of the hub (section Hub area budget), where four
+entries without tracking placed 55.3%.
 
 One insert every 16 clocks is sustained with random keys up to 75% of a
 map's slots in maps of up to 64 rows, and in larger maps up to about the
@@ -378,10 +393,7 @@ no reserve entry for the walks of another. The reference model's self-test
 fills 50 maps of each size with random keys, and the first FULL came at
 66.4% to 75.5% of the slots at 256 rows, 73.3% to 83.1% at 128 rows, 76.1%
 to 91.7% at 64 rows, 82.0% to 101.0% at 32 rows and 90.2% to 116.4% at
-16 rows (the stash adds 60 keys to the tables' slots). A run of long walks
-longer than the queue covers still drops ``req_ready`` for whole cycles,
-and random fills of a 64-row map meet one about once in 200 (section Known
-limits).
+16 rows (the stash adds 60 keys to the tables' slots).
 
 Three runs of the testbench measure the rate, each with a request on every
 clock to one partition and a new random key of it on every 16th clock, an
@@ -403,8 +415,12 @@ the writes field of ``resp_where``, and on any run of four or more cycles of
   the walk run's allowances, 100 maps each of 64 rows to 75%, 128 rows to
   69% and 256 rows to 63%.
 
-The figures of release 2.4's RTL and release 2.3's are in runs/, in the
-record of release 2.4.
+On release 2.5's RTL, 1,000 fills of each size at 833 ps and 1,000 at 943 ps
+all passed at 100.000% or more, with ``req_ready`` at 0 for one cycle at
+most, and so did the hot-flow run with its walk run for seeds 1 to 100 at
+both periods (lowest 99.930% for the inserts, 100.000% for the walk run).
+The record of release 2.5 in runs/ has these runs and the earlier
+releases' figures.
 
 Responses
 ~~~~~~~~~
@@ -429,21 +445,21 @@ leaves. The response then waits at most 13 clocks for a free slot. With the
 mover idle at acceptance the bound is 11 + 33 + 13 = 57 clocks, stated as
 72 in the interface. With three updates ahead, each probed twice, it is
 11 + 4 x 41 + 13 = 188 clocks, stated as 232. Because the running update
-holds no queue entry, an update can be accepted behind four (one running
-and three waiting), and then the bound is 11 + 5 x 41 + 13 = 229 clocks,
+holds no queue entry, an update can be accepted behind five (one running
+and four waiting), and then the bound is 11 + 6 x 41 + 13 = 270 clocks,
 stated as 282. An update ahead that has finished waits only for a
 response slot, at most 13 clocks, and those slots pass while this update is
 probed and served, so it adds less than an update that the mover still has
 to serve. A MAP_CLEAR ahead adds its own length.
 
 A map clear starts once the updates ahead of it are done, the running one
-included, at most five of 41 clocks. It then sends one CLEAR_ROW for each row of its range and one
+included, at most six of 41 clocks. It then sends one CLEAR_ROW for each row of its range and one
 CLEAR_MAP, each to all four partitions, one partition a cycle. In a partition
 that takes a lookup on every clock, a command waits for a bubble, which the
 mover asks for once the other three partitions have taken it, so each of the
 2^size + 1 commands takes at most 3 + 1 + 8 = 12 clocks. With the cycles that
-start and end it, the clear ends at most 5 x 41 + 12 x (2^size + 1) + 3
-clocks after its acknowledge, 12 x 2^size + 220, stated as
+start and end it, the clear ends at most 6 x 41 + 12 x (2^size + 1) + 3
+clocks after its acknowledge, 12 x 2^size + 261, stated as
 12 x 2^size + 270 (3,342 clocks for a range of 256 rows). Where no partition is saturated, each command takes
 four clocks.
 
@@ -1124,14 +1140,15 @@ buffers, at its two ends, and its wires.
 Hub area budget
 ~~~~~~~~~~~~~~~
 
-The floorplan check holds each level's starting utilization to
-54.0 +/- 1.5%, so the hub's cells, taps and SRAMs may take at most 55.5% of
-its 15,120 um2, which is 8,392 um2. Release 1.3's top placed 55.3%. With the
-marks in the RTL, release 2.0's top placed 55.1% at 833 ps (about
-8,330 um2), which leaves about 60 um2, and the partition placed 54.2%.
-Release 2.4's top places 55.3%. A
-register on ``mv_key`` alone is 104 flip-flops, about 38 um2, and a lookup
-stage at the top takes over 150, so a timing fix at the top spends area only
+The outline was fixed at RTL freeze from 54% starting utilization, and the
+floorplan check held each level to 54.0 +/- 1.5% until release 2.4, whose top
+placed 55.3% of the hub's 15,120 um2. Release 2.5's mover queue of five
+entries and its probe tracking add about 350 um2 inside the same outline,
+and the top places 57.6% (about 8,710 um2), which placement, routing and
+sign-off close. The check now holds the top to 57.6 +/- 1.5% and the
+partition, which places 54.4%, to 54.0 +/- 1.5%. A register on ``mv_key``
+alone is 104 flip-flops, about 38 um2, and a lookup stage at the top takes
+over 150, so a timing fix at the top spends area only
 when nothing else serves. Fixes are taken in this order:
 
 #. SLVT on the same footprint, within the limit of 25% of cells,
@@ -1143,9 +1160,7 @@ when nothing else serves. Fixes are taken in this order:
    cluster within 20 um.
 
 Release 2.0 needed nothing beyond the flow's own repair after the clock tree,
-which sizes, buffers and chooses SLVT where it helps. Release 2.3's update
-queue (running registers, two more response entries and the second count)
-placed 55.1%, where a fifth full queue entry would have placed 56.3%.
+which sizes, buffers and chooses SLVT where it helps.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1634,23 +1649,18 @@ allow for them.
   delete, NOTFOUND or FULL) still takes one response slot, and in a saturated
   partition a stash command takes one bubble. Each costs one lookup clock that
   the writes field does not count.
+* An update whose probe went stale (section The mover) is probed again,
+  which in a saturated partition costs one lookup clock that the writes
+  field does not count. A delete stales every queued probe of its buckets.
 * A walk that ends in the stash early, which needs ``PATH_MAX`` above 3, has
   one bubble asked for that no command uses when no update waits behind it,
   and so does an update queued in a saturated partition whose probe, or
   second probe, then shows nothing to write (NOTFOUND, FULL).
-* The mover is serial. One insert every 16 clocks is sustained with random
-  keys up to 75% of the slots of a map of up to 64 rows and up to about the
-  first FULL in larger maps, but a run of long walks that outgrows the four
-  waiting entries still drops ``req_ready`` for whole cycles. In the traces
-  of such runs the walks ahead have also written a bucket of a queued
-  update, which is then probed again, for 8 clocks of the mover and one
-  lookup clock that the runs do not allow for. Of 1,000 random fills of a
-  64-row map to 75%, five fell to 99.581% to 99.930% with ``req_ready`` at 0
-  for 5 to 15 cycles, and the walk run of eight long walks at 65% passes
-  with seed 1 but falls below 99.9% with 47 of seeds 1 to 100.
-  Above 75%, walks lengthen and such runs become common. An insert can end
-  with FULL from about 66% of the slots in a map of 256 rows and 73% in one of
-  128 rows, and sooner where another map of the partition filled its stash.
+* The mover is serial, so above 75% of a map's slots, where walks lengthen,
+  runs of long walks can outgrow the five waiting entries and hold
+  ``req_ready`` at 0 for whole cycles. An insert can end with FULL from about
+  66% of the slots in a map of 256 rows and 73% in one of 128 rows, and
+  sooner where another map of the partition filled its stash.
 * A map clear holds every later update until it is done.
 * The rule that ends a walk when both slots of a bucket were written by the
   same insert cannot fire while ``PATH_MAX`` is 3, because the walk alternates

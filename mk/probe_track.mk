@@ -13,7 +13,7 @@ TRACK_RUNS = hotflow1:+test=hotflow+seed=1 hotflow2:+test=hotflow+seed=2 hotflow
   hotfill:+test=hotfill+rows=64+occupancy=75+seed=1+fills=10+watchdog_us=300
 TRACK_FAULT_RUNS = hotflow3:+test=hotflow+seed=3 workload:+test=workload updates:+test=updates \
   hotfill:+test=hotfill+rows=64+occupancy=75+seed=1+fills=10+watchdog_us=300
-TRACK_FAULTS = no-victim no-clear
+TRACK_FAULTS = no-victim walk-victim no-clear
 
 .PHONY: probe-track probe-track-fault
 .SECONDARY: $(TRACK_FAULTS:%=$(TRACK_DIR)/fault_%/files.f) $(TRACK_FAULTS:%=$(TRACK_DIR)/fault_%/rtl/hle_mover_queue.sv)

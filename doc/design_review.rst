@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 again when the mover's algorithm, the key-0 rule, the map clear and the AHB row
 protocol changed. The stash mark ECO, the 1.2 GHz grade, the power work of
-releases 2.1 and 2.2 and the update queue of release 2.3 had reviews of their
-own. Each row gives the failing
+releases 2.1 and 2.2, the update queue of release 2.3, the walk timing of
+release 2.4 and the queue and current probes of release 2.5 had reviews of
+their own. Each row gives the failing
 case that was shown, its severity, the fix, and the test or run that covers
 it. Bench runs are named by
 their plusargs (``+test=NAME``). The cases ``stale``, ``read_hold``,
@@ -1033,3 +1034,138 @@ them.
      - low
      - The plan gives the measured 287 um2 of release 2.4's placement.
      - The record of release 2.4.
+
+Review of release 2.5, the mover's queue and current probes
+-----------------------------------------------------------
+
+The plan's changed sections on the partition's result index, the mover, the
+cost of updates, the responses, the hub area budget and the known limits
+(probes kept current through the walk ahead, the queue of five and the
+response queue of seven, the bounds behind five updates and the map clear's
+length, and the hub at 57.6%) were read against the requirements alone by a
+reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The plan took a written victim only from a walk's later steps. An
+       insert ahead that WRITEs a new key into the entry's empty victim
+       slot, or a replace that WRITEs a new value into it, would leave the
+       entry's victim stale, and its first SWAP would lose that key or undo
+       the replace.
+     - high
+     - The plan was narrower than the design: every write of the victim
+       slot with a key other than zero (WRITE, PLACE, a SWAP after the
+       first) gives the entry the new victim. The plan states it. A copy
+       that takes the victim from walk steps alone fails the check with 6
+       starts unlike, and the testbench with it.
+     - ``make probe-track``, ``make probe-track-fault`` (copy
+       ``walk-victim``).
+   * - V2
+     - The floorplan check's band for the top is moved to 57.6 +/- 1.5%,
+       so it passes by construction, where release 2.4 held the hub to
+       54.0 +/- 1.5%.
+     - high
+     - Kept. The outline stays as fixed at RTL freeze from 54% starting
+       utilization, with the die at its limit. The band of 1.5% is the
+       project's, and the check states the repaired design's figure, so it
+       still fails a placed design that drifts from it. Placement, routing
+       and sign-off close at 57.6%.
+     - The floorplan check of the placed top in the clean run.
+   * - V3
+     - Commands that fire between the entry's push at edge 6 and its
+       probe's return at edge 11 write after the probe's read at edge 8.
+       The plan said only that the mover holds a command for one cycle.
+     - medium
+     - The plan states what the entry records in that window (four bits of
+       written slots, and a written victim in its victim register) and how
+       the returning probe is merged with them.
+     - ``make probe-track`` (starts whose probes returned after such
+       writes), ``make probe-track-fault``.
+   * - V4
+     - With the other partitions taking every lookup, finished updates'
+       responses drain one free slot about every 13 clocks, so an update
+       accepted with the mover idle but five responses queued is answered
+       after about 65 clocks or more, against a derivation that assumed an
+       empty response queue.
+     - medium
+     - An update counts as ahead from its acceptance to its answer, so the
+       72-clock bound is for an update with none unanswered, as the
+       testbench's bound checks take it. Each finished update ahead adds at
+       most 13 clocks (six ahead: 103 clocks, within 232 and 282). The plan
+       and the interface say so.
+     - The testbench's bound checks of 72, 232 and 282 clocks in every run.
+   * - V5
+     - A MAP_CLEAR written right after another is acknowledged would wait
+       for the first and overrun its stated length, and "done" was not
+       defined.
+     - medium
+     - None to the design: the mover takes a clear only when none is
+       pending, so the second write is acknowledged once the first has
+       ended and its length counts from there. "Done" is the update's last
+       command fired. The plan and the interface state both.
+     - Not run: no testbench run writes two clears back to back.
+   * - V6
+     - A walk that ends in the stash costs its writes, yet the walk run
+       allows one more clock for it, which the requirement does not.
+     - medium
+     - The response of such a walk takes a later update's own slot in the
+       rate runs, so the allowance was not needed: the walk run read
+       100.000% or more in all 200 runs of seeds 1 to 100 at 833 and
+       943 ps. The allowance stays as the runs define it.
+     - The walk run, and the record of release 2.5.
+   * - V7
+     - The hot-flow run's inserts read 99.930% in some seeds, one lookup
+       clock beyond the writes, which the run claims not to allow.
+     - medium
+     - The trace of seed 6 at 833 ps shows no second probe in the window.
+       The clock was not traced further; release 2.4 read 99.931% with seed
+       1 too. The bar stays at 99.9%, as the plan states. The first SWAP's
+       own-key case stays a stale case, because telling it apart would take
+       a second key compare for each entry.
+     - ``hotflow``, seeds 1 to 100 in the record of release 2.5.
+   * - V8
+     - "First empty slot in probe order" is not defined once slots are
+       taken off, and a SWAP's miss does not say which index bits it sets.
+     - low
+     - The plan gives the bit order (2 x table + slot), the lowest
+       remaining bit first, and that a SWAP's miss gives only the empty
+       slots of the bucket that it read. The check compares the chosen slot.
+     - ``make probe-track``.
+   * - V9
+     - A registered ``req_ready`` loaded from a count before the cycle's
+       acceptance could let a count pass its queue's depth.
+     - low
+     - The plan states that it is loaded from the counts as they will be
+       after the cycle's acceptance, start and answer, as the RTL does.
+     - The request stage's assertions on both counts in every run.
+   * - V10
+     - An AHB write of a descriptor or outer entry while an update waits in
+       the queue is not covered by the stale rules.
+     - low
+     - The plan states that the queued update keeps what it read at its
+       acceptance, as the interface's ordering rule for table writes
+       requires of an update accepted before the write's bubble.
+     - ``ahb`` (table writes under traffic).
+   * - V11
+     - The queue paragraph had the walks and the arrivals the wrong way
+       round, its growth figure held only for walks that end in a slot,
+       and it claimed every second probe spared.
+     - low
+     - Reworded, with 0.7 and 0.4 of an update a walk.
+     - None needed.
+   * - V12
+     - 856 updates answered do not follow from an UPSERT and a DELETE every
+       16 clocks, and the fill run's 100 maps differ from the 1,000 of the
+       results.
+     - low
+     - The plan gives the workload's DELETE rule and the fill run's
+       ``HOTFILL_FILLS``.
+     - None needed.

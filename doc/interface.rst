@@ -387,8 +387,9 @@ Ordering
        done after the clear. Lookups of the map during the clear return the
        old entry or MISS.
 
-An update accepted while the mover is idle is answered within 72 clocks. With
-up to three updates ahead of it the bound is 232 clocks, with more 282
+An update accepted while the mover is idle, with no earlier update still
+unanswered, is answered within 72 clocks. With up to three updates ahead of
+it (accepted and not yet answered) the bound is 232 clocks, with more 282
 clocks, and a map clear ahead adds its own length. The plan derives them.
 
 Reset
@@ -529,7 +530,9 @@ then takes one write of each row of the map's range in each partition, and one
 stash sweep in each, and STATUS[1] is 1 until it is done. The clear ends at
 most 12 x 2^size + 270 clocks after its acknowledge (3,342 for 256 rows),
 and STATUS[1] reads 0 within three ``hclk`` cycles after that. Updates wait
-behind it, so ``req_ready`` stays 0 while four updates wait. Software must
+behind it, so ``req_ready`` stays 0 while five updates wait. A MAP_CLEAR
+written while another clear is in progress is acknowledged once that one has
+ended. Software must
 clear a map before it reuses its descriptor or its rows.
 
 Change history

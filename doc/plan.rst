@@ -264,15 +264,20 @@ flight, it asks for one bubble, which drops ``req_ready`` for one cycle.
 
 Before an update starts, the mover checks that its probe is still current. An
 update's queue entry is made at edge 6, before its probe reads the SRAMs at
-edge 8. The entry keeps what the probe returned (the hit and where, the empty
-slots of its two buckets and the victim, the row of the slot that its choice
-bits name) and follows the mover's later commands to its partition. A slot
-that the mover fills in one of its buckets is taken off its empty slots, and
-when a later step of a walk writes its victim slot, the entry takes the new
-victim from the command, which the mover holds for the cycle after it fires.
-Commands between edge 6 and the probe's return are kept and applied when it
-returns. The entry is marked stale only when the mover, while the entry
-waits, sends a command to its partition that
+edge 8. The entry keeps what the probe returned: the hit and where, the empty
+slots of its two buckets as four bits in probe order (bit 2 x table + slot),
+and the victim, the row of the slot that its choice bits name. It then
+follows every later command of the mover to its partition. A slot that the
+mover writes in one of its buckets is taken off its empty slots, and a write
+of its victim slot with a key other than zero (a WRITE, a PLACE, or a SWAP
+after a walk's first) gives it the new victim from the command, which the
+mover holds for the cycle after it fires. From edge 6 until the probe returns,
+the entry records the slots written in its buckets (four bits) and takes a
+written victim into its victim register, and the returning probe's empty
+slots lose the recorded ones while a recorded victim stands over the
+probe's. The mover starts an update in the first empty slot that remains,
+lowest bit first. The entry is marked stale only when the mover, while the
+entry waits, sends a command to its partition that
 
 * writes the slot in which its probe found the key,
 * writes its victim slot as the first SWAP of a walk, whose key may be the
@@ -284,11 +289,15 @@ waits, sends a command to its partition that
 
 A stale entry is probed again with PROBE before it is carried out. The free
 stash entry is never taken from a probe, because the mover keeps a copy of
-every stash's valid bits and is the only writer. ``make probe-track`` binds a
+every stash's valid bits and is the only writer. An AHB write of an outer
+entry or descriptor does not stale a queued update, which keeps the rows
+and seed read at its acceptance, as an update accepted before the write's
+bubble should (interface, section Ordering). ``make probe-track`` binds a
 check into eight testbench runs that compares, at each start from a table
-probe, the empty slots, the victim and the hit slot with the SRAMs, and
-``make probe-track-fault`` shows it failing on a copy that keeps the probe's
-victim and on one that keeps its empty slots.
+probe, the empty slots, the first empty slot, the victim and the hit slot
+with the SRAMs, and ``make probe-track-fault`` shows it failing on copies
+that keep the probe's victim, take a victim from walk steps alone, or keep
+the probe's empty slots.
 
 A MAP_CLEAR takes a pipeline bubble like an AHB table access. When the bubble
 reaches edge 6, the clear is entered in the mover behind the updates queued at
@@ -306,9 +315,9 @@ Every mover command that uses the SRAMs takes one cycle of its partition's
 lookup channel. Where lookups are spread over the partitions, the mover's
 commands cost no lookup slot, but a response takes a bubble under the
 response rule (section Responses) when no later update's slot is free for it.
-The workload run, with an UPSERT and a DELETE every 16 clocks, counts 291
-cycles of ``req_ready`` at 0 in its window of 8,192 clocks for 856 updates
-answered (833 ps, seed 1, release 2.5's RTL; 319 for 836 on release 2.4's),
+The workload run, with an UPSERT every 16 clocks and, 8 clocks after each, a
+DELETE while its map holds more keys than its target, counts 291 cycles of
+``req_ready`` at 0 in its window of 8,192 clocks for 856 updates answered (833 ps, seed 1, release 2.5's RTL; 319 for 836 on release 2.4's),
 and does not tell the kinds of bubble apart.
 In a partition that takes a lookup on every clock, each such command costs
 one bubble, that is one clock. The commands of an update are:
@@ -372,11 +381,12 @@ The queue must absorb runs of long walks. A walk of three steps that ends in
 a slot holds the mover for about 27 clocks from its first SWAP to the next
 update's first command (7 + 7 + 8 to the PLACE, and 5 until the next
 update's bubble lands), and one that ends in the stash for about 22.
-Arrivals at one insert every 16 clocks are slower than such walks, so a run
-of them grows the queue by more than half an update for each walk. Five
-waiting updates cover 80 clocks of that growth, and a probe kept current
-spares the 8 clocks of a second probe for each update whose buckets the walk
-ahead wrote. The running update holds no queue entry, and a finished update
+Such walks are slower than arrivals at one insert every 16 clocks, so a run
+of them grows the queue by about 0.7 of an update for each walk that ends in
+a slot and 0.4 for each that ends in the stash. Five waiting updates cover
+80 clocks of that growth, and a probe kept current spares the 8 clocks of a
+second probe where the walk ahead wrote the update's buckets outside the
+stale cases. The running update holds no queue entry, and a finished update
 waits for its response slot in the response queue of seven entries, so the
 five entries of the mover's queue hold only updates that wait to start. The
 fifth entry and the tracking of the probes take about 350 um2 at placement,
@@ -413,10 +423,10 @@ the writes field of ``resp_where``, and on any run of four or more cycles of
   walk that ends in the stash.
 * The fill run (``make hotfill``) fills maps from empty after a reset, with
   the walk run's allowances, 100 maps each of 64 rows to 75%, 128 rows to
-  69% and 256 rows to 63%.
+  69% and 256 rows to 63%, or as many as ``HOTFILL_FILLS`` gives.
 
-On release 2.5's RTL, 1,000 fills of each size at 833 ps and 1,000 at 943 ps
-all passed at 100.000% or more, with ``req_ready`` at 0 for one cycle at
+On release 2.5's RTL, fill runs of 1,000 maps of each size at 833 ps and at
+943 ps all passed at 100.000% or more, with ``req_ready`` at 0 for one cycle at
 most, and so did the hot-flow run with its walk run for seeds 1 to 100 at
 both periods (lowest 99.930% for the inserts, 100.000% for the walk run).
 The record of release 2.5 in runs/ has these runs and the earlier
@@ -447,13 +457,21 @@ mover idle at acceptance the bound is 11 + 33 + 13 = 57 clocks, stated as
 11 + 4 x 41 + 13 = 188 clocks, stated as 232. Because the running update
 holds no queue entry, an update can be accepted behind five (one running
 and four waiting), and then the bound is 11 + 6 x 41 + 13 = 270 clocks,
-stated as 282. An update ahead that has finished waits only for a
-response slot, at most 13 clocks, and those slots pass while this update is
-probed and served, so it adds less than an update that the mover still has
-to serve. A MAP_CLEAR ahead adds its own length.
+stated as 282. An update counts as ahead of another from its acceptance to
+its answer, so the first bound is for an update accepted with none
+unanswered. An update ahead that has finished waits only for a response
+slot. Where the mover finishes updates faster than the free slots pass, as
+when the other partitions take every lookup, the queued responses take one
+free slot each at most 13 clocks apart, so each finished update ahead adds
+at most 13 clocks, less than one that the mover still has to serve: with
+six ahead, all finished, the last is answered within 12 + 7 x 13 = 103
+clocks. A MAP_CLEAR ahead adds its own length.
 
-A map clear starts once the updates ahead of it are done, the running one
-included, at most six of 41 clocks. It then sends one CLEAR_ROW for each row of its range and one
+A map clear starts once the updates ahead of it are done, that is once the
+last command of each has fired, the running one included, at most six of
+41 clocks. The mover takes a clear only when no other is pending, so the
+AHB write of a second clear waits until the first has ended, and its length
+counts from its own acknowledge. It then sends one CLEAR_ROW for each row of its range and one
 CLEAR_MAP, each to all four partitions, one partition a cycle. In a partition
 that takes a lookup on every clock, a command waits for a bubble, which the
 mover asks for once the other three partitions have taken it, so each of the
@@ -470,6 +488,8 @@ of accepted updates that the mover has not started equals ``MOVER_QUEUE``,
 and while the count of accepted updates not yet answered equals
 ``RESPONSE_QUEUE``. Every accepted UPSERT and DELETE counts in both, NOMAP
 included, so an update that gets NOMAP counts until its answer at edge 12.
+The register is loaded from each count as it will be after the cycle's
+acceptance, start and answer, so no count passes its queue's depth.
 
 Adding a pipeline stage
 ~~~~~~~~~~~~~~~~~~~~~~~

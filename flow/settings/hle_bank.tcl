@@ -101,11 +101,12 @@ set spare_clock_flops {}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pin clk
-# Each SRAM keeps a BUFx12f on its clock pin. A BUFx4 there raised the
+# Each SRAM takes a BUFx8 on its clock pin. A BUFx4 there raised the
 # clock's slew at the pin to 101 ps, and the worst path from an SRAM lost
-# 17.5 ps. A BUFx8 gave 72.5 ps of slew, and with the x0.5 compare cells in
-# that path lost 17.7 ps, 1.0 ps under its floor.
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+# 17.5 ps. A BUFx8 gives 72.5 ps of slew and costs the path from an SRAM
+# about 18 ps against a BUFx12f, which release 2.5's partition has to spare
+# (311.6 ps against its floor of 273.9 ps), and draws 0.016 mW less.
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_spacing 5.4
 set sram_clock_lead 20
 set setup_margin 10

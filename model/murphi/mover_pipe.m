@@ -1,17 +1,4 @@
 -- Mover and lookup pipeline, cycle by cycle
---
--- Cut down to one partition, one map of two rows, a stash of two entries,
--- three keys with one value each, at most two fillers and a mover queue of
--- two. Every key and filler has row 0 in both tables, except that B and C
--- may instead cross to row 1 of table 1 and table 0. A lookup is
--- only its use of the lk_ channel at the partition, because its result is
--- a read of the partition at one edge and the invariants hold at every
--- edge. An update enters the model when its probe is on the lk_ channel.
--- The lk_ channel is busy or free at random, except where an update's own
--- probe fixes it, and a mover command waits at most eight cycles, the lead
--- time of the bubble that it asks for. How the mover decides to ask for a
--- bubble, the response queue and its bubble, key 0, AHB-Lite and map clear
--- are left out.
 
 const
   PATH_MAX: 3;
@@ -27,6 +14,10 @@ const
   AGE_READ: 8;
   AGE_RESULT: 11;
 
+  -- The queue takes a write that lands at edge 12 under the rules of the
+  -- window, because the RTL registers the probe result at that edge.
+  AGE_KEPT: 12;
+
   -- a bubble asked for in the first busy cycle frees the eighth cycle after it
   WAIT_MAX: 8;
 
@@ -39,7 +30,7 @@ type
   ValueT: 1..1;
   CountT: 0..10;
   WritesT: 0..4;
-  AgeT: AGE_LK..AGE_RESULT;
+  AgeT: AGE_LK..AGE_KEPT;
   QueueT: 0..QUEUE;
   QIndexT: 0..QUEUE-1;
   WaitT: 0..WAIT_MAX;
@@ -75,6 +66,8 @@ type
     slot: SlotT;
   end;
 
+  SlotSet: array [TableT] of array [SlotT] of boolean;
+
   Command: record
     op: OpT;
     item: Item;
@@ -83,6 +76,14 @@ type
     slot: SlotT;
     entry: StashT;
     stash_item: Item;
+    first: boolean;
+  end;
+
+  -- what a probe returns: the hit, or on a miss the empty slots and the victim
+  Probe: record
+    found: Location;
+    empty: SlotSet;
+    victim: array [TableT] of array [SlotT] of Item;
   end;
 
   Update: record
@@ -90,7 +91,7 @@ type
     item: Item;
     age: AgeT;
     stale: boolean;
-    dirty: boolean;
+    probe: Probe;
   end;
 
   Reference: record
@@ -105,6 +106,7 @@ var
   hash: array [KeyT] of array [TableT] of RowT;
   part_valid: boolean;
   part_cmd: Command;
+  spared: boolean;
 
   -- request pipeline
   queue: array [QIndexT] of Update;
@@ -196,6 +198,23 @@ begin
     endfor;
   endif;
   return loc;
+end;
+
+-- The victim of each slot is left undefined, which stands for the slot's
+-- entry as it is now.
+function read_probe(it: Item): Probe;
+var p: Probe;
+begin
+  undefine p;
+  p.found := probe(it);
+  if p.found.store = NOWHERE then
+    for t: TableT do
+      for s: SlotT do
+        p.empty[t][s] := table[t][rows_of(it, t)][s].kind = EMPTY;
+      endfor;
+    endfor;
+  endif;
+  return p;
 end;
 
 function read_at(loc: Location): Item;
@@ -342,6 +361,172 @@ begin
   return exists e: StashT do !stash_used[e] end;
 end;
 
+-- queue entries and the writes they take
+
+function running(q: QIndexT): boolean;
+begin
+  return q = 0 & phase != IDLE;
+end;
+
+function slot_write(op: OpT): boolean;
+begin
+  return op = WRITE | op = SWAP | op = PLACE;
+end;
+
+function stash_write(op: OpT): boolean;
+begin
+  return op = SWAP | op = STASH_WRITE;
+end;
+
+function stash_touch(op: OpT): boolean;
+begin
+  return op = SWAP | op = STASH_WRITE | op = PLACE | op = STASH_CLEAR;
+end;
+
+-- key that the command writes, as the queue compares it
+function written_key(c: Command): Item;
+begin
+  if c.op = SWAP then
+    return c.stash_item;
+  else
+    return c.item;
+  endif;
+end;
+
+function in_window(u: Update): boolean;
+begin
+  return u.age <= AGE_RESULT;
+end;
+
+-- A walk's first SWAP into an entry's buckets is compared with its victim
+-- slot on a miss, and before the result arrives also on a hit.
+function compares_choice(u: Update; c: Command): boolean;
+begin
+  if c.op != SWAP | !c.first | c.row != rows_of(u.item, c.table) then
+    return false;
+  endif;
+  return u.probe.found.store = NOWHERE | in_window(u);
+end;
+
+function takes_write(q: QIndexT): boolean;
+begin
+  return q < count & !running(q) & queue[q].age >= AGE_READ & !queue[q].stale;
+end;
+
+-- queued update of another key whose victim slot the registered write may be
+function compared_entry(): QueueT;
+begin
+  if part_valid & !spared then
+    for q: QIndexT do
+      if takes_write(q) then
+        if compares_choice(queue[q], part_cmd) & !same_key(part_cmd.item, queue[q].item) then
+          return q;
+        endif;
+      endif;
+    endfor;
+  endif;
+  return QUEUE;
+end;
+
+procedure mark_stale(var u: Update);
+begin
+  u.stale := true;
+  undefine u.probe;
+end;
+
+-- A write that lands before the result arrives is applied to the result on
+-- its way, with the rules that the RTL applies to it on arrival. This gives
+-- the entry that the RTL keeps. A victim is kept only where it differs from
+-- the slot, so that a queue that keeps its victims current adds no states.
+procedure take_write(var u: Update; c: Command);
+var miss: boolean;
+    written: boolean;
+    empties: boolean;
+    marked: boolean;
+    kept: Item;
+begin
+  miss := u.probe.found.store = NOWHERE;
+  written := slot_write(c.op) & c.row = rows_of(u.item, c.table);
+  empties := c.op = WRITE & c.item.kind = EMPTY;
+
+  -- commands that change the probe, whatever it returned
+  marked := (slot_write(c.op) | stash_write(c.op)) & same_key(written_key(c), u.item);
+  if stash_touch(c.op) & u.probe.found.store = IN_STASH then
+    if u.probe.found.entry = c.entry then
+      marked := true;
+    endif;
+  endif;
+
+  -- slots of the entry's buckets
+  if written then
+    marked := marked | empties;
+    if u.probe.found.store = IN_TABLE then
+      if u.probe.found.table = c.table & u.probe.found.slot = c.slot then
+        marked := true;
+      endif;
+    endif;
+
+    -- the first SWAP of a walk of the entry's own key writes its victim slot
+    if compares_choice(u, c) & same_key(c.item, u.item) then
+      marked := true;
+    endif;
+
+    if miss & !empties then
+      u.probe.empty[c.table][c.slot] := false;
+    endif;
+
+    -- take a victim written by the walk ahead from the command
+    if miss then
+      if isundefined(u.probe.victim[c.table][c.slot].kind) then
+        kept := table[c.table][c.row][c.slot];
+      else
+        kept := u.probe.victim[c.table][c.slot];
+      endif;
+      if !c.first & !empties then
+        kept := c.item;
+      endif;
+      if c.first | same_item(kept, c.item) then
+        undefine u.probe.victim[c.table][c.slot];
+      else
+        u.probe.victim[c.table][c.slot] := kept;
+      endif;
+    endif;
+  endif;
+
+  if marked then
+    mark_stale(u);
+  endif;
+end;
+
+-- what the entry keeps, against a probe of the tables now
+function kept_current(u: Update): boolean;
+var now: Probe;
+begin
+  now := read_probe(u.item);
+  if u.probe.found.store != now.found.store then
+    return false;
+  elsif now.found.store = IN_TABLE then
+    return u.probe.found.table = now.found.table & u.probe.found.row = now.found.row
+           & u.probe.found.slot = now.found.slot;
+  elsif now.found.store = IN_STASH then
+    return u.probe.found.entry = now.found.entry;
+  endif;
+
+  for t: TableT do
+    for s: SlotT do
+      if u.probe.empty[t][s] != now.empty[t][s] then
+        return false;
+      endif;
+      if !isundefined(u.probe.victim[t][s].kind) then
+        if !same_item(u.probe.victim[t][s], table[t][rows_of(u.item, t)][s]) then
+          return false;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return true;
+end;
+
 -- mover steps
 
 procedure queue_command(c: Command; next: PhaseT);
@@ -430,7 +615,7 @@ begin
   clear_update();
 end;
 
--- decide from a probe that is known to be current
+-- start the update at the head from the probe that its entry keeps
 procedure decide();
 var c: Command;
     loc: Location;
@@ -438,13 +623,16 @@ var c: Command;
     found: boolean;
 begin
   alias u: queue[0] do
+    assert kept_current(u) "update started from a kept probe that differs from the tables";
+    u.age := AGE_KEPT;
     reported_writes := 0;
     writes := 0;
     changed := false;
     undefine where;
     where.store := NOWHERE;
     undefine c;
-    loc := probe(u.item);
+    c.first := false;
+    loc := u.probe.found;
     found := loc.store != NOWHERE;
 
     if u.delete then
@@ -494,7 +682,7 @@ begin
       -- first empty slot in probe order
       for t: TableT do
         for s: SlotT do
-          if where.store = NOWHERE & table[t][rows_of(u.item, t)][s].kind = EMPTY then
+          if where.store = NOWHERE & u.probe.empty[t][s] then
             where.store := IN_TABLE;
             where.table := t;
             where.row := rows_of(u.item, t);
@@ -522,6 +710,16 @@ begin
       endif;
     endif;
   end;
+
+  -- drop what the running update no longer reads
+  if phase != IDLE then
+    undefine queue[0].stale;
+    undefine queue[0].probe.found;
+    undefine queue[0].probe.empty;
+    if phase != CHOOSE_VICTIM then
+      undefine queue[0].probe;
+    endif;
+  endif;
 end;
 
 -- take the swap's read of the next bucket
@@ -550,6 +748,7 @@ begin
     c.row := r;
     c.slot := free_slot;
     c.entry := reserve;
+    c.first := false;
     reported_writes := reported_writes + 1;
     stash_used[reserve] := false;
     queue_command(c, LAND);
@@ -573,19 +772,20 @@ procedure react();
 var c: Command;
 begin
   if phase = IDLE & count > 0 then
-    if queue[0].age = AGE_RESULT then
+    if queue[0].age >= AGE_RESULT then
       if queue[0].stale then
         undefine c;
         c.op := PROBE;
         c.item := queue[0].item;
+        c.first := false;
         queue_command(c, WAIT_PROBE);
       else
-        assert !queue[0].dirty "update used a probe older than a write";
         decide();
       endif;
     endif;
   elsif phase = WAIT_PROBE & delay = 0 then
     assert !result_dirty "mover used a probe older than a write";
+    queue[0].stale := false;
     decide();
   elsif phase = WAIT_SWAP & delay = 0 then
     assert !result_dirty "mover used a bucket read older than a write";
@@ -625,6 +825,7 @@ ruleset crossed: boolean do
     endif;
     part_valid := false;
     undefine part_cmd;
+    spared := false;
 
     undefine queue;
     count := 0;
@@ -645,6 +846,22 @@ endruleset;
 
 -- choices of the walk
 
+-- The victim slot of a queued update is not kept. A walk's first SWAP into
+-- its buckets may or may not write it, unless the update is of the walk's
+-- own key. Only one queued update can meet the SWAP in a queue of two.
+ruleset at_choice: boolean do
+  rule "victim slot of a queued update"
+    compared_entry() < QUEUE
+  ==>
+  begin
+    if at_choice then
+      mark_stale(queue[compared_entry()]);
+    else
+      spared := true;
+    endif;
+  end;
+endruleset;
+
 ruleset vt: TableT; vs: SlotT do
   rule "victim slot of the key"
     phase = CHOOSE_VICTIM
@@ -656,7 +873,12 @@ ruleset vt: TableT; vs: SlotT do
     bucket.row := rows_of(queue[0].item, vt);
     bucket.slot := vs;
     carried := queue[0].item;
-    victim := table[vt][bucket.row][vs];
+    if isundefined(queue[0].probe.victim[vt][vs].kind) then
+      victim := table[vt][bucket.row][vs];
+    else
+      victim := queue[0].probe.victim[vt][vs];
+    endif;
+    undefine queue[0].probe;
     where.store := IN_TABLE;
     where.table := vt;
     where.row := bucket.row;
@@ -693,6 +915,7 @@ ruleset pick: SlotT do
     c.slot := bucket.slot;
     c.entry := reserve;
     c.stash_item := victim;
+    c.first := step = 1;
     stash_used[reserve] := true;
     reported_writes := reported_writes + 1;
     queue_command(c, WAIT_SWAP);
@@ -703,7 +926,7 @@ endruleset;
 
 ruleset lookup: boolean; input: InputT do
   rule "clock"
-    phase != CHOOSE_VICTIM & phase != CHOOSE_PICK
+    phase != CHOOSE_VICTIM & phase != CHOOSE_PICK & compared_entry() = QUEUE
     & (input = NO_REQUEST | (!lookup & count < QUEUE))
     & (phase != SEND | wait < WAIT_MAX | (!lookup & input = NO_REQUEST))
     & (!is_filler(input) | queued_fillers() < FILLER_MAX)
@@ -718,7 +941,6 @@ ruleset lookup: boolean; input: InputT do
       undefine u;
       u.age := AGE_LK;
       u.stale := false;
-      u.dirty := false;
       u.delete := input = DELETE_A | input = DELETE_B | input = DELETE_C;
       if is_filler(input) then
         u.item.kind := FILLER;
@@ -760,16 +982,6 @@ ruleset lookup: boolean; input: InputT do
       else
         fire := true;
         fired := pending;
-        if fired.op != PROBE then
-          -- a write makes every probe already on its way stale
-          for q: QIndexT do
-            if q > 0 & q < count then
-              if queue[q].age >= AGE_LK then
-                queue[q].stale := true;
-              endif;
-            endif;
-          endfor;
-        endif;
         if fired.op = PROBE | fired.op = SWAP then
           delay := RESULT_CYCLES;
         endif;
@@ -789,12 +1001,13 @@ ruleset lookup: boolean; input: InputT do
           endif;
         endfor;
 
+        -- The queue registered the command with the partition and takes it
+        -- at the edge at which it writes, before the slot changes.
         if c.op != PROBE then
+          assert phase != IDLE "mover write with no update running";
           for q: QIndexT do
-            if q < count then
-              if queue[q].age >= AGE_READ then
-                queue[q].dirty := true;
-              endif;
+            if takes_write(q) then
+              take_write(queue[q], c);
             endif;
           endfor;
           if phase = WAIT_PROBE | phase = WAIT_SWAP then
@@ -826,11 +1039,13 @@ ruleset lookup: boolean; input: InputT do
           changed := true;
         else
           result_dirty := false;
+          queue[0].probe := read_probe(queue[0].item);
         endif;
       end;
     endif;
 
     -- registers take this cycle's values
+    spared := false;
     part_valid := fire;
     if fire then
       part_cmd := fired;
@@ -840,8 +1055,18 @@ ruleset lookup: boolean; input: InputT do
 
     for q: QIndexT do
       if q < count then
-        if queue[q].age < AGE_RESULT then
+        if !running(q) & queue[q].age < AGE_KEPT then
           queue[q].age := queue[q].age + 1;
+          if queue[q].age = AGE_READ then
+            queue[q].probe := read_probe(queue[q].item);
+          endif;
+
+          -- A write at edge 12 is judged apart only for a hit, so the rest skip that age.
+          if queue[q].age = AGE_RESULT then
+            if queue[q].stale | queue[q].probe.found.store = NOWHERE then
+              queue[q].age := AGE_KEPT;
+            endif;
+          endif;
         endif;
       endif;
     endfor;

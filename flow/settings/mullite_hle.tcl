@@ -98,20 +98,22 @@ set bus_port_ends {pt_in_* west pt_out_* east}
 # The wires across the channel run about 140 um without a repeater, so
 # each ends at a crossing buffer at the hub's edge, which the clock tree
 # stage puts in. Driven from registers deep in the hub, they reached 0.58 ns
-# of slew against the limit of 0.32 ns. The pt_in port buffers stay BUFx6f,
-# because the starting utilization counts them and BUFx10 took it to 55.8%.
+# of slew against the limit of 0.32 ns. The pt_in port buffers are BUFx4f,
+# which draw less than the BUFx6f of release 2.4 and keep the slew and the
+# flat timing: with them and the BUFx4 leaves below, the block drew 65.905 mW
+# at the workload against 66.074 mW, and the flat setup at SS read +24.6 ps.
 # A pt_in crossing buffer drives only its register beside it. Without the
 # pt_in crossing buffers the registers' hold at FF fell to -2.1 ps, with no
 # net left to pad. A pt_out port buffer drives only its pin's 5 fF, but
 # receives the crossing wire's slow edge: with a BUFx2 there the flat timing
 # of the pt_out paths read 11.1 ps, with a BUFx4f 24.7 ps and with a BUFx6f
 # 28.8 ps.
-set bus_port_buffer BUFx6f_ASAP7_75t_L
+set bus_port_buffer BUFx4f_ASAP7_75t_L
 set bus_out_port_buffer BUFx4f_ASAP7_75t_L
 set bus_crossing_inverter INVx8_ASAP7_75t_L
 set bus_crossing_buffer BUFx6f_ASAP7_75t_L
 set bus_in_crossing_buffer BUFx2_ASAP7_75t_L
-# The pt_in crossing wires, driven by the BUFx6f port buffers, reached
+# The pt_in crossing wires, driven by release 2.4's BUFx6f port buffers, reached
 # 0.34 ns of slew at SS with four columns of crossing buffers, and the pt_out
 # wires 0.324 ns at the port buffers.
 set crossing_columns {pt_in 1 pt_out 3}
@@ -166,8 +168,10 @@ set sram_clock_lead 20
 # compares the registers' late arrival with the mean, which puts them about
 # 15 ps ahead of it as sign-off counts, midway between early and late. A lead
 # of 10 ps left one of them 37.7 ps off the mean at SS, against the 41.65 ps
-# that sign-off allows a port register, so the lead is 0.
-set bus_out_leaf_buffer BUFx8_ASAP7_75t_L
+# that sign-off allows a port register, so the lead is 0. With the BUFx4f
+# pt_in port buffers, BUFx8 leaves left 24 registers up to 45.0 ps early, so
+# the leaves are BUFx4, which also draw less.
+set bus_out_leaf_buffer BUFx4_ASAP7_75t_L
 set bus_out_leaf_sinks 24
 set bus_out_clock_lead 0
 # A clock buffer of the SRAMs or the pt_out registers is fed from a tree net

@@ -1077,7 +1077,7 @@ reviewer who had no part in them.
        utilization, with the die at its limit. The band of 1.5% is the
        project's, and the check states the repaired design's figure, so it
        still fails a placed design that drifts from it. Placement, routing
-       and sign-off close at 57.6%.
+       and sign-off close at 57.5%.
      - The floorplan check of the placed top in the clean run.
    * - V3
      - Commands that fire between the entry's push at edge 6 and its

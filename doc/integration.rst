@@ -12,17 +12,15 @@ sizes and budgets are derived in the plan.
 Release 2.0 is the block's 1.2 GHz speed grade, with ``clk`` at 833 ps. It
 is a drop-in for release 1.3 in the cluster, with the same outline, pins,
 supplies and bumps, and a lookup is still answered 12 clocks after it is
-accepted. Releases 2.1 to 2.3 draw less power at that grade (65.8, 65.6
-and 65.5 mW against 69.3 mW at the power-virus workload) and are drop-ins
-for release 2.0. Releases 2.3 and 2.4 also take one insert every 16 clocks
-in a partition that takes every lookup. Release 2.4 sustains that rate
+accepted. Releases 2.1 to 2.5 draw less power at that grade (65.8, 65.6,
+65.5, 65.0 and 65.9 mW against 69.3 mW at the power-virus workload) and are
+drop-ins for release 2.0. Releases 2.3 to 2.5 also take one insert every 16 clocks
+in a partition that takes every lookup. Release 2.5 sustains that rate
 with random keys to 75% of the slots of a map of up to 64 rows, and to
-about the first FULL in larger maps, in all but about one fill in 200 of a
-64-row map (see the plan's Known limits). It is signed off at both
-levels. Its flat timing across the hierarchy reads +10.8 ps at SS on the
-bus's ``pt_out`` paths, under the project's bar of +20 ps, and the top's
-worst path into an SRAM has 83.6 ps against the project's floor of
-86.6 ps (see the README's state).
+about the first FULL in larger maps, in every fill of the rate runs, and
+``req_ready`` falls only when five updates wait to start or seven wait for
+their answer. It is signed off at both levels, with every project check
+passing (see the README's state).
 
 Placement and pins
 ------------------
@@ -245,11 +243,11 @@ within the 5,000 ps that follow a clock edge, and never before the edge, so
 that it has settled at every register by the next edge 10 ns later. Inside
 the block the slowest ``scan_en`` path reaches its last load, the scan
 enable of a result flip-flop in a partition, 1,335 ps after the block's pin
-at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,477 ps
+at SS. With the whole 5,000 ps used outside, the flat timing leaves 3,568 ps
 of setup slack in shift mode at SS, and every path of the shift mode meets
-hold with at least 0.6 ps at SS and 8.9 ps at FF across the hierarchy.
-These figures come from the flat timing of release 2.4's clean sign-off run
-(commit ``d42d137``), and the path to the last load from release 2.0's.
+hold with at least 29.6 ps at SS and 9.4 ps at FF across the hierarchy.
+These figures come from the flat timing of release 2.5's clean sign-off run
+(commit ``3db3caf``), and the path to the last load from release 2.0's.
 
 Around a capture pulse, let ``scan_en`` fall within the window after the last
 shift edge, so that the capture edge finds it at 0 at every register, and let
@@ -282,14 +280,14 @@ the partitions' pins and the top's cells) and 0.5% inside each partition. The
 sign-off of both levels feeds each rail at the bump points as ideal sources,
 so the whole 3% is used from the bumps down. Your package, bumps and anything
 above M9 must therefore hold each bump at the nominal 0.7 V out of the chip's
-own budget. In release 2.4's clean sign-off run the top dropped 0.87% on VDD
-and 0.74% on VSS and the partition 0.18% and 0.19%, so the hierarchy takes
-1.06% on the worst rail, or 1.32% at 1.25 times the power.
+own budget. In release 2.5's clean sign-off run the top dropped 0.83% on VDD
+and 0.78% on VSS and the partition 0.34% and 0.31%, so the hierarchy takes
+1.17% on the worst rail, or 1.46% at 1.25 times the power.
 
 For sizing your supply, take the power of the block at the power-virus
-workload from the latest sign-off run. Its 65.0 mW (release 2.4's clean run)
-gives 81.2 mW at 1.25 times, or 116 mA per rail at 0.7 V, which is about 7.3
-mA per bump on average. Of a partition's 9.05 mW, about 0.28 mW (release
+workload from the latest sign-off run. Its 65.9 mW (release 2.5's clean run)
+gives 82.4 mW at 1.25 times, or 118 mA per rail at 0.7 V, which is about 7.4
+mA per bump on average. Of a partition's 9.14 mW, about 0.28 mW (release
 2.2's breakdown of the same partition layout) is the switching of
 its SRAMs' read data nets, a figure that rests on the SRAM model's idle
 output (X in every clock without ``ce_in``, 0 in the two-state workload
@@ -315,8 +313,8 @@ clocks.
      - Path
    * - 0 to 15
      - ``clk``
-     - 1,222 to 1,224
-     - 446 or 447 of the top's own flops, then
+     - 1,253 to 1,255
+     - 477 or 478 of the top's own flops, then
        chain *c* of partition *p* for chain 4 *p* + *c*
        (776 or 777 flops)
    * - 16
@@ -325,7 +323,7 @@ clocks.
      - The AHB-Lite slave's flops and four spare flops.
 
 The chains hold the spare flip-flops too (see Spare cells). The lengths are
-those of release 2.4's clean sign-off run. Some
+those of release 2.5's clean sign-off run. Some
 chains invert between ``scan_in`` and ``scan_out``, and the order, the lengths
 and the inversion change with each stitching. Take them from the scan chain
 descriptions below, which ``make handoff`` writes from the final layouts. The
@@ -577,8 +575,8 @@ Hand-off views
 ``build/handoff/`` from the final layouts of both levels. Like the flow's own
 targets, it first brings those layouts up to date where their inputs have
 changed. The top's views are written from the top's own final layout
-(``build/mullite_hle``). Release 2.4's views come from its clean build of
-commit ``d42d137``, where ``make handoff`` took 41 s and the chain
+(``build/mullite_hle``). Release 2.5's views come from its clean build of
+commit ``3db3caf``, where ``make handoff`` took 44 s and the chain
 descriptions matched the chain tracer on all 21 chains. Releases 1.3 and 1.3.1 wrote them from the stash
 mark change's layout instead, as ``make handoff`` on commit ``61692b8``
 still does.
@@ -804,10 +802,10 @@ on M1. The cells, the fill, the taps and V0 are never changed. A change to
 top places one layout four times.
 
 The start database of a change is the release's final database, which
-``make signoff`` rebuilds on the release's commit. For release 2.4 these are
+``make signoff`` rebuilds on the release's commit. For release 2.5 these are
 ``build/hle_bank/final.odb`` and ``build/mullite_hle/final.odb``, rebuilt by
-``make signoff`` on commit ``d856b7e``, which holds release 2.4's record
-(release 2.3's on ``d0e5ca4``). The change has a sign-off
+``make signoff`` on commit ``75ea649``, which holds release 2.5's record
+(release 2.4's on ``d856b7e``). The change has a sign-off
 configuration of its own with the same limits and a ``[frozen]`` table that
 compares its final layout with that start::
 

@@ -390,7 +390,7 @@ stale cases. The running update holds no queue entry, and a finished update
 waits for its response slot in the response queue of seven entries, so the
 five entries of the mover's queue hold only updates that wait to start. The
 fifth entry and the tracking of the probes take about 350 um2 at placement,
-and the top places 57.6% of the hub (section Hub area budget), where four
+and the top places 57.5% of the hub (section Hub area budget), where four
 entries without tracking placed 55.3%.
 
 One insert every 16 clocks is sustained with random keys up to 75% of a
@@ -940,8 +940,10 @@ by about 0.02 mW.
        SRAM pin sees a difference.
    * - SRAM clock buffers
      - BUFx8 instead of BUFx12f, if the SRAM path floors hold with the
-       x0.5 compare cells in. They did not (runs/, release 2.2 trials), so
-       the BUFx12f stay.
+       x0.5 compare cells in. They did not in release 2.2 (runs/, release
+       2.2 trials). Release 2.5's partition takes them, because its path
+       from an SRAM had 58.7 ps above the floor, and they brought it from
+       9.160 to 9.144 mW (runs/, record of release 2.5).
 
 Every SRAM write takes exactly the row that release 2.1's RTL gives it.
 The clear after reset starts at the first edge at which ``rst`` is high:
@@ -1164,7 +1166,8 @@ The outline was fixed at RTL freeze from 54% starting utilization, and the
 floorplan check held each level to 54.0 +/- 1.5% until release 2.4, whose top
 placed 55.3% of the hub's 15,120 um2. Release 2.5's mover queue of five
 entries and its probe tracking add about 350 um2 inside the same outline,
-and the top places 57.6% (about 8,710 um2), which placement, routing and
+and the top places 57.5% (about 8,690 um2; 57.6% before its pt_in port
+buffers were made smaller for power), which placement, routing and
 sign-off close. The check now holds the top to 57.6 +/- 1.5% and the
 partition, which places 54.4%, to 54.0 +/- 1.5%. A register on ``mv_key``
 alone is 104 flip-flops, about 38 um2, and a lookup stage at the top takes

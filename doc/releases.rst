@@ -1,7 +1,7 @@
 Releases
 ========
 
-Mullite-HLE has had ten releases. Each rests on a clean ``make signoff`` of
+Mullite-HLE has had eleven releases. Each rests on a clean ``make signoff`` of
 one commit and on the sign-off command's release bars, which were applied to
 that build with ``signoff run --release``. Releases 1.0 to 1.3.1 run
 ``clk`` at 943 ps (1.06 GHz), release 2.0 is the block's 1.2 GHz speed
@@ -10,7 +10,8 @@ Release 2.1 is not signed off, because its partition's power goal was open.
 Releases 2.2 to 2.4 are signed off at both levels, with two of the
 project's own checks on the top open. Release 2.3 mends the insert rate
 and the assertions in a scan shift, and release 2.4 the insert rate in
-random fills, with a rare miss left open.
+random fills, with a rare miss left open. Release 2.5 closes that miss and
+the two checks, and is signed off with every project check passing.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,13 @@ random fills, with a rare miss left open.
      - Commit
      - Change
      - Record
+   * - 2.5
+     - ``3db3caf``
+     - A fifth queue entry and probes kept current through the walk ahead,
+       so one insert every 16 clocks holds in every fill of the rate runs;
+       the top's SRAM and pt_out clock feeds, so the flat timing and the
+       paths into the top's SRAMs meet their bars
+     - `runs/release_2_5.rst <../runs/release_2_5.rst>`__
    * - 2.4
      - ``d42d137``
      - The mover's two-stage victim hash and earlier bubbles, so one insert
@@ -72,11 +80,73 @@ random fills, with a rare miss left open.
      - `runs/clean_signoff.rst <../runs/clean_signoff.rst>`__
 
 To rebuild a release, run ``make signoff`` on the commit that holds its
-release run's record in runs/signoff.csv: ``21911b0`` for release 2.2,
+release run's record in runs/signoff.csv: ``75ea649`` for release 2.5,
+``d856b7e`` for release 2.4, ``d0e5ca4`` for release 2.3, ``21911b0`` for release 2.2,
 ``c8b24cd`` for release 2.1, and the release commit itself for the earlier
 ones. On release 2.1's own commit the record check fails, because the
 record landed a commit later. The state of the current release, its
 targets and its known limits are in the README.
+
+Release 2.5
+-----------
+
+Release 2.5 mends the rest of the insert rate and gives back the two top
+timing figures that release 2.4's layout lowered, with its interface,
+outline, pins, supplies and bumps
+(`runs/release_2_5.rst <../runs/release_2_5.rst>`__):
+
+* The partition's probe returns the empty slots of its buckets in the index
+  of a miss. A queued update keeps them, the hit and the victim, and takes
+  every later write of the mover into them, so that it is probed again only
+  when its hit slot, a delete, its own key or a walk's first SWAP into its
+  victim slot touched it. ``make probe-track`` compares what each update
+  starts from with the SRAMs, and the pipeline model checks the same rule.
+* The queue holds five waiting updates and the response queue seven. Of
+  1,000 random fills each of 64 rows to 75%, 128 rows to 69% and 256 rows to
+  63%, at 833 and at 943 ps, none failed, and neither did the hot-flow and
+  walk runs of seeds 1 to 100 (release 2.4: 5 of 1,000 fills, 47 walk runs).
+  The bounds of 72, 232 and 282 clocks hold (57, 188 and 270 derived).
+* The top's clock tree feeds each SRAM buffer from the measured tree net
+  nearest its aim and never from a net into a partition, and clocks the
+  pt_out registers from leaf buffers of their own at the flops' mean.
+* For the power goals, the partition's SRAMs take BUFx8 clock buffers and
+  the top's pt_in port buffers are BUFx4f. The hub places 57.5%, which the
+  floorplan check now holds.
+
+The clean run of commit ``3db3caf`` gave
+
+::
+
+    SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with every project check passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.4
+     - Release 2.5
+   * - Block and partition power
+     - 64.992 and 9.049 mW
+     - 65.905 and 9.144 mW
+   * - Setup at SS, top and flat
+     - +31.2 and +10.8 ps
+     - +37.5 and +24.6 ps
+   * - Hold, top and flat
+     - +10.8 and +0.6 ps
+     - +11.2 and +29.6 ps
+   * - Top's SRAM paths, from and to
+     - 152.4 and 83.6 ps
+     - 169.6 and 136.2 ps
+   * - Random 64-row fills to 75% that pass
+     - 995 of 1,000
+     - 2,000 of 2,000 (833 and 943 ps)
+   * - Hub utilization
+     - 55.3%
+     - 57.5%
 
 Release 2.4
 -----------

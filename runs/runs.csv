@@ -115,3 +115,15 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-27,mullite_hle,signoff_trial,31.2,0.0,10.8,0,,,release_2_4
 2026-12-27,hle_bank,signoff,159.6,0.0,7.5,0,0,1892,release_2_4
 2026-12-27,mullite_hle,signoff,31.2,0.0,10.8,0,0,5290,release_2_4
+2026-12-27,mullite_hle,signoff_trial,37.8,0.0,11.2,0,,,release_2_5
+2026-12-27,hle_bank,signoff_trial,167.1,0.0,9.3,0,,,release_2_5
+2026-12-27,mullite_hle,signoff_trial,38.2,0.0,10.5,0,,,release_2_5
+2026-12-27,hle_bank,signoff,167.1,0.0,9.3,0,0,1910,release_2_5
+2026-12-27,mullite_hle,signoff,38.2,0.0,10.5,0,0,5579,release_2_5
+2026-12-27,hle_bank,signoff_trial,182.5,0.0,9.4,0,,,release_2_5
+2026-12-27,mullite_hle,signoff_trial,33.2,0.0,11.4,0,,,release_2_5
+2026-12-27,hle_bank,signoff,182.5,0.0,9.4,0,0,1902,release_2_5
+2026-12-27,mullite_hle,signoff,33.2,0.0,11.4,0,0,5571,release_2_5
+2026-12-27,mullite_hle,signoff_trial,38.6,0.0,11.0,0,,,release_2_5
+2026-12-27,mullite_hle,signoff_trial,37.0,0.0,11.2,0,,,release_2_5
+2026-12-27,mullite_hle,signoff_trial,37.5,0.0,11.2,0,,,release_2_5

@@ -127,3 +127,5 @@ date,level,stage,setup_wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,record
 2026-12-27,mullite_hle,signoff_trial,38.6,0.0,11.0,0,,,release_2_5
 2026-12-27,mullite_hle,signoff_trial,37.0,0.0,11.2,0,,,release_2_5
 2026-12-27,mullite_hle,signoff_trial,37.5,0.0,11.2,0,,,release_2_5
+2026-12-27,hle_bank,signoff,182.5,0.0,9.4,0,0,1902,release_2_5
+2026-12-27,mullite_hle,signoff,37.5,0.0,11.2,0,0,5555,release_2_5

@@ -110,6 +110,10 @@ specification's power, so they are estimates.
   flip-flops capture what a shift would have in every pattern.
 - A level's three SPEF files are one extraction, and ScanDEF gives each
   chain's inversion in a comment.
+- Synthesis warns (SV-276) that the mover queue's twelve head reads and
+  one read of the response queue can pass the end of their five- and
+  seven-entry arrays. The pointers wrap before that from reset on, so those
+  reads are not reached, and the top's equivalence with its RTL passes.
 - No metal-only change has been made since release 1.3, and none was timed
   at 943 ps; the next one brings its own used-spare checks.
 

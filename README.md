@@ -37,8 +37,9 @@ gave
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-and every project check passed. `make handoff` wrote every view from that
-build
+and every project check passed. `signoff run --release` passed at both
+levels on that build (29 and 30 passed, in 888 s and 1,552 s), and `make
+handoff` wrote every view from that build
 ([runs/release_2_5.rst](runs/release_2_5.rst)). signoff/pending is empty.
 Only the `signoff` command's SIGNOFF PASS counts as signed off. A plain
 `make signoff` compares its figures with [runs/signoff.csv](runs/signoff.csv),

@@ -120,7 +120,10 @@ The clean run of commit ``3db3caf`` gave
     SIGNOFF PASS hle_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mullite_hle: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-with every project check passing.
+with every project check passing. On that build, ``signoff run --release``
+gave SIGNOFF PASS at both levels (29 and 30 passed, in 888 s and 1,552 s),
+and ``make handoff`` wrote every hand-off view in 44 s, with the chain
+descriptions matching the chain tracer on all 21 chains.
 
 .. list-table::
    :header-rows: 1

@@ -246,8 +246,10 @@ a fresh clone with an empty build folder and home folder, took 3,388 s::
   probe-track: PASS, every start matched the SRAMs
   signoff: every level and check passed
 
-Its final DEFs are equal to those of the copy that measured them.
-``make handoff`` on that build wrote the views in 44 s, and the chain
+Its final DEFs are equal to those of the copy that measured them. On that
+build ``signoff run --release`` gave SIGNOFF PASS hle_bank with 29 passed
+in 888 s and SIGNOFF PASS mullite_hle with 30 passed in 1,552 s, record
+checks included. ``make handoff`` on that build wrote the views in 44 s, and the chain
 descriptions matched the chain tracer on all 21 chains, with 192 and 596
 spares free.
 
